@@ -305,9 +305,15 @@ draw ended, and while the unit is idle.
 The unit stops taking beats from the reorder buffer while it could not hold one
 more batch: 16 slots for a batch, 24 for a batch that holds a draw's last
 index, counting every batch in flight, so that ``head - tail`` never exceeds
-1,024. It also stops while 256 batches are allocated and not released, and while
-the slot-reference queue could not take another batch. A stall here is never
-a loss: every index that was fetched is sent in order once releases free space.
+1,024. The same reservation is held against the unique-vertex list, so that
+``head`` never runs more than 1,024 slots past the first slot of the oldest half
+row not yet sent on ``vd_*``. Releases may come before the vertices they cover
+have been dispatched, and this second bound keeps such vertices from being
+overwritten. The unit also stops while 256 batches are in flight or allocated
+and not yet retired (a batch is retired once its release has moved ``tail``),
+and while the slot-reference queue could not take another batch. A stall here
+is never a loss: every index that was fetched is sent in order once releases
+and dispatch free space.
 
 Ordering where requests meet
 ----------------------------
@@ -325,7 +331,8 @@ Ordering where requests meet
   is seen at the ports but ``m_axi_rready`` falling while that buffer is full.
 - Unique-vertex list port collisions: a half row that can't be written in its
   cycle waits in a holding register, and the dispatch read waits while that
-  register is full, so ``vd_valid`` may fall. No vertex is lost or reordered.
+  register is occupied, so ``vd_valid`` may fall. No vertex is lost or
+  reordered.
 - Slot-reference queue collisions: while entries wait in the queue's macros, the
   unit takes no new beat from the reorder buffer, batches already in flight are
   written first, and the macros then drain one entry per cycle.

@@ -1,0 +1,203 @@
+Grunion-VRU design review
+=========================
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan, and who reported only faults they could show with a
+failing case. Each fault below is fixed in the specification, and each names
+the bench run (by its plusargs), RTL assertion or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - After a 4-cycle ``pa_ready`` stall, entries sit in the queue's
+       single-port macros. With ``pa_ready`` then high every second cycle,
+       each macro port sees one write and one read per two cycles, so the
+       queue never empties and throughput stays at 500 batches per 1,000
+       cycles (an 8-bit mesh gets no reads at all).
+     - High
+     - The decoder takes no beat while entries sit in the macros. Batches in
+       flight are written first, then one entry a cycle drains.
+     - ``+test=stalls`` with 8- and 16-bit meshes (order, recovery, latency),
+       ``+test=workload``, assertion of one macro access a cycle
+   * - DR-2
+     - Unique counts of 12, 12, 4, 4 complete two half rows in one cycle.
+       From then on every half row needs a write and a read and writes block
+       reads, so a cycle model gave 662 to 666 batches per 1,000 cycles
+       against 950.
+     - High
+     - Reads go first, and a completed half row whose macro is being read
+       waits in a two-entry holding register. A backlog drains only below
+       eight unique indices a cycle.
+     - ``+test=workload`` (``batches_per_kcycle`` at or above 950),
+       ``+test=stalls`` with ``vd_ready`` stalls
+   * - DR-3
+     - A draw's last batch can take 23 slots (16 unique and 7 of padding)
+       against a 16-slot reservation. With the window at its credit limit the
+       next draw's vertices overwrite 7 live slots.
+     - High
+     - A batch that holds a draw's last index reserves 24 slots.
+     - ``+test=window`` (short draws ending at every ``head`` offset modulo 8
+       with the window full), assertion that ``head - tail`` never exceeds
+       1,024
+   * - DR-4
+     - With records paired in the descriptor RAM, a draw of three batches
+       leaves record 2 waiting for a partner. Its release reads a word never
+       written, and ``tail`` moves by an unknown count.
+     - Medium
+     - A record with no partner in the next cycle is written as a half-filled
+       word, the next record starts a new word, and the reader skips empty
+       halves.
+     - ``+test=window`` (one-batch and odd-batch draws separated by gaps
+       longer than the release delay, window back to empty)
+   * - DR-5
+     - The gate enables clear on the first reset edge, so flops behind closed
+       gates miss their synchronous reset and valid outputs are unknown after
+       reset.
+     - High
+     - Every clock gate is forced open while its domain's reset is asserted,
+       and the minimum reset length covers the synchronizers and one cycle of
+       reset.
+     - Four-state Icarus run (no control output unknown after reset),
+       ``+test=resets`` (gclk reset in mid-traffic with gates closed)
+   * - DR-6
+     - After a draw drains, all gates close and the ``pa_release`` pulses of
+       its last batches are never seen. Each draw leaks slots until the
+       credit deadlocks.
+     - High
+     - Pending-release counter in the always-on group, whose non-zero count
+       opens the back gate.
+     - ``+test=idle`` and ``+test=window`` (releases long after the last
+       draw, then a draw that needs the whole window)
+   * - DR-7
+     - An hclk reset alone clears the write pointer while the gclk read
+       pointer stays at 3. The read side sees five entries and fetches stale
+       draws again.
+     - High
+     - Flush handshake. Each reset is bridged into the other domain, whose
+       side of the queue empties and acknowledges before the pointers leave
+       reset, and the minimum length covers the round trip.
+     - ``+test=resets`` (each reset alone with draws queued, in every cycle
+       of a command transfer, at the minimum length, alone and together, with
+       an access in the first cycle after it)
+   * - DR-8
+     - An 8-bit burst returning a beat a cycle is decoded at a beat every two
+       cycles, so beat 15 reaches ``pa_valid`` 33 cycles after its R
+       handshake.
+     - High
+     - The bound counts from the decoder's accept to the queue write, and
+       from the R handshake only for in-order beats with nothing older
+       waiting. ``m_axi_rready`` is paced to at most four waiting beats.
+     - ``+test=formats`` (``latency_cycles`` on in-order 8-, 16- and 32-bit
+       traffic), assertion of 24 cycles from the decoder's accept
+   * - DR-9
+     - The stage budget is about 635 ps, not 700, once derate on about 290 ps
+       of unshared clock path and SDFH clock-to-output at a sort lane's load
+       are counted. Two compare-exchange layers model at 585 to 657 ps in LVT,
+       and an all-SLVT sort would take about 33% of cells against 32%.
+     - Medium
+     - Budget derived again, sort in five to seven stages, a layer pair that
+       misses is split rather than moved to SLVT.
+     - Placed timing at SS with scan, gates, derates and uncertainty, Vt-share
+       script from the first synthesis
+   * - DR-10
+     - Output ports were said to lose the clock's insertion delay. Not a fault
+       as stated, because port budgets count from the mean clock arrival at
+       the registers. What remains is each interface's spread around that
+       mean.
+     - Medium
+     - Port registers placed by their pins on a shallow branch, within 30 ps
+       of the mean.
+     - Sign-off clock and port checks on the first routed run
+   * - DR-11
+     - Two stacked 64x256 macros need 95.6 um against an upper east half of
+       80.7 um, a column with the queue needs about 170 um against 161.5 um,
+       and an unmirrored pair puts one macro's pins against the other's back.
+     - Medium
+     - List as a mirrored pair in the north-east corner with the queue below
+       it on the east edge, R-channel pins spread over both reorder-buffer
+       columns.
+     - CI floorplan check (macro places, orientations, pin sides), first
+       placement run
+
+The reviewers also found these sound: bursts of 512 bytes never cross 4 KB and
+16 IDs of 16 beats fill the reorder buffer, the reorder buffer's banks run at
+half use, the one-cycle window update takes about 470 ps, a macro read to a
+register fits, the root-gate enable paths fit, idle power is 2 to 5% of full
+load, the 2.4% IR scaling holds, and scan comes to about 730 flops a gclk
+chain.
+
+Second review
+-------------
+
+A later review of the plan worked six more cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - A run of all-unique batches completes two half rows a cycle while both
+       macros are being read, and the list's holding register of two half
+       rows overflows.
+     - High
+     - While the holding register is occupied, writes get both macros and the
+       dispatch read waits.
+     - ``+test=unique``, assertion that the holding register never overflows
+   * - DR-13
+     - A long run of batches made only of restart lanes leaves a half row
+       partly filled and undispatched, so its vertices wait on later,
+       unrelated batches.
+     - Medium
+     - A batch that allocates nothing rounds ``head`` up to a multiple of 8,
+       which closes the open half row.
+     - ``+test=formats`` (restart runs), ``+test=errors`` (failing beats turn
+       the rest of a draw into restart lanes)
+   * - DR-14
+     - The accept rule counts window slots only. Batches of few unique
+       indices fill the descriptor RAM's 256 words, and a new record
+       overwrites one not yet released.
+     - High
+     - The decoder also stops while 256 batches are allocated and
+       unreleased.
+     - ``+test=window`` (many small batches with releases withheld),
+       assertion of the record count
+   * - DR-15
+     - A draw whose last batch allocates nothing, with ``head`` already a
+       multiple of 8, sends no ``vd_last`` beat, so the shader never sees the
+       draw end.
+     - High
+     - A closing beat. ``head`` moves by 8, and that half row goes out with
+       ``vd_count`` 0 and ``vd_last`` 1.
+     - ``+test=formats`` and ``+test=errors`` (draws ending in restart lanes
+       at every ``head`` offset)
+   * - DR-16
+     - Padding and restart lanes sort among valid lanes of the same value (a
+       padding lane of index 0 beside a valid 0), so a valid lane is marked
+       as a repeat and gets a wrong slot.
+     - High
+     - Sort on the 33-bit key {takes no slot, index}, and mark repeats only
+       between slot-taking lanes.
+     - ``+test=formats`` (short last batches holding index 0, restart values
+       with restart disabled), ``+test=unique``
+   * - DR-17
+     - The reset rule said a reset of one domain must not lose a queued draw,
+       while the flush discards the queue.
+     - Medium
+     - Either reset discards queued draws, a gclk reset sets ``CANCELLED``,
+       and the minimum reset length rests on the flush handshake.
+     - ``+test=resets``, ``+test=registers`` (``CANCELLED`` and ``QUEUED``)

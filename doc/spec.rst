@@ -1,0 +1,712 @@
+Grunion-VRU specification
+=========================
+
+Grunion-VRU is the index fetch and vertex reuse unit of one geometry front end.
+It reads a draw's index buffer over a 256-bit AXI4 read port, forms batches of
+16 indices, sorts each batch by value and gives every distinct value one slot in
+a 1,024-slot window. Unique values leave on the vertex dispatch stream
+(``vd_*``), eight to a beat, and every index leaves as a slot reference in
+primitive order on the primitive assembly stream (``pa_*``). The unit is one
+flat level, ``grunion_vru``, in ASAP7 with about 50,000 standard cells and ten
+fakeram macros. The data path runs on ``gclk`` at 1.125 GHz (888.9 ps). The
+AHB-Lite registers run on ``hclk`` at 400 MHz, asynchronous to it.
+
+What is seen at the ports and registers is given in the Grunion-VRU interface,
+which this note follows wherever they meet. Here we describe how the unit is
+built, and derive its sizes and budgets. The batch size ``BATCH`` is 16, and
+8 to 16 is allowed once the first synthesis has counted cells.
+
+Pipeline
+--------
+
+A 256-bit beat carries 32, 16 or 8 indices. The unit takes one batch per cycle,
+so a 16-bit mesh runs at one beat per cycle, an 8-bit mesh at one beat every
+two cycles and a 32-bit mesh at two beats per batch. Once the decoder has taken
+a beat, nothing before the slot-reference queue stalls, because the accept
+rule below has already reserved every resource the batch will need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Cycles
+     - Work
+   * - Registers
+     - ``vru_regs``
+     - hclk
+     - AHB-Lite slave, draw registers, status and interrupt
+   * - Command queue
+     - ``vru_cmd_cdc``
+     - 
+     - Four draws from hclk to gclk, completion counts back
+   * - Fetch
+     - ``vru_fetch``
+     - 1
+     - Splits a draw into 16-beat bursts aligned to 512 bytes on 16 IDs,
+       drives AR, captures R and its responses
+   * - Reorder buffer
+     - ``vru_rob``
+     - 3
+     - 256 beats in four banks, written in any order and drained in address
+       order
+   * - Decoder
+     - ``vru_decode``
+     - 2
+     - Byte alignment, 8-, 16- and 32-bit unpacking, restart detection,
+       batches of 16 lanes
+   * - Sort
+     - ``vru_sort``
+     - 5 to 7
+     - Bitonic network of 10 compare-exchange layers, two a stage where they
+       fit
+   * - Slot stage
+     - ``vru_slot``
+     - 3
+     - Repeat marks, prefix sum, the one-cycle window update, release records
+   * - Packing crossbar
+     - ``vru_pack``
+     - 2
+     - Compacts the unique lanes and rotates them into the 512-bit staging row
+   * - Return crossbar
+     - ``vru_return``
+     - 2
+     - Slot references back to primitive order, beside the packing crossbar
+   * - Slot-reference queue
+     - ``vru_srq``
+     - 1
+     - 128 entries of 192 bits, drives ``pa_*``
+   * - Unique-vertex list
+     - ``vru_uvl``
+     - 
+     - 1,024 slots in 64 rows of 16, dispatch of eight indices a cycle
+   * - Clock control
+     - ``vru_clocks``
+     - 
+     - Unit clock gates and their enables
+   * - Resets
+     - ``vru_resets``
+     - 
+     - Reset synchronizers and the reset bridge
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``vru_sram_64x256``, ``vru_sram_128x64``, ``vru_sram_256x32``,
+``vru_clock_gate`` and ``vru_sync``.
+
+Each decoder lane holds the 32-bit index, its 4-bit position in the batch and a
+flag that the lane takes no slot (a restart lane, or a padding lane of a short
+last batch). The sort orders lanes on the 33-bit key {takes no slot, index}, so
+that every lane that takes no slot sorts above every lane that does, and the
+position is carried with the lane. A lane is marked as a repeat only when it and its lower
+neighbour both take a slot and carry the same index. The prefix sum over the
+first occurrences gives each value its offset from ``head``.
+
+Latency
+~~~~~~~
+
+We count latency from the decoder's accept of a beat to the write of its batch
+into the slot-reference queue, where the bound of 24 cycles applies and an RTL
+assertion holds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Five sort stages
+     - Seven sort stages
+   * - Decoder accept to queue write (2 + sort + 3 + 2 + 1)
+     - 13
+     - 15
+   * - R handshake to decoder accept (fetch 1, reorder buffer 3)
+     - 4
+     - 4
+   * - Queue write to ``pa_valid``
+     - 1
+     - 1
+   * - R handshake to ``pa_valid``
+     - 18
+     - 20
+
+So we keep 9 to 11 cycles of the decoder's bound in hand, and 4 to 6 cycles
+from the R handshake. The second figure holds only for a beat that returns in
+order with no older beat waiting, ``pa_ready`` high, credit free and the queue
+empty. ``m_axi_rready`` is held low while four in-order beats wait for the
+decoder, so no more than four cycles of waiting can build up ahead of a beat
+that arrives in order. Beats still in L2 don't count against that, and the
+reorder buffer still covers L2 latency. The bench prints the worst case of a
+run as ``FIGURE latency_cycles``.
+
+Throughput
+~~~~~~~~~~
+
+The goal is at least 950 batches written per 1,000 gclk cycles at full load (a
+16-bit mesh at one beat per cycle with about half its indices unique, both
+consumers always ready and prompt releases). The bench's ``workload`` run
+prints ``FIGURE batches_per_kcycle`` over its steady-state window. The known
+limits are the list's macro ports at about half unique, which leave a backlog
+that drains only while fewer than eight indices a cycle are unique, and the
+descriptor RAM's port, which is busy in every cycle at full load.
+
+Memories
+--------
+
+Every fakeram macro has one port, with one read or one write a cycle and no
+write mask. Read data arrives 218 ps after the clock edge in the typical-only
+view, which we derate by 10% (an estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Size
+     - Port schedule
+   * - Reorder buffer
+     - 4 x ``fakeram7_64x256``
+     - 256 beats of 256 bits
+     - Bank is the beat number modulo 4. A write and a read in one cycle go to
+       different banks. A returned beat whose bank is being read waits a cycle
+       in a two-entry write buffer, and ``m_axi_rready`` falls while that
+       buffer is full.
+   * - Unique-vertex list
+     - 2 x ``fakeram7_64x256``
+     - 64 rows of 16 slots of 32 bits
+     - Macro A holds slots 0 to 7 of each row and macro B slots 8 to 15. A half
+       row is written as it fills and read as one ``vd_*`` beat. Reads go
+       first. While the holding register is occupied, writes get both macros
+       and dispatch reads wait.
+   * - Slot-reference queue
+     - 3 x ``fakeram7_128x64``
+     - 128 entries of 192 bits
+     - A two-entry register queue drives ``pa_*``. Only what it can't hold
+       spills into the macros, and then the decoder takes no beat until they
+       are empty.
+   * - Descriptor RAM
+     - 1 x ``fakeram7_256x32``
+     - 256 words of two 16-bit records
+     - A write every second batch and a read every second release. A record
+       write has the port before a read.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+The buffer gives each of the 16 IDs 16 beats, so a slot is (ID, beat in
+burst) and no two bursts ever share one. An ID is issued again only after every
+beat of its previous burst has been drained. The error response of a beat is
+stored with it. The draw's failed state is set by the in-order drain when it
+meets a failing beat, so that every later index of the draw becomes a restart
+lane and no earlier one does, whatever order the bursts returned in. It clears
+after the draw's last beat and at reset.
+
+Unique-vertex list
+~~~~~~~~~~~~~~~~~~
+
+The packing crossbar writes the batch's unique values into the 512-bit staging
+row at ``head`` modulo 16. Each half row that fills is written to its macro.
+When the list holds nothing older, the half row goes from the staging row
+straight to the ``vd_*`` output register and the macro is skipped.
+
+A half row whose macro is being read waits in a holding register of two half
+rows. At full load a batch can complete two half rows in one cycle while both
+macros are busy with reads, and an all-unique run would then overflow that
+register. So while the register holds a half row, writes take both macros and
+the dispatch read waits, and ``vd_valid`` may fall. Two half rows are then
+written every cycle, which is as many as a batch can complete, so the register
+never overflows. It empties in the first cycle that completes fewer, and the
+dispatch reads resume. An RTL assertion holds that it never overflows.
+
+Slot-reference queue
+~~~~~~~~~~~~~~~~~~~~
+
+The register queue takes the batches while ``pa_*`` keeps up. When an entry
+spills into the macros, the decoder stops taking beats until the macros are
+empty. The batches already in flight are written first, then the macros drain
+one entry a cycle into the register queue. Without that rule a steady
+``pa_ready`` pattern of one cycle in two would share each macro port between a
+write and a read forever, and the queue would never empty. An RTL assertion
+holds one macro access a cycle.
+
+Descriptor RAM
+~~~~~~~~~~~~~~
+
+The slot stage writes one release record for every batch. A record is 16 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [4:0]
+     - Unique count, 0 to 16
+   * - [8:5]
+     - Padding slots, 0 to 8 (8 only for a closing beat)
+   * - [9]
+     - Last batch of its draw
+   * - [10]
+     - Half holds a record
+   * - [15:11]
+     - Zero
+
+Two records share a word. The first waits in a holding register for its
+partner. If the next cycle brings one, the word is written whole, and if not,
+the half-filled word is written then and the next record starts a new word. The
+reader skips an empty half by its bit [10]. A release comes at least five
+cycles after its record is formed, because the batch still has both crossbars
+and the queue ahead of it and the pulse follows its handshake. The holding
+register keeps a record for one cycle only, so no release ever finds its
+record there. The RTL holds that by an assertion and needs no bypass from the
+holding register.
+
+At full load the port carries a write every second batch and a read every
+second release, which is every cycle. A reader that read only on demand would
+lose a cycle at each word and fall to about two releases in three cycles, and
+the record limit would then set the throughput. So the reader reads the next
+written word ahead into a second word register, in a cycle without a write.
+
+Because a word can hold a single record, 256 words hold at least 256 records.
+That is where the limit of 256 batches allocated and unreleased comes from.
+The limit must count the batches in flight between the decoder and the slot
+stage, and it must count a record until the release path has read it back,
+not only until its ``pa_release`` pulse. The window model found that either
+shortcut can overwrite a live record.
+
+Window, credit and release
+--------------------------
+
+``head`` is the next slot to allocate and ``tail`` the oldest slot in use, each
+11 bits with a wrap bit, and a slot number is the pointer modulo 1,024. The
+port-visible rules are in the Grunion-VRU interface, sections Slots and the
+unique-vertex stream, and Releases and credit. Here we give the mechanism.
+
+In the slot stage a batch's distinct slot-taking values get consecutive slots
+from ``head`` in ascending order of value, and ``head`` then moves past them in
+one cycle (the design review put that update at about 470 ps). Two kinds of batch then
+round ``head`` up to a multiple of 8: a draw's last batch, so that no dispatch
+beat mixes draws, and a batch with no slot-taking value, so that a long run of
+restart lanes never leaves a half row waiting for later vertices. A last batch
+that allocates nothing, with ``head`` already a multiple of 8, moves ``head`` by
+a further 8, and that empty half row becomes the draw's closing beat
+(``vd_count`` 0, ``vd_last`` 1). The slots that rounding skips are the batch's
+padding, and they are freed with it.
+
+A batch takes at most 16 slots, or 23 when it holds a draw's last index (16
+unique values and 7 of padding). The decoder takes a beat only when all of
+these hold for every batch the beat completes:
+
+- ``head - tail``, plus the reservations of every batch in flight, plus this
+  batch's reservation (16 slots, or 24 for a batch that holds a draw's last
+  index), is at most 1,024.
+- The same sum counted from the first slot of the oldest half row not yet
+  dispatched is at most 1,024, so that the list never overwrites a vertex that
+  the shader has not received.
+- The batches allocated and not read back by the release path, plus those in
+  flight, number fewer than 256.
+- The slot-reference queue has an entry for every batch in flight and this one.
+
+The second condition comes from the window model. Primitive assembly may
+release a batch before its vertices have left on ``vd_*``, and with ``vd_ready``
+held low ``tail`` then runs ahead of the list's oldest half row. An assertion
+holds ``head - tail`` to at most 1,024, and another holds the list's occupancy
+to the same.
+
+Primitive assembly pulses ``pa_release`` once for each accepted batch, in batch
+order. The pulse goes into a pending-release counter in the always-on group,
+and a pulse with no accepted, unreleased batch is not counted. A non-zero count
+opens the back unit's gate, so no pulse is lost while that unit is gated, and
+pulses that come long after the draw has ended are still counted. The release
+path takes one pending release a cycle. It reads the batch's record and moves
+``tail`` by the unique count plus the padding.
+
+Protocol models
+---------------
+
+Before the fetch and reorder RTL was written, we checked the fetch protocol and
+the window pipeline with two Murphi models at the smallest size at which
+requests collide. The notes on the protocol models give their sizes, checks and
+run times. Both pass with the rules of this note. These are the decisions that
+they settled:
+
+- The error bit travels with its beat, and the failed state is set at the
+  in-order drain.
+- ``m_axi_rready`` pacing counts only beats that are next in draw order, since
+  counting out-of-order beats deadlocks when a later burst returns first.
+- An ID is freed only when its last beat has been drained.
+- The AXI interconnect must be reset with ``grst_n``, since a beat from before
+  the reset would land on an ID that the unit has freed.
+- The credit counts from the oldest undispatched half row too.
+- The record limit counts batches in flight and records not yet read back.
+- A record write has the descriptor RAM's port before a read.
+
+Each counterexample becomes a case of the bench's ``window`` run:
+
+- ``vd_ready`` held low while ``pa_*`` accepts and releases every batch
+  promptly, over more than 1,024 distinct slots.
+- Batches of restart lanes two cycles apart (32-bit indices), with releases
+  withheld until the record limit stops the decoder.
+- Releases pulsed every cycle against 256 unpaired records, so that the
+  release path falls behind its pulses.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - gclk
+     - hclk
+   * - ``func``
+     - 0
+     - 0
+     - 888.9 ps
+     - 2.5 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+
+Five unit gates sit next to the root of the gclk tree, each on an ICGx4DC to
+ICGx8DC cell and each driving a whole subtree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Subtree
+   * - fetch
+     - Fetch unit and the reorder-buffer macros
+   * - front
+     - Reorder-buffer read and the decoder
+   * - sort
+     - Sort network
+   * - back
+     - Slot stage, both crossbars, queue writes and the descriptor RAM
+   * - out
+     - Dispatch and ``pa_*``
+
+Their enables come straight from flops, one cycle ahead of the data. Below
+them, synthesis infers leaf gates from each pipeline stage's valid. The test
+enable of every gate is ``scan_en``. The always-on group holds under 200 flops:
+the gate enables, the pending-release counter and its count of accepted
+batches, the gclk side of the command queue and the activity detection that
+opens the gates for a new draw.
+
+The unit gates part the tree at its root, so about 290 ps of clock path is
+unshared between launch and capture (an estimate). The port registers of each
+clock must sit within 30 ps of their mean arrival at every corner, so the tree
+balances them across the fetch and out gates and they are placed by their
+pins. The SRAM clock pins hang on the register tree after it is built, not on a
+macro tree of their own.
+
+Idle and quarter load
+~~~~~~~~~~~~~~~~~~~~~
+
+With no draw, all five unit gates are closed, and only the root trunk, the
+always-on group and leakage draw power. No macro enable is asserted. The budget
+is 15% of full-load standard-cell power, and the review estimated 2 to 5%.
+
+At quarter load (one beat every four cycles) every unit sees a batch at least
+once in four cycles and holds it for several, so no unit gate ever closes. The
+tree from the root through the unit gates down to the leaf gates toggles every
+cycle as at full load, and the logic below the leaf gates runs at about a
+quarter of its full-load activity. If T is the share of full-load power that
+does not scale with load (that tree, the always-on group and leakage),
+quarter-load power is about T + (1 - T) / 4. The budget of 40% then needs T at
+or under 0.20, so the tree above the leaf gates must stay under about 20% of
+full-load power. Our own script measures idle, quarter and full load on the
+final netlist from the bench's ``idle``, ``quarter`` and ``workload`` runs.
+
+Resets
+------
+
+The port-visible rules are in the Grunion-VRU interface, section Resets. The
+mechanism is as follows.
+
+- Each reset asserts asynchronously and releases through a two-flop
+  synchronizer in its own domain. Flops behind it take a synchronous reset,
+  because no ASAP7 scan flop has an asynchronous one.
+- The reset bridge brings each reset into the other domain through a reset
+  synchronizer of its own, which asserts at once and releases after two
+  cycles of that domain's clock.
+- Every clock gate is forced open while its domain's reset is asserted, so that
+  the flops behind a closed gate still see their synchronous reset.
+- The command queue is emptied by a flush handshake. When one domain is reset,
+  the other domain sees the bridged reset, and its side of the queue discards
+  every entry not yet taken and raises an acknowledge. Only after the
+  acknowledge has crossed back do the pointers of the reset domain leave their
+  cleared state. Both sides then start from an empty queue, and neither can
+  see a stale entry.
+- After an hclk reset the completion count is taken as the new baseline, so
+  that a draw taken before the reset is counted once when it completes.
+- ``test_mode`` selects the reset pins in place of the synchronizers.
+
+Each reset must be held low for at least 8 hclk cycles (20 ns) with both
+clocks running. The longest chain is an hclk reset alone, whose acknowledge
+must come back through an hclk synchronizer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - hrst_n alone
+     - grst_n alone
+   * - Gates forced open and one synchronous reset cycle in the own domain
+     - 2 hclk, 5.0 ns
+     - 2 gclk, 1.8 ns
+   * - Far side flushes the queue and registers its acknowledge
+     - 2 gclk, 1.8 ns
+     - 2 hclk, 5.0 ns
+   * - Acknowledge through a two-flop synchronizer, phase included
+     - 3 hclk, 7.5 ns
+     - 3 gclk, 2.7 ns
+   * - Pointers released from their cleared state
+     - 1 hclk, 2.5 ns
+     - 1 gclk, 0.9 ns
+   * - Total
+     - 16.8 ns
+     - 10.4 ns
+
+The far side's bridged reset asserts at once, so it is ready from the first
+step. Both resets together run the two chains side by side. The minimum of
+20 ns leaves about 3 ns over the longest chain.
+
+Test
+----
+
+The unit has full scan in 16 chains: 15 on gclk, whose lengths lie within 10%
+of each other, and one on hclk (chain 15). No chain mixes clocks, so none needs
+a lockup latch. At about 11,000 gclk flops a gclk chain holds about 730 flops
+(an estimate from the planned cell count).
+
+- The scan ports are in the RTL from the start, with ``scan_out`` driven low
+  until insertion.
+- The flow swaps flops to SDFH cells and stitches the chains by placement.
+  SDFH cells have only a QN output, so chains invert between cells.
+- ``DFFHQx4`` is not used, because it has no scan twin.
+- The reset synchronizers' flops stay outside the chains and are listed, and
+  no chain ends on a synchronizer's first stage.
+- A shift simulation flushes every chain at the ``shift`` mode's 100 MHz.
+
+Floorplan
+---------
+
+The core is a 3:2 rectangle sized so that synthesized cells, taps and macros
+fill 48% of it at the start. The macros add up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Footprint (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - 6
+     - 9,336.6
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - 3
+     - 1,083.5
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.00
+     - 1
+     - 351.1
+   * - Total
+     - 
+     - 10
+     - 10,771.2
+
+With about 8,000 um2 of cells, the core holds (8,000 + 10,771) / 0.48 = 39,106
+um2. A 3:2 rectangle of that area is 242.2 um wide (the square root of 1.5 x
+39,106) and 161.5 um high, rounded in the floorplan script to the placement
+grid. The outline joins the specification's limits at RTL freeze.
+
+Macros keep R0, MY, MX or R180, because their M4 pins lie on one vertical edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place
+     - Orientation
+     - Outline (um)
+   * - Reorder buffer
+     - 2 x 2 cluster against the north edge, west of centre
+     - Left column MY, right column R0, pins facing a shared channel of about
+       12 um
+     - 78.5 x 95.6
+   * - Decoder and sort
+     - Middle band, from under the reorder buffer eastward, lanes in order
+     - 
+     - 
+   * - Slot stage and descriptor RAM
+     - Centre-east
+     - R0
+     - 8.4 x 42.0 (macro)
+   * - Unique-vertex list
+     - Mirrored pair in the north-east corner, fed from the west by the
+       packing crossbar
+     - MY and R0 around a shared channel
+     - 78.5 x 46.8
+   * - Slot-reference queue
+     - Three macros stacked against the east edge, below the list
+     - R0, pins facing west to the return crossbar
+     - 16.7 x 68.8
+   * - Registers and command queue
+     - South-west, by their pins
+     - 
+     - 
+
+The clusters' outlines include the 12 um channels and the 2 um gaps between
+stacked macros. The east side fits because the list stands as a pair and not
+as a stack (DR-11). The list and the queue below it take 46.8 + 2 + 68.8 = 117.6
+um of the 161.5 um height, where a stacked list alone would need 95.6 um and,
+with the queue under it, about 170 um. Every macro keeps a halo of 2 um, and
+the channels between macros get soft placement blockages, so that the placer
+leaves them to the wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - North
+     - ``m_axi_ar*`` and ``m_axi_r*``
+     - 336
+   * - East
+     - ``vd_*`` beside the list, ``pa_*`` beside the queue
+     - 458
+   * - West
+     - ``ahb_*``, ``irq``, clocks, resets and test
+     - 132
+
+The 265 R-channel pins are spread over the north edge above both reorder-buffer
+columns. At one pin a track they would need about 13 um of M5.
+
+Signals route on M1 to M7, and M8 and M9 carry power only.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+- M1 and M2 rails follow the rows.
+- M5 and M6 straps cover the core and cross over the macros.
+- Sparse M7 straps land the vias between M6 and the mesh.
+- An M8 and M9 mesh carries the current from the bumps.
+
+The bumps lie on a 50 um grid over the die, VDD and VSS in a checkerboard, which
+gives about 15 sites over the core (an estimate, since it depends on the grid's
+offset). We model each bump as feed points on the M9 straps under a 20 um pad,
+because M9 is thin and a single point per bump overstates the drop.
+
+The requirement is a static drop of at most 3% per rail at 1.25 times full-load
+power. Static drop scales with current, so at the measured full load the limit
+is 3% / 1.25 = 2.4%, which is the specification's limit for the IR check.
+
+Budgets
+-------
+
+Stage timing
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - gclk period
+     - 888.9
+   * - Setup uncertainty
+     - -27
+   * - Skew
+     - -30
+   * - Derate, 5% on about 290 ps of clock path on each side plus 5% of the
+       data path
+     - about -67
+   * - Clock-to-output and setup (SDFH at a sort lane's load)
+     - about -130
+   * - Logic and wire per stage at SS
+     - about 635
+
+Two compare-exchange layers (a 32-bit compare and a 36-bit mux) with 20 to 60
+um crossings came to 585 to 657 ps in LVT in the design review, so the sort may
+need up to seven stages. The 33-bit key and the 37-bit lane add one bit to
+each, which moves the compare by one gate level at most. A layer pair that misses is split, not moved to SLVT. A read from a
+macro to a register takes about 240 ps plus 50 ps of setup (an estimate, on the
+typical-only view).
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the port registers, so
+insertion delay cancels. What remains inside is the period less the outside
+delay, the setup uncertainty and the 30 ps spread of the port registers
+around their mean. That leaves room for the register's own timing and its wire
+to the pin, with the registers placed by their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Outside delay (ps)
+     - Left inside (ps)
+   * - ``m_axi_*``
+     - gclk
+     - 440
+     - 392
+   * - ``vd_*``
+     - gclk
+     - 320
+     - 512
+   * - ``pa_*``
+     - gclk
+     - 400
+     - 432
+   * - ``ahb_*``, ``irq``
+     - hclk
+     - 1,100
+     - 1,295
+
+Other budgets
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+     - Basis
+   * - SLVT share
+     - At most 32% of cells
+     - GPU leakage budget. LVT is the default, and SLVT goes on critical paths
+       only. Closing the whole sort in SLVT would take about 33%.
+   * - Cells
+     - About 50,000 planned, ceiling 100,000
+     - The ceiling in the specification's limits is twice the plan.
+   * - Latency
+     - 13 to 15 cycles from the decoder's accept, 18 to 20 from the R
+       handshake
+     - Bound of 24 cycles
+   * - Throughput
+     - At least 950 batches per 1,000 cycles
+     - Full-load workload run
+   * - Idle power
+     - At most 15% of full load
+     - All unit gates closed
+   * - Quarter-load power
+     - At most 40% of full load
+     - Tree above the leaf gates under about 20%
+   * - Static IR drop
+     - At most 2.4% at measured full load
+     - 3% at 1.25 times full load
+   * - Macro power for IR
+     - 5 mW per ``fakeram7_64x256`` and 2 mW per ``fakeram7_128x64`` or
+       ``fakeram7_256x32`` accessed every cycle, 38 mW for all ten (an
+       estimate)
+     - The Liberty view gives 3.0 mW of clock energy per 64x256, so the limits
+       add 2 mW to it. The smaller macros are covered by their Liberty figure.
