@@ -1,0 +1,315 @@
+// Index decoder: byte alignment, unpacking, restart detection and batch forming.
+module vru_decode #(
+    parameter int BATCH = 16
+) (
+    input  logic               clock,
+    input  logic               reset_n,
+    input  logic               clock_on,
+
+    // DRAWS
+    input  logic               draw_valid,
+    input  logic [31:0]        draw_parameters,   // {restart enable, type, count, base[4:0]}
+    output logic               draw_take,
+
+    // BEATS
+    input  logic               beat_valid,
+    input  logic [255:0]       beat_data,
+    input  logic               beat_error,
+    output logic               beat_accept,
+
+    // BATCHES
+    input  logic               batch_credit,
+    output logic               batch_valid,
+    output logic               batch_valid_next,
+    output logic [BATCH*32-1:0] batch_index,
+    output logic [BATCH-1:0]   batch_restart,
+    output logic [4:0]         batch_count,
+    output logic               batch_last,
+    output logic               busy
+);
+
+    // DRAW STATE
+    // The window holds the beat at the input over two carried beats, oldest at
+    // byte 0, and position is the first byte of the next batch in it. A beat is
+    // carried only once the oldest carried beat is used up.
+    logic         active;
+    logic [23:0]  remaining;                    // indices not yet in a batch
+    logic [21:0]  beats_left;                   // beats of the draw not yet accepted
+    logic [7:0]   position;
+    logic [1:0]   index_type;
+    logic         restart_enable;
+    logic         error_latched;
+    logic [255:0] carry_old;
+    logic [255:0] carry_new;
+    logic         error_old;
+    logic         error_new;
+
+    // Comparisons of the counters are kept in flops beside them, so the batch
+    // and accept decisions start from flops instead of 24-bit compares.
+    logic         has_indices;                  // remaining != 0
+    logic         full_batch;                   // remaining >= BATCH
+    logic         beyond_batch;                 // remaining > BATCH
+    logic         two_batches;                  // remaining >= 2 BATCH
+    logic         beats_pending;                // beats_left != 0
+    logic         beats_last;                   // beats_left == 1
+
+    // DRAW LOAD
+    logic [23:0] draw_count;
+    logic [1:0]  draw_type;
+    logic [4:0]  draw_offset;
+    logic [25:0] draw_bytes;
+    logic [26:0] draw_end;
+    logic [21:0] draw_beats;
+    logic        load;
+
+    assign draw_count = draw_parameters[28:5];
+    assign draw_type = draw_parameters[30:29];
+    assign draw_offset = draw_parameters[4:0];
+    assign draw_bytes = {2'd0, draw_count} << draw_type;
+    assign draw_end = {22'd0, draw_offset} + {1'b0, draw_bytes} + 27'd31;
+    assign draw_beats = draw_end[26:5];
+    assign load = !active & draw_valid;
+    assign draw_take = load & clock_on;
+
+    // BATCH CONTROL
+    logic       stall;
+    logic       input_present;
+    logic       input_error;
+    logic [4:0] lanes_needed;
+    logic [7:0] bytes_needed;
+    logic [7:0] batch_bytes;
+    logic [7:0] position_needed;
+    logic [7:0] position_batch;
+    logic       fits_carry;
+    logic       fits_input;
+    logic       emit;
+    logic [4:0] lanes_after_emit;
+    logic [7:0] bytes_after_emit;
+    logic       complete_after_emit;
+    logic       accept_after_emit;
+    logic       accept_without_emit;
+    logic       accept;
+    logic       has_indices_after;
+    logic       beats_pending_after;
+
+    assign stall = batch_valid & !batch_credit;
+    assign input_present = active & beat_valid & beats_pending;
+    assign input_error = beat_error | error_latched;
+
+    assign lanes_needed = full_batch ? 5'(BATCH) : remaining[4:0];
+    assign bytes_needed = {3'd0, lanes_needed} << index_type;
+    assign batch_bytes = 8'(BATCH) << index_type;
+    assign position_needed = position + bytes_needed;
+    assign position_batch = position + batch_bytes;
+    assign fits_carry = position_needed <= 8'd64;
+    assign fits_input = position_needed <= 8'd96;
+    assign emit = active & has_indices & batch_credit & (fits_carry | (input_present & fits_input));
+
+    // A beat that completes a batch is accepted only in the cycle that batch
+    // goes out, so the latency bound counts from its accept. An 8-bit beat
+    // therefore stays at the input for the first of its two batches.
+    assign lanes_after_emit = two_batches ? 5'(BATCH) : remaining[4:0] - 5'(BATCH);
+    assign bytes_after_emit = {3'd0, lanes_after_emit} << index_type;
+    assign complete_after_emit = beyond_batch & (position_batch + bytes_after_emit <= 8'd96);
+    assign accept_after_emit = (position_batch >= 8'd32) & !complete_after_emit;
+    assign accept_without_emit = (position >= 8'd32) & !(has_indices & fits_input);
+    assign accept = input_present & (emit ? accept_after_emit : accept_without_emit);
+    assign beat_accept = accept & clock_on;
+
+    assign has_indices_after = emit ? beyond_batch : has_indices;
+    assign beats_pending_after = accept ? !beats_last : beats_pending;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            active <= 1'b0;
+            remaining <= 24'd0;
+            beats_left <= 22'd0;
+            position <= 8'd0;
+            index_type <= 2'd0;
+            restart_enable <= 1'b0;
+            error_latched <= 1'b0;
+            error_old <= 1'b0;
+            error_new <= 1'b0;
+            has_indices <= 1'b0;
+            full_batch <= 1'b0;
+            beyond_batch <= 1'b0;
+            two_batches <= 1'b0;
+            beats_pending <= 1'b0;
+            beats_last <= 1'b0;
+        end else if (load) begin
+            active <= 1'b1;
+            remaining <= draw_count;
+            beats_left <= draw_beats;
+            position <= 8'd64 + {3'd0, draw_offset};
+            index_type <= draw_type;
+            restart_enable <= draw_parameters[31];
+            error_latched <= 1'b0;
+            has_indices <= draw_count != 24'd0;
+            full_batch <= draw_count >= 24'(BATCH);
+            beyond_batch <= draw_count > 24'(BATCH);
+            two_batches <= draw_count >= 24'(2 * BATCH);
+            beats_pending <= draw_beats != 22'd0;
+            beats_last <= draw_beats == 22'd1;
+        end else begin
+            active <= has_indices_after | beats_pending_after;
+            if (emit) begin
+                remaining <= full_batch ? remaining - 24'(BATCH) : 24'd0;
+                has_indices <= beyond_batch;
+                full_batch <= two_batches;
+                beyond_batch <= remaining > 24'(2 * BATCH);
+                two_batches <= remaining >= 24'(3 * BATCH);
+            end
+            if (accept) begin
+                beats_left <= beats_left - 22'd1;
+                beats_pending <= !beats_last;
+                beats_last <= beats_left == 22'd2;
+                position <= (emit ? position_batch : position) - 8'd32;
+                error_latched <= input_error;
+                error_old <= error_new;
+                error_new <= input_error;
+            end else if (emit) begin
+                position <= position_batch;
+            end
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (accept) begin
+            carry_old <= carry_new;
+            carry_new <= beat_data;
+        end
+    end
+
+    // ALIGN AND UNPACK
+    logic [767:0]        window;
+    logic [511:0]        shifted;
+    logic [BATCH*32-1:0] lanes;
+    logic [BATCH-1:0]    lane_error;
+
+    assign window = {beat_data, carry_new, carry_old};
+    assign shifted = 512'(window >> {position[6:0], 3'd0});
+
+    // Every index from a failed beat on is an error lane, so a lane takes the
+    // error flag of the beat that holds its first byte.
+    for (genvar lane = 0; lane < BATCH; lane++) begin : unpack
+        logic [7:0] lane_position;
+
+        assign lane_position = position + (8'(lane) << index_type);
+
+        always_comb begin
+            case (index_type)
+                2'd0: lanes[lane*32 +: 32] = {24'd0, shifted[lane*8 +: 8]};
+                2'd1: lanes[lane*32 +: 32] = {16'd0, shifted[lane*16 +: 16]};
+                default: lanes[lane*32 +: 32] = shifted[lane*32 +: 32];
+            endcase
+            case (lane_position[6:5])
+                2'd0: lane_error[lane] = error_old;
+                2'd1: lane_error[lane] = error_new;
+                default: lane_error[lane] = input_error;
+            endcase
+        end
+    end
+
+    // STAGE 1
+    logic                stage_valid;
+    logic [BATCH*32-1:0] stage_lanes;
+    logic [BATCH-1:0]    stage_error;
+    logic [4:0]          stage_count;
+    logic                stage_last;
+    logic [1:0]          stage_type;
+    logic                stage_restart_enable;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            stage_valid <= 1'b0;
+        end else if (!stall) begin
+            stage_valid <= emit;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (emit) begin
+            stage_lanes <= lanes;
+            stage_error <= lane_error;
+            stage_count <= lanes_needed;
+            stage_last <= !beyond_batch;
+            stage_type <= index_type;
+            stage_restart_enable <= restart_enable;
+        end
+    end
+
+    // RESTART AND PADDING
+    logic [BATCH*32-1:0] index_next;
+    logic [BATCH-1:0]    restart_next;
+
+    for (genvar lane = 0; lane < BATCH; lane++) begin : lane_flags
+        logic [31:0] value;
+        logic        all_ones;
+        logic        used;
+
+        assign value = stage_lanes[lane*32 +: 32];
+        assign used = lane < stage_count;
+
+        always_comb begin
+            case (stage_type)
+                2'd0: all_ones = &value[7:0];
+                2'd1: all_ones = &value[15:0];
+                default: all_ones = &value;
+            endcase
+        end
+
+        assign index_next[lane*32 +: 32] = used ? value : 32'd0;
+        assign restart_next[lane] = used & (stage_error[lane] | (stage_restart_enable & all_ones));
+    end
+
+    // STAGE 2
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            batch_valid <= 1'b0;
+        end else if (!stall) begin
+            batch_valid <= stage_valid;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!stall && stage_valid) begin
+            batch_index <= index_next;
+            batch_restart <= restart_next;
+            batch_count <= stage_count;
+            batch_last <= stage_last;
+        end
+    end
+
+    assign batch_valid_next = (clock_on & !stall) ? stage_valid : batch_valid;
+    assign busy = active | draw_valid | stage_valid | batch_valid;
+
+    // DEPTH CHECK
+    // A beat that completes a batch must see batch_valid within two cycles.
+    logic       emitted_before_accept;
+    logic [1:0] watch;
+    logic       batch_valid_before;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            emitted_before_accept <= 1'b0;
+            watch <= 2'b00;
+            batch_valid_before <= 1'b0;
+        end else begin
+            if (accept) begin
+                emitted_before_accept <= 1'b0;
+            end else if (emit) begin
+                emitted_before_accept <= 1'b1;
+            end
+            watch <= {watch[0], accept & (emit | emitted_before_accept)};
+            batch_valid_before <= batch_valid;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset_n) begin
+            assert (!watch[1] | batch_valid | batch_valid_before)
+                else $error("vru_decode: batch later than two cycles after its last beat");
+        end
+    end
+
+endmodule

@@ -1,0 +1,2383 @@
+`timescale 1ns / 1ps
+
+module vru_testbench (
+    output logic          gclk,
+    output logic          hclk,
+    output logic          grst_n,
+    output logic          hrst_n,
+    output logic          test_mode,
+    output logic          scan_en,
+    output logic [15:0]   scan_in,
+    input  logic [15:0]   scan_out,
+    input  logic          m_axi_arvalid,
+    output logic          m_axi_arready,
+    input  logic [3:0]    m_axi_arid,
+    input  logic [39:0]   m_axi_araddr,
+    input  logic [7:0]    m_axi_arlen,
+    input  logic [2:0]    m_axi_arsize,
+    input  logic [1:0]    m_axi_arburst,
+    input  logic          m_axi_arlock,
+    input  logic [3:0]    m_axi_arcache,
+    input  logic [2:0]    m_axi_arprot,
+    input  logic [3:0]    m_axi_arqos,
+    output logic          m_axi_rvalid,
+    input  logic          m_axi_rready,
+    output logic [3:0]    m_axi_rid,
+    output logic [255:0]  m_axi_rdata,
+    output logic [1:0]    m_axi_rresp,
+    output logic          m_axi_rlast,
+    input  logic          vd_valid,
+    output logic          vd_ready,
+    input  logic [255:0]  vd_data,
+    input  logic [3:0]    vd_count,
+    input  logic [9:0]    vd_slot,
+    input  logic          vd_last,
+    input  logic          pa_valid,
+    output logic          pa_ready,
+    input  logic [175:0]  pa_data,
+    input  logic [4:0]    pa_count,
+    input  logic          pa_last,
+    output logic          pa_release,
+    output logic          ahb_hsel,
+    output logic [11:0]   ahb_haddr,
+    output logic [1:0]    ahb_htrans,
+    output logic          ahb_hwrite,
+    output logic [2:0]    ahb_hsize,
+    output logic [2:0]    ahb_hburst,
+    output logic [3:0]    ahb_hprot,
+    output logic [31:0]   ahb_hwdata,
+    output logic          ahb_hready,
+    input  logic          ahb_hreadyout,
+    input  logic          ahb_hresp,
+    input  logic [31:0]   ahb_hrdata,
+    input  logic          irq
+);
+
+    import vru_reference::*;
+    import vru_stimulus::*;
+
+    localparam bit [11:0] REG_BASE_LO    = 12'h000;
+    localparam bit [11:0] REG_BASE_HI    = 12'h004;
+    localparam bit [11:0] REG_COUNT      = 12'h008;
+    localparam bit [11:0] REG_CONFIG     = 12'h00c;
+    localparam bit [11:0] REG_DOORBELL   = 12'h010;
+    localparam bit [11:0] REG_STATUS     = 12'h014;
+    localparam bit [11:0] REG_IRQ_ENABLE = 12'h018;
+    localparam bit [11:0] REG_DONE_COUNT = 12'h01c;
+
+    localparam bit [31:0] STATUS_DONE      = 32'h002;
+    localparam bit [31:0] STATUS_AXI_ERROR = 32'h004;
+    localparam bit [31:0] STATUS_REFUSED   = 32'h008;
+    localparam bit [31:0] STATUS_CANCELLED = 32'h010;
+    localparam bit [31:0] STATUS_STICKY    = 32'h01e;
+
+    // RUN SETTINGS
+    string     test_name;
+    int        seed;
+    real       period_ns;
+    vru_random stimulus;
+    vru_random slave_random;
+    vru_random consumer_random;
+
+    // FAILURES AND PROGRESS
+    int     errors;
+    longint cycle;
+    longint hcycle;
+    longint progress_cycle;
+    longint watchdog_cycles;
+    longint cycle_limit;
+
+    function automatic void fail(string message);
+        errors++;
+        $display("MISMATCH %s: gclk cycle %0d, %0.3f ns: %s", test_name, cycle, $realtime, message);
+        if (errors >= 10) begin
+            $display("BENCH FAIL: %0d mismatches in test %s", errors, test_name);
+            $finish;
+        end
+    endfunction
+
+    function automatic void give_up(string message);
+        $display("MISMATCH %s: gclk cycle %0d: %s", test_name, cycle, message);
+        $display("BENCH FAIL: %s", message);
+        $finish;
+    endfunction
+
+    // CLOCKS
+    int gclk_high_ps;
+    int gclk_low_ps;
+    int hclk_phase_ps;
+
+    task automatic run_gclk();
+        forever begin
+            #(gclk_low_ps / 1000.0) gclk = 1;
+            #(gclk_high_ps / 1000.0) gclk = 0;
+        end
+    endtask
+
+    task automatic run_hclk();
+        #(hclk_phase_ps / 1000.0);
+        forever begin
+            #1.25 hclk = 1;
+            #1.25 hclk = 0;
+        end
+    endtask
+
+    task automatic gclk_cycles(int count);
+        repeat (count) @(posedge gclk);
+    endtask
+
+    task automatic hclk_cycles(int count);
+        repeat (count) @(posedge hclk);
+    endtask
+
+    // DRAW BOOKKEEPING
+    vru_model  model;
+    vru_draw   draws[int];
+    vru_draw   pending[$];         // accepted, no burst seen yet
+    vru_draw   current;            // draw whose bursts are being issued
+    longint    current_next_beat;
+    int        outstanding[$];     // accepted and not yet complete, in doorbell order
+    int        orphans[$];         // taken before an hclk reset, so outside BUSY
+    int        next_draw_id;
+    bit [39:0] region_cursor;
+    bit        maybe_dropped;
+
+    int        accepted_total;
+    int        started_total;
+    int        cancelled_total;
+    int        completed_total;    // draws completed since the start of the run
+    int        done_possible;      // completions since the last hclk reset
+    int        done_uncertain;     // of those, completions close to an hclk reset
+    bit        hreset_window;
+    realtime   greset_fall_time;
+    realtime   last_completion_time;
+
+    bit [1:0]  expect_done;        // 2: either
+    bit        expect_axi_error;
+    bit        expect_refused;
+    bit [1:0]  expect_cancelled;
+    bit [31:0] irq_enable_shadow;
+
+    // AXI READ SLAVE
+    typedef struct {
+        int     serial;
+        int     id;
+        longint beat;
+        int     remaining;
+        longint ready_at;
+        bit     deferred;
+    } burst_t;
+
+    burst_t     bursts[$];
+    bit         id_busy[16];
+    int         burst_serial;
+    bit [255:0] memory[longint];
+    bit [1:0]   beat_response[longint];
+    bit         beat_deferred[longint];
+    longint     beat_handshake[longint];
+
+    int         arready_percent;
+    bit         arready_hold;
+    int         latency_min;
+    int         latency_max;
+    int         order_mode;        // 0 in order, 1 bursts reordered, 2 beats interleaved
+    int         gap_percent;
+    int         beat_spacing;
+    int         active_serial;
+    bit         r_holding;
+    int         r_serial;
+    longint     r_beat;
+    longint     last_present_cycle;
+
+    bit         address_wait;
+    longint     last_address_cycle;
+    bit [68:0]  address_held;
+
+    // STREAMS
+    bit         vd_hold;
+    bit [270:0] vd_held;
+    bit         vd_shown;
+    longint     vd_accepted;       // since the last gclk reset
+    bit         pa_hold;
+    bit [181:0] pa_held;
+    bit         pa_shown;
+    longint     pa_accepted;
+    longint     last_pa_cycle;
+    longint     last_alloc_end;
+    bit         measure_latency;
+    int         latency_worst;
+    int         latency_batches;
+    longint     pa_times[$];
+    realtime    pa_times_ns[$];
+    int         near_full_offsets[8];
+    bit         expect_quiet;
+
+    // CONSUMERS
+    int         ready_mode[2];     // 0 always, 1 random, 2 stall bursts
+    int         ready_percent[2];
+    int         ready_on_min[2];
+    int         ready_on_max[2];
+    int         ready_off_min[2];
+    int         ready_off_max[2];
+    int         ready_left[2];
+    bit         ready_state[2];
+
+    typedef struct {
+        longint due;
+        longint vd_need;
+        int     slots;
+    } release_t;
+
+    release_t   release_queue[$];
+    release_t   release_driven;
+    bit         release_is_extra;
+    int         release_min;
+    int         release_max;
+    bit         release_wait_vd;
+    bit         release_gate;
+    int         release_budget;
+    int         extra_pulses;
+    longint     tail;
+    longint     released;
+
+    bit         probe_armed;
+    int         probe_quiet;
+    int         probes_done;
+    longint     probe_level;       // lowest fill at a stop
+    bit         probe_reported;
+
+    int         greset_cycles;
+    int         hreset_cycles;
+
+    initial begin
+        errors = 0;
+        cycle = 0;
+        hcycle = 0;
+        progress_cycle = 0;
+        watchdog_cycles = 20000;
+        cycle_limit = 600000;
+        model = new();
+        current = null;
+        current_next_beat = 0;
+        next_draw_id = 1;
+        region_cursor = 0;
+        maybe_dropped = 0;
+        accepted_total = 0;
+        started_total = 0;
+        cancelled_total = 0;
+        completed_total = 0;
+        done_possible = 0;
+        done_uncertain = 0;
+        hreset_window = 0;
+        greset_fall_time = -1.0;
+        last_completion_time = -1000.0;
+        expect_done = 0;
+        expect_axi_error = 0;
+        expect_refused = 0;
+        expect_cancelled = 0;
+        irq_enable_shadow = 0;
+        foreach (id_busy[i]) id_busy[i] = 0;
+        burst_serial = 0;
+        arready_percent = 100;
+        arready_hold = 0;
+        latency_min = 40;
+        latency_max = 40;
+        order_mode = 0;
+        gap_percent = 0;
+        beat_spacing = 1;
+        active_serial = -1;
+        r_holding = 0;
+        r_serial = -1;
+        r_beat = 0;
+        last_present_cycle = -100;
+        address_wait = 0;
+        last_address_cycle = 0;
+        address_held = 0;
+        vd_hold = 0;
+        vd_held = 0;
+        vd_shown = 0;
+        vd_accepted = 0;
+        pa_hold = 0;
+        pa_held = 0;
+        pa_shown = 0;
+        pa_accepted = 0;
+        last_pa_cycle = 0;
+        last_alloc_end = 0;
+        measure_latency = 0;
+        latency_worst = 0;
+        latency_batches = 0;
+        foreach (near_full_offsets[i]) near_full_offsets[i] = 0;
+        expect_quiet = 0;
+        foreach (ready_mode[i]) begin
+            ready_mode[i] = 0;
+            ready_percent[i] = 100;
+            ready_on_min[i] = 1;
+            ready_on_max[i] = 1;
+            ready_off_min[i] = 1;
+            ready_off_max[i] = 1;
+            ready_left[i] = 0;
+            ready_state[i] = 0;
+        end
+        release_driven = '{0, 0, 0};
+        release_is_extra = 0;
+        release_min = 1;
+        release_max = 1;
+        release_wait_vd = 0;
+        release_gate = 0;
+        release_budget = 0;
+        extra_pulses = 0;
+        tail = 0;
+        released = 0;
+        probe_armed = 0;
+        probe_quiet = 150;
+        probes_done = 0;
+        probe_level = 0;
+        probe_reported = 0;
+        greset_cycles = 0;
+        hreset_cycles = 0;
+    end
+
+    // ADDRESS CHANNEL
+    function automatic void start_next_draw(longint beat);
+        vru_draw draw;
+        current = null;
+        while (pending.size() > 0) begin
+            draw = pending[0];
+            if (draw.count == 0) begin
+                void'(pending.pop_front());
+                continue;
+            end
+            if (draw.maybe && draw.first_beat() != beat) begin
+                void'(pending.pop_front());
+                drop_outstanding(draw.id);
+                maybe_dropped = 1;
+                continue;
+            end
+            break;
+        end
+        if (pending.size() == 0) begin
+            fail($sformatf("burst at beat %h with no draw queued (a replayed or invented draw)", beat));
+            return;
+        end
+        draw = pending.pop_front();
+        if (draw.maybe && maybe_dropped)
+            fail($sformatf("draw %0d ran after a later-queued draw was discarded by the hclk reset", draw.id));
+        if (!draw.maybe) maybe_dropped = 0;
+        if (draw.first_beat() != beat)
+            fail($sformatf("draw %0d: first burst at beat %h, expected the beat of base %h (beat %h)",
+                           draw.id, beat, draw.base, draw.first_beat()));
+        current = draw;
+        current_next_beat = draw.first_beat();
+        started_total++;
+        model.run_draw(draw);
+    endfunction
+
+    function automatic void accept_address();
+        longint beat = longint'(m_axi_araddr >> 5);
+        int     beats = int'(m_axi_arlen) + 1;
+        burst_t burst;
+
+        if (m_axi_arsize != 3'd5) fail($sformatf("arsize %0d, expected 5", m_axi_arsize));
+        if (m_axi_arburst != 2'd1) fail($sformatf("arburst %0d, expected INCR", m_axi_arburst));
+        if (m_axi_arlock != 1'b0) fail("arlock set");
+        if (m_axi_arcache != 4'b0011) fail($sformatf("arcache %b, expected 0011", m_axi_arcache));
+        if (m_axi_arprot != 3'b000) fail($sformatf("arprot %b, expected 000", m_axi_arprot));
+        if (m_axi_arqos != 4'd0) fail($sformatf("arqos %0d, expected 0", m_axi_arqos));
+        if (beats > 16) fail($sformatf("burst of %0d beats", beats));
+        if (int'(m_axi_araddr[8:5]) + beats > 16)
+            fail($sformatf("burst at %h of %0d beats crosses a 512-byte boundary", m_axi_araddr, beats));
+        if (id_busy[m_axi_arid])
+            fail($sformatf("ID %0d issued again while its burst is outstanding", m_axi_arid));
+
+        if (current == null || current_next_beat > current.last_beat()) start_next_draw(beat);
+        if (current != null) begin
+            if (beat != current_next_beat)
+                fail($sformatf("draw %0d: burst at beat %h, expected beat %h next", current.id, beat, current_next_beat));
+            if (beat + beats - 1 > current.last_beat())
+                fail($sformatf("draw %0d: burst at beat %h of %0d beats runs past the last beat %h",
+                               current.id, beat, beats, current.last_beat()));
+            if (m_axi_araddr[4:0] != 0 && !(beat == current.first_beat() && m_axi_araddr == current.base))
+                fail($sformatf("araddr %h is not the start of a beat", m_axi_araddr));
+            current_next_beat = beat + beats;
+        end
+
+        burst.serial = burst_serial++;
+        burst.id = int'(m_axi_arid);
+        burst.beat = beat;
+        burst.remaining = beats;
+        burst.ready_at = cycle + slave_random.range(latency_min, latency_max);
+        burst.deferred = 0;
+        for (longint b = beat; b < beat + beats; b++) begin
+            if (beat_deferred.exists(b)) burst.deferred = 1;
+        end
+        bursts.push_back(burst);
+        id_busy[m_axi_arid] = 1;
+    endfunction
+
+    function automatic void monitor_address();
+        bit [68:0] fields = {m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_arlock,
+                             m_axi_arcache, m_axi_arprot, m_axi_arqos};
+        if (address_wait && (!m_axi_arvalid || fields != address_held))
+            fail("AR request changed or withdrawn before arready");
+        if (m_axi_arvalid && m_axi_arready) begin
+            accept_address();
+            progress_cycle = cycle;
+            last_address_cycle = cycle;
+        end
+        address_wait = m_axi_arvalid && !m_axi_arready;
+        address_held = fields;
+    endfunction
+
+    // READ DATA CHANNEL
+    function automatic int find_burst(int serial);
+        foreach (bursts[i]) begin
+            if (bursts[i].serial == serial) return i;
+        end
+        return -1;
+    endfunction
+
+    function automatic int pick_burst();
+        int  eligible[$];
+        bit  others = 0;
+        int  index;
+        if (bursts.size() == 0) return -1;
+        if (order_mode == 0) return bursts[0].ready_at <= cycle ? 0 : -1;
+        if (order_mode == 1 && active_serial >= 0) begin
+            index = find_burst(active_serial);
+            if (index >= 0) return index;
+            active_serial = -1;
+        end
+        foreach (bursts[i]) begin
+            if (!bursts[i].deferred) others = 1;
+        end
+        foreach (bursts[i]) begin
+            if (bursts[i].ready_at <= cycle && (!bursts[i].deferred || !others)) eligible.push_back(i);
+        end
+        if (eligible.size() == 0) return -1;
+        index = eligible[slave_random.range(0, eligible.size() - 1)];
+        if (order_mode == 1) active_serial = bursts[index].serial;
+        return index;
+    endfunction
+
+    function automatic void monitor_read_data();
+        int index;
+        if (!(m_axi_rvalid && m_axi_rready)) return;
+        progress_cycle = cycle;
+        r_holding = 0;
+        beat_handshake[r_beat] = cycle;
+        index = find_burst(r_serial);
+        if (index < 0) return;
+        bursts[index].beat++;
+        bursts[index].remaining--;
+        if (bursts[index].remaining == 0) begin
+            id_busy[bursts[index].id] = 0;
+            if (active_serial == bursts[index].serial) active_serial = -1;
+            bursts.delete(index);
+        end
+    endfunction
+
+    function automatic void drive_slave();
+        int index;
+        m_axi_arready <= !arready_hold && slave_random.chance(arready_percent);
+        if (r_holding) return;
+        m_axi_rvalid <= 1'b0;
+        if (cycle < last_present_cycle + beat_spacing) return;
+        if (gap_percent > 0 && slave_random.chance(gap_percent)) return;
+        index = pick_burst();
+        if (index < 0) return;
+        r_beat = bursts[index].beat;
+        r_serial = bursts[index].serial;
+        r_holding = 1;
+        last_present_cycle = cycle;
+        if (!memory.exists(r_beat)) fail($sformatf("read of beat %h, which no draw holds", r_beat));
+        m_axi_rvalid <= 1'b1;
+        m_axi_rid <= 4'(bursts[index].id);
+        m_axi_rdata <= memory.exists(r_beat) ? memory[r_beat] : {8{slave_random.next()}};
+        m_axi_rresp <= beat_response.exists(r_beat) ? beat_response[r_beat] : 2'b00;
+        m_axi_rlast <= bursts[index].remaining == 1;
+    endfunction
+
+    // COMPLETION
+    function automatic void drop_outstanding(int id);
+        foreach (orphans[i]) begin
+            if (orphans[i] == id) begin
+                orphans.delete(i);
+                return;
+            end
+        end
+        foreach (outstanding[i]) begin
+            if (outstanding[i] == id) begin
+                outstanding.delete(i);
+                return;
+            end
+        end
+    endfunction
+
+    function automatic void count_completion(int id);
+        completed_total++;
+        done_possible++;
+        if (hreset_window) done_uncertain++;
+        expect_done = (expect_done == 2) ? 2'd2 : 2'd1;
+        if (draws[id].failing_beat() >= 0) expect_axi_error = 1;
+        last_completion_time = $realtime;
+    endfunction
+
+    // Zero-count draws complete in turn, as soon as every earlier draw has
+    function automatic void settle_zero_draws();
+        while (outstanding.size() > 0 && draws[outstanding[0]].count == 0) begin
+            count_completion(outstanding[0]);
+            void'(outstanding.pop_front());
+        end
+    endfunction
+
+    function automatic void complete_draw(int id);
+        foreach (orphans[i]) begin
+            if (orphans[i] == id) begin
+                if (i != 0) fail($sformatf("draw %0d completed ahead of draw %0d", id, orphans[0]));
+                orphans.delete(i);
+                count_completion(id);
+                return;
+            end
+        end
+        settle_zero_draws();
+        if (outstanding.size() == 0 || outstanding[0] != id) begin
+            fail($sformatf("draw %0d completed out of doorbell order", id));
+            drop_outstanding(id);
+        end else begin
+            void'(outstanding.pop_front());
+        end
+        count_completion(id);
+        settle_zero_draws();
+    endfunction
+
+    // VERTEX DISPATCH STREAM
+    function automatic void check_vd();
+        vd_beat_t expected;
+        if (model.vd_expect.size() == 0) begin
+            fail($sformatf("vd beat with none expected: slot %0d count %0d last %0d", vd_slot, vd_count, vd_last));
+            return;
+        end
+        expected = model.vd_expect.pop_front();
+        if (vd_slot !== expected.slot || vd_count !== expected.count || vd_last !== expected.last ||
+            vd_data !== expected.data) begin
+            string lanes = "";
+            for (int lane = 0; lane < 8; lane++)
+                lanes = {lanes, $sformatf(" %h/%h", vd_data[32*lane +: 32], expected.data[32*lane +: 32])};
+            fail($sformatf("draw %0d vd beat %0d: slot %0d count %0d last %0d, expected slot %0d count %0d last %0d; lanes seen/expected%s",
+                           expected.draw, vd_accepted, vd_slot, vd_count, vd_last, expected.slot, expected.count,
+                           expected.last, lanes));
+        end
+        vd_accepted++;
+    endfunction
+
+    function automatic void monitor_vd();
+        bit [270:0] fields = {vd_slot, vd_count, vd_last, vd_data};
+        if (vd_hold && (!vd_valid || fields != vd_held)) fail("vd beat changed or withdrawn before vd_ready");
+        if (vd_valid && !vd_shown && model.vd_expect.size() > 0) begin
+            vd_shown = 1;
+            if (model.vd_expect[0].row_end - tail > WINDOW_SLOTS)
+                fail($sformatf("vd beat for slots up to %0d while the oldest slot in use is %0d: window over-allocated",
+                               model.vd_expect[0].row_end, tail));
+        end
+        if (vd_valid && vd_ready) begin
+            check_vd();
+            vd_shown = 0;
+            progress_cycle = cycle;
+        end
+        vd_hold = vd_valid && !vd_ready;
+        vd_held = fields;
+    endfunction
+
+    // PRIMITIVE ASSEMBLY STREAM
+    function automatic void show_pa();
+        pa_beat_t expected = model.pa_expect[0];
+        longint   latest = -1;
+        pa_shown = 1;
+        if (expected.alloc_end - tail > WINDOW_SLOTS)
+            fail($sformatf("draw %0d batch %0d allocated up to slot %0d with tail at %0d: window over-allocated",
+                           expected.draw, expected.batch, expected.alloc_end, tail));
+        if (pa_accepted + 1 - released > 256)
+            fail($sformatf("%0d batches allocated and not released", pa_accepted + 1 - released));
+        if (expected.last && expected.alloc_end - tail >= WINDOW_SLOTS - 48)
+            near_full_offsets[expected.end_offset]++;
+        if (!(measure_latency && expected.measure)) return;
+        for (longint b = expected.first_beat; b <= expected.last_beat; b++) begin
+            if (!beat_handshake.exists(b)) begin
+                fail($sformatf("draw %0d batch %0d shown before beat %h arrived", expected.draw, expected.batch, b));
+                return;
+            end
+            if (beat_handshake[b] > latest) latest = beat_handshake[b];
+        end
+        latency_batches++;
+        if (int'(cycle - latest) > latency_worst) latency_worst = int'(cycle - latest);
+    endfunction
+
+    function automatic void check_pa();
+        pa_beat_t expected;
+        release_t entry;
+        if (model.pa_expect.size() == 0) begin
+            fail($sformatf("pa beat with none expected: count %0d last %0d", pa_count, pa_last));
+            return;
+        end
+        expected = model.pa_expect.pop_front();
+        if (pa_data !== expected.data || pa_count !== expected.count || pa_last !== expected.last) begin
+            string lanes = "";
+            for (int lane = 0; lane < 16; lane++)
+                lanes = {lanes, $sformatf(" %h/%h", pa_data[11*lane +: 11], expected.data[11*lane +: 11])};
+            fail($sformatf("draw %0d batch %0d: count %0d last %0d, expected count %0d last %0d; lanes seen/expected%s",
+                           expected.draw, expected.batch, pa_count, pa_last, expected.count, expected.last, lanes));
+        end
+        pa_accepted++;
+        last_pa_cycle = cycle;
+        last_alloc_end = expected.alloc_end;
+        pa_times.push_back(cycle);
+        pa_times_ns.push_back($realtime);
+        entry.due = cycle + consumer_random.range(release_min, release_max) - 1;
+        entry.vd_need = expected.vd_need;
+        entry.slots = expected.release_slots;
+        release_queue.push_back(entry);
+        if (expected.last) complete_draw(expected.draw);
+    endfunction
+
+    function automatic void monitor_pa();
+        bit [181:0] fields = {pa_count, pa_last, pa_data};
+        if (pa_hold && (!pa_valid || fields != pa_held)) fail("pa beat changed or withdrawn before pa_ready");
+        if (pa_valid && !pa_shown && model.pa_expect.size() > 0) show_pa();
+        if (pa_valid && pa_ready) begin
+            check_pa();
+            pa_shown = 0;
+            progress_cycle = cycle;
+        end
+        pa_hold = pa_valid && !pa_ready;
+        pa_held = fields;
+    endfunction
+
+    // CONSUMERS
+    function automatic bit next_ready(int which);
+        if (ready_mode[which] == 0) return 1;
+        if (ready_mode[which] == 1) return consumer_random.chance(ready_percent[which]);
+        if (ready_left[which] <= 0) begin
+            ready_state[which] = !ready_state[which];
+            ready_left[which] = ready_state[which] ? consumer_random.range(ready_on_min[which], ready_on_max[which])
+                                                   : consumer_random.range(ready_off_min[which], ready_off_max[which]);
+        end
+        ready_left[which]--;
+        return ready_state[which];
+    endfunction
+
+    // A pulse driven at one edge is seen by the unit at the next, so tail moves then
+    function automatic void account_release();
+        if (!pa_release) return;
+        progress_cycle = cycle;
+        if (release_is_extra) return;
+        tail += release_driven.slots;
+        released++;
+    endfunction
+
+    function automatic void drive_release();
+        bit allowed = !release_gate || release_budget > 0;
+        release_is_extra = 0;
+        if (release_queue.size() > 0 && allowed && release_queue[0].due <= cycle &&
+            (!release_wait_vd || vd_accepted >= release_queue[0].vd_need)) begin
+            release_driven = release_queue.pop_front();
+            if (release_gate) release_budget--;
+            pa_release <= 1'b1;
+        end else if (extra_pulses > 0 && release_queue.size() == 0 && released == pa_accepted) begin
+            extra_pulses--;
+            release_is_extra = 1;
+            pa_release <= 1'b1;
+        end else begin
+            pa_release <= 1'b0;
+        end
+    endfunction
+
+    // The unit must have filled the window before it stops for credit. The
+    // next batch needs 16 slots, or 24 when it holds its draw's last index.
+    function automatic void probe_window();
+        bit     next_last;
+        longint level;
+        int     batches;
+        bit     known = 0;
+        if (!(probe_armed && release_gate && release_budget == 0)) return;
+        if (cycle - last_pa_cycle < probe_quiet || cycle - progress_cycle < probe_quiet) return;
+        if (model.pa_expect.size() > 0) begin
+            next_last = model.pa_expect[0].last;
+            known = 1;
+        end else begin
+            foreach (pending[i]) begin
+                if (!known && pending[i].count > 0) begin
+                    next_last = pending[i].count <= 16;
+                    known = 1;
+                end
+            end
+        end
+        if (!known) return;
+        level = last_alloc_end - tail;
+        batches = int'(pa_accepted - released);
+        if (level + (next_last ? 24 : 16) <= WINDOW_SLOTS && batches < 256 && !probe_reported) begin
+            fail($sformatf("unit stopped with %0d slots and %0d batches in use, room for the next %0s batch", level,
+                           batches, next_last ? "last" : "non-last"));
+            probe_reported = 1;
+        end
+        if (level < probe_level) probe_level = level;
+        probes_done++;
+        release_budget = consumer_random.range(1, 4);
+    endfunction
+
+    function automatic bit work_outstanding();
+        return pending.size() > 0 || model.vd_expect.size() > 0 || model.pa_expect.size() > 0 ||
+               bursts.size() > 0 || release_queue.size() > 0 || current_next_beat <= (current == null ? -1 : current.last_beat());
+    endfunction
+
+    // GCLK RESET
+    function automatic void flush_gclk();
+        if (outstanding.size() > 0) begin
+            bit only_zero = 1;
+            foreach (outstanding[i]) begin
+                if (draws[outstanding[i]].count > 0) only_zero = 0;
+            end
+            expect_cancelled = (only_zero || $realtime - last_doorbell_time < 6.0) ? 2'd2 : 2'd1;
+            cancelled_total += outstanding.size();
+        end else if ($realtime - last_completion_time < 40.0) begin
+            expect_cancelled = 2;
+        end
+        outstanding.delete();
+        orphans.delete();
+        pending.delete();
+        current = null;
+        current_next_beat = 0;
+        model.reset();
+        bursts.delete();
+        foreach (id_busy[i]) id_busy[i] = 0;
+        r_holding = 0;
+        active_serial = -1;
+        release_queue.delete();
+        release_budget = 0;
+        tail = 0;
+        released = 0;
+        vd_accepted = 0;
+        pa_accepted = 0;
+        last_alloc_end = 0;
+        address_wait = 0;
+        vd_hold = 0;
+        pa_hold = 0;
+        vd_shown = 0;
+        pa_shown = 0;
+    endfunction
+
+    always @(posedge gclk) begin
+        cycle++;
+        if (cycle > cycle_limit) give_up($sformatf("run passed its limit of %0d gclk cycles", cycle_limit));
+        if (!grst_n) begin
+            greset_cycles++;
+            if (greset_cycles == 1) flush_gclk();
+            if (greset_cycles >= 3 && (m_axi_arvalid || m_axi_rready || vd_valid || pa_valid))
+                fail($sformatf("gclk port active in reset: arvalid %0d rready %0d vd_valid %0d pa_valid %0d",
+                               m_axi_arvalid, m_axi_rready, vd_valid, pa_valid));
+            m_axi_arready <= 1'b0;
+            m_axi_rvalid <= 1'b0;
+            pa_release <= 1'b0;
+            release_is_extra = 0;
+            vd_ready <= next_ready(0);
+            pa_ready <= next_ready(1);
+            progress_cycle = cycle;
+        end else begin
+            greset_cycles = 0;
+            if (expect_quiet && (m_axi_arvalid || vd_valid || pa_valid))
+                fail($sformatf("activity with no draw: arvalid %0d vd_valid %0d pa_valid %0d", m_axi_arvalid, vd_valid, pa_valid));
+            monitor_address();
+            monitor_read_data();
+            monitor_vd();
+            monitor_pa();
+            account_release();
+            probe_window();
+            drive_slave();
+            drive_release();
+            vd_ready <= next_ready(0);
+            pa_ready <= next_ready(1);
+            if (work_outstanding() && cycle - progress_cycle > watchdog_cycles)
+                give_up($sformatf("no progress for %0d gclk cycles: %0d draws queued, %0d vd and %0d pa beats expected, %0d bursts open, %0d releases waiting",
+                                  watchdog_cycles, pending.size(), model.vd_expect.size(), model.pa_expect.size(),
+                                  bursts.size(), release_queue.size()));
+        end
+    end
+
+    always @(posedge hclk) begin
+        hcycle++;
+        if (!hrst_n) begin
+            hreset_cycles++;
+            if (hreset_cycles >= 3 && !ahb_hreadyout) fail("hreadyout low while the hclk domain is in reset");
+            if (hreset_cycles >= 3 && irq) fail("irq high while the hclk domain is in reset");
+        end else begin
+            hreset_cycles = 0;
+        end
+    end
+
+    // AHB-LITE MASTER
+    typedef struct {
+        bit        write;
+        bit [11:0] address;
+        bit [31:0] data;
+        bit [2:0]  size;
+        bit [1:0]  trans;
+        bit        select;
+        bit        must_pass;
+        bit        compare;
+        bit [31:0] expected;
+        bit [31:0] mask;
+    } ahb_op_t;
+
+    typedef struct {
+        bit        error;
+        bit [31:0] data;
+        bit        in_greset;
+        realtime   address_time;
+    } ahb_result_t;
+
+    ahb_op_t     ahb_ops[$];
+    ahb_result_t ahb_results[$];
+
+    // The master sets its outputs with blocking writes 0.1 ns after the edge.
+    // With nonblocking writes from this process, the 5.046 release of Verilator
+    // did not re-evaluate the slave's address decode, so transfers were seen a
+    // cycle late.
+    localparam real AHB_DRIVE_NS = 0.1;
+
+    assign ahb_hready = ahb_hreadyout;
+
+    initial begin
+        ahb_hsel = 0;
+        ahb_haddr = 0;
+        ahb_htrans = 0;
+        ahb_hwrite = 0;
+        ahb_hsize = 3'd2;
+        ahb_hburst = 0;
+        ahb_hprot = 4'b0011;
+        ahb_hwdata = 0;
+    end
+
+    function automatic void add_op(bit write, bit [11:0] address, bit [31:0] data,
+                                   bit [2:0] size = 3'd2, bit [1:0] trans = 2'b10, bit select = 1);
+        ahb_op_t op;
+        op.write = write;
+        op.address = address;
+        op.data = data;
+        op.size = size;
+        op.trans = trans;
+        op.select = select;
+        op.must_pass = 0;
+        op.compare = 0;
+        op.expected = 0;
+        op.mask = 0;
+        ahb_ops.push_back(op);
+    endfunction
+
+    function automatic void drive_address(ahb_op_t op);
+        ahb_hsel = op.select;
+        ahb_haddr = op.address;
+        ahb_htrans = op.trans;
+        ahb_hwrite = op.write;
+        ahb_hsize = op.size;
+        ahb_hburst = 3'd0;
+        ahb_hprot = 4'b0011;
+    endfunction
+
+    function automatic void drive_idle();
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+    endfunction
+
+    // Callers queue transfers in ahb_ops and wait here, so that the engine
+    // below is elaborated once rather than inlined at every call.
+    int ahb_requests = 0;
+    int ahb_served = 0;
+
+    task automatic ahb_run();
+        ahb_requests++;
+        wait (ahb_served == ahb_requests);
+    endtask
+
+    initial begin
+        forever begin
+            wait (ahb_served != ahb_requests);
+            ahb_execute();
+            ahb_served++;
+        end
+    end
+
+    // Runs ahb_ops back to back, each address phase overlapping the previous data phase
+    task automatic ahb_execute();
+        ahb_results.delete();
+        @(posedge hclk);
+        #(AHB_DRIVE_NS);
+        drive_address(ahb_ops[0]);
+        @(posedge hclk);
+        for (int i = 0; i < ahb_ops.size(); i++) begin
+            ahb_result_t result;
+            int waits = 0;
+            bit active = ahb_ops[i].select && ahb_ops[i].trans[1];
+            result.address_time = $realtime;
+            result.in_greset = !grst_n;
+            #(AHB_DRIVE_NS);
+            ahb_hwdata = ahb_ops[i].write ? ahb_ops[i].data : stimulus.next();
+            if (i + 1 < ahb_ops.size()) drive_address(ahb_ops[i + 1]);
+            else drive_idle();
+            forever begin
+                @(posedge hclk);
+                if (ahb_hreadyout) break;
+                if (!ahb_hresp) fail($sformatf("AHB wait state without ERROR at %h", ahb_ops[i].address));
+                waits++;
+                if (waits > 1) give_up($sformatf("AHB transfer at %h held for more than one wait state", ahb_ops[i].address));
+            end
+            result.error = ahb_hresp;
+            result.data = ahb_hrdata;
+            if (ahb_hresp && waits == 0)
+                fail($sformatf("AHB ERROR at %h without its first cycle (hreadyout low)", ahb_ops[i].address));
+            if (!ahb_hresp && waits > 0)
+                fail($sformatf("AHB wait state at %h ended with OKAY instead of the second ERROR cycle", ahb_ops[i].address));
+            if (!active && (ahb_hresp || waits > 0))
+                fail($sformatf("AHB IDLE, BUSY or unselected transfer at %h not given OKAY", ahb_ops[i].address));
+            if (ahb_ops[i].must_pass && ahb_hresp)
+                fail($sformatf("%s of register %h refused", ahb_ops[i].write ? "write" : "read", ahb_ops[i].address));
+            if (ahb_ops[i].compare && (ahb_hrdata & ahb_ops[i].mask) != (ahb_ops[i].expected & ahb_ops[i].mask))
+                fail($sformatf("register %h reads %h, expected %h (mask %h)", ahb_ops[i].address, ahb_hrdata,
+                               ahb_ops[i].expected, ahb_ops[i].mask));
+            ahb_results.push_back(result);
+        end
+        ahb_ops.delete();
+    endtask
+
+    task automatic write_register(bit [11:0] address, bit [31:0] data);
+        add_op(1, address, data);
+        ahb_ops[ahb_ops.size() - 1].must_pass = 1;
+        ahb_run();
+        if (address == REG_IRQ_ENABLE) irq_enable_shadow = data & 32'h1e;
+    endtask
+
+    task automatic read_register(bit [11:0] address, output bit [31:0] data);
+        add_op(0, address, 0);
+        ahb_ops[ahb_ops.size() - 1].must_pass = 1;
+        ahb_run();
+        data = ahb_results[0].data;
+    endtask
+
+    task automatic expect_register(bit [11:0] address, bit [31:0] value, bit [31:0] mask = 32'hffff_ffff);
+        add_op(0, address, 0);
+        ahb_ops[ahb_ops.size() - 1].must_pass = 1;
+        ahb_ops[ahb_ops.size() - 1].compare = 1;
+        ahb_ops[ahb_ops.size() - 1].expected = value;
+        ahb_ops[ahb_ops.size() - 1].mask = mask;
+        ahb_run();
+    endtask
+
+    // DRAWS
+    bit [39:0] shadow_base;
+    bit [31:0] shadow_count;
+    bit [31:0] shadow_config;
+    bit        shadow_valid;
+    bit        allow_full;
+    realtime   last_doorbell_time;
+
+    initial begin
+        shadow_valid = 0;
+        allow_full = 0;
+        last_doorbell_time = -1000.0;
+    end
+
+    function automatic vru_draw make_draw(int kind, int unsigned count, int offset = 0, bit restart = 0);
+        vru_draw   draw;
+        int        size = kind == 0 ? 1 : (kind == 1 ? 2 : 4);
+        bit [39:0] base = region_cursor + 40'(offset);
+        draw = new(next_draw_id, base, count, kind, restart);
+        draws[next_draw_id] = draw;
+        next_draw_id++;
+        region_cursor = ((base + 40'(count * size) + 40'd1023) & ~40'h1ff) + 40'(512 * stimulus.range(0, 2));
+        return draw;
+    endfunction
+
+    function automatic void load_draw(vru_draw draw);
+        if (draw.count == 0 || draw.refused()) return;
+        for (longint beat = draw.first_beat(); beat <= draw.last_beat(); beat++) begin
+            memory[beat] = {stimulus.next(), stimulus.next(), stimulus.next(), stimulus.next(),
+                            stimulus.next(), stimulus.next(), stimulus.next(), stimulus.next()};
+            beat_response.delete(beat);
+            beat_deferred.delete(beat);
+            beat_handshake.delete(beat);
+        end
+        for (int unsigned index = 0; index < draw.count; index++) begin
+            bit [39:0] address = draw.base + 40'(index * draw.size());
+            for (int k = 0; k < draw.size(); k++)
+                memory[longint'(address >> 5)][8 * (int'(address[4:0]) + k) +: 8] = draw.values[index][8 * k +: 8];
+        end
+        foreach (draw.response[beat]) beat_response[beat] = draw.response[beat];
+        foreach (draw.deferred[beat]) beat_deferred[beat] = 1;
+    endfunction
+
+    task automatic read_status(output bit [31:0] status);
+        read_register(REG_STATUS, status);
+    endtask
+
+    // Waits until fewer than four draws are open, so that a doorbell never meets a full queue
+    task automatic wait_for_room();
+        int polls = 0;
+        bit [31:0] status;
+        while (outstanding.size() > 3) begin
+            hclk_cycles(8);
+            polls++;
+            if (polls % 64 == 0) begin
+                read_status(status);
+                if (!status[0]) finish_outstanding("room");
+            end
+            if (polls > 20000) give_up("timed out waiting for the draw queue to drain");
+        end
+    endtask
+
+    function automatic void finish_outstanding(string where);
+        settle_zero_draws();
+        if (outstanding.size() > 0)
+            fail($sformatf("BUSY clear (%s) while draw %0d is incomplete", where, outstanding[0]));
+        outstanding.delete();
+    endfunction
+
+    // SEQUENCE SERVER
+    // The longer sequences run in one process of their own for the same reason.
+    localparam int SERVICE_RING = 0;
+    localparam int SERVICE_WAIT_IDLE = 1;
+    localparam int SERVICE_CHECK_STATUS = 2;
+    localparam int SERVICE_SETTLE = 3;
+    localparam int SERVICE_NEW_DRAW = 4;
+    localparam int SERVICE_FILL = 5;
+    localparam int SERVICE_LOAD = 6;
+    localparam int SERVICE_MESH = 7;
+
+    localparam int PATTERN_MESH = 0;
+    localparam int PATTERN_POOL = 1;
+    localparam int PATTERN_UNIQUE = 2;
+    localparam int PATTERN_DISTINCT = 3;
+
+    int      service_requests = 0;
+    int      service_served = 0;
+    int      service_code;
+    vru_draw service_draw;
+    bit      service_flag;
+    bit      service_accepted;
+    int      service_limit;
+    string   service_where;
+    int      service_kind;
+    int      service_count;
+    int      service_offset;
+    int      service_pattern;
+    int      service_first;
+    int      service_second;
+
+    task automatic call_service(int code);
+        service_code = code;
+        service_requests++;
+        wait (service_served == service_requests);
+    endtask
+
+    task automatic ring(vru_draw draw, output bit accepted, input bit room = 1);
+        service_draw = draw;
+        service_flag = room;
+        call_service(SERVICE_RING);
+        accepted = service_accepted;
+    endtask
+
+    task automatic wait_idle(int limit = 200000);
+        service_limit = limit;
+        call_service(SERVICE_WAIT_IDLE);
+    endtask
+
+    task automatic check_status(string where, bit clear = 1);
+        service_where = where;
+        service_flag = clear;
+        call_service(SERVICE_CHECK_STATUS);
+    endtask
+
+    task automatic settle_orphans();
+        call_service(SERVICE_SETTLE);
+    endtask
+
+    task automatic new_draw(output vru_draw draw, input int kind, input int unsigned count, input int offset = 0,
+                            input bit restart = 0);
+        service_kind = kind;
+        service_count = count;
+        service_offset = offset;
+        service_flag = restart;
+        call_service(SERVICE_NEW_DRAW);
+        draw = service_draw;
+    endtask
+
+    task automatic fill(vru_draw draw, int pattern, int first = 0, int second = 0);
+        service_draw = draw;
+        service_pattern = pattern;
+        service_first = first;
+        service_second = second;
+        call_service(SERVICE_FILL);
+    endtask
+
+    task automatic load(vru_draw draw);
+        service_draw = draw;
+        call_service(SERVICE_LOAD);
+    endtask
+
+    task automatic fill_draw(vru_draw draw, int pattern, int first, int second);
+        case (pattern)
+            PATTERN_MESH: fill_mesh(stimulus, draw, first);
+            PATTERN_POOL: fill_pool(stimulus, draw, first, second);
+            PATTERN_UNIQUE: fill_unique(stimulus, draw);
+            default: fill_distinct(stimulus, draw, first, second);
+        endcase
+    endtask
+
+    initial begin
+        forever begin
+            wait (service_served != service_requests);
+            case (service_code)
+                SERVICE_RING: ring_draw(service_draw, service_accepted, service_flag);
+                SERVICE_WAIT_IDLE: wait_idle_sequence(service_limit);
+                SERVICE_CHECK_STATUS: check_status_sequence(service_where, service_flag);
+                SERVICE_SETTLE: settle_orphans_sequence();
+                SERVICE_NEW_DRAW: service_draw = make_draw(service_kind, service_count, service_offset, service_flag);
+                SERVICE_FILL: fill_draw(service_draw, service_pattern, service_first, service_second);
+                SERVICE_MESH: begin
+                    service_draw = make_draw(service_kind, service_count, service_offset, service_flag);
+                    fill_mesh(stimulus, service_draw, service_first);
+                    load_draw(service_draw);
+                end
+                default: load_draw(service_draw);
+            endcase
+            service_served++;
+        end
+    end
+
+    task automatic ring_draw(vru_draw draw, output bit accepted, input bit room);
+        ahb_result_t result;
+        if (room) wait_for_room();
+        if (!shadow_valid || draw.base[31:0] != shadow_base[31:0]) add_op(1, REG_BASE_LO, draw.base[31:0]);
+        if (!shadow_valid || draw.base[39:32] != shadow_base[39:32]) add_op(1, REG_BASE_HI, {24'd0, draw.base[39:32]});
+        if (!shadow_valid || draw.count != shadow_count) add_op(1, REG_COUNT, draw.count);
+        if (!shadow_valid || {draw.restart_enable, 6'd0, 2'(draw.kind)} != shadow_config[8:0])
+            add_op(1, REG_CONFIG, {23'd0, draw.restart_enable, 6'd0, 2'(draw.kind)});
+        add_op(1, REG_DOORBELL, stimulus.next());
+        ahb_run();
+        shadow_base = draw.base;
+        shadow_count = draw.count;
+        shadow_config = {23'd0, draw.restart_enable, 6'd0, 2'(draw.kind)};
+        shadow_valid = 1;
+        for (int i = 0; i + 1 < ahb_results.size(); i++) begin
+            if (ahb_results[i].error) fail("draw register write refused");
+        end
+        result = ahb_results[ahb_results.size() - 1];
+        judge_doorbell(draw, result, accepted);
+    endtask
+
+    function automatic void judge_doorbell(vru_draw draw, ahb_result_t result, output bit accepted);
+        accepted = !result.error;
+        if (result.error) begin
+            if (!draw.refused() && !result.in_greset && !allow_full)
+                fail($sformatf("doorbell for draw %0d refused (base %h, count %0d, type %0d)", draw.id, draw.base,
+                               draw.count, draw.kind));
+            expect_refused = 1;
+            return;
+        end
+        if (draw.refused())
+            fail($sformatf("draw %0d accepted with base %h and index type %0d", draw.id, draw.base, draw.kind));
+        if (result.in_greset) fail($sformatf("draw %0d accepted while the gclk domain is in reset", draw.id));
+        accepted_total++;
+        last_doorbell_time = $realtime;
+        if (greset_fall_time >= result.address_time) begin
+            cancelled_total++;
+            expect_cancelled = 1;
+            return;
+        end
+        pending.push_back(draw);
+        outstanding.push_back(draw.id);
+        progress_cycle = cycle;
+        settle_zero_draws();
+    endfunction
+
+    task automatic ring_all(vru_draw list[$]);
+        bit accepted;
+        foreach (list[i]) ring(list[i], accepted);
+    endtask
+
+    // Polls until BUSY is clear and both streams have drained
+    task automatic wait_idle_sequence(int limit);
+        bit [31:0] status;
+        int polls = 0;
+        forever begin
+            read_status(status);
+            if (!status[0]) break;
+            hclk_cycles(6);
+            polls++;
+            if (polls * 8 > limit) give_up($sformatf("timed out waiting for BUSY to clear (STATUS %h)", status));
+        end
+        finish_outstanding("STATUS");
+        polls = 0;
+        while (model.vd_expect.size() > 0 || model.pa_expect.size() > 0 || bursts.size() > 0) begin
+            hclk_cycles(8);
+            polls++;
+            if (polls * 8 > limit)
+                give_up($sformatf("timed out with %0d vd and %0d pa beats still expected", model.vd_expect.size(),
+                                  model.pa_expect.size()));
+        end
+        while (pending.size() > 0 && pending[0].count == 0) void'(pending.pop_front());
+    endtask
+
+    task automatic wait_irq(int limit = 200000);
+        int waits = 0;
+        while (!irq) begin
+            @(posedge hclk);
+            waits++;
+            if (waits > limit) give_up("timed out waiting for irq");
+        end
+    endtask
+
+    task automatic wait_released(int limit = 200000);
+        int waits = 0;
+        while (release_queue.size() > 0 || released != pa_accepted) begin
+            hclk_cycles(4);
+            waits++;
+            if (waits * 4 > limit) give_up("timed out waiting for releases");
+        end
+    endtask
+
+    // Compares STATUS, DONE_COUNT and irq with the draws seen, then clears the sticky bits
+    task automatic check_status_sequence(string where, bit clear);
+        bit [31:0] status;
+        bit [31:0] done_count;
+        bit [31:0] enable;
+        $display("NOTE %0.1f ns: checking status after %s", $realtime, where);
+        read_status(status);
+        read_register(REG_DONE_COUNT, done_count);
+        read_register(REG_IRQ_ENABLE, enable);
+        if (status[0]) fail($sformatf("%s: BUSY set at idle (STATUS %h)", where, status));
+        if (status[10:8] != 0) fail($sformatf("%s: QUEUED %0d at idle", where, status[10:8]));
+        if (status[31:11] != 0 || status[7:5] != 0) fail($sformatf("%s: reserved STATUS bits set (%h)", where, status));
+        if (done_uncertain == 0) begin
+            if (done_count[15:0] != 16'(done_possible))
+                fail($sformatf("%s: DONE_COUNT %0d, expected %0d", where, done_count[15:0], done_possible));
+        end else if (int'(done_count[15:0]) > done_possible || int'(done_count[15:0]) < done_possible - done_uncertain) begin
+            fail($sformatf("%s: DONE_COUNT %0d, expected %0d to %0d", where, done_count[15:0],
+                           done_possible - done_uncertain, done_possible));
+        end
+        if (done_count[31:16] != 0) fail($sformatf("%s: reserved DONE_COUNT bits set (%h)", where, done_count));
+        if (expect_done == 2) begin
+            if (status[1] != (done_count[15:0] != 0))
+                fail($sformatf("%s: DONE %0d with DONE_COUNT %0d after an hclk reset", where, status[1], done_count[15:0]));
+        end else if (status[1] != expect_done[0]) begin
+            fail($sformatf("%s: DONE %0d, expected %0d", where, status[1], expect_done[0]));
+        end
+        if (status[2] != expect_axi_error) fail($sformatf("%s: AXI_ERROR %0d, expected %0d", where, status[2], expect_axi_error));
+        if (status[3] != expect_refused) fail($sformatf("%s: REFUSED %0d, expected %0d", where, status[3], expect_refused));
+        if (expect_cancelled != 2 && status[4] != expect_cancelled[0])
+            fail($sformatf("%s: CANCELLED %0d, expected %0d", where, status[4], expect_cancelled[0]));
+        if (enable != irq_enable_shadow) fail($sformatf("%s: IRQ_ENABLE %h, expected %h", where, enable, irq_enable_shadow));
+        hclk_cycles(2);
+        if (irq != |(status[4:1] & enable[4:1]))
+            fail($sformatf("%s: irq %0d with STATUS %h and IRQ_ENABLE %h", where, irq, status, enable));
+        if (!clear) return;
+        write_register(REG_STATUS, STATUS_STICKY);
+        expect_done = 0;
+        expect_axi_error = 0;
+        expect_refused = 0;
+        expect_cancelled = 0;
+        done_uncertain = 0;
+        read_status(status);
+        if (status[4:1] != 0) fail($sformatf("%s: sticky bits %b remain after a write of ones", where, status[4:1]));
+        hclk_cycles(2);
+        if (irq) fail($sformatf("%s: irq still high after STATUS was cleared", where));
+    endtask
+
+    // SETTINGS
+    task automatic set_slave(int ready, int lat_low, int lat_high, int order, int gaps, int spacing);
+        arready_percent = ready;
+        latency_min = lat_low;
+        latency_max = lat_high;
+        order_mode = order;
+        gap_percent = gaps;
+        beat_spacing = spacing;
+    endtask
+
+    task automatic set_ready(int which, int mode, int percent = 100, int on_min = 1, int on_max = 1,
+                             int off_min = 1, int off_max = 1);
+        ready_mode[which] = mode;
+        ready_percent[which] = percent;
+        ready_on_min[which] = on_min;
+        ready_on_max[which] = on_max;
+        ready_off_min[which] = off_min;
+        ready_off_max[which] = off_max;
+        ready_left[which] = 0;
+    endtask
+
+    task automatic set_release(int low, int high, bit wait_vd = 0);
+        release_min = low;
+        release_max = high;
+        release_wait_vd = wait_vd;
+    endtask
+
+    // RESETS
+    task automatic apply_reset(bit gclk_domain, bit hclk_domain, real length_ns, int jitter_ps = 2000);
+        #(stimulus.range(0, jitter_ps) / 1000.0);
+        if (gclk_domain) begin
+            grst_n = 0;
+            greset_fall_time = $realtime;
+        end
+        if (hclk_domain) begin_hreset();
+        #(length_ns);
+        if (gclk_domain) grst_n = 1;
+        if (hclk_domain) end_hreset();
+    endtask
+
+    task automatic begin_hreset();
+        hrst_n = 0;
+        hreset_begin();
+    endtask
+
+    // Completions close to the release may or may not reach DONE_COUNT
+    task automatic end_hreset();
+        hrst_n = 1;
+        fork
+            begin
+                hclk_cycles(5);
+                hreset_window = 0;
+            end
+        join_none
+    endtask
+
+    function automatic void hreset_begin();
+        foreach (pending[i]) pending[i].maybe = 1;
+        done_possible = 0;
+        done_uncertain = 0;
+        hreset_window = 1;
+        expect_done = 2;
+        expect_axi_error = 0;
+        expect_refused = 0;
+        expect_cancelled = 0;
+        irq_enable_shadow = 0;
+        shadow_valid = 0;
+        foreach (outstanding[i]) orphans.push_back(outstanding[i]);
+        outstanding.delete();
+    endfunction
+
+    // FIGURES
+    task automatic report_throughput(string where);
+        int  total = pa_times.size();
+        int  first = 512;
+        int  last = total - 512;
+        real rate;
+        if (last - first < 256) begin
+            fail($sformatf("%s: %0d batches are too few for a steady-state window", where, total));
+            return;
+        end
+        rate = real'(last - first) * 1000.0 / real'(pa_times[last] - pa_times[first]);
+        $display("FIGURE batches_per_kcycle %0d", int'($floor(rate)));
+        $display("FIGURE steady_from_ns %0d", int'($floor(pa_times_ns[first])));
+        $display("FIGURE steady_to_ns %0d", int'($floor(pa_times_ns[last])));
+    endtask
+
+    task automatic report_latency(string where);
+        if (latency_batches == 0) begin
+            fail($sformatf("%s: no batch was measured for latency", where));
+            return;
+        end
+        $display("FIGURE latency_cycles %0d", latency_worst);
+        $display("NOTE %s: worst of %0d batches, %0d cycles from the R handshake to pa_valid", where,
+                 latency_batches, latency_worst);
+    endtask
+
+    // Batches per 1,000 cycles on pa_* over the given cycles, with the draw still running
+    task automatic measure_rate(int cycles, output int rate);
+        longint start_count = pa_accepted;
+        longint start_cycle = cycle;
+        gclk_cycles(cycles);
+        if (model.pa_expect.size() == 0 && pending.size() == 0) fail("draws ended inside the rate window");
+        rate = int'((pa_accepted - start_count) * 1000 / (cycle - start_cycle));
+    endtask
+
+    task automatic mesh_draw(output vru_draw draw, input int kind, input int unsigned count, input int new_percent,
+                             input int offset = 0, input bit restart = 0);
+        service_kind = kind;
+        service_count = count;
+        service_offset = offset;
+        service_flag = restart;
+        service_first = new_percent;
+        call_service(SERVICE_MESH);
+        draw = service_draw;
+    endtask
+
+    // WORKLOAD AND QUARTER LOAD
+    task automatic run_mesh(string where, int draws_wanted, int unsigned count, int spacing);
+        vru_draw list[$];
+        set_slave(100, 40, 40, 0, 0, spacing);
+        set_release(1, 1);
+        for (int i = 0; i < draws_wanted; i++) begin
+            vru_draw draw;
+            mesh_draw(draw, 1, count, 45);
+            draw.measure = 1;
+            list.push_back(draw);
+        end
+        measure_latency = 1;
+        pa_times.delete();
+        pa_times_ns.delete();
+        ring_all(list);
+        wait_idle();
+        wait_released();
+        measure_latency = 0;
+        check_status(where);
+    endtask
+
+    task automatic test_workload();
+        run_mesh("workload", 4, 16384, 1);
+        report_throughput("workload");
+        report_latency("workload");
+    endtask
+
+    task automatic test_quarter();
+        run_mesh("quarter", 2, 8192, 4);
+        report_latency("quarter");
+        $display("FIGURE steady_from_ns %0d", int'($floor(pa_times_ns[64])));
+        $display("FIGURE steady_to_ns %0d", int'($floor(pa_times_ns[pa_times_ns.size() - 64])));
+    endtask
+
+    // IDLE
+    task automatic test_idle();
+        bit [31:0] status;
+        write_register(REG_BASE_LO, 32'h0004_0000);
+        write_register(REG_BASE_HI, 32'h0000_0001);
+        write_register(REG_COUNT, 32'd4096);
+        write_register(REG_CONFIG, 32'h0000_0101);
+        write_register(REG_IRQ_ENABLE, STATUS_STICKY);
+        expect_quiet = 1;
+        gclk_cycles(64);
+        $display("FIGURE idle_from_ns %0d", int'($floor($realtime)));
+        gclk_cycles(4000);
+        $display("FIGURE idle_to_ns %0d", int'($floor($realtime)));
+        read_status(status);
+        if (status != 0) fail($sformatf("STATUS %h with no draw", status));
+        if (irq) fail("irq high with no draw");
+        expect_quiet = 0;
+        check_status("idle");
+    endtask
+
+    // FORMATS
+    task automatic test_formats();
+        vru_draw list[$];
+        vru_draw draw;
+        bit accepted;
+        int counts[] = '{1, 7, 16, 17, 33, 100, 255, 517};
+        bit [31:0] done_count;
+
+        set_slave(75, 20, 80, 2, 20, 1);
+        set_ready(0, 1, 80);
+        set_ready(1, 1, 80);
+        set_release(1, 60);
+        write_register(REG_IRQ_ENABLE, STATUS_DONE | STATUS_REFUSED);
+
+        // index types, unaligned starts, odd counts
+        for (int kind = 0; kind < 3; kind++) begin
+            int size = 1 << kind;
+            foreach (counts[i]) begin
+                int offset = size * stimulus.range(0, 32 / size - 1);
+                bit restart = stimulus.chance(50);
+                new_draw(draw, kind, counts[i], offset, restart);
+                if (stimulus.chance(50)) fill(draw, PATTERN_MESH, 50);
+                else fill(draw, PATTERN_POOL, 24, restart ? 10 : 0);
+                load(draw);
+                list.push_back(draw);
+            end
+            ring_all(list);
+            list.delete();
+            wait_idle();
+            check_status($sformatf("type %0d", kind));
+        end
+
+        // all-ones values with restart enabled and disabled
+        for (int kind = 0; kind < 3; kind++) begin
+            for (int restart = 0; restart < 2; restart++) begin
+                new_draw(draw, kind, 16 * stimulus.range(1, 6) + stimulus.range(0, 15), 0, restart[0]);
+                fill(draw, PATTERN_POOL, 12, 25);
+                load(draw);
+                list.push_back(draw);
+            end
+        end
+        new_draw(draw, 2, 64, 8, 1);
+        fill(draw, PATTERN_POOL, 20, 0);
+        foreach (draw.values[i]) if (i % 5 == 0) draw.values[i] = 32'hffff_ffff;
+        foreach (draw.values[i]) if (i % 7 == 0) draw.values[i] = 32'h8000_0000 + i;
+        load(draw);
+        list.push_back(draw);
+        ring_all(list);
+        list.delete();
+        wait_idle();
+        check_status("restart");
+
+        // last batch all restart lanes, with head on and off a multiple of 8
+        for (int variant = 0; variant < 4; variant++) begin
+            new_draw(draw, 1, 40 + 16 * (variant / 2), 2 * variant, 1);
+            fill(draw, PATTERN_DISTINCT, variant % 2 ? 8 : 5, 0);
+            load(draw);
+            list.push_back(draw);
+        end
+        new_draw(draw, 0, 20, 3, 1);
+        fill(draw, PATTERN_DISTINCT, 0, 0);
+        load(draw);
+        list.push_back(draw);
+        ring_all(list);
+        list.delete();
+        wait_idle();
+        check_status("restart batches");
+
+        // zero-count draws complete in turn
+        mesh_draw(draw, 1, 8192, 45);
+        ring(draw, accepted);
+        new_draw(draw, 1, 0);
+        ring(draw, accepted);
+        new_draw(draw, 0, 0, 3);
+        ring(draw, accepted);
+        read_register(REG_DONE_COUNT, done_count);
+        if (int'(done_count[15:0]) > done_possible)
+            fail($sformatf("DONE_COUNT %0d ahead of the draws completed (%0d)", done_count[15:0], done_possible));
+        mesh_draw(draw, 2, 50, 45, 4);
+        ring(draw, accepted);
+        new_draw(draw, 2, 0);
+        ring(draw, accepted);
+        wait_idle();
+        check_status("zero count");
+        new_draw(draw, 1, 0);
+        ring(draw, accepted);
+        wait_idle();
+        check_status("zero count alone");
+
+        // refused doorbells
+        new_draw(draw, 1, 64, 1);
+        list.push_back(draw);
+        new_draw(draw, 2, 64, 2);
+        list.push_back(draw);
+        new_draw(draw, 2, 64, 3);
+        list.push_back(draw);
+        new_draw(draw, 2, 64, 1);
+        list.push_back(draw);
+        new_draw(draw, 3, 64, 0);
+        list.push_back(draw);
+        new_draw(draw, 3, 0, 0);
+        list.push_back(draw);
+        foreach (list[i]) begin
+            ring(list[i], accepted);
+            if (accepted) fail($sformatf("draw %0d with base %h and type %0d accepted", list[i].id, list[i].base, list[i].kind));
+        end
+        list.delete();
+        mesh_draw(draw, 1, 300, 45);
+        ring(draw, accepted);
+        new_draw(draw, 1, 300, 1);
+        ring(draw, accepted);
+        mesh_draw(draw, 0, 300, 45, 1);
+        ring(draw, accepted);
+        wait_idle();
+        check_status("refused");
+
+        // boundaries and high addresses
+        region_cursor = (region_cursor + 40'h1000) & ~40'hfff;
+        region_cursor = region_cursor + 40'h1000 - 40'd64;
+        mesh_draw(draw, 1, 200, 45, 26);
+        list.push_back(draw);
+        region_cursor = (region_cursor + 40'h200) & ~40'h1ff;
+        region_cursor = region_cursor + 40'h200 - 40'd32;
+        mesh_draw(draw, 0, 100, 50, 31);
+        list.push_back(draw);
+        region_cursor = 40'hff_ffff_e000;
+        mesh_draw(draw, 2, 400, 45, 4);
+        list.push_back(draw);
+        mesh_draw(draw, 1, 1000, 45, 18);
+        list.push_back(draw);
+        ring_all(list);
+        list.delete();
+        wait_idle();
+        check_status("boundaries");
+        region_cursor = {1'b0, 7'(stimulus.next()), 20'(stimulus.next()), 12'h000};
+
+        // latency on in-order beats with nothing older waiting
+        set_slave(100, 30, 30, 0, 0, 2);
+        set_ready(0, 0);
+        set_ready(1, 0);
+        set_release(1, 1);
+        measure_latency = 1;
+        for (int kind = 0; kind < 3; kind++) begin
+            beat_spacing = kind == 0 ? 2 : 1;
+            mesh_draw(draw, kind, 2048 >> kind, 45);
+            draw.measure = 1;
+            ring(draw, accepted);
+            wait_idle();
+        end
+        measure_latency = 0;
+        wait_released();
+        check_status("latency");
+        report_latency("formats");
+    endtask
+
+    // ERRORS
+    task automatic run_error_draw(vru_draw draw, string where);
+        bit accepted;
+        load(draw);
+        ring(draw, accepted);
+        wait_irq();
+        wait_idle();
+        check_status(where);
+    endtask
+
+    task automatic test_errors();
+        vru_draw draw;
+        vru_draw list[$];
+        bit accepted;
+
+        set_slave(85, 20, 80, 2, 10, 1);
+        set_ready(0, 1, 85);
+        set_ready(1, 1, 85);
+        set_release(1, 40);
+        write_register(REG_IRQ_ENABLE, STATUS_AXI_ERROR);
+
+        new_draw(draw, 1, 2048);
+        fill(draw, PATTERN_MESH, 45);
+        draw.response[draw.first_beat()] = 2'b10;
+        run_error_draw(draw, "error on the first beat");
+
+        new_draw(draw, 1, 2048);
+        fill(draw, PATTERN_MESH, 45);
+        draw.response[draw.first_beat() + 50] = 2'b11;
+        run_error_draw(draw, "error on a middle beat");
+
+        new_draw(draw, 1, 2048, 6);
+        fill(draw, PATTERN_MESH, 45);
+        draw.response[draw.last_beat()] = 2'b10;
+        run_error_draw(draw, "error on the last beat");
+
+        // the failing burst returns after every later burst
+        new_draw(draw, 1, 2048);
+        fill(draw, PATTERN_MESH, 45);
+        draw.response[draw.first_beat() + 47] = 2'b10;
+        draw.deferred[draw.first_beat() + 47] = 1;
+        run_error_draw(draw, "error burst returned last");
+
+        new_draw(draw, 1, 2048, 2);
+        fill(draw, PATTERN_MESH, 45);
+        draw.response[draw.first_beat() + 30] = 2'b11;
+        draw.deferred[draw.first_beat() + 30] = 1;
+        draw.response[draw.first_beat() + 90] = 2'b10;
+        run_error_draw(draw, "two errors, the earlier returned last");
+
+        new_draw(draw, 0, 1000, 5);
+        fill(draw, PATTERN_MESH, 50);
+        draw.response[draw.first_beat()] = 2'b11;
+        run_error_draw(draw, "8-bit error on the first beat");
+
+        new_draw(draw, 2, 300, 12);
+        fill(draw, PATTERN_MESH, 45);
+        draw.response[draw.first_beat() + 20] = 2'b10;
+        draw.deferred[draw.first_beat() + 20] = 1;
+        run_error_draw(draw, "32-bit error burst returned last");
+
+        new_draw(draw, 1, 10, 4);
+        fill(draw, PATTERN_MESH, 60);
+        draw.response[draw.first_beat()] = 2'b10;
+        run_error_draw(draw, "single-beat draw");
+
+        new_draw(draw, 1, 700, 0, 1);
+        fill(draw, PATTERN_POOL, 30, 15);
+        draw.response[draw.first_beat() + 17] = 2'b11;
+        run_error_draw(draw, "error with restart lanes");
+
+        // a failed draw between clean ones
+        mesh_draw(draw, 1, 1500, 45);
+        list.push_back(draw);
+        new_draw(draw, 1, 1500, 10);
+        fill(draw, PATTERN_MESH, 45);
+        draw.response[draw.first_beat() + 40] = 2'b10;
+        load(draw);
+        list.push_back(draw);
+        mesh_draw(draw, 0, 3000, 45);
+        list.push_back(draw);
+        ring_all(list);
+        wait_idle();
+        check_status("failed draw between clean draws");
+
+        list.delete();
+        mesh_draw(draw, 1, 1500, 45);
+        list.push_back(draw);
+        mesh_draw(draw, 2, 500, 45, 20);
+        list.push_back(draw);
+        ring_all(list);
+        wait_idle();
+        if (irq) fail("irq high after clean draws");
+        check_status("clean draws after errors");
+    endtask
+
+    // STALLS
+    // Throughput after the stalls must come back to what the same mesh gave before them
+    task automatic stall_phase(string where, int kind, int unsigned count, int draws_wanted, bit pa_side);
+        vru_draw list[$];
+        vru_draw draw;
+        int rate_before;
+        int rate_after;
+        for (int i = 0; i < draws_wanted; i++) begin
+            mesh_draw(draw, kind, count, pa_side ? 45 : 30);
+            list.push_back(draw);
+        end
+        set_ready(0, 0);
+        set_ready(1, 0);
+        ring_all(list);
+        if (pa_side) begin
+            gclk_cycles(400);
+            measure_rate(1000, rate_before);
+            set_ready(1, 2, 100, 100, 400, 20, 200);
+        end else begin
+            set_ready(0, 2, 100, 100, 400, 50, 400);
+        end
+        gclk_cycles(2000);
+        set_ready(0, 0);
+        set_ready(1, 0);
+        if (pa_side) begin
+            gclk_cycles(300);
+            measure_rate(1000, rate_after);
+            $display("NOTE %s: %0d batches per 1,000 cycles before the stalls, %0d after", where, rate_before, rate_after);
+            if (rate_after * 10 < rate_before * 9)
+                fail($sformatf("%s: throughput stays at %0d batches per 1,000 cycles after the stalls, against %0d before",
+                               where, rate_after, rate_before));
+        end
+        wait_idle();
+        check_status(where);
+    endtask
+
+    task automatic test_stalls();
+        vru_draw list[$];
+        vru_draw draw;
+        set_slave(100, 40, 40, 0, 0, 1);
+        set_release(1, 4);
+        stall_phase("pa_ready stalls, 16-bit", 1, 32768, 4, 1);
+        stall_phase("pa_ready stalls, 8-bit", 0, 32768, 3, 1);
+        stall_phase("vd_ready stalls, 16-bit", 1, 8192, 2, 0);
+
+        set_slave(90, 20, 60, 2, 10, 1);
+        set_ready(0, 1, 50);
+        set_ready(1, 1, 50);
+        set_release(1, 100);
+        for (int i = 0; i < 6; i++) begin
+            mesh_draw(draw, i % 2 ? 1 : 0, 1000 + 16 * i, 45, i % 2 ? 2 : 3);
+            list.push_back(draw);
+        end
+        ring_all(list);
+        wait_idle();
+        wait_released();
+        check_status("random stalls");
+    endtask
+
+    // UNIQUE AND RESTART RUNS
+    task automatic test_unique();
+        vru_draw list[$];
+        vru_draw draw;
+        set_slave(100, 30, 50, 0, 0, 1);
+        set_ready(0, 2, 100, 50, 300, 20, 200);
+        set_ready(1, 1, 90);
+        set_release(1, 20, 1);
+        for (int i = 0; i < 3; i++) begin
+            new_draw(draw, 1, 2048);
+            fill(draw, PATTERN_UNIQUE);
+            load(draw);
+            list.push_back(draw);
+        end
+        new_draw(draw, 0, 1024, 7);
+        fill(draw, PATTERN_UNIQUE);
+        load(draw);
+        list.push_back(draw);
+        new_draw(draw, 2, 512, 4);
+        fill(draw, PATTERN_UNIQUE);
+        load(draw);
+        list.push_back(draw);
+        ring_all(list);
+        list.delete();
+        wait_idle();
+        check_status("all unique");
+
+        // three unique indices, then long runs of restart lanes
+        for (int kind = 0; kind < 3; kind++) begin
+            for (int variant = 0; variant < 2; variant++) begin
+                new_draw(draw, kind, 16 + 16 * 150 + 9 * variant, 0, 1);
+                for (int i = 0; i < int'(draw.count); i++) draw.values[i] = draw.all_ones();
+                for (int lane = 0; lane < 16; lane++) draw.values[lane] = 32'(100 + 7 * variant + lane % 3);
+                if (variant == 1) draw.values[16 * 80 + 5] = 32'd42;
+                load(draw);
+                list.push_back(draw);
+            end
+        end
+        ring_all(list);
+        wait_idle();
+        wait_released();
+        check_status("restart runs");
+    endtask
+
+    // WINDOW
+    task automatic short_draw(output vru_draw draw, input int unsigned count, input int last_distinct);
+        new_draw(draw, 1, count);
+        fill(draw, PATTERN_DISTINCT, stimulus.range(1, 16), last_distinct);
+        load(draw);
+    endtask
+
+    function automatic bit offsets_covered();
+        foreach (near_full_offsets[i]) begin
+            if (near_full_offsets[i] == 0) return 0;
+        end
+        return 1;
+    endfunction
+
+    // Holds releases until the unit stops for credit, checks that it filled the
+    // window, then frees a few batches at a time for the given number of stops.
+
+    task automatic fill_window(string where, int stops, bit cover_offsets = 0);
+        vru_draw draw;
+        bit accepted;
+        int start = probes_done;
+        int rings = 0;
+        release_gate = 1;
+        release_budget = 0;
+        probe_level = WINDOW_SLOTS;
+        probe_reported = 0;
+        probe_armed = 1;
+        while (probes_done - start < stops || (cover_offsets && !offsets_covered() && probes_done - start < 4 * stops)) begin
+            int batches = stimulus.range(1, 5);
+            int unsigned count = 16 * (batches - 1) + stimulus.range(1, 16);
+            short_draw(draw, count, stimulus.range(1, 16));
+            ring(draw, accepted);
+            rings++;
+            if (rings > 4000) give_up($sformatf("%s: window never filled", where));
+        end
+        probe_armed = 0;
+        release_gate = 0;
+        $display("NOTE %s: %0d stops at a full window, the lowest at %0d slots", where, probes_done - start, probe_level);
+        wait_idle();
+        wait_released();
+    endtask
+
+    task automatic test_window();
+        vru_draw list[$];
+        vru_draw draw;
+        bit accepted;
+        set_slave(100, 20, 40, 2, 0, 1);
+        set_ready(0, 0);
+        set_ready(1, 0);
+        set_release(1, 30);
+
+        // full window, draws ending at every head offset
+        fill_window("full window", 40, 1);
+        foreach (near_full_offsets[i]) begin
+            if (near_full_offsets[i] == 0) fail($sformatf("no draw ended at head offset %0d with the window full", i));
+        end
+        check_status("full window");
+
+        // releases long after the last draw
+        set_release(2500, 3500);
+        for (int i = 0; i < 12; i++) begin
+            short_draw(draw, 16 * (i % 3) + 1 + i, 1 + i % 16);
+            list.push_back(draw);
+        end
+        ring_all(list);
+        list.delete();
+        wait_idle();
+        gclk_cycles(400);
+        wait_released();
+        gclk_cycles(400);
+        set_release(1, 30);
+        fill_window("after late releases", 4);
+        check_status("late releases");
+
+        // single-batch and odd-batch draws with gaps longer than the release delay
+        set_release(20, 80);
+        for (int i = 0; i < 16; i++) begin
+            int unsigned count = i % 2 ? 16 * 2 + 1 + i : 1 + i;
+            short_draw(draw, count, stimulus.range(1, 16));
+            ring(draw, accepted);
+            gclk_cycles(200);
+        end
+        wait_idle();
+        wait_released();
+        set_release(1, 30);
+        fill_window("after separated draws", 4);
+        check_status("separated draws");
+
+        // last batch all restart lanes
+        for (int variant = 0; variant < 6; variant++) begin
+            new_draw(draw, 1, 16 * (1 + variant % 3) + 1 + variant, 0, 1);
+            fill(draw, PATTERN_DISTINCT, variant < 3 ? 8 : 3, 0);
+            load(draw);
+            list.push_back(draw);
+        end
+        ring_all(list);
+        list.delete();
+        wait_idle();
+        wait_released();
+
+        // pulses with nothing to release are ignored
+        gclk_cycles(200);
+        extra_pulses = 6;
+        gclk_cycles(100);
+        if (extra_pulses != 0) fail("extra release pulses were not sent");
+        fill_window("after stray pulses", 4);
+        check_status("stray pulses");
+    endtask
+
+    // RESETS
+    task automatic start_traffic(int draws_wanted, int unsigned count);
+        vru_draw list[$];
+        vru_draw draw;
+        for (int i = 0; i < draws_wanted; i++) begin
+            mesh_draw(draw, i % 3, count >> (i % 3), 45, 0);
+            list.push_back(draw);
+        end
+        ring_all(list);
+    endtask
+
+    task automatic wait_batches(int batches);
+        longint target = pa_accepted + batches;
+        int waits = 0;
+        while (pa_accepted < target) begin
+            @(posedge gclk);
+            waits++;
+            if (waits > 100000) give_up("timed out waiting for traffic");
+        end
+    endtask
+
+    // Waits for the streams to drain after an hclk reset. A draw that was
+    // queued and has shown no burst by then was discarded.
+    task automatic settle_orphans_sequence();
+        int waits = 0;
+        hclk_cycles(100);
+        forever begin
+            bit busy = model.vd_expect.size() > 0 || model.pa_expect.size() > 0 || bursts.size() > 0 ||
+                       (current != null && current_next_beat <= current.last_beat());
+            if (!busy && orphans.size() == 0) break;
+            if (!busy && cycle - last_address_cycle > 800) break;
+            hclk_cycles(8);
+            waits++;
+            if (waits > 20000) give_up("timed out draining draws taken before the hclk reset");
+        end
+        while (pending.size() > 0 && pending[0].maybe) begin
+            drop_outstanding(pending[0].id);
+            void'(pending.pop_front());
+        end
+        if (orphans.size() > 0) fail($sformatf("draw %0d was taken before the hclk reset and never completed", orphans[0]));
+        orphans.delete();
+    endtask
+
+    // Rings the same draw each cycle from the end of a gclk reset until one is
+    // taken. The answers must go from ERROR to OKAY once, within 16 cycles.
+    task automatic doorbell_after_greset(vru_draw draw);
+        bit okay_seen = 0;
+        int errors_seen = 0;
+        bit accepted;
+        for (int attempt = 0; attempt < 16 && !okay_seen; attempt++) begin
+            add_op(1, REG_DOORBELL, 32'h1);
+            ahb_run();
+            if (ahb_results[0].error) begin
+                errors_seen++;
+                expect_refused = 1;
+            end else begin
+                okay_seen = 1;
+                judge_doorbell(draw, ahb_results[0], accepted);
+            end
+        end
+        if (!okay_seen) fail("doorbells still refused 16 hclk cycles after the gclk reset ended");
+        $display("NOTE doorbell refused %0d times after the gclk reset ended", errors_seen);
+    endtask
+
+    task automatic stage_registers(vru_draw draw);
+        write_register(REG_BASE_LO, draw.base[31:0]);
+        write_register(REG_BASE_HI, {24'd0, draw.base[39:32]});
+        write_register(REG_COUNT, draw.count);
+        write_register(REG_CONFIG, {23'd0, draw.restart_enable, 6'd0, 2'(draw.kind)});
+        shadow_valid = 0;
+    endtask
+
+    task automatic test_resets();
+        vru_draw draw;
+        bit [31:0] status;
+        bit [31:0] data;
+        bit accepted;
+
+        set_slave(90, 20, 60, 2, 10, 1);
+        set_ready(0, 1, 90);
+        set_ready(1, 1, 90);
+        set_release(1, 40);
+        write_register(REG_IRQ_ENABLE, STATUS_STICKY);
+
+        // gclk reset alone in mid-traffic, then doorbells from the first cycle after it
+        start_traffic(4, 4096);
+        wait_batches(60);
+        mesh_draw(draw, 1, 500, 45);
+        stage_registers(draw);
+        apply_reset(1, 0, 40.0);
+        @(posedge hclk);
+        extra_pulses = 2;
+        doorbell_after_greset(draw);
+        wait_idle();
+        check_status("gclk reset in traffic");
+
+        // hclk reset alone in mid-traffic, the running draw completing
+        start_traffic(3, 8192);
+        wait_batches(40);
+        @(posedge hclk);
+        #0.7;
+        begin_hreset();
+        hclk_cycles(4);
+        add_op(1, REG_COUNT, 32'h00ab_cdef);
+        ahb_run();
+        hclk_cycles(2);
+        #0.9;
+        end_hreset();
+        @(posedge hclk);
+        add_op(1, REG_BASE_LO, 32'h1357_9bdf);
+        add_op(0, REG_BASE_LO, 0);
+        add_op(0, REG_STATUS, 0);
+        add_op(0, REG_COUNT, 0);
+        ahb_run();
+        if (ahb_results[0].error || ahb_results[1].data != 32'h1357_9bdf)
+            fail($sformatf("first transfer after the hclk reset not taken: BASE_LO reads %h", ahb_results[1].data));
+        if (ahb_results[2].data[0]) fail("BUSY set after an hclk reset, with only draws taken before it");
+        if (ahb_results[2].data[10:8] != 0) fail("QUEUED not zero after an hclk reset");
+        if (ahb_results[3].data != 0) fail($sformatf("COUNT reads %h after an hclk reset", ahb_results[3].data));
+        settle_orphans();
+        write_register(REG_IRQ_ENABLE, STATUS_STICKY);
+        check_status("hclk reset in traffic");
+        mesh_draw(draw, 1, 777, 45, 6);
+        ring(draw, accepted);
+        wait_idle();
+        check_status("draw after the hclk reset");
+
+        // hclk reset with the fetch unit held, so that QUEUED is exact
+        arready_hold = 1;
+        begin
+            int queued;
+            int started = started_total;
+            start_traffic(4, 1024);
+            hclk_cycles(40);
+            read_status(status);
+            queued = int'(status[10:8]);
+            apply_reset(0, 1, 24.0);
+            arready_hold = 0;
+            settle_orphans();
+            $display("NOTE hclk reset with %0d of 4 draws queued, %0d ran", queued, started_total - started);
+            if (started_total - started != 4 - queued)
+                fail($sformatf("%0d of 4 draws ran after an hclk reset with QUEUED at %0d", started_total - started, queued));
+        end
+        write_register(REG_IRQ_ENABLE, STATUS_STICKY);
+        check_status("hclk reset with the fetch unit held");
+
+        // both resets at their minimum length, from random points in traffic
+        for (int round = 0; round < 3; round++) begin
+            start_traffic(3, 2048);
+            wait_batches(stimulus.range(1, 80));
+            apply_reset(1, 1, 20.0, 3000);
+            hclk_cycles(2);
+            settle_orphans();
+            write_register(REG_IRQ_ENABLE, STATUS_STICKY);
+            expect_cancelled = 0;
+            check_status($sformatf("both resets, round %0d", round));
+            mesh_draw(draw, round, 300, 45);
+            ring(draw, accepted);
+            wait_idle();
+            check_status($sformatf("draw after both resets, round %0d", round));
+        end
+
+        // each reset alone at its minimum length
+        start_traffic(3, 2048);
+        wait_batches(30);
+        apply_reset(1, 0, 20.0, 3000);
+        hclk_cycles(12);
+        wait_idle();
+        check_status("gclk reset at minimum length");
+        start_traffic(3, 2048);
+        wait_batches(30);
+        apply_reset(0, 1, 20.0, 3000);
+        @(posedge hclk);
+        add_op(1, REG_IRQ_ENABLE, STATUS_STICKY);
+        add_op(0, REG_IRQ_ENABLE, 0);
+        ahb_run();
+        irq_enable_shadow = STATUS_STICKY;
+        if (ahb_results[1].data != STATUS_STICKY) fail("first transfer after a minimum hclk reset not taken");
+        settle_orphans();
+        check_status("hclk reset at minimum length");
+
+        // a gclk reset in each cycle of a doorbell's transfer between the clocks
+        for (int delay = 0; delay < 12; delay++) begin
+            mesh_draw(draw, 1, 64, 45);
+            ring(draw, accepted);
+            repeat (delay) @(posedge gclk);
+            apply_reset(1, 0, 20.0, 0);
+            hclk_cycles(12);
+            wait_idle();
+            check_status($sformatf("gclk reset %0d cycles after a doorbell", delay));
+        end
+        mesh_draw(draw, 1, 400, 45);
+        ring(draw, accepted);
+        wait_idle();
+        check_status("draw after the doorbell resets");
+
+        // an hclk reset in each cycle of the transfer, with and without a draw running
+        for (int delay = 0; delay < 8; delay++) begin
+            if (delay % 2) start_traffic(1, 3000);
+            mesh_draw(draw, 1, 64, 45);
+            ring(draw, accepted);
+            repeat (delay) @(posedge hclk);
+            apply_reset(0, 1, 20.0, 0);
+            hclk_cycles(2);
+            settle_orphans();
+            write_register(REG_IRQ_ENABLE, STATUS_STICKY);
+            check_status($sformatf("hclk reset %0d cycles after a doorbell", delay));
+        end
+        mesh_draw(draw, 0, 400, 45);
+        ring(draw, accepted);
+        wait_idle();
+        check_status("draw after the hclk doorbell resets");
+    endtask
+
+    // REGISTERS
+    task automatic test_registers();
+        bit [11:0] writable[] = '{REG_BASE_LO, REG_BASE_HI, REG_COUNT, REG_CONFIG, REG_IRQ_ENABLE};
+        bit [31:0] masks[] = '{32'hffff_ffff, 32'h0000_00ff, 32'h00ff_ffff, 32'h0000_0103, 32'h0000_001e};
+        bit [31:0] patterns[] = '{32'hffff_ffff, 32'h5555_5555, 32'haaaa_aaaa, 32'h0000_0000};
+        bit [11:0] unmapped[] = '{12'h020, 12'h024, 12'h03c, 12'h100, 12'h800, 12'hffc};
+        bit [31:0] status;
+        vru_draw   draw;
+        vru_draw   list[$];
+        bit        accepted;
+        int        taken;
+
+        set_slave(100, 20, 40, 1, 0, 1);
+        set_release(1, 10);
+
+        // reset values
+        for (int address = 0; address < 12'h020; address += 4) expect_register(12'(address), 0);
+        if (irq) fail("irq high after reset");
+
+        // read and write
+        foreach (writable[i]) begin
+            foreach (patterns[j]) begin
+                write_register(writable[i], patterns[j]);
+                expect_register(writable[i], patterns[j] & masks[i]);
+            end
+        end
+        irq_enable_shadow = 0;
+        expect_register(REG_DOORBELL, 0);
+
+        // read-only fields
+        write_register(REG_STATUS, 32'hffff_ffe1);
+        write_register(REG_DONE_COUNT, 32'hffff_ffff);
+        expect_register(REG_STATUS, 0);
+        expect_register(REG_DONE_COUNT, 0);
+
+        // unmapped addresses
+        write_register(REG_BASE_LO, 32'h0badc0de);
+        foreach (unmapped[i]) begin
+            write_register(unmapped[i], 32'hffff_ffff);
+            expect_register(unmapped[i], 0);
+        end
+        for (int address = 0; address < 12'h020; address += 4) begin
+            if (12'(address) == REG_BASE_LO) expect_register(REG_BASE_LO, 32'h0badc0de);
+            else expect_register(12'(address), 0);
+        end
+
+        // non-word accesses, idle, busy and unselected transfers
+        for (int size = 0; size < 2; size++) begin
+            add_op(1, REG_BASE_LO, 32'h1111_1111, 3'(size));
+            add_op(0, REG_BASE_LO, 0, 3'(size));
+            add_op(1, REG_COUNT, 32'h22, 3'd2, 2'b00);
+            add_op(1, REG_COUNT, 32'h33, 3'd2, 2'b01);
+            add_op(1, REG_COUNT, 32'h44, 3'd2, 2'b10, 0);
+            ahb_run();
+            if (!ahb_results[0].error || !ahb_results[1].error)
+                fail($sformatf("access of hsize %0d not refused with ERROR", size));
+            expect_register(REG_BASE_LO, 32'h0badc0de);
+            expect_register(REG_COUNT, 0);
+        end
+        expect_register(REG_STATUS, 0);
+
+        // back-to-back writes and reads
+        add_op(1, REG_BASE_LO, 32'h0000_1000);
+        add_op(1, REG_COUNT, 32'd48);
+        add_op(0, REG_BASE_LO, 0);
+        add_op(1, REG_CONFIG, 32'h1);
+        add_op(0, REG_COUNT, 0);
+        add_op(0, REG_CONFIG, 0);
+        ahb_run();
+        if (ahb_results[2].data != 32'h1000 || ahb_results[4].data != 48 || ahb_results[5].data != 1)
+            fail("back-to-back register transfers read wrong values");
+        shadow_valid = 0;
+
+        // DONE, W1C and IRQ_ENABLE masking
+        mesh_draw(draw, 1, 160, 45);
+        ring(draw, accepted);
+        read_status(status);
+        if (!status[0]) fail("BUSY clear just after an accepted doorbell");
+        wait_idle();
+        hclk_cycles(2);
+        if (irq) fail("irq high with IRQ_ENABLE clear");
+        write_register(REG_STATUS, STATUS_AXI_ERROR | STATUS_REFUSED | STATUS_CANCELLED);
+        expect_register(REG_STATUS, STATUS_DONE);
+        write_register(REG_IRQ_ENABLE, STATUS_AXI_ERROR | STATUS_REFUSED | STATUS_CANCELLED);
+        hclk_cycles(2);
+        if (irq) fail("irq high for a masked DONE");
+        write_register(REG_IRQ_ENABLE, STATUS_DONE);
+        hclk_cycles(2);
+        if (!irq) fail("irq low with DONE set and enabled");
+        write_register(REG_STATUS, 0);
+        expect_register(REG_STATUS, STATUS_DONE);
+        write_register(REG_STATUS, STATUS_DONE);
+        expect_register(REG_STATUS, 0);
+        hclk_cycles(2);
+        if (irq) fail("irq high after DONE was cleared");
+        expect_done = 0;
+
+        // REFUSED and its enable
+        new_draw(draw, 1, 32, 1);
+        ring(draw, accepted);
+        expect_register(REG_STATUS, STATUS_REFUSED);
+        hclk_cycles(2);
+        if (irq) fail("irq high for REFUSED with only DONE enabled");
+        write_register(REG_IRQ_ENABLE, STATUS_REFUSED);
+        hclk_cycles(2);
+        if (!irq) fail("irq low with REFUSED set and enabled");
+        check_status("refused");
+
+        // AXI_ERROR and its enable
+        write_register(REG_IRQ_ENABLE, STATUS_AXI_ERROR);
+        new_draw(draw, 0, 200, 0);
+        fill(draw, PATTERN_MESH, 45);
+        draw.response[draw.first_beat() + 3] = 2'b10;
+        load(draw);
+        ring(draw, accepted);
+        wait_irq();
+        wait_idle();
+        check_status("axi error");
+
+        // CANCELLED and its enable
+        write_register(REG_IRQ_ENABLE, STATUS_CANCELLED);
+        start_traffic(2, 4096);
+        wait_batches(20);
+        apply_reset(1, 0, 30.0);
+        hclk_cycles(12);
+        wait_irq(400);
+        wait_idle();
+        check_status("cancelled");
+
+        // DONE_COUNT over several draws, zero-count ones among them
+        for (int i = 0; i < 9; i++) begin
+            if (i % 4 == 3) new_draw(draw, 1, 0);
+            else mesh_draw(draw, i % 3, 40 + 30 * i, 45, i % 3 == 2 ? 4 : 1 - i % 2);
+            list.push_back(draw);
+        end
+        ring_all(list);
+        list.delete();
+        wait_idle();
+        check_status("done count");
+
+        // a draw is captured whole at the doorbell
+        mesh_draw(draw, 1, 3000, 45);
+        ring(draw, accepted);
+        write_register(REG_BASE_LO, 32'hffff_ff00);
+        write_register(REG_COUNT, 32'd5);
+        write_register(REG_CONFIG, 32'h2);
+        shadow_valid = 0;
+        wait_idle();
+        check_status("registers written during a draw");
+
+        // doorbells against a full queue
+        arready_hold = 1;
+        allow_full = 1;
+        taken = 0;
+        for (int i = 0; i < 8; i++) begin
+            mesh_draw(draw, 1, 96, 45);
+            ring(draw, accepted, 0);
+            if (!accepted) break;
+            taken++;
+        end
+        read_status(status);
+        $display("NOTE %0d doorbells taken with the fetch unit held, QUEUED %0d", taken, status[10:8]);
+        if (taken == 8) fail("eight doorbells taken with the fetch unit held");
+        if (status[10:8] != 4) fail($sformatf("QUEUED %0d when a doorbell was refused, expected 4", status[10:8]));
+        if (!status[3]) fail("REFUSED clear after a doorbell against a full queue");
+        if (!status[0]) fail("BUSY clear with draws queued");
+        arready_hold = 0;
+        allow_full = 0;
+        wait_idle();
+        check_status("full queue");
+    endtask
+
+    // MAIN
+    initial begin
+        test_name = "workload";
+        seed = 1;
+        period_ns = 0.889;
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("period_ns=%f", period_ns));
+        stimulus = new(64'(seed));
+        slave_random = new(64'(seed) * 3 + 1);
+        consumer_random = new(64'(seed) * 5 + 2);
+        gclk_high_ps = int'(period_ns * 1000.0) / 2;
+        gclk_low_ps = int'(period_ns * 1000.0) - gclk_high_ps;
+        hclk_phase_ps = int'(stimulus.next() % 2500);
+        region_cursor = {1'b0, 7'(stimulus.next()), 20'(stimulus.next()), 12'h000};
+
+        gclk = 0;
+        hclk = 0;
+        grst_n = 0;
+        hrst_n = 0;
+        test_mode = 0;
+        scan_en = 0;
+        scan_in = 0;
+        m_axi_arready = 0;
+        m_axi_rvalid = 0;
+        m_axi_rid = 0;
+        m_axi_rdata = 0;
+        m_axi_rresp = 0;
+        m_axi_rlast = 0;
+        vd_ready = 0;
+        pa_ready = 0;
+        pa_release = 0;
+        $display("NOTE test %s, seed %0d, gclk %0d ps, hclk phase %0d ps", test_name, seed,
+                 gclk_high_ps + gclk_low_ps, hclk_phase_ps);
+
+        fork
+            run_gclk();
+            run_hclk();
+        join_none
+        #(30.0 + stimulus.range(0, 3000) / 1000.0);
+        hrst_n = 1;
+        #(stimulus.range(0, 3000) / 1000.0);
+        grst_n = 1;
+        hclk_cycles(12);
+
+        case (test_name)
+            "workload": test_workload();
+            "quarter": test_quarter();
+            "idle": test_idle();
+            "formats": test_formats();
+            "errors": test_errors();
+            "stalls": test_stalls();
+            "unique": test_unique();
+            "window": test_window();
+            "resets": test_resets();
+            "registers": test_registers();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        wait_released();
+        if (work_outstanding()) fail("work left at the end of the run");
+        if (pending.size() > 0) fail($sformatf("%0d draws never started", pending.size()));
+        $display("NOTE %0d draws accepted, %0d completed, %0d cancelled, %0d gclk cycles", accepted_total,
+                 completed_total, cancelled_total, cycle);
+        if (errors == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL: %0d mismatches in test %s", errors, test_name);
+        $finish;
+    end
+
+endmodule
