@@ -3,7 +3,7 @@ BUILD := build/grunion_vru
 CONFIG := signoff/grunion_vru.toml
 export TMPDIR := /tmp
 
-.PHONY: test ci function early floorplan-check xcheck model signoff clean
+.PHONY: test ci function early floorplan-check xcheck model synth power-share signoff clean
 
 # CI
 test: ci
@@ -22,6 +22,32 @@ floorplan-check: place
 xcheck:
 	scripts/xcheck
 
+# SYNTHESIS
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+BATCH ?= 16
+LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBERTY := $(foreach group,AO OA SIMPLE INVBUF,$(wildcard $(LIBERTY)/asap7sc7p5t_$(group)_LVT_SS_*.lib.gz $(LIBERTY)/asap7sc7p5t_$(group)_SLVT_SS_*.lib.gz)) \
+	$(wildcard $(LIBERTY)/asap7sc7p5t_SEQ_LVT_SS_*.lib $(LIBERTY)/asap7sc7p5t_SEQ_RVT_SS_*.lib) \
+	$(foreach macro,64x256 128x64 256x32,$(LIBERTY)/fakeram7_$(macro).lib)
+
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.hash: FORCE
+	mkdir -p $(BUILD)
+	scripts/stage_hash $@ flow/synth.tcl $(RTL_FILES) $(SYNTH_LIBERTY) batch=$(BATCH) yosys=$(shell yosys -V | tr -d ' ')
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
+	TMPDIR=/tmp YOSYS_MAX_THREADS=$(THREADS) BATCH=$(BATCH) OUT_DIR=$(BUILD) RTL_FILES="$(RTL_FILES)" \
+	    yosys -q -l $(BUILD)/1_synth.log -c flow/synth.tcl
+	scripts/vt_share $@
+
+# POWER BUDGETS
+NETLIST ?= $(BUILD)/6_final.v
+SPEF ?= $(BUILD)/6_final.spef
+
+power-share:
+	scripts/power_share $(NETLIST) $(SPEF) --threads $(THREADS) --out $(BUILD)/power
+
 # PROTOCOL MODELS
 model:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
@@ -34,4 +60,6 @@ signoff: finish
 clean:
 	rm -rf $(BUILD) build/signoff
 
--include flow/flow.mk
+FORCE:
+
+include flow/flow.mk

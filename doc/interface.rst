@@ -302,10 +302,13 @@ unreleased batch is ignored. A pulse in the same cycle as an allocation is
 counted, and both take effect. Every pulse is counted, however long after the
 draw ended, and while the unit is idle.
 
-The unit stops taking beats from the reorder buffer while it could not hold one
-more batch: 16 slots for a batch, 24 for a batch that holds a draw's last
-index, counting every batch in flight, so that ``head - tail`` never exceeds
-1,024. The same reservation is held against the unique-vertex list, so that
+Every batch in flight holds a reservation of 16 slots, or 24 if it holds a
+draw's last index. The unit stops taking beats from the reorder buffer while the
+window, counting those reservations, could not hold a further 24 slots, so that
+``head - tail`` never exceeds 1,024. The next batch is always judged at 24
+slots, because the credit is decided a cycle before it is known whether that
+batch ends its draw. The unit therefore never stalls with fewer than 1,001 slots
+in use and reserved. The same reservation is held against the unique-vertex list, so that
 ``head`` never runs more than 1,024 slots past the first slot of the oldest half
 row not yet sent on ``vd_*``. Releases may come before the vertices they cover
 have been dispatched, and this second bound keeps such vertices from being

@@ -125,7 +125,7 @@ module grunion_vru #(
 
     // REGISTERS
     logic        command_push;
-    logic [66:0] push_command;
+    logic [88:0] push_command;
     logic        queue_full;
     logic [2:0]  queued;
     logic        busy;
@@ -162,7 +162,7 @@ module grunion_vru #(
 
     // COMMAND QUEUE
     logic        command_valid;
-    logic [66:0] command;
+    logic [88:0] command;
     logic        command_take;
     logic        completion;
     logic        completion_error;
@@ -201,7 +201,7 @@ module grunion_vru #(
     logic         burst_free;
     logic [4:0]   oldest_length;
     logic         draw_valid;
-    logic [31:0]  draw_parameters;
+    logic [53:0]  draw_parameters;
     logic         draw_take;
     logic         draw_done;
     logic         fetch_busy;
@@ -242,14 +242,13 @@ module grunion_vru #(
         .busy(fetch_busy)
     );
 
-    assign fetch_request = command_valid | fetch_busy;
-
     // REORDER BUFFER
     logic         beat_valid;
     logic [255:0] beat_data;
     logic         beat_error;
     logic         beat_accept;
-    logic         rob_busy;
+    logic         rob_fetch_busy;
+    logic         rob_front_busy;
 
     vru_rob rob (
         .fetch_clock(gclk_fetch),
@@ -269,8 +268,11 @@ module grunion_vru #(
         .beat_data(beat_data),
         .beat_error(beat_error),
         .beat_accept(beat_accept),
-        .front_busy(rob_busy)
+        .fetch_busy(rob_fetch_busy),
+        .front_busy(rob_front_busy)
     );
+
+    assign fetch_request = command_valid | fetch_busy | rob_fetch_busy;
 
     // DECODER
     logic                batch_credit;
@@ -303,7 +305,7 @@ module grunion_vru #(
         .busy(decode_busy)
     );
 
-    assign front_request = rob_busy | decode_busy;
+    assign front_request = rob_front_busy | decode_busy;
 
     // VERTEX REUSE
     vru_reuse #(.BATCH(BATCH)) reuse (

@@ -5,7 +5,7 @@ module vru_cmd_cdc (
     input  logic        hclk_reset_n,
     input  logic        gclk_reset_in_hclk_n,
     input  logic        push,
-    input  logic [66:0] push_command,
+    input  logic [88:0] push_command,
     output logic        queue_full,
     output logic [2:0]  queued,
     output logic        busy,
@@ -18,7 +18,7 @@ module vru_cmd_cdc (
     input  logic        gclk_reset_n,
     input  logic        hclk_reset_in_gclk_n,
     output logic        command_valid,
-    output logic [66:0] command,
+    output logic [88:0] command,
     input  logic        command_take,
     input  logic        completion,
     input  logic        completion_error,
@@ -57,7 +57,7 @@ module vru_cmd_cdc (
     // QUEUE STORAGE
     // Entries are written in hclk and read in gclk only after the synchronized
     // write pointer covers them, so they need no synchronizer of their own.
-    logic [66:0] entry [4];
+    logic [88:0] entry [4];
     logic [2:0]  write_pointer;
     logic [2:0]  write_gray;
     logic [2:0]  read_gray_synced;

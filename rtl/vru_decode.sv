@@ -8,7 +8,7 @@ module vru_decode #(
 
     // DRAWS
     input  logic               draw_valid,
-    input  logic [31:0]        draw_parameters,   // {restart enable, type, count, base[4:0]}
+    input  logic [53:0]        draw_parameters,   // {beats, restart enable, type, count, base[4:0]}
     output logic               draw_take,
 
     // BEATS
@@ -50,41 +50,65 @@ module vru_decode #(
     logic         full_batch;                   // remaining >= BATCH
     logic         beyond_batch;                 // remaining > BATCH
     logic         two_batches;                  // remaining >= 2 BATCH
+    logic         three_batches;                // remaining >= 3 BATCH
     logic         beats_pending;                // beats_left != 0
     logic         beats_last;                   // beats_left == 1
+
+    // The byte sums of the batch rules are kept as limits on the position, so
+    // that each rule is a single compare of the position with a register.
+    logic [6:0]   after_bytes;                  // bytes of the batch after the next
+    logic [6:0]   carry_limit;                  // 64 less the next batch's bytes
+    logic [6:0]   input_limit;                  // 96 less the next batch's bytes
+    logic [6:0]   complete_limit;               // 96 less both batches' bytes
+    logic         complete_possible;            // that difference is not negative
+    logic [5:0]   accept_floor;                 // 32 less a full batch's bytes, or 0
+
+    function automatic logic [6:0] lane_bytes(input logic [4:0] lanes, input logic [1:0] size);
+        return 7'({2'd0, lanes} << size);
+    endfunction
 
     // DRAW LOAD
     logic [23:0] draw_count;
     logic [1:0]  draw_type;
     logic [4:0]  draw_offset;
-    logic [25:0] draw_bytes;
-    logic [26:0] draw_end;
     logic [21:0] draw_beats;
     logic        load;
 
     assign draw_count = draw_parameters[28:5];
     assign draw_type = draw_parameters[30:29];
     assign draw_offset = draw_parameters[4:0];
-    assign draw_bytes = {2'd0, draw_count} << draw_type;
-    assign draw_end = {22'd0, draw_offset} + {1'b0, draw_bytes} + 27'd31;
-    assign draw_beats = draw_end[26:5];
+    assign draw_beats = draw_parameters[53:32];
     assign load = !active & draw_valid;
     assign draw_take = load & clock_on;
+
+    // BATCH LIMITS
+    logic [6:0] draw_batch_bytes;
+    logic [6:0] draw_first_bytes;
+    logic [6:0] draw_second_bytes;
+    logic [7:0] draw_complete;
+    logic [6:0] batch_bytes;
+    logic [6:0] third_bytes;
+    logic [7:0] third_complete;
+
+    assign draw_batch_bytes = lane_bytes(5'(BATCH), draw_type);
+    assign draw_first_bytes = lane_bytes(draw_count >= 24'(BATCH) ? 5'(BATCH) : draw_count[4:0], draw_type);
+    assign draw_second_bytes = lane_bytes(draw_count >= 24'(2 * BATCH) ? 5'(BATCH)
+                                                                       : draw_count[4:0] - 5'(BATCH), draw_type);
+    assign draw_complete = 8'd96 - {1'b0, draw_batch_bytes} - {1'b0, draw_second_bytes};
+
+    assign batch_bytes = lane_bytes(5'(BATCH), index_type);
+    assign third_bytes = lane_bytes(three_batches ? 5'(BATCH) : remaining[4:0] - 5'(2 * BATCH), index_type);
+    assign third_complete = 8'd96 - {1'b0, batch_bytes} - {1'b0, third_bytes};
 
     // BATCH CONTROL
     logic       stall;
     logic       input_present;
     logic       input_error;
     logic [4:0] lanes_needed;
-    logic [7:0] bytes_needed;
-    logic [7:0] batch_bytes;
-    logic [7:0] position_needed;
     logic [7:0] position_batch;
     logic       fits_carry;
     logic       fits_input;
     logic       emit;
-    logic [4:0] lanes_after_emit;
-    logic [7:0] bytes_after_emit;
     logic       complete_after_emit;
     logic       accept_after_emit;
     logic       accept_without_emit;
@@ -97,21 +121,16 @@ module vru_decode #(
     assign input_error = beat_error | error_latched;
 
     assign lanes_needed = full_batch ? 5'(BATCH) : remaining[4:0];
-    assign bytes_needed = {3'd0, lanes_needed} << index_type;
-    assign batch_bytes = 8'(BATCH) << index_type;
-    assign position_needed = position + bytes_needed;
-    assign position_batch = position + batch_bytes;
-    assign fits_carry = position_needed <= 8'd64;
-    assign fits_input = position_needed <= 8'd96;
+    assign position_batch = position + {1'b0, batch_bytes};
+    assign fits_carry = position <= {1'b0, carry_limit};
+    assign fits_input = position <= {1'b0, input_limit};
     assign emit = active & has_indices & batch_credit & (fits_carry | (input_present & fits_input));
 
     // A beat that completes a batch is accepted only in the cycle that batch
     // goes out, so the latency bound counts from its accept. An 8-bit beat
     // therefore stays at the input for the first of its two batches.
-    assign lanes_after_emit = two_batches ? 5'(BATCH) : remaining[4:0] - 5'(BATCH);
-    assign bytes_after_emit = {3'd0, lanes_after_emit} << index_type;
-    assign complete_after_emit = beyond_batch & (position_batch + bytes_after_emit <= 8'd96);
-    assign accept_after_emit = (position_batch >= 8'd32) & !complete_after_emit;
+    assign complete_after_emit = beyond_batch & complete_possible & (position <= {1'b0, complete_limit});
+    assign accept_after_emit = (position >= {2'd0, accept_floor}) & !complete_after_emit;
     assign accept_without_emit = (position >= 8'd32) & !(has_indices & fits_input);
     assign accept = input_present & (emit ? accept_after_emit : accept_without_emit);
     assign beat_accept = accept & clock_on;
@@ -134,8 +153,15 @@ module vru_decode #(
             full_batch <= 1'b0;
             beyond_batch <= 1'b0;
             two_batches <= 1'b0;
+            three_batches <= 1'b0;
             beats_pending <= 1'b0;
             beats_last <= 1'b0;
+            after_bytes <= 7'd0;
+            carry_limit <= 7'd0;
+            input_limit <= 7'd0;
+            complete_limit <= 7'd0;
+            complete_possible <= 1'b0;
+            accept_floor <= 6'd0;
         end else if (load) begin
             active <= 1'b1;
             remaining <= draw_count;
@@ -148,8 +174,15 @@ module vru_decode #(
             full_batch <= draw_count >= 24'(BATCH);
             beyond_batch <= draw_count > 24'(BATCH);
             two_batches <= draw_count >= 24'(2 * BATCH);
+            three_batches <= draw_count >= 24'(3 * BATCH);
             beats_pending <= draw_beats != 22'd0;
             beats_last <= draw_beats == 22'd1;
+            after_bytes <= draw_second_bytes;
+            carry_limit <= 7'd64 - draw_first_bytes;
+            input_limit <= 7'd96 - draw_first_bytes;
+            complete_limit <= draw_complete[6:0];
+            complete_possible <= !draw_complete[7];
+            accept_floor <= (draw_batch_bytes >= 7'd32) ? 6'd0 : 6'd32 - draw_batch_bytes[5:0];
         end else begin
             active <= has_indices_after | beats_pending_after;
             if (emit) begin
@@ -157,7 +190,13 @@ module vru_decode #(
                 has_indices <= beyond_batch;
                 full_batch <= two_batches;
                 beyond_batch <= remaining > 24'(2 * BATCH);
-                two_batches <= remaining >= 24'(3 * BATCH);
+                two_batches <= three_batches;
+                three_batches <= remaining >= 24'(4 * BATCH);
+                after_bytes <= third_bytes;
+                carry_limit <= 7'd64 - after_bytes;
+                input_limit <= 7'd96 - after_bytes;
+                complete_limit <= third_complete[6:0];
+                complete_possible <= !third_complete[7];
             end
             if (accept) begin
                 beats_left <= beats_left - 22'd1;
@@ -180,14 +219,78 @@ module vru_decode #(
         end
     end
 
+    // SHIFT POSITION COPIES
+    // The byte shifter takes its select lines from eight copies of the
+    // position, each serving twelve bytes of the window, and the unpacking
+    // takes the index type from eight copies, each serving two lanes, so that
+    // no select line drives the whole width. Each copy is updated from its
+    // neighbour in a ring of equal registers, which keeps synthesis from
+    // merging them into one.
+    logic [6:0] shift_position [8];
+    logic [1:0] unpack_type [8];
+
+    always_ff @(posedge clock) begin
+        for (int group = 0; group < 8; group++) begin
+            if (!reset_n) begin
+                shift_position[group] <= 7'd0;
+                unpack_type[group] <= 2'd0;
+            end else if (load) begin
+                shift_position[group] <= 7'd64 + {2'd0, draw_offset};
+                unpack_type[group] <= draw_type;
+            end else begin
+                unpack_type[group] <= unpack_type[(group + 1) % 8];
+                if (accept) begin
+                    shift_position[group] <= (emit ? shift_position[(group + 1) % 8] + batch_bytes
+                                                   : shift_position[(group + 1) % 8]) - 7'd32;
+                end else if (emit) begin
+                    shift_position[group] <= shift_position[(group + 1) % 8] + batch_bytes;
+                end else begin
+                    shift_position[group] <= shift_position[(group + 1) % 8];
+                end
+            end
+        end
+    end
+
     // ALIGN AND UNPACK
+    // The window is shifted right by whole bytes, the largest step first.
     logic [767:0]        window;
     logic [511:0]        shifted;
     logic [BATCH*32-1:0] lanes;
     logic [BATCH-1:0]    lane_error;
 
     assign window = {beat_data, carry_new, carry_old};
-    assign shifted = 512'(window >> {position[6:0], 3'd0});
+
+    // Each step keeps only the bytes that the smaller steps after it can
+    // still reach.
+    for (genvar level = 0; level < 7; level++) begin : align_steps
+        localparam int STEP = 1 << (6 - level);
+        localparam int IN_BYTES = (level == 0 || 64 + 2 * STEP - 1 > 96) ? 96 : 64 + 2 * STEP - 1;
+        localparam int OUT_BYTES = (64 + STEP - 1 > 96) ? 96 : 64 + STEP - 1;
+
+        logic [IN_BYTES*8-1:0]  step_in;
+        logic [OUT_BYTES*8-1:0] step_out;
+
+        if (level == 0) begin : first
+            assign step_in = window;
+        end else begin : next
+            assign step_in = align_steps[level - 1].step_out;
+        end
+
+        for (genvar byte_index = 0; byte_index < OUT_BYTES; byte_index++) begin : bytes
+            logic select;
+
+            assign select = shift_position[byte_index / 12][6 - level];
+
+            if (byte_index + STEP < IN_BYTES) begin : from_window
+                assign step_out[byte_index*8 +: 8] = select ? step_in[(byte_index + STEP)*8 +: 8]
+                                                            : step_in[byte_index*8 +: 8];
+            end else begin : past_end
+                assign step_out[byte_index*8 +: 8] = select ? 8'd0 : step_in[byte_index*8 +: 8];
+            end
+        end
+    end
+
+    assign shifted = align_steps[6].step_out;
 
     // Every index from a failed beat on is an error lane, so a lane takes the
     // error flag of the beat that holds its first byte.
@@ -197,7 +300,7 @@ module vru_decode #(
         assign lane_position = position + (8'(lane) << index_type);
 
         always_comb begin
-            case (index_type)
+            case (unpack_type[lane * 8 / BATCH])
                 2'd0: lanes[lane*32 +: 32] = {24'd0, shifted[lane*8 +: 8]};
                 2'd1: lanes[lane*32 +: 32] = {16'd0, shifted[lane*16 +: 16]};
                 default: lanes[lane*32 +: 32] = shifted[lane*32 +: 32];
@@ -282,6 +385,16 @@ module vru_decode #(
 
     assign batch_valid_next = (clock_on & !stall) ? stage_valid : batch_valid;
     assign busy = active | draw_valid | stage_valid | batch_valid;
+
+    // SELECT COPY CHECK
+    always_ff @(posedge clock) begin
+        if (reset_n) begin
+            for (int group = 0; group < 8; group++) begin
+                assert (shift_position[group] == position[6:0] && unpack_type[group] == index_type)
+                    else $error("vru_decode: a select copy differs from its register");
+            end
+        end
+    end
 
     // DEPTH CHECK
     // A beat that completes a batch must see batch_valid within two cycles.

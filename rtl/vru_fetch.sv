@@ -7,7 +7,7 @@ module vru_fetch (
 
     // COMMAND QUEUE
     input  logic         command_valid,
-    input  logic [66:0]  command,              // {restart enable, type, count, base}
+    input  logic [88:0]  command,              // {beats, restart enable, type, count, base}
     output logic         command_take,
 
     // AXI READ
@@ -34,7 +34,7 @@ module vru_fetch (
 
     // DRAWS TO THE DECODER
     output logic         draw_valid,
-    output logic [31:0]  draw_parameters,      // {restart enable, type, count, base[4:0]}
+    output logic [53:0]  draw_parameters,      // {beats, restart enable, type, count, base[4:0]}
     input  logic         draw_take,
 
     // COMPLETION
@@ -51,18 +51,14 @@ module vru_fetch (
     logic [1:0]  command_type;
     logic        command_restart;
     logic        command_zero;
-    logic [25:0] command_bytes;
-    logic [26:0] command_end;
     logic [21:0] command_beats;
 
     assign command_base = command[39:0];
     assign command_count = command[63:40];
     assign command_type = command[65:64];
     assign command_restart = command[66];
+    assign command_beats = command[88:67];
     assign command_zero = command_count == 24'd0;
-    assign command_bytes = {2'd0, command_count} << command_type;
-    assign command_end = {22'd0, command_base[4:0]} + {1'b0, command_bytes} + 27'd31;
-    assign command_beats = command_end[26:5];
 
     // DRAW TABLE
     // One entry per draw from its take to its completion, in doorbell order.
@@ -90,13 +86,14 @@ module vru_fetch (
     assign command_take = take;
 
     // DRAW PARAMETER QUEUE
-    logic [31:0] parameter_entry [8];
+    logic [53:0] parameter_entry [8];
     logic [3:0]  parameter_write;
     logic [3:0]  parameter_read;
 
     always_ff @(posedge clock) begin
         if (take & !command_zero) begin
-            parameter_entry[parameter_write[2:0]] <= {command_restart, command_type, command_count, command_base[4:0]};
+            parameter_entry[parameter_write[2:0]] <= {command_beats, command_restart, command_type, command_count,
+                                                      command_base[4:0]};
         end
     end
 
@@ -144,9 +141,8 @@ module vru_fetch (
     assign issue = draw_active & address_free & id_available;
 
     // BURSTS BY ID
-    logic [7:0] burst_base [16];
+    logic [7:0] burst_next [16];               // reorder-buffer place of the next beat
     logic [4:0] burst_length [16];
-    logic [3:0] burst_count [16];
     logic [2:0] burst_tag [16];
 
     // READ DATA CAPTURE
@@ -167,33 +163,33 @@ module vru_fetch (
     end
 
     assign write_valid = capture_valid;
-    assign write_address = burst_base[capture_id] + {4'd0, burst_count[capture_id]};
+    assign write_address = burst_next[capture_id];
     assign write_data = capture_data;
     assign write_error = capture_error;
     assign oldest_length = burst_length[freed[3:0]];
 
     always_ff @(posedge clock) begin
         if (issue) begin
-            burst_base[issued[3:0]] <= allocate;
             burst_length[issued[3:0]] <= length;
             burst_tag[issued[3:0]] <= draw_tag;
         end
     end
 
-    // Beat counters are control state, so they reset. An ID is issued again only
-    // after its last beat has left the reorder buffer, so the clear at issue
-    // never meets a capture on the same ID.
+    // The next place of each ID moves on at every capture, so the beat's
+    // address is a lookup with no add after the capture register. An ID is
+    // issued again only after its last beat has left the reorder buffer, so
+    // the load at issue never meets a capture on the same ID.
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             for (int id = 0; id < 16; id++) begin
-                burst_count[id] <= 4'd0;
+                burst_next[id] <= 8'd0;
             end
         end else begin
             if (issue) begin
-                burst_count[issued[3:0]] <= 4'd0;
+                burst_next[issued[3:0]] <= allocate;
             end
             if (capture_valid) begin
-                burst_count[capture_id] <= burst_count[capture_id] + 4'd1;
+                burst_next[capture_id] <= burst_next[capture_id] + 8'd1;
             end
         end
     end
@@ -242,8 +238,9 @@ module vru_fetch (
     // READY PACING
     // Ready falls while the write buffer is full, and while four beats next in
     // draw order wait to be decoded. Two entries are enough with the beat in the
-    // capture register as well: two beats block each other only on the bank
-    // being read, and the next read is on another bank.
+    // capture register as well: the buffer fills only when two beats meet a
+    // read on their bank, and the next read is on another bank, so the older
+    // of them is written in the next cycle.
     logic buffer_room;
 
     assign buffer_room = write_buffer_next != 2'd2;

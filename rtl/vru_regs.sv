@@ -21,7 +21,7 @@ module vru_regs (
 
     // COMMAND QUEUE
     output logic        command_push,
-    output logic [66:0] command,           // {restart enable, type, count, base}
+    output logic [88:0] command,           // {beats, restart enable, type, count, base}
     input  logic        queue_full,
     input  logic [2:0]  queued,
     input  logic        busy,
@@ -111,8 +111,16 @@ module vru_regs (
     assign refuse = doorbell & (queue_full | misaligned | gclk_in_reset);
     assign transfer_error = transfer & (size_error | refuse);
 
+    // The draw's beat count is worked out here, where the clock is slow, so
+    // that the gclk side takes it from a register.
+    logic [25:0] draw_bytes;
+    logic [21:0] draw_beats;
+
+    assign draw_bytes = {2'd0, count_next} << index_type_next;
+    assign draw_beats = 22'((27'(base_lo_next[4:0]) + 27'(draw_bytes) + 27'd31) >> 5);
+
     assign command_push = doorbell & !refuse;
-    assign command = {restart_enable_next, index_type_next, count_next, base_hi_next, base_lo_next};
+    assign command = {draw_beats, restart_enable_next, index_type_next, count_next, base_hi_next, base_lo_next};
 
     // STATUS
     logic [4:1] status_set;

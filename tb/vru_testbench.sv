@@ -692,7 +692,7 @@ module vru_testbench (
     endfunction
 
     // The unit must have filled the window before it stops for credit. The
-    // next batch needs 16 slots, or 24 when it holds its draw's last index.
+    // next batch is judged at 24 slots whether or not it ends its draw.
     function automatic void probe_window();
         bit     next_last;
         longint level;
@@ -714,7 +714,7 @@ module vru_testbench (
         if (!known) return;
         level = last_alloc_end - tail;
         batches = int'(pa_accepted - released);
-        if (level + (next_last ? 24 : 16) <= WINDOW_SLOTS && batches < 256 && !probe_reported) begin
+        if (level + 24 <= WINDOW_SLOTS && batches < 256 && !probe_reported) begin
             fail($sformatf("unit stopped with %0d slots and %0d batches in use, room for the next %0s batch", level,
                            batches, next_last ? "last" : "non-last"));
             probe_reported = 1;
