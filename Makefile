@@ -34,7 +34,7 @@ synth: $(BUILD)/1_synth.v
 
 $(BUILD)/1_synth.hash: FORCE
 	mkdir -p $(BUILD)
-	scripts/stage_hash $@ flow/synth.tcl $(RTL_FILES) $(SYNTH_LIBERTY) batch=$(BATCH) yosys=$(shell yosys -V | tr -d ' ')
+	scripts/stage_hash $@ flow/synth.tcl $(RTL_FILES) $(SYNTH_LIBERTY) batch=$(BATCH) 'yosys=$(shell yosys -V | tr -d " ()")'
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
 	TMPDIR=/tmp YOSYS_MAX_THREADS=$(THREADS) BATCH=$(BATCH) OUT_DIR=$(BUILD) RTL_FILES="$(RTL_FILES)" \

@@ -70,6 +70,28 @@ set_input_delay {*}$outside -min 0 $ahb_inputs
 set_output_delay {*}$outside -max 1100 $ahb_outputs
 set_output_delay {*}$outside -min 0 $ahb_outputs
 
+# SCAN PORTS (gclk chains 0 to 14, hclk chain 15)
+# The chains hold still in functional mode, but their ends are real pins of
+# functional flops. They get the shift budget's share of their clock's period
+# (20%), so every port keeps a bound and a hold check.
+set outside [at_mean_arrival gclk]
+set gclk_scan_inputs {}
+set gclk_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend gclk_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend gclk_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$outside -max 178 $gclk_scan_inputs
+set_input_delay {*}$outside -min 0 $gclk_scan_inputs
+set_output_delay {*}$outside -max 178 $gclk_scan_outputs
+set_output_delay {*}$outside -min 0 $gclk_scan_outputs
+
+set outside [at_mean_arrival hclk]
+set_input_delay {*}$outside -max 500 [get_ports {scan_in[15]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$outside -max 500 [get_ports {scan_out[15]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
+
 # CLOCK CROSSINGS
 # gclk and hclk are asynchronous. Every crossing goes through a synchronizer
 # or carries a word that is held while its Gray-coded pointer crosses, and

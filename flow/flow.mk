@@ -1,0 +1,55 @@
+# PHYSICAL FLOW STAGES
+# A stage runs again only when the hash of its inputs changes: each stamp is
+# rewritten by scripts/stage_hash only when the content of a script, the SDC,
+# the upstream netlist or database, or a setting differs from the last run.
+OPENROAD ?= openroad
+THREADS ?= 4
+FLOW_BUILD ?= $(BUILD)
+SYNTH_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+FUNC_SDC ?= constraints/func.sdc
+CORNERS ?= ss
+SHELL := /bin/bash
+
+flow_env = BUILD_DIR=$(FLOW_BUILD) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) \
+	CORNERS="$(CORNERS)" THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen
+openroad_version = $(shell $(OPENROAD) -version 2>/dev/null | tr -d ' ')
+# The stage script runs from a copy in the log folder, since openroad reads
+# its command file as it goes and an edit during a run would corrupt it.
+run_stage = set -o pipefail; mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports; \
+	cp flow/$(1).tcl $(FLOW_BUILD)/logs/$(2).tcl; \
+	$(flow_env) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(FLOW_BUILD)/logs/$(2).tcl \
+	2>&1 | tee $(FLOW_BUILD)/logs/$(2).log
+
+stage_settings = 'openroad=$(openroad_version)' 'platform=$(FLOW_HOME)/platforms/asap7' 'corners=$(CORNERS)'
+floorplan_inputs = flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl $(SYNTH_NETLIST) $(stage_settings)
+place_inputs = flow/setup.tcl flow/scan.tcl flow/place.tcl $(FUNC_SDC) $(FLOW_BUILD)/2_floorplan.odb $(stage_settings)
+
+.PHONY: floorplan place bumps flow-stamps
+
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+place: $(FLOW_BUILD)/3_place.odb
+
+$(FLOW_BUILD)/2_floorplan.hash: flow-stamps $(SYNTH_NETLIST)
+	scripts/stage_hash $@ $(floorplan_inputs)
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_floorplan.hash
+	$(call run_stage,floorplan,2_floorplan)
+
+$(FLOW_BUILD)/3_place.hash: flow-stamps $(FLOW_BUILD)/2_floorplan.odb
+	scripts/stage_hash $@ $(place_inputs)
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.hash
+	$(call run_stage,place,3_place)
+	@if [ -x scripts/vt_share ]; then \
+		scripts/vt_share $@ > $(FLOW_BUILD)/reports/vt_share.txt 2>&1; \
+		status=$$?; cat $(FLOW_BUILD)/reports/vt_share.txt; \
+		[ $$status -eq 0 ] || echo "place: scripts/vt_share failed (exit $$status)"; \
+	fi
+
+# Bump feed points for the sign-off IR analysis, from the floorplan's M9
+# straps. The output is committed beside the sign-off configuration.
+BUMPS_TOML ?= signoff/grunion_vru.bumps.toml
+bumps: $(FLOW_BUILD)/2_floorplan.odb
+	scripts/bumps $< $(BUMPS_TOML)
+
+flow-stamps:
