@@ -71,9 +71,10 @@ set_output_delay {*}$outside -max 1100 $ahb_outputs
 set_output_delay {*}$outside -min 0 $ahb_outputs
 
 # SCAN PORTS (gclk chains 0 to 14, hclk chain 15)
-# The chains hold still in functional mode, but their ends are real pins of
-# functional flops. They get the shift budget's share of their clock's period
-# (20%), so every port keeps a bound and a hold check.
+# With scan_en at 0 the chains hold still, so scan_in reaches only scan inputs
+# that the flops ignore and scan_out carries no scan data. Shift mode times
+# them. Here they keep the shift budget's share of their clock's period (20%)
+# and are cut, as the functional ports are in shift mode.
 set outside [at_mean_arrival gclk]
 set gclk_scan_inputs {}
 set gclk_scan_outputs {}
@@ -91,6 +92,11 @@ set_input_delay {*}$outside -max 500 [get_ports {scan_in[15]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[15]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
+
+# Scan inputs feed only SI pins while scan_en holds SE low.
+set_false_path -from [get_ports scan_in*]
+# Scan outputs shift no data while scan_en is low.
+set_false_path -to [get_ports scan_out*]
 
 # CLOCK CROSSINGS
 # gclk and hclk are asynchronous. Every crossing goes through a synchronizer

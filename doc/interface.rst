@@ -308,11 +308,14 @@ window, counting those reservations, could not hold a further 24 slots, so that
 ``head - tail`` never exceeds 1,024. The next batch is always judged at 24
 slots, because the credit is decided a cycle before it is known whether that
 batch ends its draw. The unit therefore never stalls with fewer than 1,001 slots
-in use and reserved. The same reservation is held against the unique-vertex list, so that
-``head`` never runs more than 1,024 slots past the first slot of the oldest half
-row not yet sent on ``vd_*``. Releases may come before the vertices they cover
-have been dispatched, and this second bound keeps such vertices from being
-overwritten. The unit also stops while 256 batches are in flight or allocated
+in use and reserved.
+
+The same reservation is held against the unique-vertex list, which holds 1,024
+slots, while the dispatch registers behind it hold two more half rows. So
+``head`` never runs more than 1,040 slots past the first slot of the oldest
+half row not yet sent on ``vd_*``. Releases may come before the vertices they
+cover have been dispatched, and this second bound keeps such vertices from
+being overwritten. The unit also stops while 256 batches are in flight or allocated
 and not yet retired (a batch is retired once its release has moved ``tail``),
 and while the slot-reference queue could not take another batch. A stall here
 is never a loss: every index that was fetched is sent in order once releases

@@ -219,34 +219,43 @@ module vru_decode #(
         end
     end
 
-    // SHIFT POSITION COPIES
-    // The byte shifter takes its select lines from eight copies of the
-    // position, each serving twelve bytes of the window, and the unpacking
-    // takes the index type from eight copies, each serving two lanes, so that
-    // no select line drives the whole width. Each copy is updated from its
-    // neighbour in a ring of equal registers, which keeps synthesis from
-    // merging them into one.
-    logic [6:0] shift_position [8];
-    logic [1:0] unpack_type [8];
+    // SELECT COPIES
+    // The byte shifter takes its select lines from 24 copies of the position,
+    // each serving four bytes of the window, and each lane unpacks with its
+    // own copy of the index type, so that no select line spreads over the
+    // whole width. Each copy is updated from its neighbour in a ring of equal
+    // registers, which keeps synthesis from merging them into one.
+    localparam int SHIFT_COPIES = 24;
+    localparam int TYPE_COPIES  = 16;
+
+    logic [6:0] shift_position [SHIFT_COPIES];
+    logic [1:0] unpack_type [TYPE_COPIES];
 
     always_ff @(posedge clock) begin
-        for (int group = 0; group < 8; group++) begin
+        for (int copy = 0; copy < SHIFT_COPIES; copy++) begin
             if (!reset_n) begin
-                shift_position[group] <= 7'd0;
-                unpack_type[group] <= 2'd0;
+                shift_position[copy] <= 7'd0;
             end else if (load) begin
-                shift_position[group] <= 7'd64 + {2'd0, draw_offset};
-                unpack_type[group] <= draw_type;
+                shift_position[copy] <= 7'd64 + {2'd0, draw_offset};
+            end else if (accept) begin
+                shift_position[copy] <= (emit ? shift_position[(copy + 1) % SHIFT_COPIES] + batch_bytes
+                                              : shift_position[(copy + 1) % SHIFT_COPIES]) - 7'd32;
+            end else if (emit) begin
+                shift_position[copy] <= shift_position[(copy + 1) % SHIFT_COPIES] + batch_bytes;
             end else begin
-                unpack_type[group] <= unpack_type[(group + 1) % 8];
-                if (accept) begin
-                    shift_position[group] <= (emit ? shift_position[(group + 1) % 8] + batch_bytes
-                                                   : shift_position[(group + 1) % 8]) - 7'd32;
-                end else if (emit) begin
-                    shift_position[group] <= shift_position[(group + 1) % 8] + batch_bytes;
-                end else begin
-                    shift_position[group] <= shift_position[(group + 1) % 8];
-                end
+                shift_position[copy] <= shift_position[(copy + 1) % SHIFT_COPIES];
+            end
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        for (int copy = 0; copy < TYPE_COPIES; copy++) begin
+            if (!reset_n) begin
+                unpack_type[copy] <= 2'd0;
+            end else if (load) begin
+                unpack_type[copy] <= draw_type;
+            end else begin
+                unpack_type[copy] <= unpack_type[(copy + 1) % TYPE_COPIES];
             end
         end
     end
@@ -279,7 +288,7 @@ module vru_decode #(
         for (genvar byte_index = 0; byte_index < OUT_BYTES; byte_index++) begin : bytes
             logic select;
 
-            assign select = shift_position[byte_index / 12][6 - level];
+            assign select = shift_position[byte_index * SHIFT_COPIES / 96][6 - level];
 
             if (byte_index + STEP < IN_BYTES) begin : from_window
                 assign step_out[byte_index*8 +: 8] = select ? step_in[(byte_index + STEP)*8 +: 8]
@@ -300,7 +309,7 @@ module vru_decode #(
         assign lane_position = position + (8'(lane) << index_type);
 
         always_comb begin
-            case (unpack_type[lane * 8 / BATCH])
+            case (unpack_type[lane * TYPE_COPIES / BATCH])
                 2'd0: lanes[lane*32 +: 32] = {24'd0, shifted[lane*8 +: 8]};
                 2'd1: lanes[lane*32 +: 32] = {16'd0, shifted[lane*16 +: 16]};
                 default: lanes[lane*32 +: 32] = shifted[lane*32 +: 32];
@@ -389,9 +398,13 @@ module vru_decode #(
     // SELECT COPY CHECK
     always_ff @(posedge clock) begin
         if (reset_n) begin
-            for (int group = 0; group < 8; group++) begin
-                assert (shift_position[group] == position[6:0] && unpack_type[group] == index_type)
-                    else $error("vru_decode: a select copy differs from its register");
+            for (int copy = 0; copy < SHIFT_COPIES; copy++) begin
+                assert (shift_position[copy] == position[6:0])
+                    else $error("vru_decode: a shift position copy differs from the position");
+            end
+            for (int copy = 0; copy < TYPE_COPIES; copy++) begin
+                assert (unpack_type[copy] == index_type)
+                    else $error("vru_decode: an index type copy differs from the index type");
             end
         end
     end

@@ -193,13 +193,15 @@ module vru_sort #(
                     assign key      = {key_in[LANE_3], key_in[LANE_2], key_in[LANE_1], key_in[lane]};
                     assign position = {position_in[LANE_3], position_in[LANE_2], position_in[LANE_1], position_in[lane]};
 
-                    // greater[a][b] is key a > key b, one comparator per pair of keys
+                    // greater[a][b] is key a > key b. The directions leave six of
+                    // these in use, so six comparators remain after synthesis.
                     for (genvar first = 0; first < 4; first++) begin : g_first_key
-                        assign greater[first][first] = 1'b0;
-
-                        for (genvar second = first + 1; second < 4; second++) begin : g_second_key
-                            assign greater[first][second] = key[first] > key[second];
-                            assign greater[second][first] = !greater[first][second] && (key[first] != key[second]);
+                        for (genvar second = 0; second < 4; second++) begin : g_second_key
+                            if (first == second) begin : g_same
+                                assign greater[first][second] = 1'b0;
+                            end else begin : g_compare
+                                assign greater[first][second] = key[first] > key[second];
+                            end
                         end
                     end
 

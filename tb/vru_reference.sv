@@ -1,6 +1,7 @@
 package vru_reference;
 
     localparam int WINDOW_SLOTS = 1024;
+    localparam int LIST_SLOTS   = 1040;       // list plus two half rows in the dispatch registers
     localparam int BATCH = 16;
 
     typedef struct {

@@ -164,6 +164,8 @@ module vru_testbench (
         int     id;
         longint beat;
         int     remaining;
+        int     beats;
+        int     draw;
         longint ready_at;
         bit     deferred;
     } burst_t;
@@ -188,6 +190,7 @@ module vru_testbench (
     int         r_serial;
     longint     r_beat;
     longint     last_present_cycle;
+    bit         rready_expected;   // no beat next in draw order has arrived
 
     bit         address_wait;
     longint     last_address_cycle;
@@ -290,6 +293,7 @@ module vru_testbench (
         r_serial = -1;
         r_beat = 0;
         last_present_cycle = -100;
+        rready_expected = 0;
         address_wait = 0;
         last_address_cycle = 0;
         address_held = 0;
@@ -405,6 +409,8 @@ module vru_testbench (
         burst.id = int'(m_axi_arid);
         burst.beat = beat;
         burst.remaining = beats;
+        burst.beats = beats;
+        burst.draw = current == null ? 0 : current.id;
         burst.ready_at = cycle + slave_random.range(latency_min, latency_max);
         burst.deferred = 0;
         for (longint b = beat; b < beat + beats; b++) begin
@@ -436,6 +442,15 @@ module vru_testbench (
         return -1;
     endfunction
 
+    // A held-back burst waits until its draw has no burst left to issue, or
+    // until every ID is open, because the unit can't issue more before it
+    // drains that burst.
+    function automatic bit draw_issued(int draw);
+        if (bursts.size() >= 16) return 1;
+        if (current == null || current.id != draw) return 1;
+        return current_next_beat > current.last_beat();
+    endfunction
+
     function automatic int pick_burst();
         int  eligible[$];
         bit  others = 0;
@@ -451,7 +466,8 @@ module vru_testbench (
             if (!bursts[i].deferred) others = 1;
         end
         foreach (bursts[i]) begin
-            if (bursts[i].ready_at <= cycle && (!bursts[i].deferred || !others)) eligible.push_back(i);
+            if (bursts[i].ready_at <= cycle && (!bursts[i].deferred || (!others && draw_issued(bursts[i].draw))))
+                eligible.push_back(i);
         end
         if (eligible.size() == 0) return -1;
         index = eligible[slave_random.range(0, eligible.size() - 1)];
@@ -461,6 +477,8 @@ module vru_testbench (
 
     function automatic void monitor_read_data();
         int index;
+        if (rready_expected && m_axi_rvalid && !m_axi_rready)
+            fail("rready low while no beat next in draw order has arrived");
         if (!(m_axi_rvalid && m_axi_rready)) return;
         progress_cycle = cycle;
         r_holding = 0;
@@ -489,6 +507,7 @@ module vru_testbench (
         r_serial = bursts[index].serial;
         r_holding = 1;
         last_present_cycle = cycle;
+        if (bursts[index].deferred) rready_expected = 0;
         if (!memory.exists(r_beat)) fail($sformatf("read of beat %h, which no draw holds", r_beat));
         m_axi_rvalid <= 1'b1;
         m_axi_rid <= 4'(bursts[index].id);
@@ -589,13 +608,19 @@ module vru_testbench (
     endfunction
 
     // PRIMITIVE ASSEMBLY STREAM
+    // The list bound is judged against the oldest half row not yet taken on
+    // vd_* now, which can only be later than at the allocation.
     function automatic void show_pa();
         pa_beat_t expected = model.pa_expect[0];
         longint   latest = -1;
+        longint   oldest = model.vd_expect.size() > 0 ? model.vd_expect[0].row_end - 8 : model.head;
         pa_shown = 1;
         if (expected.alloc_end - tail > WINDOW_SLOTS)
             fail($sformatf("draw %0d batch %0d allocated up to slot %0d with tail at %0d: window over-allocated",
                            expected.draw, expected.batch, expected.alloc_end, tail));
+        if (expected.alloc_end - oldest > LIST_SLOTS)
+            fail($sformatf("draw %0d batch %0d allocated up to slot %0d with slot %0d not yet dispatched: list over-allocated",
+                           expected.draw, expected.batch, expected.alloc_end, oldest));
         if (pa_accepted + 1 - released > 256)
             fail($sformatf("%0d batches allocated and not released", pa_accepted + 1 - released));
         if (expected.last && expected.alloc_end - tail >= WINDOW_SLOTS - 48)
@@ -1055,6 +1080,8 @@ module vru_testbench (
     localparam int PATTERN_POOL = 1;
     localparam int PATTERN_UNIQUE = 2;
     localparam int PATTERN_DISTINCT = 3;
+    localparam int PATTERN_SCATTER = 4;
+    localparam int PATTERN_RESTART_TAIL = 5;
 
     int      service_requests = 0;
     int      service_served = 0;
@@ -1127,6 +1154,8 @@ module vru_testbench (
             PATTERN_MESH: fill_mesh(stimulus, draw, first);
             PATTERN_POOL: fill_pool(stimulus, draw, first, second);
             PATTERN_UNIQUE: fill_unique(stimulus, draw);
+            PATTERN_SCATTER: fill_scatter(stimulus, draw, first);
+            PATTERN_RESTART_TAIL: fill_restart_tail(stimulus, draw);
             default: fill_distinct(stimulus, draw, first, second);
         endcase
     endtask
@@ -1374,6 +1403,7 @@ module vru_testbench (
         end
         rate = real'(last - first) * 1000.0 / real'(pa_times[last] - pa_times[first]);
         $display("FIGURE batches_per_kcycle %0d", int'($floor(rate)));
+        if (rate < 950.0) fail($sformatf("%s: %0.1f batches per 1,000 cycles at full load, at least 950 required", where, rate));
         $display("FIGURE steady_from_ns %0d", int'($floor(pa_times_ns[first])));
         $display("FIGURE steady_to_ns %0d", int'($floor(pa_times_ns[last])));
     endtask
@@ -1386,6 +1416,8 @@ module vru_testbench (
         $display("FIGURE latency_cycles %0d", latency_worst);
         $display("NOTE %s: worst of %0d batches, %0d cycles from the R handshake to pa_valid", where,
                  latency_batches, latency_worst);
+        if (latency_worst > 24)
+            fail($sformatf("%s: %0d cycles from the R handshake to pa_valid, at most 24 allowed", where, latency_worst));
     endtask
 
     // Batches per 1,000 cycles on pa_* over the given cycles, with the draw still running
@@ -1529,6 +1561,27 @@ module vru_testbench (
         list.delete();
         wait_idle();
         check_status("restart batches");
+
+        // 1 to 15 slot-taking lanes, then restart or padding lanes
+        // Each service call costs the scheduler an iteration, and Verilator
+        // stops after 100 in one time step, so a cycle passes per draw.
+        for (int kind = 0; kind < 3; kind++) begin
+            new_draw(draw, kind, 16 * 15 + stimulus.range(1, 15), 0, 1);
+            fill(draw, PATTERN_RESTART_TAIL);
+            load(draw);
+            list.push_back(draw);
+            for (int lanes = 1; lanes < 16; lanes++) begin
+                new_draw(draw, kind, 16 * stimulus.range(0, 1) + lanes, 0, stimulus.chance(50));
+                fill(draw, PATTERN_SCATTER, 16);
+                load(draw);
+                list.push_back(draw);
+                gclk_cycles(1);
+            end
+        end
+        ring_all(list);
+        list.delete();
+        wait_idle();
+        check_status("lanes after the last slot-taking lane");
 
         // zero-count draws complete in turn
         mesh_draw(draw, 1, 8192, 45);
@@ -1711,6 +1764,31 @@ module vru_testbench (
         wait_idle();
         if (irq) fail("irq high after clean draws");
         check_status("clean draws after errors");
+
+        // the second burst returns first, with SLVERR on its beat 3
+        set_slave(100, 20, 30, 1, 0, 1);
+        region_cursor = (region_cursor + 40'h1ff) & ~40'h1ff;
+        new_draw(draw, 1, 512);
+        fill(draw, PATTERN_MESH, 45);
+        for (int beat = 0; beat < 16; beat++) draw.deferred[draw.first_beat() + beat] = 1;
+        draw.response[draw.first_beat() + 19] = 2'b10;
+        run_error_draw(draw, "second burst first, SLVERR on its beat 3");
+        if (beat_handshake[draw.first_beat() + 31] > beat_handshake[draw.first_beat()])
+            fail("the first burst did not return after the second");
+
+        // seventeen failed draws, each followed by a clean one
+        set_slave(90, 20, 60, 2, 10, 1);
+        for (int i = 0; i < 17; i++) begin
+            new_draw(draw, i % 3, 48 + 40 * i, 4 * (i % 4));
+            fill(draw, PATTERN_MESH, 45);
+            draw.response[draw.first_beat() + stimulus.range(0, int'(draw.last_beat() - draw.first_beat()))] =
+                i % 2 ? 2'b11 : 2'b10;
+            run_error_draw(draw, $sformatf("failed draw %0d of 17", i + 1));
+            mesh_draw(draw, 1, 100, 45);
+            ring(draw, accepted);
+            wait_idle();
+            check_status($sformatf("clean draw after failed draw %0d", i + 1));
+        end
     endtask
 
     // STALLS
@@ -1752,6 +1830,7 @@ module vru_testbench (
     task automatic test_stalls();
         vru_draw list[$];
         vru_draw draw;
+        bit accepted;
         set_slave(100, 40, 40, 0, 0, 1);
         set_release(1, 4);
         stall_phase("pa_ready stalls, 16-bit", 1, 32768, 4, 1);
@@ -1770,6 +1849,35 @@ module vru_testbench (
         wait_idle();
         wait_released();
         check_status("random stalls");
+
+        // pa_ready low for 400 cycles with the slave answering at once
+        set_slave(100, 1, 1, 0, 0, 1);
+        set_ready(0, 0);
+        set_ready(1, 1, 0);
+        set_release(1, 1);
+        mesh_draw(draw, 1, 8192, 45);
+        ring(draw, accepted);
+        gclk_cycles(400);
+        set_ready(1, 0);
+        wait_idle();
+        wait_released();
+        check_status("pa_ready low for 400 cycles");
+
+        // burst 0 held back until bursts 1 to 15 are done
+        set_slave(100, 1, 1, 1, 0, 1);
+        region_cursor = (region_cursor + 40'h1ff) & ~40'h1ff;
+        new_draw(draw, 1, 4096);
+        fill(draw, PATTERN_MESH, 45);
+        for (int beat = 0; beat < 16; beat++) draw.deferred[draw.first_beat() + beat] = 1;
+        load(draw);
+        rready_expected = 1;
+        ring(draw, accepted);
+        wait_idle();
+        if (rready_expected) fail("burst 0 was never returned");
+        rready_expected = 0;
+        if (beat_handshake[draw.first_beat()] < beat_handshake[draw.last_beat()])
+            fail("burst 0 returned before the last burst");
+        check_status("burst 0 returned last");
     endtask
 
     // UNIQUE AND RESTART RUNS
@@ -1811,9 +1919,36 @@ module vru_testbench (
             end
         end
         ring_all(list);
+        list.delete();
         wait_idle();
         wait_released();
         check_status("restart runs");
+
+        // head off a half row, so that batches complete two or three half
+        // rows while dispatch reads are stalled and resumed. Draws that start
+        // off a half row alternate with draws that start with 16 distinct
+        // values, and each group starts from an empty list, so that the
+        // batches come back to back.
+        set_ready(1, 0);
+        set_release(1, 4);
+        for (int group = 0; group < 36; group++) begin
+            int kind = group % 3 == 2 ? 2 : group % 3;
+            if (group % 2) set_ready(0, 0);
+            else set_ready(0, 2, 100, 2, 40, 1, 12);
+            for (int i = 0; i < 4; i++) begin
+                int batches = stimulus.range(3, 6);
+                int unsigned count = 16 * batches - (i == 3 ? stimulus.range(0, 7) : 0);
+                new_draw(draw, kind, count, 0, stimulus.chance(50));
+                fill(draw, PATTERN_SCATTER, i % 2 ? 16 : stimulus.range(1, 7));
+                load(draw);
+                list.push_back(draw);
+            end
+            ring_all(list);
+            list.delete();
+            wait_idle();
+        end
+        wait_released();
+        check_status("head off a half row");
     endtask
 
     // WINDOW
@@ -1858,10 +1993,104 @@ module vru_testbench (
         wait_released();
     endtask
 
+    task automatic wait_pa_quiet(longint start, int quiet, string where);
+        int waits = 0;
+        while (pa_accepted == start || cycle - last_pa_cycle < quiet) begin
+            @(posedge gclk);
+            waits++;
+            if (waits > 40000) give_up($sformatf("%s: pa_* never went quiet", where));
+        end
+    endtask
+
+    // With the window empty, 62 batches of 16 slots leave room for a 24-slot
+    // reservation and 63 don't, so the unit must stop at exactly 63.
+    localparam int FULL_BATCHES = 63;
+
+    // Prompt releases move tail past vertices that vd_* has not taken, so
+    // only the bound against the list stops the unit.
+    task automatic list_credit_case();
+        vru_draw draw;
+        bit accepted;
+        longint pa_start = pa_accepted;
+        longint vd_start = vd_accepted;
+        set_slave(100, 20, 40, 0, 0, 1);
+        set_ready(1, 0);
+        set_release(1, 1);
+        new_draw(draw, 1, 1280);
+        foreach (draw.values[i]) draw.values[i] = i;
+        load(draw);
+        ring(draw, accepted);
+        wait_pa_quiet(pa_start, 200, "list credit");
+        $display("NOTE list credit: %0d batches taken with vd_ready low", pa_accepted - pa_start);
+        // The dispatch registers take two half rows off the list, so the
+        // bound against the list admits up to 1,040 slots, or 65 batches.
+        if (pa_accepted - pa_start < FULL_BATCHES || pa_accepted - pa_start > LIST_SLOTS / 16)
+            fail($sformatf("list credit: %0d batches taken with vd_ready low from reset, expected %0d to %0d",
+                           pa_accepted - pa_start, FULL_BATCHES, LIST_SLOTS / 16));
+        if (vd_accepted != vd_start) fail("list credit: vd beat taken with vd_ready low");
+        set_ready(0, 0);
+        wait_idle();
+        wait_released();
+        if (vd_accepted - vd_start != 160 || pa_accepted - pa_start != 80)
+            fail($sformatf("list credit: %0d vd and %0d pa beats, expected 160 and 80", vd_accepted - vd_start,
+                           pa_accepted - pa_start));
+        check_status("list credit");
+    endtask
+
+    // Batches of restart lanes take no slot, so only the limit of 256
+    // batches stops the unit. Then an empty window must take 63 batches.
+    task automatic batch_limit_case();
+        vru_draw first;
+        vru_draw second;
+        vru_draw probe;
+        bit accepted;
+        longint pa_start = pa_accepted;
+        set_slave(100, 20, 40, 0, 0, 1);
+        set_ready(0, 0);
+        set_ready(1, 0);
+        set_release(1, 1);
+        release_gate = 1;
+        release_budget = 0;
+        new_draw(first, 2, 16, 0, 1);
+        foreach (first.values[i]) first.values[i] = i;
+        load(first);
+        new_draw(second, 2, 16 * 300, 0, 1);
+        foreach (second.values[i]) second.values[i] = 32'hffff_ffff;
+        load(second);
+        ring(first, accepted);
+        ring(second, accepted);
+        wait_pa_quiet(pa_start, 300, "batch limit");
+        $display("NOTE batch limit: %0d batches taken with releases withheld", pa_accepted - pa_start);
+        if (pa_accepted - pa_start != 256)
+            fail($sformatf("batch limit: %0d batches taken with releases withheld, expected 256", pa_accepted - pa_start));
+        release_gate = 0;
+        wait_idle();
+        wait_released();
+        gclk_cycles(50);
+
+        // window-empty probe
+        release_gate = 1;
+        pa_start = pa_accepted;
+        new_draw(probe, 1, 1040);
+        fill(probe, PATTERN_SCATTER, 16);
+        load(probe);
+        ring(probe, accepted);
+        wait_pa_quiet(pa_start, 300, "empty window");
+        if (pa_accepted - pa_start != FULL_BATCHES)
+            fail($sformatf("empty window: %0d batches taken with releases withheld, expected %0d",
+                           pa_accepted - pa_start, FULL_BATCHES));
+        release_gate = 0;
+        wait_idle();
+        wait_released();
+        check_status("batch limit");
+    endtask
+
     task automatic test_window();
         vru_draw list[$];
         vru_draw draw;
         bit accepted;
+        list_credit_case();
+        batch_limit_case();
         set_slave(100, 20, 40, 2, 0, 1);
         set_ready(0, 0);
         set_ready(1, 0);
@@ -2137,7 +2366,34 @@ module vru_testbench (
         ring(draw, accepted);
         wait_idle();
         check_status("draw after the hclk doorbell resets");
+
+        // gclk reset with 16 bursts open, one of them part returned
+        set_slave(100, 60, 120, 2, 0, 1);
+        mesh_draw(draw, 1, 8192, 45);
+        ring(draw, accepted);
+        begin
+            int waits = 0;
+            while (!(bursts.size() == 16 && part_returned())) begin
+                @(posedge gclk);
+                waits++;
+                if (waits > 20000) give_up("16 bursts never open with one part returned");
+            end
+        end
+        apply_reset(1, 0, 20.0, 0);
+        hclk_cycles(16);
+        set_slave(90, 20, 60, 2, 10, 1);
+        mesh_draw(draw, 1, 3000, 45);
+        ring(draw, accepted);
+        wait_idle();
+        check_status("gclk reset with 16 bursts open");
     endtask
+
+    function automatic bit part_returned();
+        foreach (bursts[i]) begin
+            if (bursts[i].remaining < bursts[i].beats) return 1;
+        end
+        return 0;
+    endfunction
 
     // REGISTERS
     task automatic test_registers();
@@ -2351,6 +2607,7 @@ module vru_testbench (
             run_hclk();
         join_none
         #(30.0 + stimulus.range(0, 3000) / 1000.0);
+        if (test_name == "window") set_ready(0, 1, 0);
         hrst_n = 1;
         #(stimulus.range(0, 3000) / 1000.0);
         grst_n = 1;

@@ -1,0 +1,41 @@
+Runs
+====
+
+One row a run that decided something. Times are at the SS corner with the
+functional constraints, ideal clocks until a tree exists, and estimated wire
+RC before routing. Figures that rest on the typical-only SRAM views are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 001
+     - snapshot before 171054a
+     - synthesis
+     - -137 (unplaced estimate)
+     - -0.29
+     - -14.5
+     - n/a
+     - n/a
+     - 11,525
+     - 001-trial-synthesis.rst
+   * - 002
+     - snapshot before 171054a
+     - placement
+     - -267
+     - -361.6
+     - +16.6
+     - not run
+     - not run
+     - 13,358
+     - 002-first-placement.rst
