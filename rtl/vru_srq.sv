@@ -117,10 +117,29 @@ module vru_srq (
         end
     end
 
+    // The last flag is reset on its own, so pa_last is known from reset on
+    // while the wide entry needs no reset.
+    logic [1:0] queue_last;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            queue_last <= 2'b00;
+        end else begin
+            if (pop && queue_valid[1]) begin
+                queue_last[0] <= queue_last[1];
+            end else if (push && held == 2'd0) begin
+                queue_last[0] <= push_entry[181];
+            end
+            if (push && held != 2'd0) begin
+                queue_last[1] <= push_entry[181];
+            end
+        end
+    end
+
     assign pa_valid = queue_valid[0];
     assign pa_data  = queue_entry[0][175:0];
     assign pa_count = queue_entry[0][180:176];
-    assign pa_last  = queue_entry[0][181];
+    assign pa_last  = queue_last[0];
     assign busy     = queue_valid[0] || (spill_count != 8'd0) || read_waiting;
 
     // CHECKS

@@ -356,10 +356,22 @@ module vru_uvl (
         end
     end
 
+    // The last flag is reset on its own, so vd_last is known from reset on
+    // while the wide entry needs no reset.
+    logic [2:0] queue_last;
+
     for (genvar entry = 0; entry < 3; entry++) begin : g_queue
         always_ff @(posedge clock) begin
             if (queue_load[entry]) begin
                 queue_entry[entry] <= queue_entry_next[entry];
+            end
+        end
+
+        always_ff @(posedge clock) begin
+            if (!reset_n) begin
+                queue_last[entry] <= 1'b0;
+            end else if (queue_load[entry]) begin
+                queue_last[entry] <= queue_entry_next[entry][267];
             end
         end
     end
@@ -368,7 +380,7 @@ module vru_uvl (
     assign vd_data  = queue_entry[0][255:0];
     assign vd_count = queue_entry[0][259:256];
     assign vd_slot  = {queue_entry[0][266:260], 3'b000};
-    assign vd_last  = queue_entry[0][267];
+    assign vd_last  = queue_last[0];
     assign busy     = holding_valid[0] || backlog || read_waiting || queue_valid[0];
 
     // CHECKS
