@@ -1932,7 +1932,7 @@ module vru_testbench (
         set_ready(1, 0);
         set_release(1, 4);
         for (int group = 0; group < 36; group++) begin
-            int kind = group % 3 == 2 ? 2 : group % 3;
+            int kind = group % 3;
             if (group % 2) set_ready(0, 0);
             else set_ready(0, 2, 100, 2, 40, 1, 12);
             for (int i = 0; i < 4; i++) begin
