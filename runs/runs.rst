@@ -39,3 +39,13 @@ estimates.
      - not run
      - 13,358
      - 002-first-placement.rst
+   * - 003
+     - 924dab0
+     - placement
+     - -120
+     - -8.4
+     - +16.0
+     - not run
+     - not run
+     - 12,856
+     - 003-placement.rst
