@@ -155,8 +155,9 @@ A later review of the plan worked six more cases through it.
        macros are being read, and the list's holding register of two half
        rows overflows.
      - High
-     - While the holding register is occupied, writes get both macros and the
-       dispatch read waits.
+     - A dispatch read goes first only while it leaves at most one half row
+       for the holding register; otherwise writes take both macros and the
+       read waits.
      - ``+test=unique``, assertion that the holding register never overflows
    * - DR-13
      - A long run of batches made only of restart lanes leaves a half row

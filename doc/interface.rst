@@ -336,9 +336,9 @@ Ordering where requests meet
   beat is held in a two-entry write buffer and written in a later cycle; nothing
   is seen at the ports but ``m_axi_rready`` falling while that buffer is full.
 - Unique-vertex list port collisions: a half row that can't be written in its
-  cycle waits in a holding register, and the dispatch read waits while that
-  register is occupied, so ``vd_valid`` may fall. No vertex is lost or
-  reordered.
+  cycle waits in a holding register of two half rows, and the dispatch read
+  gives way to writes whenever it would leave more than one half row for that
+  register, so ``vd_valid`` may fall. No vertex is lost or reordered.
 - Slot-reference queue collisions: while entries wait in the queue's macros, the
   unit takes no new beat from the reorder buffer, batches already in flight are
   written first, and the macros then drain one entry per cycle.

@@ -172,9 +172,9 @@ view, which we derate by 10% (an estimate).
      - 2 x ``fakeram7_64x256``
      - 64 rows of 16 slots of 32 bits
      - Macro A holds slots 0 to 7 of each row and macro B slots 8 to 15. A half
-       row is written as it fills and read as one ``vd_*`` beat. Reads go
-       first. While the holding register is occupied, writes get both macros
-       and dispatch reads wait.
+       row is written as it fills and read as one ``vd_*`` beat. A read goes
+       first only while it leaves at most one half row for the holding
+       register.
    * - Slot-reference queue
      - 3 x ``fakeram7_128x64``
      - 128 entries of 192 bits
@@ -209,11 +209,14 @@ straight to the ``vd_*`` output register and the macro is skipped.
 A half row whose macro is being read waits in a holding register of two half
 rows. At full load a batch can complete two half rows in one cycle while both
 macros are busy with reads, and an all-unique run would then overflow that
-register. So while the register holds a half row, writes take both macros and
-the dispatch read waits, and ``vd_valid`` may fall. Two half rows are then
-written every cycle, which is as many as a batch can complete, so the register
-never overflows. It empties in the first cycle that completes fewer, and the
-dispatch reads resume. An RTL assertion holds that it never overflows.
+register. So a dispatch read goes first only while it leaves at most one half
+row for the holding register, and otherwise the writes take both macros and
+``vd_valid`` may fall. A search over every sequence of batch sizes and last
+flags showed that the register then never needs more than its two entries,
+where a rule that let the read leave two half rows over could need three. The
+rule that made reads wait whenever the register held anything gave 879 batches
+per 1,000 cycles, against 999 with this one. An RTL assertion holds that the
+register never overflows.
 
 Slot-reference queue
 ~~~~~~~~~~~~~~~~~~~~
