@@ -211,7 +211,8 @@ rows. At full load a batch can complete two half rows in one cycle while both
 macros are busy with reads, and an all-unique run would then overflow that
 register. So a dispatch read goes first only while it leaves at most one half
 row for the holding register, and otherwise the writes take both macros and
-``vd_valid`` may fall. A search over every sequence of batch sizes and last
+``vd_valid`` may fall. A state search, which is not kept in the repository, over
+every sequence of batch sizes and last
 flags showed that the register then never needs more than its two entries,
 where a rule that let the read leave two half rows over could need three. The
 rule that made reads wait whenever the register held anything gave 879 batches
