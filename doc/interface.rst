@@ -293,14 +293,16 @@ any time without loss.
 Releases and credit
 -------------------
 
-Primitive assembly pulses ``pa_release`` for one cycle for each batch that it has
-accepted, in batch order, once it no longer reads that batch's slots. The pulse
-may come at the earliest in the cycle after the batch's ``pa_*`` handshake, and
-any number of cycles later. Each pulse moves ``tail`` past the batch's slots,
-its padding included, and so frees them for reuse. A pulse with no accepted,
-unreleased batch is ignored. A pulse in the same cycle as an allocation is
-counted, and both take effect. Every pulse is counted, however long after the
-draw ended, and while the unit is idle.
+Primitive assembly pulses ``pa_release`` for one cycle for each batch that it
+has accepted, in batch order, once it no longer reads that batch's slots. The
+pulse may come at the earliest in the cycle after the batch's ``pa_*``
+handshake, and any number of cycles later. Each pulse moves ``tail`` past the
+batch's slots, its padding included, and so frees them for reuse. The pulse is
+registered at the port and counted in the next cycle, so the freed slots are not
+available to a new batch before the fourth cycle after the pulse. A pulse with
+no accepted, unreleased batch is ignored. A pulse in the same cycle as an
+allocation is counted, and both take effect. Every pulse is counted, however
+long after the draw ended, and while the unit is idle.
 
 Every batch in flight holds a reservation of 16 slots, or 24 if it holds a
 draw's last index. The unit stops taking beats from the reorder buffer while the
@@ -339,9 +341,11 @@ Ordering where requests meet
   cycle waits in a holding register of two half rows, and the dispatch read
   gives way to writes whenever it would leave more than one half row for that
   register, so ``vd_valid`` may fall. No vertex is lost or reordered.
-- Slot-reference queue collisions: while entries wait in the queue's macros, the
-  unit takes no new beat from the reorder buffer, batches already in flight are
-  written first, and the macros then drain one entry per cycle.
+- Slot-reference queue collisions: a batch that arrives while the two output
+  registers are full goes to the queue's macros, even if ``pa_ready`` frees a
+  register in that cycle. While entries wait in the macros, the unit takes no
+  new beat from the reorder buffer, batches already in flight are written
+  first, and the macros then drain at most two entries in three cycles.
 - An AXI error on a burst's last beat: that beat's indices and every later
   index of the draw are restart lanes; the draw ends as any failed draw.
 - A draw of zero indices: completes with no output, in doorbell order.

@@ -47,7 +47,7 @@ rule below has already reserved every resource the batch will need.
        drives AR, captures R and its responses
    * - Reorder buffer
      - ``vru_rob``
-     - 3
+     - 4
      - 256 beats in four banks, written in any order and drained in address
        order
    * - Decoder
@@ -117,17 +117,17 @@ assertion holds it.
    * - Decoder accept to queue write (2 + sort + 3 + 2 + 1)
      - 13
      - 15
-   * - R handshake to decoder accept (fetch 1, reorder buffer 3)
-     - 4
-     - 4
+   * - R handshake to decoder accept (fetch 1, reorder buffer 4)
+     - 5
+     - 5
    * - Queue write to ``pa_valid``
      - 1
      - 1
    * - R handshake to ``pa_valid``
-     - 18
-     - 20
+     - 19
+     - 21
 
-So we keep 9 to 11 cycles of the decoder's bound in hand, and 4 to 6 cycles
+So we keep 9 to 11 cycles of the decoder's bound in hand, and 3 to 5 cycles
 from the R handshake. The second figure holds only for a beat that returns in
 order with no older beat waiting, ``pa_ready`` high, credit free and the queue
 empty. ``m_axi_rready`` is held low while four in-order beats wait for the
@@ -178,9 +178,9 @@ view, which we derate by 10% (an estimate).
    * - Slot-reference queue
      - 3 x ``fakeram7_128x64``
      - 128 entries of 192 bits
-     - A two-entry register queue drives ``pa_*``. Only what it can't hold
-       spills into the macros, and then the decoder takes no beat until they
-       are empty.
+     - A two-entry register queue drives ``pa_*``. An entry that finds both
+       registers full spills into the macros, and then the decoder takes no
+       beat until they are empty.
    * - Descriptor RAM
      - 1 x ``fakeram7_256x32``
      - 256 words of two 16-bit records
@@ -225,10 +225,23 @@ Slot-reference queue
 The register queue takes the batches while ``pa_*`` keeps up. When an entry
 spills into the macros, the decoder stops taking beats until the macros are
 empty. The batches already in flight are written first, then the macros drain
-one entry a cycle into the register queue. Without that rule a steady
-``pa_ready`` pattern of one cycle in two would share each macro port between a
-write and a read forever, and the queue would never empty. An RTL assertion
-holds one macro access a cycle.
+into the register queue. Without that rule a steady ``pa_ready`` pattern of
+one cycle in two would share each macro port between a write and a read
+forever, and the queue would never empty. An RTL assertion holds one macro
+access a cycle.
+
+The spill write and the drain read are decided from the entries held at the
+start of the cycle, and a pop in that cycle is not counted, so that
+``pa_ready`` drives only the shift of the register queue and keeps within its
+port budget. That costs some throughput after a stall:
+
+- An entry that arrives while both registers are full spills, even when
+  ``pa_ready`` frees one in that cycle.
+- A read is issued only when its entry will find room without a pop, so the
+  macros drain two entries in three cycles while ``pa_ready`` stays high.
+
+At full load with ``pa_ready`` high the register queue never holds two
+entries, so none of these occurs there.
 
 Descriptor RAM
 ~~~~~~~~~~~~~~
@@ -251,15 +264,15 @@ The slot stage writes one release record for every batch. A record is 16 bits.
    * - [15:11]
      - Zero
 
-Two records share a word. The first waits in a holding register for its
-partner. If the next cycle brings one, the word is written whole, and if not,
-the half-filled word is written then and the next record starts a new word. The
-reader skips an empty half by its bit [10]. A release comes at least five
-cycles after its record is formed, because the batch still has both crossbars
-and the queue ahead of it and the pulse follows its handshake. The holding
-register keeps a record for one cycle only, so no release ever finds its
-record there. The RTL holds that by an assertion and needs no bypass from the
-holding register.
+Two records share a word. The first waits in a holding register for its partner.
+If the next cycle brings one, the word is written whole, and if not, the
+half-filled word is written then and the next record starts a new word. The
+reader skips an empty half by its bit [10]. A release comes at least six cycles
+after its record is formed, because the batch still has both crossbars and the
+queue ahead of it, the pulse follows its handshake and the pulse is registered
+before it is counted. The holding register keeps a record for one cycle only, so
+no release ever finds its record there. The RTL holds that by an assertion and
+needs no bypass from the holding register.
 
 At full load the port carries a write every second batch and a read every
 second release, which is every cycle. A reader that read only on demand would
@@ -321,6 +334,13 @@ pulses that come long after the draw has ended are still counted. The release
 path takes one pending release a cycle. It reads the batch's record and moves
 ``tail`` by the unique count plus the padding.
 
+The pulse and the ``pa_*`` handshake are each registered at the port and
+counted a cycle later, because the port budget leaves no room for the
+counters' adders. Both are late by the same cycle, so a pulse is still judged
+against the batches accepted before it, and ``tail`` moves a cycle later than
+it would with the pulse counted directly. The completion of a draw is
+registered at the port in the same way before it goes to the fetch unit.
+
 Protocol models
 ---------------
 
@@ -372,8 +392,8 @@ Clocks
      - 10 ns
      - 10 ns
 
-Five unit gates sit next to the root of the gclk tree, each on an ICGx4DC to
-ICGx8DC cell and each driving a whole subtree:
+Five unit gates sit next to the root of the gclk tree, each on an ICGx4DC
+cell and each driving a whole subtree:
 
 .. list-table::
    :header-rows: 1
@@ -391,12 +411,15 @@ ICGx8DC cell and each driving a whole subtree:
    * - out
      - Dispatch and ``pa_*``
 
-Their enables come straight from flops, one cycle ahead of the data. Below
-them, synthesis infers leaf gates from each pipeline stage's valid. The test
-enable of every gate is ``scan_en``. The always-on group holds under 200 flops:
-the gate enables, the pending-release counter and its count of accepted
-batches, the gclk side of the command queue and the activity detection that
-opens the gates for a new draw.
+Their enables come straight from flops, one cycle ahead of the data. Below them,
+synthesis infers leaf gates from each pipeline stage's valid. The reorder
+buffer's 768 per-beat flags (present, failed, in order) are written one beat at
+a time, which synthesis cannot turn into a gate, so they sit in 16 groups of 16
+beats, each behind its own gate that opens for a write or a read in the group.
+The test enable of every gate is ``scan_en``. The always-on group holds under
+200 flops: the gate enables, the pending-release counter and its count of
+accepted batches with their port registers, the gclk side of the command queue
+and the activity detection that opens the gates for a new draw.
 
 The unit gates part the tree at its root, so about 290 ps of clock path is
 unshared between launch and capture (an estimate). The port registers of each
@@ -693,7 +716,7 @@ Other budgets
      - About 50,000 planned, ceiling 100,000
      - The ceiling in the specification's limits is twice the plan.
    * - Latency
-     - 13 to 15 cycles from the decoder's accept, 18 to 20 from the R
+     - 13 to 15 cycles from the decoder's accept, 19 to 21 from the R
        handshake
      - Bound of 24 cycles
    * - Throughput

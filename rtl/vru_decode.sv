@@ -43,6 +43,7 @@ module vru_decode #(
     logic [255:0] carry_new;
     logic         error_old;
     logic         error_new;
+    logic         stage_valid;
 
     // Comparisons of the counters are kept in flops beside them, so the batch
     // and accept decisions start from flops instead of 24-bit compares.
@@ -78,8 +79,6 @@ module vru_decode #(
     assign draw_type = draw_parameters[30:29];
     assign draw_offset = draw_parameters[4:0];
     assign draw_beats = draw_parameters[53:32];
-    assign load = !active & draw_valid;
-    assign draw_take = load & clock_on;
 
     // BATCH LIMITS
     logic [6:0] draw_batch_bytes;
@@ -117,6 +116,10 @@ module vru_decode #(
     logic       beats_pending_after;
 
     assign stall = batch_valid & !batch_credit;
+
+    assign load = !active & draw_valid;
+    assign draw_take = load & clock_on;
+
     assign input_present = active & beat_valid & beats_pending;
     assign input_error = beat_error | error_latched;
 
@@ -220,58 +223,67 @@ module vru_decode #(
     end
 
     // SELECT COPIES
-    // The byte shifter takes its select lines from 24 copies of the position,
-    // each serving four bytes of the window, and each lane unpacks with its
-    // own copy of the index type, so that no select line spreads over the
-    // whole width. Each copy is updated from its neighbour in a ring of equal
-    // registers, which keeps synthesis from merging them into one.
-    localparam int SHIFT_COPIES = 24;
-    localparam int TYPE_COPIES  = 16;
+    // The shift is split between the two stages. Stage 1 shifts by the
+    // position's upper bits, which move with every batch, and stage 2 by its
+    // lower bits, which stay as loaded for the whole draw because a batch
+    // always spans a multiple of BATCH bytes. Each shift and the unpacking
+    // take their select lines from copies of the position and the index type,
+    // so that no select line spreads over the whole width. Each copy is
+    // updated from its neighbour in a ring of equal registers, which keeps
+    // synthesis from merging them into one.
+    //
+    // The stage 2 copies follow the draw registers a cycle late and hold while
+    // a batch waits in stage 1, so a batch of the last draw is still unpacked
+    // with its own values after the next draw loads.
+    localparam int FINE_BITS     = $clog2(BATCH);
+    localparam int COARSE_BYTES  = 64 + (1 << FINE_BITS) - 1;
+    localparam int COARSE_COPIES = 12;
+    localparam int FINE_COPIES   = 24;
+    localparam int TYPE_COPIES   = 16;
 
-    logic [6:0] shift_position [SHIFT_COPIES];
-    logic [1:0] unpack_type [TYPE_COPIES];
+    logic [6:0]           coarse_position [COARSE_COPIES];
+    logic [FINE_BITS-1:0] fine_position [FINE_COPIES];
+    logic [1:0]           unpack_type [TYPE_COPIES];
+
+    // Each copy is written as one expression. As an if chain with the reset
+    // it would get an enable that is always true, and with it a clock gate
+    // that is tied open.
+    logic [6:0] position_step;
+    logic       stage_held;
+
+    assign position_step = (emit ? batch_bytes : 7'd0) - (accept ? 7'd32 : 7'd0);
+    assign stage_held = stage_valid & stall;
 
     always_ff @(posedge clock) begin
-        for (int copy = 0; copy < SHIFT_COPIES; copy++) begin
-            if (!reset_n) begin
-                shift_position[copy] <= 7'd0;
-            end else if (load) begin
-                shift_position[copy] <= 7'd64 + {2'd0, draw_offset};
-            end else if (accept) begin
-                shift_position[copy] <= (emit ? shift_position[(copy + 1) % SHIFT_COPIES] + batch_bytes
-                                              : shift_position[(copy + 1) % SHIFT_COPIES]) - 7'd32;
-            end else if (emit) begin
-                shift_position[copy] <= shift_position[(copy + 1) % SHIFT_COPIES] + batch_bytes;
-            end else begin
-                shift_position[copy] <= shift_position[(copy + 1) % SHIFT_COPIES];
-            end
+        for (int copy = 0; copy < COARSE_COPIES; copy++) begin
+            coarse_position[copy] <= !reset_n ? 7'd0
+                                   : load ? 7'd64 + {2'd0, draw_offset}
+                                   : coarse_position[(copy + 1) % COARSE_COPIES] + position_step;
         end
-    end
-
-    always_ff @(posedge clock) begin
+        for (int copy = 0; copy < FINE_COPIES; copy++) begin
+            fine_position[copy] <= !reset_n ? '0
+                                 : stage_held ? fine_position[(copy + 1) % FINE_COPIES]
+                                 : position[FINE_BITS-1:0];
+        end
         for (int copy = 0; copy < TYPE_COPIES; copy++) begin
-            if (!reset_n) begin
-                unpack_type[copy] <= 2'd0;
-            end else if (load) begin
-                unpack_type[copy] <= draw_type;
-            end else begin
-                unpack_type[copy] <= unpack_type[(copy + 1) % TYPE_COPIES];
-            end
+            unpack_type[copy] <= !reset_n ? 2'd0
+                               : stage_held ? unpack_type[(copy + 1) % TYPE_COPIES]
+                               : index_type;
         end
     end
 
-    // ALIGN AND UNPACK
-    // The window is shifted right by whole bytes, the largest step first.
-    logic [767:0]        window;
-    logic [511:0]        shifted;
-    logic [BATCH*32-1:0] lanes;
-    logic [BATCH-1:0]    lane_error;
+    // COARSE ALIGN
+    // The window is shifted right by whole bytes, the largest step first, and
+    // each step keeps only the bytes that the smaller steps after it can
+    // still reach. Every byte of the result is also checked for all ones.
+    logic [767:0]              window;
+    logic [COARSE_BYTES*8-1:0] coarse_bytes;
+    logic [COARSE_BYTES-1:0]   coarse_ones;
+    logic [BATCH-1:0]          lane_error;
 
     assign window = {beat_data, carry_new, carry_old};
 
-    // Each step keeps only the bytes that the smaller steps after it can
-    // still reach.
-    for (genvar level = 0; level < 7; level++) begin : align_steps
+    for (genvar level = 0; level < 7 - FINE_BITS; level++) begin : coarse_steps
         localparam int STEP = 1 << (6 - level);
         localparam int IN_BYTES = (level == 0 || 64 + 2 * STEP - 1 > 96) ? 96 : 64 + 2 * STEP - 1;
         localparam int OUT_BYTES = (64 + STEP - 1 > 96) ? 96 : 64 + STEP - 1;
@@ -282,13 +294,13 @@ module vru_decode #(
         if (level == 0) begin : first
             assign step_in = window;
         end else begin : next
-            assign step_in = align_steps[level - 1].step_out;
+            assign step_in = coarse_steps[level - 1].step_out;
         end
 
         for (genvar byte_index = 0; byte_index < OUT_BYTES; byte_index++) begin : bytes
             logic select;
 
-            assign select = shift_position[byte_index * SHIFT_COPIES / 96][6 - level];
+            assign select = coarse_position[byte_index * COARSE_COPIES / 96][6 - level];
 
             if (byte_index + STEP < IN_BYTES) begin : from_window
                 assign step_out[byte_index*8 +: 8] = select ? step_in[(byte_index + STEP)*8 +: 8]
@@ -299,21 +311,20 @@ module vru_decode #(
         end
     end
 
-    assign shifted = align_steps[6].step_out;
+    assign coarse_bytes = coarse_steps[6 - FINE_BITS].step_out;
+
+    for (genvar byte_index = 0; byte_index < COARSE_BYTES; byte_index++) begin : byte_ones
+        assign coarse_ones[byte_index] = &coarse_bytes[byte_index*8 +: 8];
+    end
 
     // Every index from a failed beat on is an error lane, so a lane takes the
     // error flag of the beat that holds its first byte.
-    for (genvar lane = 0; lane < BATCH; lane++) begin : unpack
+    for (genvar lane = 0; lane < BATCH; lane++) begin : lane_errors
         logic [7:0] lane_position;
 
         assign lane_position = position + (8'(lane) << index_type);
 
         always_comb begin
-            case (unpack_type[lane * TYPE_COPIES / BATCH])
-                2'd0: lanes[lane*32 +: 32] = {24'd0, shifted[lane*8 +: 8]};
-                2'd1: lanes[lane*32 +: 32] = {16'd0, shifted[lane*16 +: 16]};
-                default: lanes[lane*32 +: 32] = shifted[lane*32 +: 32];
-            endcase
             case (lane_position[6:5])
                 2'd0: lane_error[lane] = error_old;
                 2'd1: lane_error[lane] = error_new;
@@ -323,13 +334,12 @@ module vru_decode #(
     end
 
     // STAGE 1
-    logic                stage_valid;
-    logic [BATCH*32-1:0] stage_lanes;
-    logic [BATCH-1:0]    stage_error;
-    logic [4:0]          stage_count;
-    logic                stage_last;
-    logic [1:0]          stage_type;
-    logic                stage_restart_enable;
+    logic [COARSE_BYTES*8-1:0] stage_bytes;
+    logic [COARSE_BYTES-1:0]   stage_ones;
+    logic [BATCH-1:0]          stage_error;
+    logic [4:0]                stage_count;
+    logic                      stage_last;
+    logic                      stage_restart_enable;
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
@@ -341,16 +351,52 @@ module vru_decode #(
 
     always_ff @(posedge clock) begin
         if (emit) begin
-            stage_lanes <= lanes;
+            stage_bytes <= coarse_bytes;
+            stage_ones <= coarse_ones;
             stage_error <= lane_error;
             stage_count <= lanes_needed;
             stage_last <= !beyond_batch;
-            stage_type <= index_type;
             stage_restart_enable <= restart_enable;
         end
     end
 
-    // RESTART AND PADDING
+    // FINE ALIGN
+    // The byte flags are shifted with their bytes.
+    logic [511:0] shifted;
+    logic [63:0]  shifted_ones;
+
+    for (genvar level = 0; level < FINE_BITS; level++) begin : fine_steps
+        localparam int STEP = 1 << (FINE_BITS - 1 - level);
+        localparam int IN_BYTES = 64 + 2 * STEP - 1;
+        localparam int OUT_BYTES = 64 + STEP - 1;
+
+        logic [IN_BYTES*8-1:0]  step_in;
+        logic [IN_BYTES-1:0]    ones_in;
+        logic [OUT_BYTES*8-1:0] step_out;
+        logic [OUT_BYTES-1:0]   ones_out;
+
+        if (level == 0) begin : first
+            assign step_in = stage_bytes;
+            assign ones_in = stage_ones;
+        end else begin : next
+            assign step_in = fine_steps[level - 1].step_out;
+            assign ones_in = fine_steps[level - 1].ones_out;
+        end
+
+        for (genvar byte_index = 0; byte_index < OUT_BYTES; byte_index++) begin : bytes
+            logic select;
+
+            assign select = fine_position[byte_index * FINE_COPIES / COARSE_BYTES][FINE_BITS - 1 - level];
+            assign step_out[byte_index*8 +: 8] = select ? step_in[(byte_index + STEP)*8 +: 8]
+                                                        : step_in[byte_index*8 +: 8];
+            assign ones_out[byte_index] = select ? ones_in[byte_index + STEP] : ones_in[byte_index];
+        end
+    end
+
+    assign shifted = fine_steps[FINE_BITS - 1].step_out;
+    assign shifted_ones = fine_steps[FINE_BITS - 1].ones_out;
+
+    // UNPACK, RESTART AND PADDING
     logic [BATCH*32-1:0] index_next;
     logic [BATCH-1:0]    restart_next;
 
@@ -359,17 +405,24 @@ module vru_decode #(
         logic        all_ones;
         logic        used;
 
-        assign value = stage_lanes[lane*32 +: 32];
-        assign used = lane < stage_count;
-
         always_comb begin
-            case (stage_type)
-                2'd0: all_ones = &value[7:0];
-                2'd1: all_ones = &value[15:0];
-                default: all_ones = &value;
+            case (unpack_type[lane * TYPE_COPIES / BATCH])
+                2'd0: begin
+                    value = {24'd0, shifted[lane*8 +: 8]};
+                    all_ones = shifted_ones[lane];
+                end
+                2'd1: begin
+                    value = {16'd0, shifted[lane*16 +: 16]};
+                    all_ones = &shifted_ones[lane*2 +: 2];
+                end
+                default: begin
+                    value = shifted[lane*32 +: 32];
+                    all_ones = &shifted_ones[lane*4 +: 4];
+                end
             endcase
         end
 
+        assign used = lane < stage_count;
         assign index_next[lane*32 +: 32] = used ? value : 32'd0;
         assign restart_next[lane] = used & (stage_error[lane] | (stage_restart_enable & all_ones));
     end
@@ -398,13 +451,17 @@ module vru_decode #(
     // SELECT COPY CHECK
     always_ff @(posedge clock) begin
         if (reset_n) begin
-            for (int copy = 0; copy < SHIFT_COPIES; copy++) begin
-                assert (shift_position[copy] == position[6:0])
-                    else $error("vru_decode: a shift position copy differs from the position");
+            for (int copy = 0; copy < COARSE_COPIES; copy++) begin
+                assert (coarse_position[copy] == position[6:0])
+                    else $error("vru_decode: a position copy differs from the position");
+            end
+            for (int copy = 0; copy < FINE_COPIES; copy++) begin
+                assert (fine_position[copy] == fine_position[0])
+                    else $error("vru_decode: the stage 2 position copies differ");
             end
             for (int copy = 0; copy < TYPE_COPIES; copy++) begin
-                assert (unpack_type[copy] == index_type)
-                    else $error("vru_decode: an index type copy differs from the index type");
+                assert (unpack_type[copy] == unpack_type[0])
+                    else $error("vru_decode: the index type copies differ");
             end
         end
     end

@@ -19,9 +19,11 @@ module vru_pack #(
     output logic                            row_valid,
     output logic [511:0]                    row_data,
     output logic                            row_last,
-    output logic [10:0]                     row_base,
+    output logic [7:0]                      row_first,          // half row that holds head
     output logic [4:0]                      row_advance,
-    output logic [4:0]                      row_distinct_count
+    output logic [4:0]                      row_distinct_count,
+    output logic [1:0]                      row_completed,      // half rows that the batch completes
+    output logic [7:0]                      row_filled          // places below head in its half row
 );
 
     // COMPACTION
@@ -78,6 +80,15 @@ module vru_pack #(
         end
     end
 
+    // HALF ROW FILL
+    // The list's write choice starts from these, so they are found a cycle
+    // ahead and registered with the row.
+    logic [1:0] completed;
+    logic [7:0] filled;
+
+    assign completed = 2'((5'(compact_base[2:0]) + compact_advance) >> 3);
+    assign filled    = (8'd1 << compact_base[2:0]) - 8'd1;
+
     // ROW REGISTER
     always_ff @(posedge clock) begin
         if (!reset_n) begin
@@ -91,9 +102,11 @@ module vru_pack #(
         if (compact_valid) begin
             row_data           <= rotated[4];
             row_last           <= compact_last;
-            row_base           <= compact_base;
+            row_first          <= compact_base[10:3];
             row_advance        <= compact_advance;
             row_distinct_count <= compact_distinct_count;
+            row_completed      <= completed;
+            row_filled         <= filled;
         end
     end
 

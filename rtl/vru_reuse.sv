@@ -1,7 +1,7 @@
-// Vertex reuse path from sorted batches to the vd_* and pa_* streams.
+// Vertex reuse path from decoded batches to the vd_* and pa_* streams.
 module vru_reuse #(
     parameter int          BATCH                     = 16,
-    parameter logic [31:0] SORT_REGISTER_AFTER_LAYER = 32'h0000_02AA
+    parameter logic [31:0] SORT_REGISTER_AFTER_LAYER = 32'h0000_02EE   // sort stage ends after layers 1, 2, 3, 5, 6, 7 and 9
 ) (
     input  logic                gclk,
     input  logic                gclk_sort,
@@ -168,9 +168,11 @@ module vru_reuse #(
     logic         row_valid;
     logic [511:0] row_data;
     logic         row_last;
-    logic [10:0]  row_base;
+    logic [7:0]   row_first;
     logic [4:0]   row_advance;
     logic [4:0]   row_distinct_count;
+    logic [1:0]   row_completed;
+    logic [7:0]   row_filled;
 
     vru_pack #(
         .BATCH(BATCH),
@@ -190,9 +192,11 @@ module vru_reuse #(
         .row_valid(row_valid),
         .row_data(row_data),
         .row_last(row_last),
-        .row_base(row_base),
+        .row_first(row_first),
         .row_advance(row_advance),
-        .row_distinct_count(row_distinct_count)
+        .row_distinct_count(row_distinct_count),
+        .row_completed(row_completed),
+        .row_filled(row_filled)
     );
 
     // RETURN CROSSBAR
@@ -231,9 +235,11 @@ module vru_reuse #(
         .row_valid(row_valid),
         .row_data(row_data),
         .row_last(row_last),
-        .row_base(row_base),
+        .row_first(row_first),
         .row_advance(row_advance),
         .row_distinct_count(row_distinct_count),
+        .row_completed(row_completed),
+        .row_filled(row_filled),
         .vd_valid(vd_valid),
         .vd_ready(vd_ready),
         .vd_data(vd_data),
@@ -267,9 +273,12 @@ module vru_reuse #(
     // Each enable is registered on the ungated clock and is high in every
     // cycle in which a register of its unit may change: work arriving from
     // the unit before, or work still held in the unit.
+    // Completion is registered once more, so that pa_ready meets a flop that
+    // can sit by its pin rather than one by the fetch unit.
     logic sort_work;
     logic back_work;
     logic out_work;
+    logic last_accepted;
 
     assign sort_work = batch_valid_next || accept || (sort_stage_valid[SORT_STAGES-2:0] != '0);
     assign back_work = sort_stage_valid[SORT_STAGES-2] || sort_stage_valid[SORT_STAGES-1]
@@ -283,12 +292,14 @@ module vru_reuse #(
             sort_clock_enable <= 1'b0;
             back_clock_enable <= 1'b0;
             out_clock_enable  <= 1'b0;
+            last_accepted     <= 1'b0;
             draw_done         <= 1'b0;
         end else begin
             sort_clock_enable <= sort_work;
             back_clock_enable <= back_work;
             out_clock_enable  <= out_work;
-            draw_done         <= pa_accept && pa_last;
+            last_accepted     <= pa_accept && pa_last;
+            draw_done         <= last_accepted;
         end
     end
 

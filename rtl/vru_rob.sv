@@ -229,6 +229,7 @@ module vru_rob (
     // Each candidate's address is compared on its own, so the flag updates
     // wait only for the choice between the candidates.
     logic [255:0] write_select;
+    logic [255:0] clear_select;
     logic         chosen_at_frontier;
     logic         frontier_filled;
     logic         write_at_head;
@@ -238,6 +239,7 @@ module vru_rob (
         assign write_select[index] = (go_first & (buffer_address[0] == 8'(index)))
                                    | (go_second & (buffer_address[1] == 8'(index)))
                                    | (go_incoming & (write_address == 8'(index)));
+        assign clear_select[index] = read_issue & (read_pointer == 8'(index));
     end
 
     always_comb begin
@@ -263,9 +265,6 @@ module vru_rob (
 
     always_ff @(posedge fetch_clock) begin
         if (!reset_n) begin
-            present <= 256'd0;
-            failed <= 256'd0;
-            in_order <= 256'd0;
             frontier <= 8'd0;
             read_pointer <= 8'd0;
             read_ahead[1] <= 8'd1;
@@ -274,18 +273,10 @@ module vru_rob (
             read_beat <= 4'd0;
             head_present <= 1'b0;
         end else begin
-            for (int index = 0; index < 256; index++) begin
-                if (write_select[index]) begin
-                    present[index] <= 1'b1;
-                    failed[index] <= chosen_error;
-                    in_order[index] <= chosen_at_frontier;
-                end
-            end
             if (frontier_filled) begin
                 frontier <= frontier + 8'd1;
             end
             if (read_issue) begin
-                present[read_pointer] <= 1'b0;
                 read_pointer <= read_pointer + 8'd1;
                 for (int ahead = 1; ahead <= 3; ahead++) begin
                     read_ahead[ahead] <= read_ahead[ahead] + 8'd1;
@@ -296,6 +287,54 @@ module vru_rob (
                 head_present <= head_present | write_at_head;
             end
         end
+    end
+
+    // FLAG GROUPS
+    // Each group of 16 beats has its flags behind a leaf gate that opens only
+    // for a write or a read in the group, or for reset. The test enables are
+    // tied low here and moved to scan_en by scan insertion, like those of the
+    // inferred gates.
+    for (genvar group = 0; group < 16; group++) begin : flag_groups
+        logic        group_write;
+        logic        group_read;
+        logic        flag_clock;
+        logic [15:0] group_present;
+        logic [15:0] group_failed;
+        logic [15:0] group_in_order;
+
+        assign group_write = (go_first & (buffer_address[0][7:4] == 4'(group)))
+                           | (go_second & (buffer_address[1][7:4] == 4'(group)))
+                           | (go_incoming & (write_address[7:4] == 4'(group)));
+        assign group_read = read_issue & (read_pointer[7:4] == 4'(group));
+
+        vru_clock_gate flag_gate (
+            .clock(fetch_clock),
+            .enable(group_write | group_read | !reset_n),
+            .test_enable(1'b0),
+            .gated_clock(flag_clock)
+        );
+
+        always_ff @(posedge flag_clock) begin
+            if (!reset_n) begin
+                group_present <= 16'd0;
+                group_failed <= 16'd0;
+                group_in_order <= 16'd0;
+            end else begin
+                for (int entry = 0; entry < 16; entry++) begin
+                    if (write_select[group * 16 + entry] | clear_select[group * 16 + entry]) begin
+                        group_present[entry] <= !clear_select[group * 16 + entry];
+                    end
+                    if (write_select[group * 16 + entry]) begin
+                        group_failed[entry] <= chosen_error;
+                        group_in_order[entry] <= chosen_at_frontier;
+                    end
+                end
+            end
+        end
+
+        assign present[group * 16 +: 16] = group_present;
+        assign failed[group * 16 +: 16] = group_failed;
+        assign in_order[group * 16 +: 16] = group_in_order;
     end
 
     // OUTPUT QUEUE

@@ -286,11 +286,27 @@ module vru_slot #(
     // Both counters sit on the ungated clock so that a release is never
     // missed while the back unit is gated, and a pulse with no accepted,
     // unreleased batch behind it is dropped.
+    // The handshake and the pulse are registered and counted a cycle later,
+    // so that the pa_* inputs meet a flop at the port. Both are late by the
+    // same cycle, so a pulse is still judged against the batches accepted
+    // before it.
+    logic       accept_seen;
+    logic       release_seen;
     logic [8:0] accepted_unreleased;
     logic       release_taken;
     logic [8:0] release_pending_sum;
 
-    assign release_taken        = pa_release && (accepted_unreleased != 9'd0);
+    always_ff @(posedge gclk) begin
+        if (!reset_n) begin
+            accept_seen  <= 1'b0;
+            release_seen <= 1'b0;
+        end else begin
+            accept_seen  <= pa_accept;
+            release_seen <= pa_release;
+        end
+    end
+
+    assign release_taken        = release_seen && (accepted_unreleased != 9'd0);
     assign release_pending_sum  = release_pending + 9'(release_taken) - 9'(consume);
     assign release_pending_next = release_pending_sum != 9'd0;
 
@@ -299,7 +315,7 @@ module vru_slot #(
             accepted_unreleased <= '0;
             release_pending     <= '0;
         end else begin
-            accepted_unreleased <= accepted_unreleased + 9'(pa_accept) - 9'(release_taken);
+            accepted_unreleased <= accepted_unreleased + 9'(accept_seen) - 9'(release_taken);
             release_pending     <= release_pending_sum;
         end
     end

@@ -2,8 +2,8 @@
 module vru_sort #(
     parameter int          BATCH                = 16,
     parameter int          POSITION_WIDTH       = $clog2(BATCH),
-    parameter logic [31:0] REGISTER_AFTER_LAYER = 32'h0000_02AA,
-    parameter int          STAGES               = 5
+    parameter logic [31:0] REGISTER_AFTER_LAYER = 32'h0000_02EE,
+    parameter int          STAGES               = 7
 ) (
     input  logic                            clock,
     input  logic                            reset_n,
@@ -103,7 +103,8 @@ module vru_sort #(
     // layers only exchange among themselves. The six key compares of a group
     // are made at once from the stage inputs, and the second layer's swaps
     // are chosen from them, so the stage costs one compare and two muxes
-    // rather than two compare-exchanges in series.
+    // rather than two compare-exchanges in series. Layers that exchange over
+    // a distance of 4 or more are wire-bound and should have a stage each.
     for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
         localparam int LAYER_A    = first_layer(stage);
         localparam int MERGE_A    = merge_of(LAYER_A);

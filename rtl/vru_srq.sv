@@ -25,15 +25,21 @@ module vru_srq (
     logic [1:0]                    queue_valid;
     logic [1:0][ENTRY_WIDTH-1:0]   queue_entry;
     logic                          pop;
+    logic [1:0]                    stored;
     logic [1:0]                    held;
 
-    assign pop  = queue_valid[0] && pa_ready;
-    assign held = 2'(queue_valid[0]) + 2'(queue_valid[1]) - 2'(pop);
+    assign pop    = queue_valid[0] && pa_ready;
+    assign stored = 2'(queue_valid[0]) + 2'(queue_valid[1]);
+    assign held   = stored - 2'(pop);
 
     // SPILL SCHEDULE
     // Arriving entries are written first and go to the macros while anything
-    // older is there, so order is kept. Reads then refill the register queue
-    // one entry per cycle, issued only when the entry will find room.
+    // older is there, so order is kept. Reads then refill the register queue,
+    // issued only when the entry will find room.
+    // Both decisions count the entries stored at the start of the cycle and
+    // ignore a pop in it, so that pa_ready reaches only the register queue.
+    // An entry arriving at a full queue spills although a pop may free a
+    // place, and a drain behind a steady pa_ready reads two cycles in three.
     logic [7:0] spill_count;
     logic [6:0] spill_write_pointer;
     logic [6:0] spill_read_pointer;
@@ -43,9 +49,9 @@ module vru_srq (
     logic       spill_read;
     logic [7:0] spill_count_next;
 
-    assign to_queue         = entry_valid && (spill_count == 8'd0) && !read_waiting && (held < 2'd2);
+    assign to_queue         = entry_valid && (spill_count == 8'd0) && !read_waiting && !queue_valid[1];
     assign spill_write      = entry_valid && !to_queue;
-    assign spill_read       = !spill_write && (spill_count != 8'd0) && (3'(held) + 3'(read_waiting) <= 3'd1);
+    assign spill_read       = !spill_write && (spill_count != 8'd0) && (3'(stored) + 3'(read_waiting) <= 3'd1);
     assign spill_count_next = spill_count + 8'(spill_write) - 8'(spill_read);
     assign spill_empty_next = spill_count_next == 8'd0;
 

@@ -6,9 +6,11 @@ module vru_uvl (
     input  logic         row_valid,
     input  logic [511:0] row_data,
     input  logic         row_last,
-    input  logic [10:0]  row_base,
+    input  logic [7:0]   row_first,
     input  logic [4:0]   row_advance,
     input  logic [4:0]   row_distinct_count,
+    input  logic [1:0]   row_completed,
+    input  logic [7:0]   row_filled,
 
     output logic         vd_valid,
     input  logic         vd_ready,
@@ -26,7 +28,6 @@ module vru_uvl (
     // head (first), the next (second) and, after rounding, the one after
     // (third). The third shares staging places with the first.
     logic [15:0][31:0] row;
-    logic [2:0]        fill;
     logic              half;
     logic [7:0]        first_row;
     logic [1:0]        completed;
@@ -35,10 +36,9 @@ module vru_uvl (
     logic [3:0]        special_count;
 
     assign row           = row_data;
-    assign fill          = row_base[2:0];
-    assign half          = row_base[3];
-    assign first_row     = row_base[10:3];
-    assign completed     = 2'((5'(fill) + row_advance) >> 3);
+    assign half          = row_first[0];
+    assign first_row     = row_first;
+    assign completed     = row_completed;
     assign padding       = 4'(row_advance - row_distinct_count);
     assign special       = row_last || (row_distinct_count == 5'd0);
     assign special_count = 4'd8 - padding;
@@ -52,7 +52,7 @@ module vru_uvl (
     logic [15:0]       keep_old;
     logic [15:0][31:0] merged;
 
-    assign filled = (8'd1 << fill) - 8'd1;
+    assign filled = row_filled;
 
     for (genvar place = 0; place < 16; place++) begin : g_merge
         assign keep_old[place] = (place / 8 == int'(half)) && filled[place % 8];
@@ -133,11 +133,13 @@ module vru_uvl (
     assign candidate_data[4] = third_data;
 
     logic [4:0]        candidate_parity;
-    logic [1:0][4:0]   chosen_free;
-    logic [1:0][4:0]   chosen_read;
+    logic [1:0][4:0]   chosen;
+    logic [4:0]        waiting;
+    logic [2:0]        candidate_count;
+    logic              free_candidate;
     logic [2:0]        left_with_read;
     logic              read_issue;
-    logic [1:0][4:0]   chosen;
+    logic              read_blocked;
     logic [1:0]        list_write;
     logic [1:0][6:0]   list_write_row;
     logic [1:0][255:0] list_write_data;
@@ -150,27 +152,36 @@ module vru_uvl (
     for (genvar macro = 0; macro < 2; macro++) begin : g_choose
         logic [4:0] match;
 
-        assign match               = candidate_valid & (macro == 1 ? candidate_parity : ~candidate_parity);
-        assign chosen_free[macro]  = match & (~match + 5'd1);
-        assign chosen_read[macro]  = (dispatch_row[0] == 1'(macro)) ? 5'd0 : chosen_free[macro];
+        assign match         = candidate_valid & (macro == 1 ? candidate_parity : ~candidate_parity);
+        assign chosen[macro] = match & (~match + 5'd1);
     end
 
+    // With a read, only the macro that is not read takes a candidate, so
+    // the count left over comes without waiting for the choice itself. A
+    // read needs a backlog and a direct half row needs none, so the count
+    // leaves out the direct term, which would only make it later.
+    assign waiting = {candidate_valid[4:3], row_valid && (completed != 2'd0), candidate_valid[1:0]};
+
     always_comb begin
-        left_with_read = '0;
+        candidate_count = '0;
         for (int candidate = 0; candidate < 5; candidate++) begin
-            left_with_read = left_with_read + 3'(candidate_valid[candidate] && !chosen_read[0][candidate] && !chosen_read[1][candidate]);
+            candidate_count = candidate_count + 3'(waiting[candidate]);
         end
     end
 
-    assign read_issue = backlog && queue_room && (left_with_read <= 3'd1);
-    assign chosen     = read_issue ? chosen_read : chosen_free;
-    assign leftover   = candidate_valid & ~chosen[0] & ~chosen[1];
+    assign free_candidate = (waiting & (dispatch_row[0] ? ~candidate_parity : candidate_parity)) != 5'd0;
+    assign left_with_read = candidate_count - 3'(free_candidate);
+    assign read_issue     = backlog && queue_room && (left_with_read <= 3'd1);
 
+    // WRITE DATA
+    // A read only takes its macro away from the candidate chosen for it, so
+    // the write data is chosen before the read is known and the read gates
+    // the write enable alone.
     for (genvar macro = 0; macro < 2; macro++) begin : g_write
         logic [4:0] select;
 
         assign select            = chosen[macro];
-        assign list_write[macro] = select != 5'd0;
+        assign list_write[macro] = (select != 5'd0) && !(read_issue && dispatch_row[0] == 1'(macro));
 
         always_comb begin
             list_write_row[macro]  = '0;
@@ -191,10 +202,16 @@ module vru_uvl (
     end
 
     // HOLDING REGISTER
+    // The leftovers are placed as if there were no read. A read is issued
+    // only while it leaves at most one half row over, so when its macro had
+    // a candidate, that candidate is the only leftover and goes to entry 0.
     logic [1:0]        holding_valid_next;
     logic [1:0][6:0]   holding_row_next;
     logic [1:0][255:0] holding_data_next;
     logic [2:0]        leftover_count;
+
+    assign leftover     = candidate_valid & ~chosen[0] & ~chosen[1];
+    assign read_blocked = read_issue && (chosen[dispatch_row[0]] != 5'd0);
 
     always_comb begin
         holding_valid_next = '0;
@@ -214,13 +231,18 @@ module vru_uvl (
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             holding_valid <= 2'b00;
+        end else if (read_blocked) begin
+            holding_valid <= 2'b01;
         end else begin
             holding_valid <= holding_valid_next;
         end
     end
 
     always_ff @(posedge clock) begin
-        if (leftover != 5'd0) begin
+        if (read_blocked) begin
+            holding_row[0]  <= list_write_row[dispatch_row[0]];
+            holding_data[0] <= list_write_data[dispatch_row[0]];
+        end else if (leftover != 5'd0) begin
             holding_row  <= holding_row_next;
             holding_data <= holding_data_next;
         end
@@ -340,8 +362,11 @@ module vru_uvl (
                 queue_entry_next[entry] = queue_entry[entry + int'(pop)];
                 queue_load[entry]       = pop;
             end else begin
-                queue_entry_next[entry] = push_entry[1'(entry - int'(kept))];
-                queue_load[entry]       = push_valid[1'(entry - int'(kept))] && (entry - int'(kept) < 2);
+                // The push index is made unsigned before it is cut to one bit,
+                // because a size cast keeps the sign of an int, and synthesis
+                // then reads element -1 where Verilator reads element 1.
+                queue_entry_next[entry] = push_entry[1'(unsigned'(entry - int'(kept)))];
+                queue_load[entry]       = push_valid[1'(unsigned'(entry - int'(kept)))] && (entry - int'(kept) < 2);
             end
         end
     end
@@ -356,23 +381,23 @@ module vru_uvl (
         end
     end
 
-    // The last flag is reset on its own, so vd_last is known from reset on
-    // while the wide entry needs no reset.
-    logic [2:0] queue_last;
-
     for (genvar entry = 0; entry < 3; entry++) begin : g_queue
         always_ff @(posedge clock) begin
             if (queue_load[entry]) begin
                 queue_entry[entry] <= queue_entry_next[entry];
             end
         end
+    end
 
-        always_ff @(posedge clock) begin
-            if (!reset_n) begin
-                queue_last[entry] <= 1'b0;
-            end else if (queue_load[entry]) begin
-                queue_last[entry] <= queue_entry_next[entry][267];
-            end
+    // The last flag of entry 0 is kept again in a flop with a reset, so
+    // vd_last is known from reset on while the wide entries take none.
+    logic output_last;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            output_last <= 1'b0;
+        end else if (queue_load[0]) begin
+            output_last <= queue_entry_next[0][267];
         end
     end
 
@@ -380,7 +405,7 @@ module vru_uvl (
     assign vd_data  = queue_entry[0][255:0];
     assign vd_count = queue_entry[0][259:256];
     assign vd_slot  = {queue_entry[0][266:260], 3'b000};
-    assign vd_last  = queue_last[0];
+    assign vd_last  = output_last;
     assign busy     = holding_valid[0] || backlog || read_waiting || queue_valid[0];
 
     // CHECKS
@@ -393,6 +418,8 @@ module vru_uvl (
                 else $error("vru_uvl: oldest half row still in the holding register");
             assert (leftover_count <= 3'd2)
                 else $error("vru_uvl: holding register overflow");
+            assert (!(read_blocked && leftover != 5'd0))
+                else $error("vru_uvl: read leaves two half rows over");
             assert (3'(kept) + 3'(push_valid[0]) + 3'(push_valid[1]) <= 3'd3)
                 else $error("vru_uvl: vertex queue overflow");
         end
