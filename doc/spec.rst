@@ -190,9 +190,11 @@ view, which we derate by 10% (an estimate).
 Reorder buffer
 ~~~~~~~~~~~~~~
 
-The buffer gives each of the 16 IDs 16 beats, so a slot is (ID, beat in
-burst) and no two bursts ever share one. An ID is issued again only after every
-beat of its previous burst has been drained. The error response of a beat is
+The buffer is a ring of 256 beats. Each burst is given the next run of
+entries, as many as its beats, in the order the bursts are issued, so the
+entries follow the draw's addresses. At most 16 bursts of up to 16 beats are
+in flight, so no two of them ever share an entry. An ID is issued again only
+after every beat of its previous burst has been drained. The error response of a beat is
 stored with it. The draw's failed state is set by the in-order drain when it
 meets a failing beat, so that every later index of the draw becomes a restart
 lane and no earlier one does, whatever order the bursts returned in. It clears

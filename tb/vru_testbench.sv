@@ -1651,6 +1651,27 @@ module vru_testbench (
         check_status("boundaries");
         region_cursor = {1'b0, 7'(stimulus.next()), 20'(stimulus.next()), 12'h000};
 
+        // values one byte short of all ones
+        // The odd byte moves up one place per batch, so that over four batches
+        // every byte of every lane is the odd one, at each start in a beat.
+        for (int kind = 1; kind < 3; kind++) begin
+            int size = 1 << kind;
+            for (int offset = 0; offset < 32; offset += size) begin
+                new_draw(draw, kind, 64, offset, 1);
+                foreach (draw.values[i]) begin
+                    draw.values[i] = draw.all_ones();
+                    draw.values[i][8 * ((i / 16) % size) +: 8] = 8'(stimulus.range(0, 254));
+                end
+                load(draw);
+                list.push_back(draw);
+                gclk_cycles(1);
+            end
+        end
+        ring_all(list);
+        list.delete();
+        wait_idle();
+        check_status("values one byte short of all ones");
+
         // latency on in-order beats with nothing older waiting
         set_slave(100, 30, 30, 0, 0, 2);
         set_ready(0, 0);
@@ -1789,6 +1810,24 @@ module vru_testbench (
             wait_idle();
             check_status($sformatf("clean draw after failed draw %0d", i + 1));
         end
+
+        // a failing beat in every reorder-buffer entry
+        // Each draw is one burst of 16 beats that fails from beat d / 16 on.
+        // IDs are issued in turn, so the failing beats cover every pair of ID
+        // and beat, and every entry of the ring if entries are taken in turn.
+        list.delete();
+        for (int d = 0; d < 256; d++) begin
+            new_draw(draw, d % 3, 512 >> (d % 3));
+            fill(draw, PATTERN_MESH, 45);
+            draw.response[draw.first_beat() + d / 16] = d % 2 ? 2'b11 : 2'b10;
+            load(draw);
+            list.push_back(draw);
+            gclk_cycles(1);
+        end
+        ring_all(list);
+        list.delete();
+        wait_idle();
+        check_status("a failing beat in every reorder-buffer entry");
     endtask
 
     // STALLS
