@@ -3,7 +3,7 @@ BUILD := build/grunion_vru
 CONFIG := signoff/grunion_vru.toml
 export TMPDIR := /tmp
 
-.PHONY: test ci function early floorplan-check xcheck model synth power-share signoff clean
+.PHONY: test ci function early floorplan-check xcheck model synth power-share scan-shift ir-maps signoff clean
 
 # CI
 test: ci
@@ -11,7 +11,7 @@ test: ci
 ci: function place early floorplan-check xcheck
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/3_place.odb -j $(THREADS) --out build/signoff/early
@@ -48,14 +48,32 @@ SPEF ?= $(BUILD)/6_final.spef
 power-share:
 	scripts/power_share $(NETLIST) $(SPEF) --threads $(THREADS) --out $(BUILD)/power
 
+# SCAN SHIFT
+scan-shift:
+	scripts/scan_shift $(NETLIST) $(BUILD)/reports/scan_chains.txt --threads $(THREADS) --out build/scan-shift/run
+
 # PROTOCOL MODELS
 model:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	$(MAKE) -C model all THREADS=$(THREADS)
 
+# IR MAPS
+# Drawn from the drop files of the last whole sign-off run.
+SIGNOFF_OUT := build/signoff/grunion_vru
+
+ir-maps:
+	scripts/ir_maps $(SIGNOFF_OUT) $(BUILD)/ir_maps
+
 # SIGN-OFF
+# The command and every own script run even when an earlier one fails, and
+# the target fails if any of them did.
 signoff: finish
-	signoff run $(CONFIG) -j $(THREADS)
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in ir-maps power-share scan-shift; do $(MAKE) $$check || status=1; done; \
+	scripts/vt_share $(BUILD)/6_final.odb || status=1; \
+	scripts/clock_report $(BUILD)/6_final.odb $(BUILD)/reports/clock_report_final.txt || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) build/signoff

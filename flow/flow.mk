@@ -23,11 +23,19 @@ run_stage = set -o pipefail; mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports; 
 stage_settings = 'openroad=$(openroad_version)' 'platform=$(FLOW_HOME)/platforms/asap7' 'corners=$(CORNERS)'
 floorplan_inputs = flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl $(SYNTH_NETLIST) $(stage_settings)
 place_inputs = flow/setup.tcl flow/scan.tcl flow/place.tcl $(FUNC_SDC) $(FLOW_BUILD)/2_floorplan.odb $(stage_settings)
+cts_inputs = flow/setup.tcl flow/cts.tcl $(FUNC_SDC) $(FLOW_BUILD)/3_place.odb $(stage_settings)
+route_inputs = flow/setup.tcl flow/route.tcl $(FUNC_SDC) $(FLOW_BUILD)/4_cts.odb $(stage_settings)
+eco_inputs = flow/setup.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(stage_settings)
+finish_inputs = flow/setup.tcl flow/finish.tcl scripts/stream_gds.py $(FUNC_SDC) $(FLOW_BUILD)/5_eco.odb $(stage_settings)
 
-.PHONY: floorplan place bumps flow-stamps
+.PHONY: floorplan place cts route eco finish bumps flow-stamps
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_eco.odb
+finish: $(FLOW_BUILD)/6_final.odb
 
 $(FLOW_BUILD)/2_floorplan.hash: flow-stamps $(SYNTH_NETLIST)
 	scripts/stage_hash $@ $(floorplan_inputs)
@@ -45,6 +53,33 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.hash
 		status=$$?; cat $(FLOW_BUILD)/reports/vt_share.txt; \
 		[ $$status -eq 0 ] || echo "place: scripts/vt_share failed (exit $$status)"; \
 	fi
+
+$(FLOW_BUILD)/4_cts.hash: flow-stamps $(FLOW_BUILD)/3_place.odb
+	scripts/stage_hash $@ $(cts_inputs)
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.hash
+	$(call run_stage,cts,4_cts)
+	scripts/clock_report $@ $(FLOW_BUILD)/reports/clock_report.txt
+
+$(FLOW_BUILD)/5_route.hash: flow-stamps $(FLOW_BUILD)/4_cts.odb
+	scripts/stage_hash $@ $(route_inputs)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.hash
+	$(call run_stage,route,5_route)
+
+$(FLOW_BUILD)/5_route.spef: $(FLOW_BUILD)/5_route.odb
+
+$(FLOW_BUILD)/5_eco.hash: flow-stamps $(FLOW_BUILD)/5_route.odb
+	scripts/stage_hash $@ $(eco_inputs)
+
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.hash
+	$(call run_stage,eco,5_eco)
+
+$(FLOW_BUILD)/6_final.hash: flow-stamps $(FLOW_BUILD)/5_eco.odb
+	scripts/stage_hash $@ $(finish_inputs)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash
+	$(call run_stage,finish,6_final)
 
 # Bump feed points for the sign-off IR analysis, from the floorplan's M9
 # straps. The output is committed beside the sign-off configuration.

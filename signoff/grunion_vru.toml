@@ -1,4 +1,4 @@
-include = "signoff/grunion_vru.limits.toml"
+include = ["signoff/grunion_vru.limits.toml", "signoff/grunion_vru.bumps.toml"]
 design = "design.json"
 patience = 4
 

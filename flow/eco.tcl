@@ -1,0 +1,136 @@
+set ::env(CORNERS) {ss ff}
+set stage_input $::env(BUILD_DIR)/5_route.odb
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc $func_sdc
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}]
+
+proc report_corner_slack {label file} {
+    set out [open $file a]
+    foreach {corner side} {ss max ff min} {
+        set scene [sta::find_scene $corner]
+        puts $out [format "%s: %s %s worst slack %.1f ps, total negative slack %.1f ps" $label \
+            $corner [expr {$side eq "max" ? "setup" : "hold"}] \
+            [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+    close $out
+    puts [exec tail -2 $file]
+}
+
+# EXTRACTED TIMING
+# The route stage wrote the SPEF after its database, because extraction
+# drops the router's patches from the wires in memory.
+foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
+file delete $report_dir/eco_slack.rpt
+report_corner_slack "routed, extracted" $report_dir/eco_slack.rpt
+set setup_slack [sta::worst_slack_scene [sta::find_scene ss] max]
+set hold_slack [sta::worst_slack_scene [sta::find_scene ff] min]
+
+# A routed database that meets both checks goes on unchanged, and so does
+# one that misses by more than an ECO can mend. Each round of repair and
+# rerouting costs about 45 minutes here, and far from closing it gains
+# little, so such a database needs changes ahead of routing instead.
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+    puts "eco: no setup or hold violation, nothing to repair"
+    write_db $build_dir/5_eco.odb
+    return
+}
+set eco_setup_reach [expr {[env_or ECO_SETUP_REACH 50] * 1e-12}]
+set eco_hold_reach [expr {[env_or ECO_HOLD_REACH 30] * 1e-12}]
+if {$setup_slack < -$eco_setup_reach || $hold_slack < -$eco_hold_reach} {
+    puts [format "eco: setup %.1f ps and hold %.1f ps lie beyond the ECO's reach of -%.0f and -%.0f ps, database unchanged" \
+        [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] \
+        [expr {$eco_setup_reach * 1e12}] [expr {$eco_hold_reach * 1e12}]]
+    write_db $build_dir/5_eco.odb
+    return
+}
+
+# REPAIR
+# Only new and resized cells may move: the rest are locked through
+# legalization. Each cell's master and place and each net's pin count are
+# kept, so that the nets that the repair touched can be found afterwards.
+set before_cells {}
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set before_pins {}
+foreach net [$block getNets] {
+    dict set before_pins [$net getName] [llength [$net getITerms]]
+}
+
+global_route -start_incremental
+repair_timing -setup -repair_tns [env_or SETUP_REPAIR_TNS 20] \
+    -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Wires of every net whose pins changed, moved or went to a new cell are
+# removed, so that the router routes them afresh.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name]
+            && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            dict set touched [[$iterm getNet] getName] [$iterm getNet]
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $before_pins $name] || [dict get $before_pins $name] != [llength [$net getITerms]]} {
+        dict set touched $name $net
+    }
+}
+set rewired 0
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+    }
+}
+puts "eco: [dict size $touched] nets touched, $rewired wires removed"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_connect
+
+# ROUTE
+set route_threads [env_or ROUTE_THREADS $threads]
+set_thread_count $route_threads
+detailed_route \
+    -output_drc $report_dir/eco_drc.rpt \
+    -verbose 1
+set_thread_count $threads
+
+write_db $build_dir/5_eco.odb
+
+# REPORTS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/5_eco.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/5_eco.spef
+}
+report_corner_slack "after the ECO, extracted" $report_dir/eco_slack.rpt
+puts [format "eco: stage %d s" [expr {[clock seconds] - $stage_start}]]
