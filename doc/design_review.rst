@@ -202,3 +202,51 @@ A later review of the plan worked six more cases through it.
      - Either reset discards queued draws, a gclk reset sets ``CANCELLED``,
        and the minimum reset length rests on the flush handshake.
      - ``+test=resets``, ``+test=registers`` (``CANCELLED`` and ``QUEUED``)
+
+Third review
+------------
+
+We reviewed the changes of commit cebcb28 at the primitive assembly port
+against the requirements and the plan, and worked these cases through them
+cycle by cycle: the batch credit (the next batch at 24 slots, the list bound of
+1,040 slots and the limit of 256 batches), the decoder's stop while the spill
+macros hold entries, the time from a release record to its release,
+``pa_ready`` high one cycle in two, one in three and in long stalls, ``grst_n``
+with a registered pulse or handshake pending, the latency bound and the
+full-load rate. The bench passed on the changed RTL (999 batches per 1,000
+cycles, 22 cycles of latency), and ``+test=resets`` passed over ten seeds.
+The list from before the change, run beside the new one in a copy of the
+bench, gave the same ``vd_*`` beats and dispatch row in every cycle of 16 runs.
+We found no fault in the credit, the record timing, order and progress on
+``pa_*``, resets, latency, the list or the gated reorder-buffer flags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - At full load, ``pa_ready`` low for one cycle leaves two entries in the
+       register queue. The next batch spills although ``pa_ready`` frees a
+       register in its cycle, so the decoder stops, the 11 batches in flight
+       go to the macros first, the macros drain two entries in three cycles
+       and the path then refills from the decoder. A trace shows 14 batches
+       in the 42 cycles from the drop on, so each such drop costs about 28
+       cycles. With ``pa_ready`` low one cycle in 100, 50 and 20, the unit
+       gives 717, 440 and 533 batches per 1,000 cycles, against 888, 773 and
+       601 before the change.
+     - High
+     - Open. A third register entry, with both decisions still taken from
+       the entries held at the start of the cycle: an arriving entry takes a
+       register while at most two are held, and a read is issued while at
+       most two are held or arriving, so the macros drain one entry a cycle
+       as the plan states. ``pa_ready`` still drives only the shift. On a
+       copy of the RTL this gave 888, 773 and 601 batches per 1,000 cycles
+       for the three patterns and 999 at full load.
+     - A full-load case with ``pa_ready`` low one cycle in 50, to be added to
+       ``+test=stalls``. The present ``stalls`` run measures only the
+       recovery after long stalls and passes either way.
