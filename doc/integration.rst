@@ -157,32 +157,42 @@ reset synchronizers, whose flops are not on any chain. In functional use, tie
 Hand-off views
 --------------
 
-The views are built by ``make`` from a clean checkout with the installed
-tools. None of them has been built or checked yet.
+``make finish`` builds the views from a clean checkout with the installed
+tools, into ``build/grunion_vru``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
-     - Final layout of ``grunion_vru`` with its macros
+     - ``6_final.gds``
+     - Final layout of ``grunion_vru``. The fakeram macros have no layout in
+       the kit and stay empty cells of their names.
    * - LEF
+     - ``grunion_vru.lef``
      - Abstract with pins, obstructions and supply pins
    * - Liberty
-     - Timing views at the slow, typical and fast corners, each written in a
-       session of its own
+     - ``grunion_vru_ss.lib``, ``grunion_vru_ff.lib``
+     - Timing views at the slow and fast corners, each written in a session of
+       its own and from the SDC without its driving cell
    * - Netlist
-     - Final Verilog netlist, scan included
+     - ``6_final.v``
+     - Final Verilog netlist, scan included, without fill and tap cells
    * - SPEF
-     - Extracted parasitics for each corner
+     - ``6_final.spef``
+     - Extracted parasitics. ASAP7 has one set of extraction rules, so one
+       file serves both corners.
    * - SDC
-     - Constraints for the ``func`` and ``shift`` modes
+     - ``6_final.sdc``, ``constraints/shift.sdc``
+     - The ``func`` constraints as the flow last read them, and the ``shift``
+       constraints
 
 Status
 ------
 
-Sign-off has not yet been run, so nothing in this note is signed off. The
-budgets here are the specification's targets, not measured results, and the
-power and IR figures of the specification are estimates that rest on the
-typical-only SRAM views.
+No whole sign-off run has been made yet, so nothing in this note is signed
+off. The budgets here are the specification's targets, not measured results,
+and the power and IR figures of the specification are estimates that rest on
+the typical-only SRAM views.

@@ -35,6 +35,19 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 
+# NET NAMES
+# The tree's trim and sharpening buffers share their number with the net
+# they drive, and a Verilog netlist cannot hold an instance and a net of one
+# name (Verilator stops on it), so such nets are renamed.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "finish: $renamed nets renamed apart from instances"
+
 # DATABASE, DEF AND NETLIST
 # Both are written before extraction, which drops the router's patches.
 write_db $build_dir/6_final.odb
@@ -102,5 +115,12 @@ write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 foreach corner {ss ff} {
     exec env MODEL_CORNER=$corner openroad -no_init -no_splash -threads $threads -exit [info script] \
         >@ stdout 2>@ stderr
+}
+
+# LAYOUT PICTURE
+# Supply wiring is hidden so that the signal routing and macros show.
+if {[catch {save_image -resolution 0.25 -display_option {Nets/Power false} \
+        -display_option {Nets/Ground false} $report_dir/final.png} message]} {
+    puts "finish: save_image failed ($message)"
 }
 puts [format "finish: stage %d s" [expr {[clock seconds] - $stage_start}]]

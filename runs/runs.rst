@@ -49,3 +49,23 @@ estimates.
      - not run
      - 12,856
      - 003-placement.rst
+   * - 004
+     - 924dab0
+     - clock tree, trial global route
+     - -305 (tree, before repair)
+     - -587.5
+     - -70.9 (FF)
+     - 553 (5 iterations)
+     - not run
+     - 12,856 (placed)
+     - 004-clock-tree-trial.rst
+   * - 005
+     - cebcb28
+     - detailed route (first pass)
+     - -93.3 (global route, repaired)
+     - -12.8
+     - +3.6 (FF)
+     - 0
+     - not yet
+     - 13,427 (placed)
+     - 005-first-route.rst

@@ -12,28 +12,37 @@ registers on `hclk`. The design is one flat level, `grunion_vru`, in ASAP7 at
 
 ![Placed design, run 003](runs/003-placement.png)
 
-**Status: not signed off.** The RTL and testbench are complete and the flow
-runs through placement. Placed timing misses its aim, and the clock tree,
-routing, GDS and the full sign-off run are still open (see Open items).
+**Status: not signed off.** Every stage of the flow is written and run 005
+has taken the design through the clock tree and global route. Detailed
+routing, GDS and the whole sign-off run are still open, and setup at SS misses
+at the clock gates' enables (see Open items and `signoff/pending`).
+
+**RTL freeze: commit 03ea5b4** (RTL as of commit cebcb28, bench cases added in
+03ea5b4). Later RTL changes need a reason from a report, a review or a failing
+test.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, full load | at least 950 batches per 1,000 cycles | 999 | bench `+test=workload`, commit 924dab0 |
-| Latency, R handshake to `pa_valid` | at most 24 cycles | 20 | bench, worst run, commit 924dab0 |
-| Bench runs | every run passes | 12 of 12 | `signoff run --only bench`, commit 924dab0 |
-| Coverage, lines and branches | at least 90% | 99.3% of lines, 98.5% of branches | `signoff run --only coverage`, commit 924dab0 |
-| Mutants caught, all and control | at least 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `signoff run --only mutants`, commit 924dab0 |
-| Setup slack at SS, placed | no worse than -44 ps (placement aim), 0 at sign-off | -120 ps (TNS -8.4 ns) | run 003, commit 924dab0 |
-| Cells | at most 100,000 | 89,846 (placed) | run 003 |
-| SLVT share of cells | at most 32% | 3.5% (placed) | run 003, `scripts/vt_share` |
-| Starting utilization | 48% | 48.08% (48.19% after placement) | run 003 |
-| Idle standard-cell power | at most 15% of full load | 1.6% (estimate, synthesized netlist, no parasitics) | `scripts/power_share` on the run 001 netlist |
-| Quarter-load standard-cell power | at most 40% of full load | 43.6% (estimate, as above) | `scripts/power_share` on the run 001 netlist |
-| Macro enables at idle | none | 0 | `scripts/power_share` on the run 001 netlist |
+| Throughput, full load | at least 950 batches per 1,000 cycles | 999 | bench `+test=workload`, commit 03ea5b4 |
+| Latency, beat accepted to slot references written | at most 24 cycles | 22 (worst run) | bench, commit 03ea5b4 |
+| Bench runs | every run passes | 12 of 12 | `signoff run --only bench`, commit 03ea5b4 |
+| Coverage, lines and branches | at least 90% | 99.36% of lines, 98.59% of branches | `signoff run --only coverage`, commit 03ea5b4 |
+| Mutants caught, all and control | at least 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `signoff run --only mutants`, commit 03ea5b4 |
+| Gate-level bench on the synthesized netlist | every run passes | 12 of 12 from all four starts | `signoff run --only gatesim` (synthesized part), RTL of cebcb28 |
+| Cells | at most 100,000 at synthesis | 95,403 (synthesis), 93,096 (placed) | run 005 |
+| SLVT share of cells | at most 32% | 3.8% (placed) | run 005, `scripts/vt_share` |
+| Starting utilization | 48% | 48.1% (48.2% after placement) | run 005 |
+| Port registers around their clock's mean | within 30 ps at every corner | -13.8 to +20.2 ps (gclk), -4.2 to +7.4 ps (hclk) | run 005, after the tree |
+| Setup slack at SS | 0 | -93.3 ps, TNS -12.8 ns (after repair at global route) | run 005 |
+| Hold slack at FF | 0 | +3.6 ps (after repair at global route) | run 005 |
+| Global route overflow | none | 0 | run 005 |
+| Idle standard-cell power | at most 15% of full load | 2.5% (estimate, clock-tree netlist, no parasitics) | run 005, `scripts/power_share` |
+| Quarter-load standard-cell power | at most 40% of full load | 34.3% (estimate, as above) | run 005, `scripts/power_share` |
+| Macro enables at idle | none | 0 | run 005, `scripts/power_share` |
 | Static IR drop | at most 2.4% at full load | not run | |
-| Timing at FF (hold), both modes | no violation | not run after a clock tree | |
+| DRC, LVS, routing, timing with parasitics | clean | not run | |
 
 ## Using the repository
 
@@ -44,13 +53,18 @@ where it lies (`$FLOW_HOME/platforms/asap7`).
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run: bench and mutants through `signoff`, synthesis, floorplan and placement, the early sign-off check on the placed database, the floorplan check and the four-state check |
-| `make synth`, `make floorplan`, `make place` | One stage; a stage runs again only when the content of its inputs changes |
-| `make model` | The Murphi protocol models (installs `rumur` if missing) |
+| `make test` | The CI run: bench, coverage and mutants through `signoff`, synthesis, floorplan and placement, the early sign-off check on the placed database, the floorplan check and the four-state check |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | One stage each; a stage runs again only when the content of its inputs changes |
+| `make finish` | Also writes the hand-off views: GDS, DEF, netlist, SPEF, SDC, LEF and a Liberty view for each of SS and FF |
+| `make signoff` | Builds through `finish`, runs `signoff` on the whole design, then the project's own checks: IR maps, power shares, scan shift, SLVT share and the clock report |
 | `make power-share NETLIST=... SPEF=...` | Idle and quarter-load power as shares of full load |
-| `make signoff` | The whole sign-off run; needs the stages after placement, which are still open |
+| `make scan-shift NETLIST=...` | Shifts a pattern through all 16 scan chains of a gate-level netlist |
+| `make ir-maps` | One static IR drop map per rail from the last sign-off run |
+| `make bumps` | Writes the bump feed points of `signoff/grunion_vru.bumps.toml` from the floorplan |
+| `make model` | The Murphi protocol models (installs `rumur` if missing) |
 
-`build/` holds every stage's database and report and is not committed.
+`build/` holds every stage's database and report and is not committed. The
+design is one flat level, so no flat-timing script across levels is needed.
 
 ## Documents
 
@@ -68,22 +82,25 @@ where it lies (`$FLOW_HOME/platforms/asap7`).
 
 The items that are not yet met stand in `signoff/pending`. In short:
 
-- Placed timing at SS misses the aim of -44 ps: -120 ps in run 003. The
-  worst paths start at `pa_ready` and `pa_release`, which arrive 400 ps into
-  the cycle and still reach the credit logic, and at the decoder's byte
-  alignment. The record of run 003 gives the fix for each.
-- Quarter-load standard-cell power is 43.6% of full load against 40%, an
-  estimate on the synthesized netlist without parasitics. 768 reorder-buffer
-  status flops are clocked by the fetch gate with no leaf gate and hardly drop
-  from full load.
-- The clock tree, routing, GDS, the hand-off views and a whole sign-off run
-  have not been made on the committed design, so every check that needs the
-  final layout is open: timing with parasitics at SS and FF in both modes,
-  clock skew and port spread, IR drop, power, DRC, LVS, equivalence, gate-level
-  simulation and crossings.
-- The scan shift simulation through every chain is not written yet.
-- The design is one flat level, so no flat-timing script across levels is
-  needed.
+- Run 005 had not finished detailed routing when these figures were taken, so
+  no GDS exists yet and no whole sign-off run has been made. Every check that
+  needs the final layout is open: timing with parasitics at SS and FF in both
+  modes, clocks, electrical, IR drop, power, DRC, LVS, routing, equivalence,
+  gate-level simulation of the final netlist and crossings.
+- Setup at SS misses by 93 ps after repair at global route. Every worst path
+  ends at a clock gate's enable: the leaf gates that synthesis infers on
+  registers enabled by `vd_ready`, `pa_ready` and `m_axi_arready`, and the unit
+  gates at the root, whose enables start about 600 ps of tree later. The
+  record of run 005 gives the two changes for the next run.
+- The tree pads its shallow branches with delay chains to match the branch
+  through a unit gate and a leaf gate, so insertion is about 620 ps at SS and
+  the tree's repair added 16,423 hold buffers (runs 004 and 005).
+- A one-cycle `pa_ready` drop at full load stops the decoder for about 28
+  cycles since commit cebcb28 (design review DR-18). The fix, a third register
+  entry in the slot-reference queue, and its bench case are still to come.
+- The power shares are estimates on the clock-tree netlist without
+  parasitics. The scan shift simulation and the IR maps have not yet run on a
+  final netlist and a sign-off run.
 
 `BATCH` is 16. At 8 the first synthesis counted 64,747 cells against 92,939
 at 16, nearer the planned 50,000, but a batch below 16 cannot take the
