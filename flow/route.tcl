@@ -27,8 +27,12 @@ proc report_corner_slack {label file} {
 # from M4). A trial route of the placed design left its overflow at the
 # reorder-buffer macros' edges under the AXI pins, mostly on M6, while M5 to
 # M7 carried 4 to 22% of their capacity, so the upper layers keep less in
-# reserve here than setup gives the placer.
-set_global_routing_layer_adjustment M2-M4 0.25
+# reserve here than setup gives the placer. The detailed router then left
+# most of its violations on M2, which also carries every cell's pin access,
+# so M2 and M3 keep more in reserve to move demand upward.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.10
 pin_access
 

@@ -50,9 +50,28 @@ Figures
      - 2,536 hold buffers added
 
 Global route ended with no overflow, 21.7% of the capacity used (M2 37.8%,
-M3 33.7%, M4 25.0%, M5 10.6%, M6 20.3%, M7 2.7%). Detailed routing was still
-in its first pass when this record was written, with 23,568 violations at 90%
-of it and 39 GB of memory in use.
+M3 33.7%, M4 25.0%, M5 10.6%, M6 20.3%, M7 2.7%).
+
+Detailed route
+--------------
+
+The detailed router's first pass took 57 minutes on eight threads and 40 GB
+of memory, and left 41,016 violations, most of them on M2:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0      0   2647      0    405      0    183      0     17
+   Metal Spacing      292      0    996      0   1997      0    458      0    101
+   Recheck             32      0   6389      0   3760      0    793      0    143
+   Short                0      1   3619    127    721     16    382     39    149
+   eolKeepOut           0      0  14514      0   1435      0    865      0    132
+
+M2 carries the pin access of every cell and the most global-route demand,
+while M5 and M7 are nearly empty. The next route keeps more of M2 and M3 in
+reserve at global route (0.5 and 0.35 against 0.25), so that the router moves
+demand up, and is judged at global route and in the first pass of detailed
+route before it runs on.
 
 Clock tree
 ----------
