@@ -13,8 +13,9 @@ registers on `hclk`. The design is one flat level, `grunion_vru`, in ASAP7 at
 ![Placed design, run 003](runs/003-placement.png)
 
 **Status: not signed off.** Every stage of the flow is written and run 005
-has taken the design through the clock tree and global route. Detailed
-routing, GDS and the whole sign-off run are still open, and setup at SS misses
+has taken the design through the clock tree, global route and the first pass
+of detailed route. A clean detailed route, GDS and the whole sign-off run are
+still open, and setup at SS misses
 at the clock gates' enables (see Open items and `signoff/pending`).
 
 **RTL freeze: commit 03ea5b4** (RTL as of commit cebcb28, bench cases added in
@@ -82,8 +83,10 @@ design is one flat level, so no flat-timing script across levels is needed.
 
 The items that are not yet met stand in `signoff/pending`. In short:
 
-- Run 005 had not finished detailed routing when these figures were taken, so
-  no GDS exists yet and no whole sign-off run has been made. Every check that
+- Run 005 did not finish detailed routing. The router's first pass took 57
+  minutes and 40 GB and left 41,016 violations, most of them on M2, so no GDS
+  exists yet and no whole sign-off run has been made. The global route now
+  keeps more of M2 and M3 in reserve, untried. Every check that
   needs the final layout is open: timing with parasitics at SS and FF in both
   modes, clocks, electrical, IR drop, power, DRC, LVS, routing, equivalence,
   gate-level simulation of the final netlist and crossings.
