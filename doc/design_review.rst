@@ -240,13 +240,13 @@ We found no fault in the credit, the record timing, order and progress on
        gives 717, 440 and 533 batches per 1,000 cycles, against 888, 773 and
        601 before the change.
      - High
-     - Open. A third register entry, with both decisions still taken from
-       the entries held at the start of the cycle: an arriving entry takes a
-       register while at most two are held, and a read is issued while at
-       most two are held or arriving, so the macros drain one entry a cycle
-       as the plan states. ``pa_ready`` still drives only the shift. On a
-       copy of the RTL this gave 888, 773 and 601 batches per 1,000 cycles
-       for the three patterns and 999 at full load.
-     - A full-load case with ``pa_ready`` low one cycle in 50, to be added to
-       ``+test=stalls``. The present ``stalls`` run measures only the
-       recovery after long stalls and passes either way.
+     - The register queue has a third entry, and both decisions are still
+       taken from the entries held at the start of the cycle. An arriving
+       entry takes a register while at most two are held, and a read is
+       issued while at most two are held or arriving, so the macros drain one
+       entry a cycle. ``pa_ready`` still drives only the shift. The three
+       patterns now give 888, 773 and 601 batches per 1,000 cycles, and full
+       load gives 999.
+     - ``+test=stalls``, full load with ``pa_ready`` low one cycle in 50,
+       which must reach 650 batches per 1,000 cycles (770 measured, 453 with
+       two registers).

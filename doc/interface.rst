@@ -341,11 +341,11 @@ Ordering where requests meet
   cycle waits in a holding register of two half rows, and the dispatch read
   gives way to writes whenever it would leave more than one half row for that
   register, so ``vd_valid`` may fall. No vertex is lost or reordered.
-- Slot-reference queue collisions: a batch that arrives while the two output
+- Slot-reference queue collisions: a batch that arrives while the three output
   registers are full goes to the queue's macros, even if ``pa_ready`` frees a
   register in that cycle. While entries wait in the macros, the unit takes no
   new beat from the reorder buffer, batches already in flight are written
-  first, and the macros then drain at most two entries in three cycles.
+  first, and the macros then drain one entry a cycle.
 - An AXI error on a burst's last beat: that beat's indices and every later
   index of the draw are restart lanes; the draw ends as any failed draw.
 - A draw of zero indices: completes with no output, in doorbell order.

@@ -178,9 +178,9 @@ view, which we derate by 10% (an estimate).
    * - Slot-reference queue
      - 3 x ``fakeram7_128x64``
      - 128 entries of 192 bits
-     - A two-entry register queue drives ``pa_*``. An entry that finds both
-       registers full spills into the macros, and then the decoder takes no
-       beat until they are empty.
+     - A three-entry register queue drives ``pa_*``. An entry that finds all
+       three registers full spills into the macros, and then the decoder takes
+       no beat until they are empty. The macros drain one entry a cycle.
    * - Descriptor RAM
      - 1 x ``fakeram7_256x32``
      - 256 words of two 16-bit records
@@ -235,15 +235,42 @@ access a cycle.
 The spill write and the drain read are decided from the entries held at the
 start of the cycle, and a pop in that cycle is not counted, so that
 ``pa_ready`` drives only the shift of the register queue and keeps within its
-port budget. That costs some throughput after a stall:
+port budget. The third register stands in for the pop that is not counted:
 
-- An entry that arrives while both registers are full spills, even when
-  ``pa_ready`` frees one in that cycle.
-- A read is issued only when its entry will find room without a pop, so the
-  macros drain two entries in three cycles while ``pa_ready`` stays high.
+- An arriving entry takes a register while at most two are held.
+- A read is issued while at most two entries are held or on their way from
+  the macros, so the macros drain one entry a cycle while ``pa_ready`` stays
+  high.
 
-At full load with ``pa_ready`` high the register queue never holds two
-entries, so none of these occurs there.
+At full load with ``pa_ready`` high the queue holds one entry. Each cycle of
+``pa_ready`` low adds an entry that the steady flow never takes away, so two
+such cycles are absorbed and the third spills. The decoder then stops until
+the macros are empty, and the queue runs empty while the pipeline refills.
+With two registers and the same rules, every drop spilled the next batch and
+the macros drained two entries in three cycles (DR-18). The table gives the
+rates at full load with ``pa_ready`` low one cycle in 100, 50 and 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``pa_ready`` low
+     - Two registers
+     - Three registers
+   * - Never
+     - 999
+     - 999
+   * - One cycle in 100
+     - 717
+     - 888
+   * - One cycle in 50
+     - 440
+     - 773
+   * - One cycle in 20
+     - 533
+     - 601
+
+The rates are batches per 1,000 cycles. An RTL assertion holds that the
+register queue never overflows.
 
 Descriptor RAM
 ~~~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-// Slot-reference queue: a two-entry register queue on pa_* with a spill into three 128x64 macros.
+// Slot-reference queue: a three-entry register queue on pa_* with a spill into three 128x64 macros.
 module vru_srq (
     input  logic         clock,
     input  logic         reset_n,
@@ -22,14 +22,14 @@ module vru_srq (
     localparam int ENTRY_WIDTH = 182;
 
     // REGISTER QUEUE STATE
-    logic [1:0]                    queue_valid;
-    logic [1:0][ENTRY_WIDTH-1:0]   queue_entry;
+    logic [2:0]                    queue_valid;
+    logic [2:0][ENTRY_WIDTH-1:0]   queue_entry;
     logic                          pop;
     logic [1:0]                    stored;
     logic [1:0]                    held;
 
     assign pop    = queue_valid[0] && pa_ready;
-    assign stored = 2'(queue_valid[0]) + 2'(queue_valid[1]);
+    assign stored = 2'(queue_valid[0]) + 2'(queue_valid[1]) + 2'(queue_valid[2]);
     assign held   = stored - 2'(pop);
 
     // SPILL SCHEDULE
@@ -38,8 +38,8 @@ module vru_srq (
     // issued only when the entry will find room.
     // Both decisions count the entries stored at the start of the cycle and
     // ignore a pop in it, so that pa_ready reaches only the register queue.
-    // An entry arriving at a full queue spills although a pop may free a
-    // place, and a drain behind a steady pa_ready reads two cycles in three.
+    // The third register covers the pop that is not counted, so an entry
+    // spills only behind three held entries and the drain reads every cycle.
     logic [7:0] spill_count;
     logic [6:0] spill_write_pointer;
     logic [6:0] spill_read_pointer;
@@ -49,9 +49,9 @@ module vru_srq (
     logic       spill_read;
     logic [7:0] spill_count_next;
 
-    assign to_queue         = entry_valid && (spill_count == 8'd0) && !read_waiting && !queue_valid[1];
+    assign to_queue         = entry_valid && (spill_count == 8'd0) && !read_waiting && !queue_valid[2];
     assign spill_write      = entry_valid && !to_queue;
-    assign spill_read       = !spill_write && (spill_count != 8'd0) && (3'(stored) + 3'(read_waiting) <= 3'd1);
+    assign spill_read       = !spill_write && (spill_count != 8'd0) && (3'(stored) + 3'(read_waiting) <= 3'd2);
     assign spill_count_next = spill_count + 8'(spill_write) - 8'(spill_read);
     assign spill_empty_next = spill_count_next == 8'd0;
 
@@ -105,39 +105,38 @@ module vru_srq (
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
-            queue_valid <= 2'b00;
+            queue_valid <= 3'b000;
         end else begin
-            queue_valid[0] <= (pop ? queue_valid[1] : queue_valid[0]) || push;
-            queue_valid[1] <= (pop ? 1'b0 : queue_valid[1]) || (push && (held != 2'd0));
+            for (int unsigned e = 0; e < 3; e++) begin
+                queue_valid[e] <= (2'(e) < held) || (push && 2'(e) == held);
+            end
         end
     end
 
     always_ff @(posedge clock) begin
-        if (pop && queue_valid[1]) begin
-            queue_entry[0] <= queue_entry[1];
-        end else if (push && held == 2'd0) begin
-            queue_entry[0] <= push_entry;
-        end
-        if (push && held != 2'd0) begin
-            queue_entry[1] <= push_entry;
+        for (int unsigned e = 0; e < 3; e++) begin
+            if (push && 2'(e) == held) begin
+                queue_entry[e] <= push_entry;
+            end else if (pop && e < 2) begin
+                queue_entry[e] <= queue_entry[e + 1];
+            end
         end
     end
 
     // The last flag is reset on its own, so pa_last is known from reset on
     // while the wide entry needs no reset.
-    logic [1:0] queue_last;
+    logic [2:0] queue_last;
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
-            queue_last <= 2'b00;
+            queue_last <= 3'b000;
         end else begin
-            if (pop && queue_valid[1]) begin
-                queue_last[0] <= queue_last[1];
-            end else if (push && held == 2'd0) begin
-                queue_last[0] <= push_entry[181];
-            end
-            if (push && held != 2'd0) begin
-                queue_last[1] <= push_entry[181];
+            for (int unsigned e = 0; e < 3; e++) begin
+                if (push && 2'(e) == held) begin
+                    queue_last[e] <= push_entry[181];
+                end else if (pop && e < 2) begin
+                    queue_last[e] <= queue_last[e + 1];
+                end
             end
         end
     end
@@ -153,7 +152,7 @@ module vru_srq (
         if (reset_n) begin
             assert (!(spill_write && spill_count == 8'(SPILL_DEPTH)))
                 else $error("vru_srq: spill full");
-            assert (!(push && held == 2'd2))
+            assert (!(push && held == 2'd3))
                 else $error("vru_srq: register queue overflow");
         end
     end

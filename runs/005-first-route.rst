@@ -73,6 +73,40 @@ reserve at global route (0.5 and 0.35 against 0.25), so that the router moves
 demand up, and is judged at global route and in the first pass of detailed
 route before it runs on.
 
+A global route of the same tree with those settings, without repair, ended
+with no overflow after 10 congestion iterations. M2's demand fell by 23%
+and the upper layers took it, for 1.2% more wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Demand, run 005
+     - Demand, M2 at 0.50 and M3 at 0.35
+   * - M2
+     - 399,963
+     - 307,749
+   * - M3
+     - 484,950
+     - 453,343
+   * - M4
+     - 276,714
+     - 332,149
+   * - M5
+     - 142,313
+     - 182,609
+   * - M6
+     - 225,568
+     - 261,811
+   * - M7
+     - 29,931
+     - 39,840
+   * - Wire length (um)
+     - 1,103,209
+     - 1,116,833
+
+Its detailed route has not been run.
+
 Clock tree
 ----------
 

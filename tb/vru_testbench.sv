@@ -1870,11 +1870,31 @@ module vru_testbench (
         vru_draw list[$];
         vru_draw draw;
         bit accepted;
+        int rate;
         set_slave(100, 40, 40, 0, 0, 1);
         set_release(1, 4);
         stall_phase("pa_ready stalls, 16-bit", 1, 32768, 4, 1);
         stall_phase("pa_ready stalls, 8-bit", 0, 32768, 3, 1);
         stall_phase("vd_ready stalls, 16-bit", 1, 8192, 2, 0);
+
+        // pa_ready low one cycle in 50 at full load
+        set_release(1, 1);
+        for (int i = 0; i < 3; i++) begin
+            mesh_draw(draw, 1, 16384, 45);
+            list.push_back(draw);
+        end
+        ring_all(list);
+        list.delete();
+        set_ready(1, 2, 100, 49, 49, 1, 1);
+        gclk_cycles(400);
+        measure_rate(2000, rate);
+        $display("NOTE pa_ready low one cycle in 50: %0d batches per 1,000 cycles", rate);
+        if (rate < 650)
+            fail($sformatf("pa_ready low one cycle in 50: %0d batches per 1,000 cycles, at least 650 required", rate));
+        wait_idle();
+        set_ready(1, 0);
+        wait_released();
+        check_status("pa_ready low one cycle in 50");
 
         set_slave(90, 20, 60, 2, 10, 1);
         set_ready(0, 1, 50);

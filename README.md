@@ -98,9 +98,6 @@ The items that are not yet met stand in `signoff/pending`. In short:
 - The tree pads its shallow branches with delay chains to match the branch
   through a unit gate and a leaf gate, so insertion is about 620 ps at SS and
   the tree's repair added 16,423 hold buffers (runs 004 and 005).
-- A one-cycle `pa_ready` drop at full load stops the decoder for about 28
-  cycles since commit cebcb28 (design review DR-18). The fix, a third register
-  entry in the slot-reference queue, and its bench case are still to come.
 - The power shares are estimates on the clock-tree netlist without
   parasitics. The scan shift simulation and the IR maps have not yet run on a
   final netlist and a sign-off run.
