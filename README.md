@@ -18,20 +18,21 @@ of detailed route. A clean detailed route, GDS and the whole sign-off run are
 still open, and setup at SS misses
 at the clock gates' enables (see Open items and `signoff/pending`).
 
-**RTL freeze: commit 03ea5b4** (RTL as of commit cebcb28, bench cases added in
-03ea5b4). Later RTL changes need a reason from a report, a review or a failing
-test.
+**RTL freeze: commit 8451cb2.** The RTL of commit cebcb28 was frozen with the
+bench cases of 03ea5b4, and 8451cb2 adds the third register of the
+slot-reference queue that design review DR-18 called for. Later RTL changes
+need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, full load | at least 950 batches per 1,000 cycles | 999 | bench `+test=workload`, commit 03ea5b4 |
-| Latency, beat accepted to slot references written | at most 24 cycles | 22 (worst run) | bench, commit 03ea5b4 |
-| Bench runs | every run passes | 12 of 12 | `signoff run --only bench`, commit 03ea5b4 |
-| Coverage, lines and branches | at least 90% | 99.36% of lines, 98.59% of branches | `signoff run --only coverage`, commit 03ea5b4 |
-| Mutants caught, all and control | at least 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `signoff run --only mutants`, commit 03ea5b4 |
-| Gate-level bench on the synthesized netlist | every run passes | 12 of 12 from all four starts | `signoff run --only gatesim` (synthesized part), RTL of cebcb28 |
+| Throughput, full load | at least 950 batches per 1,000 cycles | 999 | bench `+test=workload`, commit 8451cb2 |
+| Latency, beat accepted to slot references written | at most 24 cycles | 22 (worst run) | bench, commit 8451cb2 |
+| Bench runs | every run passes | 12 of 12 | `signoff run --only bench`, commit 8451cb2 |
+| Coverage, lines and branches | at least 90% | 99.4% of lines, 98.6% of branches | `signoff run --only coverage`, commit 8451cb2 |
+| Mutants caught, all and control | at least 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `signoff run --only mutants`, commit 8451cb2 |
+| Gate-level bench on the synthesized netlist | every run passes | 12 of 12 from all four starts | `signoff run --only gatesim` (synthesized part), commit 8451cb2 |
 | Cells | at most 100,000 at synthesis | 95,403 (synthesis), 93,096 (placed) | run 005 |
 | SLVT share of cells | at most 32% | 3.8% (placed) | run 005, `scripts/vt_share` |
 | Starting utilization | 48% | 48.1% (48.2% after placement) | run 005 |
@@ -98,6 +99,9 @@ The items that are not yet met stand in `signoff/pending`. In short:
 - The tree pads its shallow branches with delay chains to match the branch
   through a unit gate and a leaf gate, so insertion is about 620 ps at SS and
   the tree's repair added 16,423 hold buffers (runs 004 and 005).
+- Run 005 was made on the RTL of cebcb28, before the third register of the
+  slot-reference queue. Its physical figures stand for 8451cb2 only until the
+  next run.
 - The power shares are estimates on the clock-tree netlist without
   parasitics. The scan shift simulation and the IR maps have not yet run on a
   final netlist and a sign-off run.
