@@ -2,8 +2,8 @@ Run 005: first route of the full design
 =======================================
 
 The RTL of commit cebcb28 taken through the flow with eight threads:
-synthesis, floorplan, placement, clock tree, global route and detailed route,
-with the flow scripts of commit b4a8244. The picture is the placement.
+synthesis, floorplan, placement, clock tree, global route and the first pass
+of detailed route, with the flow scripts of commit b4a8244. The picture is the placement.
 
 .. image:: 005-placement.png
 
@@ -178,7 +178,8 @@ clock path are the cause. Shorter delay chains would shrink both.
 Not run
 -------
 
-Detailed routing had not finished when this record was written, so the ECO
-and finish stages, the GDS, the hand-off views and the whole sign-off run are
-not run. The power shares in the README come from the clock-tree netlist
+Detailed routing was stopped ten minutes into its second pass, since at that
+rate it would not have ended in time for a sign-off run. The routed database
+was never written, so the ECO and finish stages, the GDS, the hand-off views
+and the whole sign-off run are not run. The power shares in the README come from the clock-tree netlist
 without parasitics and are estimates.

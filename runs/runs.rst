@@ -61,11 +61,11 @@ estimates.
      - 004-clock-tree-trial.rst
    * - 005
      - cebcb28
-     - detailed route (first pass)
+     - detailed route, first pass (stopped)
      - -93.3 (global route, repaired)
      - -12.8
      - +3.6 (FF)
      - 0
-     - not yet
+     - 41,016 router violations after the first pass
      - 13,427 (placed)
      - 005-first-route.rst
