@@ -71,12 +71,17 @@ write_db $build_dir/5_1_global.odb
 set global_time [expr {[clock seconds] - $stage_start}]
 
 # DETAILED ROUTE
-# ASAP7 has no antenna rules, so no diodes are inserted.
+# ASAP7 has no antenna rules, so no diodes are inserted. The first pass of
+# run 005 took 57 minutes and each later pass about as long again, so
+# DR_END_ITER can end the router after a given pass; the violations left
+# are then written to route_drc.rpt and counted by sign-off's routing check.
 set route_threads [env_or ROUTE_THREADS $threads]
+set end_iteration [env_or DR_END_ITER 64]
 set_thread_count $route_threads
 detailed_route \
     -output_drc $report_dir/route_drc.rpt \
-    -drc_report_iter_step 5 \
+    -drc_report_iter_step 1 \
+    -droute_end_iter $end_iteration \
     -verbose 1
 set_thread_count $threads
 check_antennas -report_file $report_dir/route_antennas.rpt

@@ -71,6 +71,20 @@ dfflegalize -cell \$_DFF_P_ 01 -cell \$_DFF_N_ 01 -cell \$_DFFE_PP_ 01 -cell \$_
     -cell \$_SDFF_PP?_ 01 -cell \$_SDFFCE_PP?P_ 01 -cell \$_DFF_PN?_ 01 -cell \$_DFFSR_PNN_ 01
 opt_merge
 opt_clean
+
+# Flops whose enable follows vd_ready, pa_ready or m_axi_arready in the same
+# cycle keep their enable as a data mux and get no leaf gate. A gate's clock
+# pin sees the edge one subtree earlier than its flops, so these late inputs
+# (320 to 400 ps into the cycle) missed the gates' enable setup by up to
+# 127 ps after the tree of run 005, where the flops themselves had room.
+# The cone stops at flop outputs and macro read ports.
+set ready_inputs {w:vd_ready w:pa_ready w:m_axi_arready}
+select -set ready_cone {*}$ready_inputs %co*:-\[Q,rd_out\]
+select -set ready_flops @ready_cone %co1:+\[E\] t:\$_DFFE_* t:\$_SDFFCE_* %u %i
+select -assert-min 1 @ready_flops
+select -count @ready_flops
+dffunmap @ready_flops
+select -assert-none @ready_flops t:\$_DFFE_* t:\$_SDFFCE_* %u %i
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 
 # FLIP-FLOPS
