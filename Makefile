@@ -69,7 +69,7 @@ ir-maps:
 # the target fails if any of them did.
 signoff: finish
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
 	for check in ir-maps power-share scan-shift; do $(MAKE) $$check || status=1; done; \
 	scripts/vt_share $(BUILD)/6_final.odb || status=1; \
 	scripts/clock_report $(BUILD)/6_final.odb $(BUILD)/reports/clock_report_final.txt || status=1; \

@@ -615,6 +615,19 @@ foreach unit $unit_names {
     $gate setPlacementStatus PLACED
     incr index
 }
+
+# Each unit gate's enable comes from the logic that it watches, across the
+# core. After repair at global route in run 005, the out gate's enable
+# arrived with 248 ps of slew from a NAND2 driving 32 fF, which gave the gate
+# a setup time of 144 ps and the path -76 ps. A buffer beside each gate
+# gives the enable a sharp edge at the gate, and the repairs then work on
+# the long wire ahead of it.
+foreach unit $unit_names {
+    lassign [[$block findInst clocks.${unit}_gate.gate] getLocation] x y
+    set location [list [expr {double($x) / $dbu + 2.0}] [expr {double($y) / $dbu}]]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins clocks.${unit}_gate.gate/ENA] \
+        -location $location -buffer_name unit_enable -net_name unit_enable
+}
 detailed_placement
 foreach unit $unit_names {
     set gate [$block findInst clocks.${unit}_gate.gate]

@@ -120,6 +120,7 @@ set route_threads [env_or ROUTE_THREADS $threads]
 set_thread_count $route_threads
 detailed_route \
     -output_drc $report_dir/eco_drc.rpt \
+    -droute_end_iter [env_or DR_END_ITER 64] \
     -verbose 1
 set_thread_count $threads
 

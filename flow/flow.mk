@@ -28,7 +28,7 @@ place_inputs = flow/setup.tcl flow/scan.tcl flow/place.tcl $(FUNC_SDC) $(FLOW_BU
 cts_inputs = flow/setup.tcl flow/cts.tcl $(FUNC_SDC) $(FLOW_BUILD)/3_place.odb $(stage_settings)
 route_inputs = flow/setup.tcl flow/route.tcl $(FUNC_SDC) $(FLOW_BUILD)/4_cts.odb $(stage_settings) \
 	'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
-eco_inputs = flow/setup.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(stage_settings)
+eco_inputs = flow/setup.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(stage_settings) 'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
 finish_inputs = flow/setup.tcl flow/finish.tcl scripts/stream_gds.py $(FUNC_SDC) $(FLOW_BUILD)/5_eco.odb $(stage_settings)
 
 .PHONY: floorplan place cts route eco finish bumps flow-stamps
