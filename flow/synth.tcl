@@ -78,8 +78,7 @@ opt_clean
 # (320 to 400 ps into the cycle) missed the gates' enable setup by up to
 # 127 ps after the tree of run 005, where the flops themselves had room.
 # The cone stops at flop outputs and macro read ports.
-set ready_inputs {w:vd_ready w:pa_ready w:m_axi_arready}
-select -set ready_cone {*}$ready_inputs %co*:-\[Q,rd_out\]
+select -set ready_cone w:vd_ready w:pa_ready w:m_axi_arready %u %u %co*:-\[Q,rd_out\]
 select -set ready_flops @ready_cone %co1:+\[E\] t:\$_DFFE_* t:\$_SDFFCE_* %u %i
 select -assert-min 1 @ready_flops
 select -count @ready_flops
