@@ -26,16 +26,18 @@ stage_settings = 'openroad=$(openroad_version)' 'platform=$(FLOW_HOME)/platforms
 floorplan_inputs = flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl $(SYNTH_NETLIST) $(stage_settings)
 place_inputs = flow/setup.tcl flow/scan.tcl flow/place.tcl $(FUNC_SDC) $(FLOW_BUILD)/2_floorplan.odb $(stage_settings)
 cts_inputs = flow/setup.tcl flow/cts.tcl $(FUNC_SDC) $(FLOW_BUILD)/3_place.odb $(stage_settings)
-route_inputs = flow/setup.tcl flow/route.tcl $(FUNC_SDC) $(FLOW_BUILD)/4_cts.odb $(stage_settings) \
+global_inputs = flow/setup.tcl flow/global_route.tcl $(FUNC_SDC) $(FLOW_BUILD)/4_cts.odb $(stage_settings)
+route_inputs = flow/setup.tcl flow/route.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_1_global.odb $(stage_settings) \
 	'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
 eco_inputs = flow/setup.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(stage_settings) 'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
 finish_inputs = flow/setup.tcl flow/finish.tcl scripts/stream_gds.py $(FUNC_SDC) $(FLOW_BUILD)/5_eco.odb $(stage_settings)
 
-.PHONY: floorplan place cts route eco finish bumps flow-stamps
+.PHONY: floorplan place cts global-route route eco finish bumps flow-stamps
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
+global-route: $(FLOW_BUILD)/5_1_global.odb
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_eco.odb
 finish: $(FLOW_BUILD)/6_final.odb
@@ -64,7 +66,13 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.hash
 	$(call run_stage,cts,4_cts)
 	scripts/clock_report $@ $(FLOW_BUILD)/reports/clock_report.txt
 
-$(FLOW_BUILD)/5_route.hash: flow-stamps $(FLOW_BUILD)/4_cts.odb
+$(FLOW_BUILD)/5_1_global.hash: flow-stamps $(FLOW_BUILD)/4_cts.odb
+	scripts/stage_hash $@ $(global_inputs)
+
+$(FLOW_BUILD)/5_1_global.odb: $(FLOW_BUILD)/5_1_global.hash
+	$(call run_stage,global_route,5_1_global)
+
+$(FLOW_BUILD)/5_route.hash: flow-stamps $(FLOW_BUILD)/5_1_global.odb
 	scripts/stage_hash $@ $(route_inputs)
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.hash

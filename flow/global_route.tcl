@@ -1,0 +1,71 @@
+set ::env(CORNERS) {ss ff}
+set stage_input $::env(BUILD_DIR)/4_cts.odb
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc $func_sdc
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}]
+
+proc report_corner_slack {label file} {
+    set out [open $file a]
+    foreach {corner side} {ss max ff min} {
+        set scene [sta::find_scene $corner]
+        puts $out [format "%s: %s %s worst slack %.1f ps, total negative slack %.1f ps" $label \
+            $corner [expr {$side eq "max" ? "setup" : "hold"}] \
+            [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+    close $out
+    puts [exec tail -2 $file]
+}
+
+# GLOBAL ROUTE
+# Signals and clocks keep to the layers that setup gives (M2 to M7, clocks
+# from M4). A trial route of the placed design left its overflow at the
+# reorder-buffer macros' edges under the AXI pins, mostly on M6, while M5 to
+# M7 carried 4 to 22% of their capacity, so the upper layers keep less in
+# reserve here than setup gives the placer. The detailed router then left
+# most of its violations on M2, which also carries every cell's pin access,
+# so M2 and M3 keep more in reserve to move demand upward.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
+pin_access
+
+# Overflow left after the router's own iterations is reported and left to
+# the detailed router, whose violations sign-off's routing check counts.
+# Each of the global router's iterations takes about 90 s at this size.
+global_route -congestion_iterations 40 -allow_congestion \
+    -congestion_report_file $report_dir/route_congestion.rpt -verbose
+set overflow 0
+if {[file exists $report_dir/route_congestion.rpt]} {
+    set overflow [regexp -all {violation type} [read [open $report_dir/route_congestion.rpt]]]
+}
+puts "route: global route ends with $overflow congested regions"
+write_db $build_dir/5_0_global_initial.odb
+estimate_parasitics -global_routing
+file delete $report_dir/route_slack.rpt
+report_corner_slack "global route" $report_dir/route_slack.rpt
+
+# REPAIR AT GLOBAL ROUTE
+# The router follows the repairs and routes again only the nets that they
+# and legalization touched. Setup repair works on the worst fifth of the
+# failing endpoints, since a netlist far from closing would otherwise hold
+# the stage for hours.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns [env_or SETUP_REPAIR_TNS 20] \
+    -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+global_connect
+estimate_parasitics -global_routing
+report_corner_slack "global route, repaired" $report_dir/route_slack.rpt
+write_guides $build_dir/5_route.guide
+write_db $build_dir/5_1_global.odb
+puts [format "global_route: stage %d s" [expr {[clock seconds] - $stage_start}]]
