@@ -69,3 +69,13 @@ estimates.
      - 41,016 router violations after the first pass
      - 13,427 (placed)
      - 005-first-route.rst
+   * - 006
+     - 8451cb2 (synthesis script of 8639806)
+     - detailed route
+     - -80.9 (global route, repaired)
+     - -25.0
+     - -5.8 (FF)
+     - 0
+     - 35,182 router violations after the first pass
+     - 13,507 (placed)
+     - 006-route.rst

@@ -12,11 +12,12 @@ registers on `hclk`. The design is one flat level, `grunion_vru`, in ASAP7 at
 
 ![Placed design, run 003](runs/003-placement.png)
 
-**Status: not signed off.** Every stage of the flow is written and run 005
-has taken the design through the clock tree, global route and the first pass
-of detailed route. A clean detailed route, GDS and the whole sign-off run are
-still open, and setup at SS misses
-at the clock gates' enables (see Open items and `signoff/pending`).
+**Status: not signed off.** Every stage of the flow is written. Run 006
+took the frozen RTL through the clock tree, global route and detailed
+routing; its detailed router's first pass left 35,182 violations (run 005:
+41,016). No routed database has yet been judged by the whole sign-off run,
+and setup at SS misses at clock gates' enables (see Open items and
+`signoff/pending`).
 
 **RTL freeze: commit 8451cb2.** The RTL of commit cebcb28 was frozen with the
 bench cases of 03ea5b4, and 8451cb2 adds the third register of the
@@ -29,17 +30,20 @@ need a reason from a report, a review or a failing test.
 |---|---|---|---|
 | Throughput, full load | at least 950 batches per 1,000 cycles | 999 | bench `+test=workload`, commit 8451cb2 |
 | Latency, beat accepted to slot references written | at most 24 cycles | 22 (worst run) | bench, commit 8451cb2 |
-| Bench runs | every run passes | 12 of 12 | `signoff run --only bench`, commit 8451cb2 |
+| Bench runs | every run passes | 16 of 16 | `signoff run --only bench`, CI of commit ef8ab4a (RTL of 8451cb2) |
 | Coverage, lines and branches | at least 90% | 99.4% of lines, 98.6% of branches | `signoff run --only coverage`, commit 8451cb2 |
 | Mutants caught, all and control | at least 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `signoff run --only mutants`, commit 8451cb2 |
 | Gate-level bench on the synthesized netlist | every run passes | 12 of 12 from all four starts | `signoff run --only gatesim` (synthesized part), commit 8451cb2 |
-| Cells | at most 100,000 at synthesis | 95,403 (synthesis), 93,096 (placed) | run 005 |
-| SLVT share of cells | at most 32% | 3.8% (placed) | run 005, `scripts/vt_share` |
-| Starting utilization | 48% | 48.1% (48.2% after placement) | run 005 |
-| Port registers around their clock's mean | within 30 ps at every corner | -13.8 to +20.2 ps (gclk), -4.2 to +7.4 ps (hclk) | run 005, after the tree |
-| Setup slack at SS | 0 | -93.3 ps, TNS -12.8 ns (after repair at global route) | run 005 |
-| Hold slack at FF | 0 | +3.6 ps (after repair at global route) | run 005 |
-| Global route overflow | none | 0 | run 005 |
+| Cells | at most 100,000 at synthesis | 96,076 (synthesis), 93,696 (placed) | run 006 (synthesis script of 8639806) |
+| Cells with the synthesis of ef8ab4a | at most 100,000 at synthesis | 98,127 (synthesis), 95,657 (placed) | CI placement of ef8ab4a |
+| SLVT share of cells | at most 32% | 4.0% (placed) | run 006, `scripts/vt_share` |
+| Starting utilization | 48% | 48.08% | run 006 |
+| Port registers around their clock's mean | within 30 ps at every corner | gclk -12.4 to +23.4 ps at SS, -15.7 to +30.8 ps at FF (missed by 0.8 ps); hclk -5.9 to +12.3 ps | run 006, after the tree |
+| Setup slack at SS | 0 | -80.9 ps, TNS -25.0 ns (after repair at global route) | run 006 |
+| Setup slack at SS, ideal clocks | 0 | +4.0 ps (placement) | CI placement of ef8ab4a |
+| Hold slack at FF | 0 | -5.8 ps (after repair at global route) | run 006 |
+| Global route overflow | none | 0 | run 006 |
+| Detailed route violations | none | 35,182 after the first pass | run 006 |
 | Idle standard-cell power | at most 15% of full load | 2.5% (estimate, clock-tree netlist, no parasitics) | run 005, `scripts/power_share` |
 | Quarter-load standard-cell power | at most 40% of full load | 34.3% (estimate, as above) | run 005, `scripts/power_share` |
 | Macro enables at idle | none | 0 | run 005, `scripts/power_share` |
@@ -56,7 +60,7 @@ where it lies (`$FLOW_HOME/platforms/asap7`).
 | Command | What it does |
 |---|---|
 | `make test` | The CI run: bench, coverage and mutants through `signoff`, synthesis, floorplan and placement, the early sign-off check on the placed database, the floorplan check and the four-state check |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | One stage each; a stage runs again only when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `finish` | One stage each; a stage runs again only when the content of its inputs changes |
 | `make finish` | Also writes the hand-off views: GDS, DEF, netlist, SPEF, SDC, LEF and a Liberty view for each of SS and FF |
 | `make signoff` | Builds through `finish`, runs `signoff` on the whole design, then the project's own checks: IR maps, power shares, scan shift, SLVT share and the clock report |
 | `make power-share NETLIST=... SPEF=...` | Idle and quarter-load power as shares of full load |
@@ -84,27 +88,37 @@ design is one flat level, so no flat-timing script across levels is needed.
 
 The items that are not yet met stand in `signoff/pending`. In short:
 
-- Run 005 did not finish detailed routing. The router's first pass took 57
-  minutes and 40 GB and left 41,016 violations, most of them on M2, so no GDS
-  exists yet and no whole sign-off run has been made. The global route now
-  keeps more of M2 and M3 in reserve, untried. Every check that
-  needs the final layout is open: timing with parasitics at SS and FF in both
-  modes, clocks, electrical, IR drop, power, DRC, LVS, routing, equivalence,
-  gate-level simulation of the final netlist and crossings.
-- Setup at SS misses by 93 ps after repair at global route. Every worst path
-  ends at a clock gate's enable: the leaf gates that synthesis infers on
-  registers enabled by `vd_ready`, `pa_ready` and `m_axi_arready`, and the unit
-  gates at the root, whose enables start about 600 ps of tree later. The
-  record of run 005 gives the two changes for the next run.
+- Run 006 (runs/006-route.rst) left 35,182 violations after the
+  detailed router's first pass, most of them end-of-line keep-outs and
+  shorts on M2 where the cells' pins are reached; keeping more of M2 and M3
+  in reserve at global route took 14% off run 005's count. Each pass takes
+  about an hour on eight threads and 38 GB. No routed database has been
+  judged by the whole sign-off run, so every check that needs the final
+  layout is open: timing with parasitics at SS and FF in both modes, clocks,
+  electrical, IR drop, power, DRC, LVS, routing, equivalence, gate-level
+  simulation of the final netlist and crossings.
+- Setup at SS misses by 81 ps after repair at global route in run 006. The
+  worst paths end at the enables of leaf clock gates that follow `vd_ready`
+  and `pa_ready`: the synthesis script of run 006 (8639806) kept only the
+  cone of `m_axi_arready` off the gates. Commit ef8ab4a keeps all three cones
+  off (1,723 flops), and its CI placement meets setup with ideal clocks
+  (+4.0 ps); it has not yet been taken through the tree and routing. The
+  1,723 flops then see every clock edge, so the power shares must be
+  measured again.
 - The tree pads its shallow branches with delay chains to match the branch
-  through a unit gate and a leaf gate, so insertion is about 620 ps at SS and
-  the tree's repair added 16,423 hold buffers (runs 004 and 005).
-- Run 005 was made on the RTL of cebcb28, before the third register of the
-  slot-reference queue. Its physical figures stand for 8451cb2 only until the
-  next run.
-- The power shares are estimates on the clock-tree netlist without
-  parasitics. The scan shift simulation and the IR maps have not yet run on a
-  final netlist and a sign-off run.
+  through a unit gate and a leaf gate, so insertion is about 575 ps at SS,
+  and repair added 9,109 hold buffers after the tree and 2,586 at global
+  route in run 006. Hold repair at global route took 70 minutes on scan
+  paths between subtrees.
+- After the tree of run 006, port registers of gclk lie from -15.7 to +30.8
+  ps of their mean at FF, 0.8 ps beyond the 30 ps band; the balance works
+  at SS only.
+- The power shares are estimates from run 005 on the clock-tree netlist of
+  cebcb28 without parasitics. The scan shift simulation and the IR maps have
+  not yet run on a final netlist and a sign-off run.
+- The bump feed points in `signoff/grunion_vru.bumps.toml` follow the die of
+  run 006's floorplan. The die is sized from the synthesized netlist, so they
+  must be written again (`make bumps`) with the next floorplan.
 
 `BATCH` is 16. At 8 the first synthesis counted 64,747 cells against 92,939
 at 16, nearer the planned 50,000, but a batch below 16 cannot take the
