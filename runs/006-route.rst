@@ -33,8 +33,8 @@ What this run changed
 - Global route keeps M2 and M3 at 0.50 and 0.35 in reserve (commit
   5386ba4).
 - The detailed router was given ``DR_END_ITER=1`` so as to stop after its
-  first pass. The router reads that as the number of its last pass and went
-  on into a second one.
+  first pass. The router reads that as the number of its last pass and ran
+  a second one, so the routed database has two passes.
 
 Figures
 -------
@@ -77,6 +77,11 @@ Figures
      - -25.0
      - -5.8
      - 2,586 hold buffers added
+   * - Detailed route (two passes), extracted
+     - -66.9
+     - -9.2
+     - -11.2
+     - 26,491 um2 with macros, 52%
 
 The tree's repair works on the worst path only; it took the worst one,
 ``vd_ready`` to a leaf gate's enable, from -295 to -78 ps in 62 moves.
@@ -175,3 +180,21 @@ and left 35,182 violations (run 005: 41,016):
 M2's end-of-line keep-outs fell from 14,514 to 12,180 and its shorts from
 3,619 to 2,235. Wire length after the pass was 904,034 um with 1,243,302
 vias, 690,268 of them from M2 to M3.
+
+The second pass took 80 minutes, with 43.1 GB at its peak, and left 5,498
+violations:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0    102      0     38      0      6      0
+   EOL                  0    428     52      0     43      0      2      0      5
+   Metal Spacing      219    107    597      0     43      0     10      0      6
+   Recheck             17    478    298      0     31      0      0      0      0
+   Short                0    195    119      0     46      0      6      0      7
+   eolKeepOut           0   2220    192      0    198      0     15      0     18
+
+Timing on the routed database with its extracted parasitics (``flow/route.tcl``,
+one SPEF for both corners) was -66.9 ps of setup at SS (TNS -9.2 ns) and
+-11.2 ps of hold at FF (TNS -0.36 ns).
+

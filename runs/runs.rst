@@ -71,11 +71,11 @@ estimates.
      - 005-first-route.rst
    * - 006
      - 8451cb2 (synthesis script of 8639806)
-     - detailed route
-     - -80.9 (global route, repaired)
-     - -25.0
-     - -5.8 (FF)
+     - detailed route, two passes
+     - -66.9 (routed, extracted)
+     - -9.2
+     - -11.2 (FF)
      - 0
-     - 35,182 router violations after the first pass
+     - 5,498 router violations after the second pass
      - 13,507 (placed)
      - 006-route.rst

@@ -13,9 +13,10 @@ registers on `hclk`. The design is one flat level, `grunion_vru`, in ASAP7 at
 ![Placed design, run 003](runs/003-placement.png)
 
 **Status: not signed off.** Every stage of the flow is written. Run 006
-took the frozen RTL through the clock tree, global route and detailed
-routing; its detailed router's first pass left 35,182 violations (run 005:
-41,016). No routed database has yet been judged by the whole sign-off run,
+took the frozen RTL through the clock tree, global route and two passes of
+detailed routing, which left 5,498 violations (35,182 after the first pass;
+run 005: 41,016). No routed database has yet been judged by the whole
+sign-off run,
 and setup at SS misses at clock gates' enables (see Open items and
 `signoff/pending`).
 
@@ -39,11 +40,11 @@ need a reason from a report, a review or a failing test.
 | SLVT share of cells | at most 32% | 4.0% (placed) | run 006, `scripts/vt_share` |
 | Starting utilization | 48% | 48.08% | run 006 |
 | Port registers around their clock's mean | within 30 ps at every corner | gclk -12.4 to +23.4 ps at SS, -15.7 to +30.8 ps at FF (missed by 0.8 ps); hclk -5.9 to +12.3 ps | run 006, after the tree |
-| Setup slack at SS | 0 | -80.9 ps, TNS -25.0 ns (after repair at global route) | run 006 |
+| Setup slack at SS | 0 | -66.9 ps, TNS -9.2 ns (routed, extracted; -80.9 ps after repair at global route) | run 006 |
 | Setup slack at SS, ideal clocks | 0 | +4.0 ps (placement) | CI placement of ef8ab4a |
-| Hold slack at FF | 0 | -5.8 ps (after repair at global route) | run 006 |
+| Hold slack at FF | 0 | -11.2 ps (routed, extracted; -5.8 ps after repair at global route) | run 006 |
 | Global route overflow | none | 0 | run 006 |
-| Detailed route violations | none | 35,182 after the first pass | run 006 |
+| Detailed route violations | none | 5,498 after the second pass (35,182 after the first) | run 006 |
 | Idle standard-cell power | at most 15% of full load | 2.5% (estimate, clock-tree netlist, no parasitics) | run 005, `scripts/power_share` |
 | Quarter-load standard-cell power | at most 40% of full load | 34.3% (estimate, as above) | run 005, `scripts/power_share` |
 | Macro enables at idle | none | 0 | run 005, `scripts/power_share` |
@@ -88,16 +89,17 @@ design is one flat level, so no flat-timing script across levels is needed.
 
 The items that are not yet met stand in `signoff/pending`. In short:
 
-- Run 006 (runs/006-route.rst) left 35,182 violations after the
-  detailed router's first pass, most of them end-of-line keep-outs and
-  shorts on M2 where the cells' pins are reached; keeping more of M2 and M3
-  in reserve at global route took 14% off run 005's count. Each pass takes
-  about an hour on eight threads and 38 GB. No routed database has been
+- Run 006 (runs/006-route.rst) left 5,498 violations after two passes of
+  the detailed router (35,182 after the first), most of them end-of-line
+  keep-outs on M2 where the cells' pins are reached; keeping more of M2 and
+  M3 in reserve at global route took 14% off run 005's first-pass count.
+  Each pass takes an hour or more on eight threads and up to 43 GB. No routed database has been
   judged by the whole sign-off run, so every check that needs the final
   layout is open: timing with parasitics at SS and FF in both modes, clocks,
   electrical, IR drop, power, DRC, LVS, routing, equivalence, gate-level
   simulation of the final netlist and crossings.
-- Setup at SS misses by 81 ps after repair at global route in run 006. The
+- Setup at SS misses by 67 ps on the routed, extracted database of run 006
+  (81 ps after repair at global route), and hold at FF by 11 ps. The
   worst paths end at the enables of leaf clock gates that follow `vd_ready`
   and `pa_ready`: the synthesis script of run 006 (8639806) kept only the
   cone of `m_axi_arready` off the gates. Commit ef8ab4a keeps all three cones
