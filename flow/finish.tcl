@@ -30,8 +30,11 @@ set block [ord::get_db_block]
 set stage_start [clock seconds]
 
 # FILL
-# Every row is filled, and the taps stay where the floorplan put them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every row is filled, and the taps stay where the floorplan put them. The
+# placer wants fillers of each threshold flavour that the rows hold (the
+# clock gates are RVT, some logic SLVT), or it stops (DPL-0050).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
