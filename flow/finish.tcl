@@ -18,7 +18,34 @@ if {[info exists ::env(MODEL_CORNER)]} {
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name ${design}_$model_corner -cell_name $design \
         $build_dir/${design}_$model_corner.lib
-    return
+    exit
+}
+
+# HAND-OFF VIEWS AND LAYOUT PICTURE
+# Written from the final database. FINISH_VIEWS_ONLY runs this part alone
+# on an existing 6_final.odb.
+proc write_views_and_picture {} {
+    global build_dir design threads report_dir
+    write_sdc -no_timestamp $build_dir/6_final.sdc
+    write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+    foreach corner {ss ff} {
+        exec env MODEL_CORNER=$corner openroad -no_init -no_splash -threads $threads -exit [info script] \
+            >@ stdout 2>@ stderr
+    }
+    # Supply wiring is hidden so that the signal routing and macros show.
+    if {[catch {save_image -resolution 0.25 -display_option {Nets/Power false} \
+            -display_option {Nets/Ground false} $report_dir/final.png} message]} {
+        puts "finish: save_image failed ($message)"
+    }
+}
+if {[info exists ::env(FINISH_VIEWS_ONLY)]} {
+    set ::env(CORNERS) {ss ff}
+    set stage_input $::env(BUILD_DIR)/6_final.odb
+    source flow/setup.tcl
+    set ::clock_tree_built 1
+    read_sdc $func_sdc
+    write_views_and_picture
+    exit
 }
 
 set ::env(CORNERS) {ss ff}
@@ -112,18 +139,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $report_dir/finish_electrical.rpt
 report_design_area
 
-# HAND-OFF VIEWS
-write_sdc -no_timestamp $build_dir/6_final.sdc
-write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
-foreach corner {ss ff} {
-    exec env MODEL_CORNER=$corner openroad -no_init -no_splash -threads $threads -exit [info script] \
-        >@ stdout 2>@ stderr
-}
-
-# LAYOUT PICTURE
-# Supply wiring is hidden so that the signal routing and macros show.
-if {[catch {save_image -resolution 0.25 -display_option {Nets/Power false} \
-        -display_option {Nets/Ground false} $report_dir/final.png} message]} {
-    puts "finish: save_image failed ($message)"
-}
+write_views_and_picture
 puts [format "finish: stage %d s" [expr {[clock seconds] - $stage_start}]]
