@@ -198,3 +198,106 @@ Timing on the routed database with its extracted parasitics (``flow/route.tcl``,
 one SPEF for both corners) was -66.9 ps of setup at SS (TNS -9.2 ns) and
 -11.2 ps of hold at FF (TNS -0.36 ns).
 
+
+Finish
+------
+
+``flow/finish.tcl`` first stopped at filler placement (DPL-0050, no RVT
+filler beside the RVT clock gates); commit 0f58f99 gives it fillers of all
+three flavours, and the stage then filled the rows, wrote the database,
+DEF, netlist and GDS, extracted the parasitics and reported timing. Its
+hand-off view step then stopped, since the per-corner session ended with a
+``return`` outside a procedure; the views and the picture were written
+afterwards by the same script with ``FINISH_VIEWS_ONLY=1`` (commit below),
+on the same database. The ECO stage was not run: ``5_route.odb`` and its
+SPEF were copied to ``5_eco.odb`` and ``5_eco.spef``, which is what the stage
+does when the misses lie beyond its reach.
+
+Timing of the final database in the flow's own session, both corners from
+one SPEF (``reports/finish_slack.rpt``):
+
+.. code-block:: text
+
+   extracted, func: ss setup worst slack -66.9 ps, total negative slack -7936.9 ps
+   extracted, func: ff hold worst slack -12.9 ps, total negative slack -463.6 ps
+
+The final database holds 115,194 standard cells (``scripts/vt_share``:
+96.6% LVT, 3.2% SLVT, 0.2% RVT) and the ten macros.
+
+.. image:: 006-final.png
+
+Own checks on the final netlist
+-------------------------------
+
+- ``scripts/scan_shift`` on ``6_final.v``: all 16 chains pass, 16,627 flops,
+  1,329 cycles (15 gclk chains of 1,072 or 1,073 flops, one hclk chain of
+  537).
+- ``scripts/vt_share`` on ``6_final.odb``: SLVT 3.2% against 32%.
+- ``scripts/clock_report`` on ``6_final.odb``: unchanged from the tree, the
+  five unit gates 4.5 to 5.6 um from the gclk pin.
+- ``scripts/power_share`` on ``6_final.v`` with ``6_final.spef``: failed. The
+  three gate-level bench runs finished and no macro enable was asserted in
+  the idle run, but each power session of ``sta`` stopped with
+  ``Error: stoll`` before its first report, so there is no share of full
+  load. The same netlist and SPEF read cleanly into ``sta`` on their own,
+  which points at the activity file's reading; not yet resolved.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/grunion_vru.toml -j 12 --record`` on ``6_final.odb``,
+``6_final.gds`` and ``1_synth.v`` of this run, started at 02:47 on the
+same machine. Results of the checks, in the order they ended:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2
+   PASS  size         2 of 2
+   PASS  design       14 of 14
+   OPEN  structure    4 of 6    28 constant outputs and 11 unread inputs not listed under [[allow]]
+   PASS  bench        16 of 16
+   FAIL  antenna      0 of 1    only the pending row failed: the kit has no antenna rules
+   FAIL  placement    4 of 5    only the pending row failed
+   PASS  coverage     3 of 3
+   FAIL  equiv        6 of 7    only the pending row failed
+   OPEN  crossings    2 of 3    9,174 crossings with no [[crossing]] entry
+   PASS  mutants      2 of 2
+   FAIL  gatesim      24 of 25  only the pending row failed
+   FAIL  power        4 of 5    only the pending row failed
+   OPEN  drc          3 of 14   96 markers over 11 rules
+   OPEN  lvs          6 of 7    211 shorts, VDD to VSS among them
+   FAIL  grid         7 of 8    only the pending row failed
+   OPEN  rtl          4 of 6    7,446 registers' next states and 529 macro inputs differ
+   OPEN  electrical   7 of 13   67 pins over 320 ps of slew at SS, worst 417 ps
+   FAIL  parasitics   3 of 4    only the pending row failed
+   OPEN  slack        35 of 42  setup -61.3 ps (func, SS); hold -12.9 ps (func, FF), -42.0 ps (shift, SS)
+   FAIL  corners      11 of 12  only the pending row failed
+   OPEN  ir           0 of 2    3.07% on VDD, 2.63% on VSS, against 2.4%
+   FAIL  macros       15 of 16  only the pending row failed
+
+A check marked FAIL with only its pending row failing passed on this
+layout; those rows (antenna, placement, equiv, gatesim, power, grid,
+parasitics, corners, macros) are taken out of ``signoff/pending``.
+
+Worst setup paths (``timing/func/SS/setup.rpt``):
+
+.. code-block:: text
+
+   -61.3 vd_ready -> reuse.list.queue_entry[282]/D
+   -60.9 vd_ready -> reuse.list.queue_entry[283]/D
+   -60.0 vd_ready -> reuse.list.queue_entry[273]/D
+
+Worst hold paths (``timing/func/FF/hold.rpt``):
+
+.. code-block:: text
+
+   -12.9 reuse.list.row[374] -> reuse.list.g_list[1].list.macro (wd_in[118])
+    -9.2 reuse.list.row[363] -> reuse.list.g_list[0].list.macro
+    -9.0 reuse.list.row[492] -> vd_count[2]
+
+The worst static drop lies at the north-east corner of the core, by the
+list macros (VDD, 21.5 mV at the clock trim buffer beside a list macro) and
+on the east edge by a spill macro (VSS, 18.4 mV). The power and drop
+figures rest on the typical-only SRAM views and are estimates.

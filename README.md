@@ -15,8 +15,9 @@ registers on `hclk`. The design is one flat level, `grunion_vru`, in ASAP7 at
 **Status: not signed off.** Every stage of the flow is written. Run 006
 took the frozen RTL through the clock tree, global route and two passes of
 detailed routing, which left 5,498 violations (35,182 after the first pass;
-run 005: 41,016). No routed database has yet been judged by the whole
-sign-off run,
+run 005: 41,016), to a GDS, and the whole sign-off run was made on it
+(runs/006-route.rst). Routing, DRC and LVS fail where the router left
+violations,
 and setup at SS misses at clock gates' enables (see Open items and
 `signoff/pending`).
 
@@ -34,22 +35,24 @@ need a reason from a report, a review or a failing test.
 | Bench runs | every run passes | 16 of 16 | `signoff run --only bench`, CI of commit ef8ab4a (RTL of 8451cb2) |
 | Coverage, lines and branches | at least 90% | 99.4% of lines, 98.6% of branches | `signoff run --only coverage`, commit 8451cb2 |
 | Mutants caught, all and control | at least 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `signoff run --only mutants`, commit 8451cb2 |
-| Gate-level bench on the synthesized netlist | every run passes | 12 of 12 from all four starts | `signoff run --only gatesim` (synthesized part), commit 8451cb2 |
+| Gate-level bench on the synthesized and the final netlist | every run passes | all 24 items pass | whole sign-off run on run 006 |
+| Scan shift through every chain of the final netlist | every chain passes | 16 of 16 chains, 16,627 flops | run 006, `scripts/scan_shift` |
 | Cells | at most 100,000 at synthesis | 96,076 (synthesis), 93,696 (placed) | run 006 (synthesis script of 8639806) |
 | Cells with the synthesis of ef8ab4a | at most 100,000 at synthesis | 98,127 (synthesis), 95,657 (placed) | CI placement of ef8ab4a |
-| SLVT share of cells | at most 32% | 4.0% (placed) | run 006, `scripts/vt_share` |
+| SLVT share of cells | at most 32% | 4.0% (placed), 3.2% (final, 115,194 cells) | run 006, `scripts/vt_share` |
 | Starting utilization | 48% | 48.08% | run 006 |
 | Port registers around their clock's mean | within 30 ps at every corner | gclk -12.4 to +23.4 ps at SS, -15.7 to +30.8 ps at FF (missed by 0.8 ps); hclk -5.9 to +12.3 ps | run 006, after the tree |
-| Setup slack at SS | 0 | -66.9 ps, TNS -9.2 ns (routed, extracted; -80.9 ps after repair at global route) | run 006 |
+| Setup slack at SS | 0 | -61.3 ps, 435 endpoints, 5.6 ns in all (func) | whole sign-off run on run 006 |
 | Setup slack at SS, ideal clocks | 0 | +4.0 ps (placement) | CI placement of ef8ab4a |
-| Hold slack at FF | 0 | -11.2 ps (routed, extracted; -5.8 ps after repair at global route) | run 006 |
+| Hold slack | 0 | -12.9 ps at FF in func (199 endpoints); in shift -20.0 ps at FF and -42.0 ps at SS | whole sign-off run on run 006 |
 | Global route overflow | none | 0 | run 006 |
 | Detailed route violations | none | 5,498 after the second pass (35,182 after the first) | run 006 |
 | Idle standard-cell power | at most 15% of full load | 2.5% (estimate, clock-tree netlist, no parasitics) | run 005, `scripts/power_share` |
 | Quarter-load standard-cell power | at most 40% of full load | 34.3% (estimate, as above) | run 005, `scripts/power_share` |
 | Macro enables at idle | none | 0 | run 005, `scripts/power_share` |
-| Static IR drop | at most 2.4% at full load | not run | |
-| DRC, LVS, routing, timing with parasitics | clean | not run | |
+| Static IR drop | at most 2.4% at full load | 3.07% on VDD, 2.63% on VSS (estimates: typical-only SRAM views) | whole sign-off run on run 006 |
+| DRC | clean | 11 of 14 rule items fail, 96 markers | whole sign-off run on run 006 |
+| LVS | clean | 211 shorts, VDD to VSS among them | whole sign-off run on run 006 |
 
 ## Using the repository
 
@@ -93,20 +96,31 @@ The items that are not yet met stand in `signoff/pending`. In short:
   the detailed router (35,182 after the first), most of them end-of-line
   keep-outs on M2 where the cells' pins are reached; keeping more of M2 and
   M3 in reserve at global route took 14% off run 005's first-pass count.
-  Each pass takes an hour or more on eight threads and up to 43 GB. No routed database has been
-  judged by the whole sign-off run, so every check that needs the final
-  layout is open: timing with parasitics at SS and FF in both modes, clocks,
-  electrical, IR drop, power, DRC, LVS, routing, equivalence, gate-level
-  simulation of the final netlist and crossings.
-- Setup at SS misses by 67 ps on the routed, extracted database of run 006
-  (81 ps after repair at global route), and hold at FF by 11 ps. The
-  worst paths end at the enables of leaf clock gates that follow `vd_ready`
-  and `pa_ready`: the synthesis script of run 006 (8639806) kept only the
-  cone of `m_axi_arready` off the gates. Commit ef8ab4a keeps all three cones
-  off (1,723 flops), and its CI placement meets setup with ideal clocks
-  (+4.0 ps); it has not yet been taken through the tree and routing. The
-  1,723 flops then see every clock edge, so the power shares must be
-  measured again.
+  Each pass takes an hour or more on eight threads and up to 43 GB. Where
+  the router left violations, the GDS has 211 shorts in LVS (VDD to VSS
+  among them) and 96 DRC markers.
+- The whole sign-off run on run 006 also lists: 9,174 clock-domain
+  crossings with no `[[crossing]]` entry (the command queue's
+  synchronizers and the command entries that gclk reads), 28 constant
+  outputs and 11 unread inputs not yet listed with reasons, and an RTL
+  proof that leaves 525 RTL registers and 418 netlist registers without a
+  partner and finds 7,446 registers' next states differing, while the same
+  netlist passes the gate-level bench and the equivalence with the
+  synthesized netlist.
+- `scripts/power_share` failed on the final netlist: each power session of
+  `sta` stopped with `Error: stoll`, so there is no idle or quarter-load
+  share of the final netlist; the idle run asserted no macro enable.
+- Setup at SS misses by 61 ps in the sign-off run of run 006 (435
+  endpoints). Its worst paths run from `vd_ready`, which arrives 320 ps into
+  the cycle, to the list's queue entries; after repair at global route the
+  worst paths ended at the enables of leaf clock gates that follow
+  `vd_ready` and `pa_ready`. The synthesis script of run 006 (8639806) kept
+  only the cone of `m_axi_arready` off the gates; commit ef8ab4a keeps all
+  three cones off (1,723 flops), and its CI placement meets setup with ideal
+  clocks (+4.0 ps). It has not yet been taken through the tree and routing.
+  The 1,723 flops then see every clock edge, so the power shares must be
+  measured again. Hold misses by 12.9 ps at FF in func (a list register to a
+  list macro's write data) and by up to 42 ps in shift (`scan_in[14]`).
 - The tree pads its shallow branches with delay chains to match the branch
   through a unit gate and a leaf gate, so insertion is about 575 ps at SS,
   and repair added 9,109 hold buffers after the tree and 2,586 at global
@@ -115,9 +129,8 @@ The items that are not yet met stand in `signoff/pending`. In short:
 - After the tree of run 006, port registers of gclk lie from -15.7 to +30.8
   ps of their mean at FF, 0.8 ps beyond the 30 ps band; the balance works
   at SS only.
-- The power shares are estimates from run 005 on the clock-tree netlist of
-  cebcb28 without parasitics. The scan shift simulation and the IR maps have
-  not yet run on a final netlist and a sign-off run.
+- The power shares in the table are estimates from run 005 on the
+  clock-tree netlist of cebcb28 without parasitics.
 - The bump feed points in `signoff/grunion_vru.bumps.toml` follow the die of
   run 006's floorplan. The die is sized from the synthesized netlist, so they
   must be written again (`make bumps`) with the next floorplan.
