@@ -192,7 +192,10 @@ tools, into ``build/grunion_vru``.
 Status
 ------
 
-No whole sign-off run has been made yet, so nothing in this note is signed
-off. The budgets here are the specification's targets, not measured results,
-and the power and IR figures of the specification are estimates that rest on
-the typical-only SRAM views.
+Nothing in this note is signed off. The first whole sign-off run was made on
+the GDS of run 006 (the record of run 006 in the runs folder), which misses
+setup, hold, IR drop, routing, DRC and LVS; the hand-off views of that run
+(GDS, DEF, netlist, SPEF, SDC, LEF and a Liberty view for each of SS and FF)
+are for trial integration only. The budgets here are the specification's
+targets, not measured results, and the power and IR figures of the
+specification are estimates that rest on the typical-only SRAM views.
