@@ -247,7 +247,13 @@ Whole sign-off run
 
 ``signoff run signoff/grunion_vru.toml -j 12 --record`` on ``6_final.odb``,
 ``6_final.gds`` and ``1_synth.v`` of this run, started at 02:47 on the
-same machine. Results of the checks, in the order they ended:
+same machine. After an hour it had not ended: routing, clocks, sdc,
+constrained, exceptions, goals, faults, record and levels were still
+running or waiting (the timing audits of func and shift had run for 25
+minutes), and the working session ended before them. The run therefore has
+no verdict, wrote no ``runs/signoff.csv``, and ``scripts/ir_maps``, which
+reads its ``report.json``, was not run. Results of the checks that ended,
+in the order they ended:
 
 .. code-block:: text
 
