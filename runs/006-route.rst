@@ -247,10 +247,9 @@ Whole sign-off run
 
 ``signoff run signoff/grunion_vru.toml -j 12 --record`` on ``6_final.odb``,
 ``6_final.gds`` and ``1_synth.v`` of this run, started at 02:47 on the
-same machine. After an hour it had not ended: routing, clocks, sdc,
-constrained, exceptions, goals, faults, record and levels were still
-running or waiting (the timing audits of func and shift had run for 25
-minutes), and the working session ended before them. The run therefore has
+same machine. After 70 minutes clocks, sdc, constrained and exceptions
+ended, all passing; routing, goals, faults, record and levels were still
+running or waiting when the working session ended. The run therefore has
 no verdict, wrote no ``runs/signoff.csv``, and ``scripts/ir_maps``, which
 reads its ``report.json``, was not run. Results of the checks that ended,
 in the order they ended:
@@ -282,10 +281,15 @@ in the order they ended:
    FAIL  corners      11 of 12  only the pending row failed
    OPEN  ir           0 of 2    3.07% on VDD, 2.63% on VSS, against 2.4%
    FAIL  macros       15 of 16  only the pending row failed
+   FAIL  constrained  19 of 20  only the pending row failed
+   FAIL  exceptions   3 of 4    only the pending row failed
+   FAIL  clocks       16 of 17  only the pending row failed
+   FAIL  sdc          21 of 22  only the pending row failed
 
 A check marked FAIL with only its pending row failing passed on this
 layout; those rows (antenna, placement, equiv, gatesim, power, grid,
-parasitics, corners, macros) are taken out of ``signoff/pending``.
+parasitics, corners, macros, constrained, exceptions, clocks, sdc) are taken
+out of ``signoff/pending``.
 
 Worst setup paths (``timing/func/SS/setup.rpt``):
 

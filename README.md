@@ -15,7 +15,7 @@ registers on `hclk`. The design is one flat level, `grunion_vru`, in ASAP7 at
 **Status: not signed off.** Every stage of the flow is written. Run 006
 took the frozen RTL through the clock tree, global route and two passes of
 detailed routing, which left 5,498 violations (35,182 after the first pass;
-run 005: 41,016), to a GDS. The whole sign-off run on it had judged 25 of
+run 005: 41,016), to a GDS. The whole sign-off run on it had judged 29 of
 its 34 checks when the session ended and has no verdict
 (runs/006-route.rst): DRC and LVS fail where the router left violations,
 and setup, hold, slew and IR drop miss (see Open items and
@@ -99,9 +99,9 @@ The items that are not yet met stand in `signoff/pending`. In short:
   Each pass takes an hour or more on eight threads and up to 43 GB. Where
   the router left violations, the GDS has 211 shorts in LVS (VDD to VSS
   among them) and 96 DRC markers.
-- The whole sign-off run on run 006 did not end: routing, clocks, sdc,
-  constrained, exceptions, goals, faults, record and levels were still
-  running after an hour, so there is no verdict, no `runs/signoff.csv` and
+- The whole sign-off run on run 006 did not end: routing, goals, faults,
+  record and levels were still running after 70 minutes (clocks, sdc,
+  constrained and exceptions passed), so there is no verdict, no `runs/signoff.csv` and
   no IR maps from it. It also lists: 9,174 clock-domain
   crossings with no `[[crossing]]` entry (the command queue's
   synchronizers and the command entries that gclk reads), 28 constant
