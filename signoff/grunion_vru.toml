@@ -42,3 +42,39 @@ scheme = "reset"
 from = ["grst_n", "hrst_n"]
 modes = ["func"]
 reason = "outside reset pins, each released through a two-flop synchronizer in every domain it reaches"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["command_queue.write_gray", "command_queue.read_gray", "command_queue.busy_done_gray", "command_queue.busy_done_binary[3]", "command_queue.completion_sync.data_in"]
+reason = "command queue pointers and completion counters, each Gray-coded and taken through a two-flop synchronizer; synthesis merges a Gray counter's top bit with its binary counter's, and names some of the counters' flops after the synchronizer's input"
+
+[[crossing]]
+scheme = "qualified"
+from = ["command_queue.entry"]
+reason = "command words are written in hclk and read in gclk only once the synchronized write pointer covers them, and are held until the synchronized read pointer frees them"
+
+# CONSTANT AND UNREAD PORTS
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]"]
+reason = "every read address is aligned to a 32-byte beat"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_arsize", "m_axi_arburst", "m_axi_arlock", "m_axi_arcache", "m_axi_arprot", "m_axi_arqos"]
+reason = "bursts are INCR of at most 16 beats of 32 bytes, with fixed cache, protection and QoS attributes"
+
+[[allow]]
+what = "constant_output"
+names = ["vd_slot[0]", "vd_slot[1]", "vd_slot[2]"]
+reason = "a dispatch beat always starts at a multiple of eight slots"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "registers are whole words, a transfer is told from IDLE and BUSY by htrans[1] alone, and burst type and protection are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast"]
+reason = "a burst's end follows from its beat count"
