@@ -235,79 +235,108 @@ Own checks on the final netlist
 - ``scripts/vt_share`` on ``6_final.odb``: SLVT 3.2% against 32%.
 - ``scripts/clock_report`` on ``6_final.odb``: unchanged from the tree, the
   five unit gates 4.5 to 5.6 um from the gclk pin.
-- ``scripts/power_share`` on ``6_final.v`` with ``6_final.spef``: failed. The
-  three gate-level bench runs finished and no macro enable was asserted in
-  the idle run, but each power session of ``sta`` stopped with
-  ``Error: stoll`` before its first report, so there is no share of full
-  load. The same netlist and SPEF read cleanly into ``sta`` on their own,
-  which points at the activity file's reading; not yet resolved.
+- ``scripts/power_share`` on ``6_final.v`` with ``6_final.spef``: the first
+  attempt failed, since each power session of ``sta`` stopped with
+  ``Error: stoll``. The dumps held a 64-bit bench variable with its top bit
+  set, which the power tool cannot read, so the script now gives it a copy
+  of each dump with the design's variables only (commit 24f27e6). Run
+  again, it passes:
+
+  .. code-block:: text
+
+     run       bench  window (ns)       standard cells      macros       total  of full load
+     workload  PASS   590 to 3324             60.02 mW    31.66 mW    91.70 mW        100.0%
+     quarter   PASS   363 to 3549             21.65 mW    28.16 mW    49.80 mW         36.1%
+     idle      PASS   156 to 3712              1.23 mW     1.29 mW     2.52 mW          2.0%
+     quarter clock tree above the leaf gates 5.86 mW = 9.8% of full load
+     idle macro enables asserted: 0
+
+  These rest on the typical-only SRAM views and are estimates. The
+  synthesis of run 006 still gates the flops that follow ``m_axi_arready``
+  alone, so the shares must be measured again on a netlist with the
+  synthesis of ef8ab4a.
 
 Whole sign-off run
 ------------------
 
-``signoff run signoff/grunion_vru.toml -j 12 --record`` on ``6_final.odb``,
-``6_final.gds`` and ``1_synth.v`` of this run, started at 02:47 on the
-same machine. After 70 minutes clocks, sdc, constrained and exceptions
-ended, all passing; routing, goals, faults, record and levels were still
-running or waiting when the working session ended. The run therefore has
-no verdict, wrote no ``runs/signoff.csv``, and ``scripts/ir_maps``, which
-reads its ``report.json``, was not run. Results of the checks that ended,
-in the order they ended:
+The first whole run (``-j 12``) had not ended when the working session
+did, so it had no verdict. It did show 28 constant outputs and 11 unread
+inputs without ``[[allow]]`` entries and 9,174 crossings without
+``[[crossing]]`` entries, which were then written (commit 058fee2), and
+thirteen pending rows under which nothing failed any more, which were
+taken out.
+
+The second run, ``signoff run signoff/grunion_vru.toml -j 8 --record`` on
+``6_final.odb``, ``6_final.gds`` and ``1_synth.v`` of this run and the
+configuration of commit 058fee2, ran for 104 minutes and ended with::
+
+   SIGNOFF OPEN grunion_vru (not signed off): 21 passed; open: rtl, routing, ir, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every failing item is under a row of ``signoff/pending``. By check:
 
 .. code-block:: text
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2
-   PASS  size         2 of 2
-   PASS  design       14 of 14
-   OPEN  structure    4 of 6    28 constant outputs and 11 unread inputs not listed under [[allow]]
-   PASS  bench        16 of 16
-   FAIL  antenna      0 of 1    only the pending row failed: the kit has no antenna rules
-   FAIL  placement    4 of 5    only the pending row failed
-   PASS  coverage     3 of 3
-   FAIL  equiv        6 of 7    only the pending row failed
-   OPEN  crossings    2 of 3    9,174 crossings with no [[crossing]] entry
-   PASS  mutants      2 of 2
-   FAIL  gatesim      24 of 25  only the pending row failed
-   FAIL  power        4 of 5    only the pending row failed
-   OPEN  drc          3 of 14   96 markers over 11 rules
-   OPEN  lvs          6 of 7    211 shorts, VDD to VSS among them
-   FAIL  grid         7 of 8    only the pending row failed
-   OPEN  rtl          4 of 6    7,446 registers' next states and 529 macro inputs differ
-   OPEN  electrical   7 of 13   67 pins over 320 ps of slew at SS, worst 417 ps
-   FAIL  parasitics   3 of 4    only the pending row failed
-   OPEN  slack        35 of 42  setup -61.3 ps (func, SS); hold -12.9 ps (func, FF), -42.0 ps (shift, SS)
-   FAIL  corners      11 of 12  only the pending row failed
-   OPEN  ir           0 of 2    3.07% on VDD, 2.63% on VSS, against 2.4%
-   FAIL  macros       15 of 16  only the pending row failed
-   FAIL  constrained  19 of 20  only the pending row failed
-   FAIL  exceptions   3 of 4    only the pending row failed
-   FAIL  clocks       16 of 17  only the pending row failed
-   FAIL  sdc          21 of 22  only the pending row failed
+   PASS  lock 2/2, design 14/14, bench 16/16, coverage 3/3, mutants 2/2, gatesim 24/24,
+         size 2/2, equiv 6/6, structure 7/7, crossings 5/5, placement 4/4, macros 15/15,
+         grid 7/7, power 4/4, corners 11/11, parasitics 3/3, clocks 16/16, sdc 21/21,
+         constrained 19/19, exceptions 3/3, goals 2/2
+   OPEN  rtl         4 of 6    7,446 of 16,332 registers' next states and 529 of 1,855 macro inputs differ
+   OPEN  routing     4 of 30   26 rule items, 349 shorts; no net open
+   OPEN  ir          0 of 2    VDD 3.07% (21.5 mV), VSS 2.63% (18.4 mV), against 2.4%
+   OPEN  drc         3 of 14   96 markers over 11 rules (M4 spacing and bends, V4 spacing, M6 spacing)
+   OPEN  lvs         6 of 7    211 shorts, VDD to VSS among them
+   OPEN  slack       35 of 42  setup func SS -61.3 ps; hold func FF -12.9, func SS -3.3,
+                               func TT -1.9, shift SS -42.0, shift TT -26.9, shift FF -20.0 ps
+   OPEN  electrical  7 of 13   slew over 320 ps on 67 pins at SS, 63 at TT, 99 at FF (worst 442 ps)
+   N/A   antenna (the kit has no antenna rules), frozen, rebuilt, levels, faults, record
+         (19 figures written to runs/signoff.csv)
 
-A check marked FAIL with only its pending row failing passed on this
-layout; those rows (antenna, placement, equiv, gatesim, power, grid,
-parasitics, corners, macros, constrained, exceptions, clocks, sdc) are taken
-out of ``signoff/pending``.
+The routing check's rule items follow the router's own count: 2,220
+end-of-line keep-outs on M2, 571 spacing items on M3, 428 end-of-line
+spacings on M2, 219 spacing items on M1 and 195 shorts on M2 are the
+largest.
 
-Worst setup paths (``timing/func/SS/setup.rpt``):
+Worst setup path (``timing/func/SS/setup.rpt``), clock lines shortened:
 
 .. code-block:: text
 
-   -61.3 vd_ready -> reuse.list.queue_entry[282]/D
-   -60.9 vd_ready -> reuse.list.queue_entry[283]/D
-   -60.0 vd_ready -> reuse.list.queue_entry[273]/D
+   Startpoint: vd_ready (input port clocked by gclk)
+   Endpoint: reuse.list.queue_entry[282]$_DFFE_PP_
+      0.5491 ^ reuse.sort.g_stage[5].key_out[485]$_DFFE_PP_/CLK   (reference: mean arrival)
+      0.8691 v input external delay (320 ps)
+      1.1571 v place4761/Y (BUFx6f, fanout 41)
+      1.3079 v place4760/Y (BUFx2, fanout 20)
+      1.3789 v reuse.list.queue_entry[282]$_DFFE_PP_/D            data arrival
+      1.2757 ^ _161802_/GCLK (ICGx1, leaf gate)
+      1.3649 ^ reuse.list.queue_entry[282]$_DFFE_PP_/CLK         73 ps before the mean
+     -0.0613   slack (VIOLATED)
 
-Worst hold paths (``timing/func/FF/hold.rpt``):
+The capture flop sits behind a leaf gate whose enable follows
+``vd_ready``, the case that the synthesis of ef8ab4a takes off the gates;
+the gate's branch also brings its clock 73 ps ahead of the reference.
+
+Worst hold paths (``timing/func/FF/hold.rpt`` and ``timing/shift/SS/hold.rpt``):
 
 .. code-block:: text
 
-   -12.9 reuse.list.row[374] -> reuse.list.g_list[1].list.macro (wd_in[118])
-    -9.2 reuse.list.row[363] -> reuse.list.g_list[0].list.macro
-    -9.0 reuse.list.row[492] -> vd_count[2]
+   -12.9 func FF   reuse.list.row[374] -> reuse.list.g_list[1].list.macro (wd_in[118])
+   -42.0 shift SS  scan_in[14] -> rob.buffer_data[0][44]/SI
 
-The worst static drop lies at the north-east corner of the core, by the
-list macros (VDD, 21.5 mV at the clock trim buffer beside a list macro) and
-on the east edge by a spill macro (VSS, 18.4 mV). The power and drop
-figures rest on the typical-only SRAM views and are estimates.
+The hold from ``scan_in`` is never repaired by the flow, because the
+functional constraints cut the scan inputs and the flow repairs with those.
+
+IR drop from the run's drop files (``scripts/ir_maps``):
+
+.. code-block:: text
+
+   VDD: 907796 pins, worst drop 21.51 mV (3.07% of 0.7 V) at (235.8, 187.7) um
+   VSS: 907796 pins, worst drop 18.39 mV (2.63% of 0.7 V) at (270.0, 104.3) um
+
+.. image:: 006-ir-VDD.png
+
+.. image:: 006-ir-VSS.png
+
+On 20 um tiles the drop rises from about 5 to 7 mV under the bumps to the
+worst values at the north and east edges, where no bump's pad lies wholly
+over the core: most of the drop is across the M8 and M9 mesh. The power and
+drop figures rest on the typical-only SRAM views and are estimates.
