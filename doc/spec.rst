@@ -541,6 +541,11 @@ a lockup latch. At about 11,000 gclk flops a gclk chain holds about 730 flops
   until insertion.
 - The flow swaps flops to SDFH cells and stitches the chains by placement.
   SDFH cells have only a QN output, so chains invert between cells.
+- A chain takes the flops of one clock gate together before it moves on to
+  the next gate's. A shift between two gates' flops crosses two branches of
+  the tree and needs hold buffers, so those crossings are kept few.
+- Hold in shift is repaired under the shift constraints after the tree, since
+  the functional constraints cut the scan inputs.
 - ``DFFHQx4`` is not used, because it has no scan twin.
 - The reset synchronizers' flops stay outside the chains and are listed, and
   no chain ends on a synchronizer's first stage.
@@ -652,7 +657,9 @@ Power grid and bumps
 - M1 and M2 rails follow the rows.
 - M5 and M6 straps cover the core and cross over the macros.
 - Sparse M7 straps land the vias between M6 and the mesh.
-- An M8 and M9 mesh carries the current from the bumps.
+- An M8 and M9 mesh carries the current from the bumps: 1.9 um straps of each
+  net every 6 um, near the 2 um widest strap and 1 um spacing that the rules
+  allow, since the drop across the mesh is most of the whole.
 
 The bumps lie on a 50 um grid over the die, VDD and VSS in a checkerboard, which
 gives about 15 sites over the core (an estimate, since it depends on the grid's

@@ -32,13 +32,15 @@ file delete $report_dir/eco_slack.rpt
 report_corner_slack "routed, extracted" $report_dir/eco_slack.rpt
 set setup_slack [sta::worst_slack_scene [sta::find_scene ss] max]
 set hold_slack [sta::worst_slack_scene [sta::find_scene ff] min]
+set slew_misses [sta::max_slew_violation_count]
+puts "eco: $slew_misses pins over their slew limit"
 
 # A routed database that meets both checks goes on unchanged, and so does
 # one that misses by more than an ECO can mend. Each round of repair and
 # rerouting costs about 45 minutes here, and far from closing it gains
 # little, so such a database needs changes ahead of routing instead.
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-    puts "eco: no setup or hold violation, nothing to repair"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0} {
+    puts "eco: no setup, hold or slew violation, nothing to repair"
     write_db $build_dir/5_eco.odb
     return
 }
@@ -66,6 +68,7 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns [env_or SETUP_REPAIR_TNS 20] \
     -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose

@@ -7,12 +7,13 @@ THREADS ?= 4
 FLOW_BUILD ?= $(BUILD)
 SYNTH_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 CORNERS ?= ss
 DR_END_ITER ?= 64
 ROUTE_THREADS ?= $(THREADS)
 SHELL := /bin/bash
 
-flow_env = DR_END_ITER=$(DR_END_ITER) ROUTE_THREADS=$(ROUTE_THREADS) BUILD_DIR=$(FLOW_BUILD) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) \
+flow_env = DR_END_ITER=$(DR_END_ITER) ROUTE_THREADS=$(ROUTE_THREADS) BUILD_DIR=$(FLOW_BUILD) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
 	CORNERS="$(CORNERS)" THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen
 openroad_version = $(shell $(OPENROAD) -version 2>/dev/null | tr -d ' ')
 # The stage script runs from a copy in the log folder, since openroad reads
@@ -26,7 +27,7 @@ stage_settings = 'openroad=$(openroad_version)' 'platform=$(FLOW_HOME)/platforms
 floorplan_inputs = flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl $(SYNTH_NETLIST) $(stage_settings)
 place_inputs = flow/setup.tcl flow/scan.tcl flow/place.tcl $(FUNC_SDC) $(FLOW_BUILD)/2_floorplan.odb $(stage_settings)
 cts_inputs = flow/setup.tcl flow/cts.tcl $(FUNC_SDC) $(FLOW_BUILD)/3_place.odb $(stage_settings)
-global_inputs = flow/setup.tcl flow/global_route.tcl $(FUNC_SDC) $(FLOW_BUILD)/4_cts.odb $(stage_settings)
+global_inputs = flow/setup.tcl flow/shift_hold.tcl flow/global_route.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/4_cts.odb $(stage_settings)
 route_inputs = flow/setup.tcl flow/route.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_1_global.odb $(stage_settings) \
 	'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
 eco_inputs = flow/setup.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(stage_settings) 'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
@@ -69,7 +70,10 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.hash
 $(FLOW_BUILD)/5_1_global.hash: flow-stamps $(FLOW_BUILD)/4_cts.odb
 	scripts/stage_hash $@ $(global_inputs)
 
+# Hold in shift is repaired in a session of its own under the shift
+# constraints, which then hands its database to the global route.
 $(FLOW_BUILD)/5_1_global.odb: $(FLOW_BUILD)/5_1_global.hash
+	$(call run_stage,shift_hold,4_2_shift_hold)
 	$(call run_stage,global_route,5_1_global)
 
 $(FLOW_BUILD)/5_route.hash: flow-stamps $(FLOW_BUILD)/5_1_global.odb

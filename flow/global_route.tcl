@@ -1,5 +1,5 @@
 set ::env(CORNERS) {ss ff}
-set stage_input $::env(BUILD_DIR)/4_cts.odb
+set stage_input $::env(BUILD_DIR)/4_2_shift_hold.odb
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -57,7 +57,11 @@ report_corner_slack "global route" $report_dir/route_slack.rpt
 # failing endpoints, since a netlist far from closing would otherwise hold
 # the stage for hours.
 global_route -start_incremental
-repair_design
+
+# Run 006's routed nets read up to 417 ps of slew against the 320 ps limit,
+# on long nets whose estimate here had passed, so slew and load keep a
+# margin at this stage.
+repair_design -slew_margin 25 -cap_margin 15
 repair_timing -setup -repair_tns [env_or SETUP_REPAIR_TNS 20] \
     -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose

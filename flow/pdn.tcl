@@ -6,13 +6,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMP PATTERN
 # Bumps sit on a 50 um grid centred on the die, VDD and VSS in a
-# checkerboard. The M9 and M8 straps repeat every half pad, VDD a quarter
-# pitch below the bump line and VSS a quarter above, so every 20 um pad
-# covers two straps of each net wherever it falls on the grid.
+# checkerboard. The M9 and M8 straps repeat every 6 um, VDD a quarter pitch
+# below the bump line and VSS a quarter above, so every 20 um pad covers
+# three straps of each net wherever it falls on the grid.
+# Run 006 dropped 21.5 mV on VDD, about 5 mV of it under the bumps and the
+# rest across M8 and M9 towards the east edge. The straps are therefore
+# close to the deck's 2 um maximum width and 1 um spacing, which takes each
+# net's share of those layers from 16% to 32%.
 set bump_pitch 50.0
 set bump_pad 20.0
-set mesh_pitch [expr {$bump_pad / 2}]
-set mesh_width 1.6
+set mesh_pitch 6.0
+set mesh_width 1.9
 set die_rect [[ord::get_db_block] getDieArea]
 set core_rect [[ord::get_db_block] getCoreArea]
 set units [[ord::get_db_block] getDbUnitsPerMicron]

@@ -3,6 +3,7 @@ set scan_clocks {gclk hclk}
 set scan_gclk_chains 15
 set scan_hclk_chain 15
 set scan_stripe_um 5.0                   ;# serpentine stripe height for stitching
+set scan_group_stripe_um 20.0            ;# the same for the clock groups' centres
 set reset_sync_pattern {(^|\.)u?_?resets?\.}
 
 # CLOCK TRACING
@@ -247,27 +248,77 @@ proc scan_swap_flops {} {
 }
 
 # CHAIN STITCHING
-# Flops are ordered along a serpentine of horizontal stripes over the core
-# and cut into equal chains, so each chain is one compact band.
-proc serpentine_order {insts} {
-    global scan_stripe_um
-    set block [ord::get_db_block]
-    set stripe [expr {int($scan_stripe_um * [$block getDbUnitsPerMicron])}]
+# Flops are grouped by the clock gate or port that drives their clock
+# branch, and each group is taken whole along a serpentine of horizontal
+# stripes over the core: groups by their centre, and the flops of a group by
+# their place. The list is then cut into equal chains. A shift from one group
+# to the next crosses two subtrees of the clock tree. In run 007, whose
+# chains followed place alone, 10,262 of the 15,289 hold buffers added after
+# the tree led to scan inputs. Within a group the clock path is shared down
+# to the gate.
+proc serpentine_order {items stripe_um} {
+    set stripe [expr {int($stripe_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
     set keyed {}
-    foreach inst $insts {
-        lassign [$inst getLocation] x y
-        set band [expr {$y / $stripe}]
+    foreach item $items {
+        lassign $item x y
+        set band [expr {int($y) / $stripe}]
         set along [expr {$band % 2 ? -$x : $x}]
-        lappend keyed [list $band $along $inst]
-    }
-    set ordered {}
-    foreach item [lsort -integer -index 1 $keyed] {
-        lappend ordered $item
+        lappend keyed [list $band $along [lindex $item 2]]
     }
     set result {}
-    foreach item [lsort -integer -index 0 $ordered] {
-        lappend result [lindex $item 2]
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+        lappend result [lindex $entry 2]
     }
+    return $result
+}
+
+# Name of the clock gate or port at the head of a flop's clock branch,
+# looking up through buffers and inverters only
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms] > 0} {
+            return [[lindex $bterms 0] getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set head [$driver getInst]
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$head getMaster] getName]]} {
+            return [$head getName]
+        }
+        set net [[$head findITerm A] getNet]
+    }
+    error "scan: the clock of [$inst getName] has no gate or port at its head"
+}
+
+proc chain_order {insts} {
+    global scan_stripe_um scan_group_stripe_um
+    set members [dict create]
+    foreach inst $insts {
+        dict lappend members [clock_group $inst] $inst
+    }
+    set groups {}
+    dict for {group flops} $members {
+        set x 0.0
+        set y 0.0
+        set places {}
+        foreach inst $flops {
+            lassign [$inst getLocation] fx fy
+            set x [expr {$x + $fx}]
+            set y [expr {$y + $fy}]
+            lappend places [list $fx $fy $inst]
+        }
+        set count [llength $flops]
+        lappend groups [list [expr {$x / $count}] [expr {$y / $count}] [serpentine_order $places $scan_stripe_um]]
+    }
+    set result {}
+    foreach flops [serpentine_order $groups $scan_group_stripe_um] {
+        lappend result {*}$flops
+    }
+    puts "scan: [dict size $members] clock groups among [llength $insts] flops"
     return $result
 }
 
@@ -365,7 +416,7 @@ proc scan_stitch_chains {report} {
     }
 
     # Chains 0 to 14 share the gclk flops, chain 15 takes every hclk flop
-    set gclk_flops [serpentine_order $flops(gclk)]
+    set gclk_flops [chain_order $flops(gclk)]
     set total [llength $gclk_flops]
     for {set index 0} {$index < $scan_gclk_chains} {incr index} {
         set first [expr {$index * $total / $scan_gclk_chains}]
@@ -373,7 +424,7 @@ proc scan_stitch_chains {report} {
         set chains($index) [lrange $gclk_flops $first $last]
         set chain_clock($index) gclk
     }
-    set chains($scan_hclk_chain) [serpentine_order $flops(hclk)]
+    set chains($scan_hclk_chain) [chain_order $flops(hclk)]
     set chain_clock($scan_hclk_chain) hclk
 
     set out [open $report w]

@@ -52,6 +52,15 @@ read_slang -D SYNTHESIS --threads 1 --ignore-assertions --keep-hierarchy \
 setattr -unset init
 hierarchy -check -top $top
 
+# REGISTER ARRAYS
+# Arrays become flops word by word before synth can merge their write ports
+# into one wider word. A widened array names its second word's flops after
+# the first (buffer_data[0][256] for buffer_data[1][0]), and the sign-off's
+# RTL proof then cannot pair them with the RTL's registers.
+yosys proc
+flatten
+memory -nowiden
+
 # GENERIC SYNTHESIS
 # ABC runs once, below, against the cell libraries.
 synth -top $top -flatten -noabc
