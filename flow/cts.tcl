@@ -157,7 +157,9 @@ proc output_slew {buffer} {
 # Delay ahead of the given clock pins, until the registers that follow
 # arrive later by shift, within tolerance, at the slow corner. Each buffer is
 # tried from the fastest cell to the slowest, and the closest one is kept.
-# Further buffers go ahead of the last one.
+# Further buffers go ahead of the last one. Buffers and their nets take
+# different base names, since the numbers appended to each can meet, and a
+# Verilog netlist cannot hold a cell and a net of one name (run 007).
 proc add_clock_delay {loads registers shift tolerance} {
     global trim_cells max_trim_slew
     set target [expr {[mean_of_pins $registers ss] + $shift}]
@@ -165,7 +167,7 @@ proc add_clock_delay {loads registers shift tolerance} {
     set added 0
     while {$shortfall > $tolerance && $added < 6} {
         set buffer [insert_buffer -buffer_cell [lindex $trim_cells 0]_ASAP7_75t_L -load_pins $loads \
-            -buffer_name clock_trim -net_name clock_trim]
+            -buffer_name clock_trim -net_name clock_trim_net]
         set best_cell [lindex $trim_cells 0]
         set best_error inf
         foreach cell $trim_cells {
@@ -510,7 +512,7 @@ proc sharpen_clock_pins {limit} {
         }
         set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
         set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location $location \
-            -buffer_name clock_sharp -net_name clock_sharp]
+            -buffer_name clock_sharp -net_name clock_sharp_net]
         [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
         puts [format "cts: %d clock pins on %s get a buffer of their own" [llength $pins] $net]
     }
@@ -626,7 +628,7 @@ foreach unit $unit_names {
     lassign [[$block findInst clocks.${unit}_gate.gate] getLocation] x y
     set location [list [expr {double($x) / $dbu + 2.0}] [expr {double($y) / $dbu}]]
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins clocks.${unit}_gate.gate/ENA] \
-        -location $location -buffer_name unit_enable -net_name unit_enable
+        -location $location -buffer_name unit_enable -net_name unit_enable_net
 }
 detailed_placement
 foreach unit $unit_names {
