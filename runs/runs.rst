@@ -76,6 +76,16 @@ estimates.
      - -9.2
      - -11.2 (FF)
      - 0
-     - 5,498 router violations after the second pass
+     - 5,498 router violations after the second pass; sign-off DRC 96 markers
      - 13,507 (placed)
      - 006-route.rst
+   * - 007
+     - 8451cb2 (synthesis of 0a5e327; trial constraints)
+     - global route
+     - -48.7 (global route, repaired)
+     - -20.6
+     - +6.8 (FF)
+     - 0
+     - not run
+     - 13,695 (placed)
+     - 007-global-route.rst

@@ -12,14 +12,15 @@ registers on `hclk`. The design is one flat level, `grunion_vru`, in ASAP7 at
 
 ![Placed design, run 003](runs/003-placement.png)
 
-**Status: not signed off.** Every stage of the flow is written. Run 006
-took the frozen RTL through the clock tree, global route and two passes of
-detailed routing, which left 5,498 violations (35,182 after the first pass;
-run 005: 41,016), to a GDS. The whole sign-off run on it had judged 29 of
-its 34 checks when the session ended and has no verdict
-(runs/006-route.rst): DRC and LVS fail where the router left violations,
-and setup, hold, slew and IR drop miss (see Open items and
-`signoff/pending`).
+**Status: not signed off.** The whole sign-off run on run 006's GDS ends
+`SIGNOFF OPEN`: 21 checks pass, and rtl, routing, ir, drc, lvs, slack and
+electrical are open, each miss under a row of `signoff/pending`
+(runs/006-route.rst). Run 006 took the frozen RTL through the clock tree,
+global route and two passes of detailed routing, which left 5,498
+violations; DRC and LVS fail where the router left them. Run 007, a trial
+to global route (runs/007-global-route.rst), judged the fixes that run
+006's sign-off called for; run 008 takes them from the committed files
+(runs/008-global-route.rst).
 
 **RTL freeze: commit 8451cb2.** The RTL of commit cebcb28 was frozen with the
 bench cases of 03ea5b4, and 8451cb2 adds the third register of the
@@ -41,18 +42,21 @@ need a reason from a report, a review or a failing test.
 | Cells with the synthesis of ef8ab4a | at most 100,000 at synthesis | 98,127 (synthesis), 95,657 (placed) | CI placement of ef8ab4a |
 | SLVT share of cells | at most 32% | 4.0% (placed), 3.2% (final, 115,194 cells) | run 006, `scripts/vt_share` |
 | Starting utilization | 48% | 48.08% | run 006 |
+| Utilization of the final layout | (for information) | 51.7%: 15,545 um2 of cells and 10,771 um2 of macros in a 50,861 um2 core | whole sign-off run on run 006 (`runs/signoff.csv`) |
 | Port registers around their clock's mean | within 30 ps at every corner | sign-off's clocks check passes on the final layout; the flow's own estimate after the tree gave gclk -15.7 to +30.8 ps at FF | whole sign-off run on run 006; run 006 after the tree |
 | Setup slack at SS | 0 | -61.3 ps, 435 endpoints, 5.6 ns in all (func) | whole sign-off run on run 006 |
 | Setup slack at SS, ideal clocks | 0 | +4.0 ps (placement) | CI placement of ef8ab4a |
-| Hold slack | 0 | -12.9 ps at FF in func (199 endpoints); in shift -20.0 ps at FF and -42.0 ps at SS | whole sign-off run on run 006 |
+| Hold slack | 0 | -12.9 ps at FF in func (199 endpoints); in shift -42.0 ps at SS, -20.0 ps at FF (`scan_in` to a chain's first flop) | whole sign-off run on run 006 |
 | Global route overflow | none | 0 | run 006 |
 | Detailed route violations | none | 5,498 after the second pass (35,182 after the first) | run 006 |
-| Idle standard-cell power | at most 15% of full load | 2.5% (estimate, clock-tree netlist, no parasitics) | run 005, `scripts/power_share` |
-| Quarter-load standard-cell power | at most 40% of full load | 34.3% (estimate, as above) | run 005, `scripts/power_share` |
-| Macro enables at idle | none | 0 | run 005, `scripts/power_share` |
-| Static IR drop | at most 2.4% at full load | 3.07% on VDD, 2.63% on VSS (estimates: typical-only SRAM views) | whole sign-off run on run 006 |
+| Idle standard-cell power | at most 15% of full load | 2.0% (estimate: typical-only SRAM views) | run 006 final netlist and SPEF, `scripts/power_share` |
+| Quarter-load standard-cell power | at most 40% of full load | 36.1% (estimate, as above) | run 006 final netlist and SPEF, `scripts/power_share` |
+| Macro enables at idle | none | 0 | run 006 final netlist, `scripts/power_share` |
+| Static IR drop | at most 2.4% at full load | 3.07% on VDD, 2.63% on VSS (estimates: typical-only SRAM views); maps in runs/006-ir-VDD.png and runs/006-ir-VSS.png | whole sign-off run on run 006, `scripts/ir_maps` |
 | DRC | clean | 11 of 14 rule items fail, 96 markers | whole sign-off run on run 006 |
 | LVS | clean | 211 shorts, VDD to VSS among them | whole sign-off run on run 006 |
+| Slew | at most 320 ps | 67 pins over at SS, 99 at FF, worst 442 ps | whole sign-off run on run 006 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass, 7 open | whole sign-off run on run 006, commit 058fee2's configuration |
 
 ## Using the repository
 
@@ -73,7 +77,9 @@ where it lies (`$FLOW_HOME/platforms/asap7`).
 | `make bumps` | Writes the bump feed points of `signoff/grunion_vru.bumps.toml` from the floorplan |
 | `make model` | The Murphi protocol models (installs `rumur` if missing) |
 
-`build/` holds every stage's database and report and is not committed. The
+`build/` holds every stage's database and report and is not committed.
+`runs/signoff.csv` is written by `signoff run --record` (in `make signoff`)
+and holds the main figures of the last whole sign-off run. The
 design is one flat level, so no flat-timing script across levels is needed.
 
 ## Documents
@@ -92,51 +98,50 @@ design is one flat level, so no flat-timing script across levels is needed.
 
 The items that are not yet met stand in `signoff/pending`. In short:
 
-- Run 006 (runs/006-route.rst) left 5,498 violations after two passes of
-  the detailed router (35,182 after the first), most of them end-of-line
-  keep-outs on M2 where the cells' pins are reached; keeping more of M2 and
-  M3 in reserve at global route took 14% off run 005's first-pass count.
-  Each pass takes an hour or more on eight threads and up to 43 GB. Where
-  the router left violations, the GDS has 211 shorts in LVS (VDD to VSS
-  among them) and 96 DRC markers.
-- The whole sign-off run on run 006 did not end: routing, goals, faults,
-  record and levels were still running after 70 minutes (clocks, sdc,
-  constrained and exceptions passed), so there is no verdict, no `runs/signoff.csv` and
-  no IR maps from it. It also lists: 9,174 clock-domain
-  crossings with no `[[crossing]]` entry (the command queue's
-  synchronizers and the command entries that gclk reads), 28 constant
-  outputs and 11 unread inputs not yet listed with reasons, and an RTL
-  proof that leaves 525 RTL registers and 418 netlist registers without a
-  partner and finds 7,446 registers' next states differing, while the same
-  netlist passes the gate-level bench and the equivalence with the
-  synthesized netlist.
-- `scripts/power_share` failed on the final netlist: each power session of
-  `sta` stopped with `Error: stoll`, so there is no idle or quarter-load
-  share of the final netlist; the idle run asserted no macro enable.
-- Setup at SS misses by 61 ps in the sign-off run of run 006 (435
-  endpoints). Its worst paths run from `vd_ready`, which arrives 320 ps into
-  the cycle, to the list's queue entries; after repair at global route the
-  worst paths ended at the enables of leaf clock gates that follow
-  `vd_ready` and `pa_ready`. The synthesis script of run 006 (8639806) kept
-  only the cone of `m_axi_arready` off the gates; commit ef8ab4a keeps all
-  three cones off (1,723 flops), and its CI placement meets setup with ideal
-  clocks (+4.0 ps). It has not yet been taken through the tree and routing.
-  The 1,723 flops then see every clock edge, so the power shares must be
-  measured again. Hold misses by 12.9 ps at FF in func (a list register to a
-  list macro's write data) and by up to 42 ps in shift (`scan_in[14]`).
-- The tree pads its shallow branches with delay chains to match the branch
-  through a unit gate and a leaf gate, so insertion is about 575 ps at SS,
-  and repair added 9,109 hold buffers after the tree and 2,586 at global
-  route in run 006. Hold repair at global route took 70 minutes on scan
-  paths between subtrees.
-- After the tree of run 006, the flow's own estimate put port registers of
-  gclk from -15.7 to +30.8 ps of their mean at FF, since the tree is
-  balanced at SS only; sign-off's clocks check passes on the final layout.
-- The power shares in the table are estimates from run 005 on the
-  clock-tree netlist of cebcb28 without parasitics.
-- The bump feed points in `signoff/grunion_vru.bumps.toml` follow the die of
-  run 006's floorplan. The die is sized from the synthesized netlist, so they
-  must be written again (`make bumps`) with the next floorplan.
+- Detailed routing. Run 006 left 5,498 violations after two passes of the
+  router (35,182 after the first), most of them end-of-line keep-outs on M2
+  where the cells' pins are reached. Each pass takes an hour or more on
+  eight threads and up to 43 GB. Sign-off's routing check fails 26 of its 30
+  items and finds 349 shorts, and the GDS has 211 shorts in LVS (VDD to VSS
+  among them) and 96 DRC markers, all where the router left violations.
+- Setup at SS misses by 61 ps on run 006 (435 endpoints), on flops behind
+  leaf gates whose enables follow `vd_ready`. The synthesis of ef8ab4a keeps
+  those flops off the gates; run 007 reached -48.7 ps after repair at
+  global route (run 006: -80.9 ps). Its worst paths end at leaf gates whose
+  enables follow `m_axi_rvalid`, whose cone synthesis should take off the
+  gates next, and at data inputs fed from `vd_ready` (about -40 ps).
+- Hold misses by 12.9 ps at FF in func (a list register to a list macro's
+  write data) and by up to 42 ps in shift from `scan_in` to each chain's
+  first flop, which the flow had never repaired because the functional
+  constraints cut the scan inputs. The flow now repairs hold in shift under
+  the shift constraints after the tree (`flow/shift_hold.tcl`).
+- Slew exceeds the 320 ps limit on 67 pins at SS and 99 at FF (worst
+  442 ps, long nets whose estimate passed at global route). Global route
+  now repairs with a margin, and the ECO stage repairs slew too.
+- Static IR drop is 3.07% on VDD and 2.63% on VSS against 2.4%, worst at
+  the north and east edges where no bump's pad lies wholly over the core.
+  The M8 and M9 mesh now has twice the metal per net; not yet judged.
+- The RTL proof pairs 525 RTL registers and 418 netlist registers with
+  nothing, so 7,446 registers' next states differ, while the same netlist
+  passes the gate-level bench and the equivalence with the synthesized
+  netlist. Synthesis had merged each register array's words into one wide
+  word, named after the first; it now maps arrays word by word, and the
+  check, run alone on run 008's netlist after the tree, passes (7 of 7
+  items). Not yet judged on a final layout.
+- Hold repair after the tree added many buffers on scan inputs between
+  subtrees (10,262 of 15,289 in run 007). Chains are now stitched along
+  clock-gate groups, and run 008 needed 5,183 hold buffers after the tree.
+- Run 008's tree is deeper than run 007's (617.6 ps mean insertion at SS
+  against 581.2), its port registers of gclk lie up to +44.9 ps from their
+  mean (outside the 30 ps band), and its worst setup paths after the tree
+  end at two unit gates' enables (-94 ps), which pay the whole insertion
+  delay. Detailed routing waits until the tree is made shallower and
+  setup is nearly met at global route.
+- The tree pads its shallow branches with delay chains, so insertion is
+  about 575 ps at SS.
+- The power shares are measured on run 006's netlist, whose synthesis
+  still gates the flops that follow `vd_ready` and `pa_ready`; they must
+  be measured again on a netlist with the later synthesis.
 
 `BATCH` is 16. At 8 the first synthesis counted 64,747 cells against 92,939
 at 16, nearer the planned 50,000, but a batch below 16 cannot take the
