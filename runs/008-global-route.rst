@@ -46,6 +46,26 @@ Figures
    * - Shift hold after the tree, SS and FF
      - not measured
      - +33.3 and +10.5 ps; +46.8 and +20.0 ps after its session
+   * - Global route: setup, hold
+     - -94.0, -29.6 ps
+     - -127.1 ps (TNS -155.6 ns), -22.3 ps
+   * - Global route, repaired
+     - -48.7 ps (TNS -20.6 ns), +6.8 ps
+     - -61.4 ps (TNS -36.8 ns), -0.5 ps
+   * - Hold buffers at global route
+     - 1,576
+     - 945
+   * - Global route overflow, wire length
+     - 0, 1,115,702 um
+     - 0, 1,133,958 um
+
+Global route used 23.9% of the capacity (M2 45.3%, M3 38.3%, M4 30.6%),
+with no overflow after nine extra iterations; the stage took 71 minutes on
+twelve threads. Setup repair worked on 594 of 2,971 failing endpoints, and
+the worst still ends at the leaf gate that ``m_axi_rvalid`` enables
+(``_164630_/ENA``), as in run 007. Placement's wire length is 2.5% longer
+than run 007's (731,916 um against 713,876 um), since a chain now runs
+through each gate's flops wherever they lie.
 
 Grouping the chains by clock gate halved the failing hold endpoints after
 the tree and cut the hold buffers to a third, about 10,000 fewer cells for
@@ -83,3 +103,10 @@ On run 006's final netlist the same check had left 525 RTL and 418 netlist
 registers unpaired. The same check on run 007's tree netlist could not
 read it: a cell and a net were both named ``clock_trim9158``, which commit
 0a568b3 prevents.
+
+Not run
+-------
+
+Detailed routing, finish and sign-off. Setup at global route (-61.4 ps,
+TNS -36.8 ns) is not yet near enough to start the router, whose passes
+take an hour or more each at this size.

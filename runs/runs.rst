@@ -89,3 +89,13 @@ estimates.
      - not run
      - 13,695 (placed)
      - 007-global-route.rst
+   * - 008
+     - 8451cb2 (flow of 0a5e327 and 0a568b3)
+     - global route
+     - -61.4 (global route, repaired)
+     - -36.8
+     - -0.5 (FF)
+     - 0
+     - not run
+     - 13,706 (placed)
+     - 008-global-route.rst

@@ -135,8 +135,9 @@ The items that are not yet met stand in `signoff/pending`. In short:
   against 581.2), its port registers of gclk lie up to +44.9 ps from their
   mean (outside the 30 ps band), and its worst setup paths after the tree
   end at two unit gates' enables (-94 ps), which pay the whole insertion
-  delay. Detailed routing waits until the tree is made shallower and
-  setup is nearly met at global route.
+  delay. After repair at global route it reaches -61.4 ps (TNS -36.8 ns)
+  with no overflow and hold at -0.5 ps. Detailed routing waits until the
+  tree is made shallower and setup is nearly met at global route.
 - The tree pads its shallow branches with delay chains, so insertion is
   about 575 ps at SS.
 - The power shares are measured on run 006's netlist, whose synthesis
