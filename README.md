@@ -10,7 +10,7 @@ on the primitive assembly stream (`pa_*`). Draws are started through AHB-Lite
 registers on `hclk`. The design is one flat level, `grunion_vru`, in ASAP7 at
 1.125 GHz, with ten fakeram macros.
 
-![Placed design, run 003](runs/003-placement.png)
+![Final layout, run 006](runs/006-final.png)
 
 **Status: not signed off.** The whole sign-off run on run 006's GDS ends
 `SIGNOFF OPEN`: 21 checks pass, and rtl, routing, ir, drc, lvs, slack and
@@ -46,6 +46,7 @@ need a reason from a report, a review or a failing test.
 | Port registers around their clock's mean | within 30 ps at every corner | sign-off's clocks check passes on the final layout; the flow's own estimate after the tree gave gclk -15.7 to +30.8 ps at FF | whole sign-off run on run 006; run 006 after the tree |
 | Setup slack at SS | 0 | -61.3 ps, 435 endpoints, 5.6 ns in all (func) | whole sign-off run on run 006 |
 | Setup slack at SS, ideal clocks | 0 | +4.0 ps (placement) | CI placement of ef8ab4a |
+| Setup slack at SS after repair at global route | 0 | -61.4 ps, TNS -36.8 ns (hold -0.5 ps at FF) | run 008, flow of 0a5e327 and 0a568b3 |
 | Hold slack | 0 | -12.9 ps at FF in func (199 endpoints); in shift -42.0 ps at SS, -20.0 ps at FF (`scan_in` to a chain's first flop) | whole sign-off run on run 006 |
 | Global route overflow | none | 0 | run 006 |
 | Detailed route violations | none | 5,498 after the second pass (35,182 after the first) | run 006 |
