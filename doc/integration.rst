@@ -193,8 +193,9 @@ Status
 ------
 
 Nothing in this note is signed off. The first whole sign-off run was made on
-the GDS of run 006 (the record of run 006 in the runs folder), which misses
-setup, hold, IR drop, routing, DRC and LVS; the hand-off views of that run
+the GDS of run 006 (the record of run 006 in the runs folder) and ended
+open: it misses setup, hold, slew, IR drop, routing, DRC, LVS and the RTL
+proof. The hand-off views of that run
 (GDS, DEF, netlist, SPEF, SDC, LEF and a Liberty view for each of SS and FF)
 are for trial integration only. The budgets here are the specification's
 targets, not measured results, and the power and IR figures of the
