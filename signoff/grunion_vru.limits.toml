@@ -1,7 +1,7 @@
 # Grunion-VRU: limits of the specification (one flat level)
 kind = "block"
 kit = "asap7"
-cells = 100000                     # ceiling: twice the planned 50,000 standard cells
+cells = 190000                     # ceiling: twice the corrected estimate of 95,000 cells at BATCH 16
 
 [limits]
 ir_drop_pct = 2.4                  # 3 % at 1.25 times full-load power; static drop scales with current
@@ -97,5 +97,11 @@ figure = "bench_batches_per_kcycle"   # FIGURE batches_per_kcycle, full-load wor
 min = 950
 
 [[goal]]
-figure = "bench_max_latency_cycles"   # FIGURE latency_cycles, worst run
+figure = "bench_latency_cycles"       # FIGURE latency_cycles, worst run
 max = 24
+
+# OUTLINE: frozen with the RTL (die 281.3 x 190.1 um, 3:2 core at 48 % starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 53400
+max = 53500
