@@ -92,10 +92,11 @@ set halo 2.0
 set channel 12.0                               ;# shared pin channel of a mirrored pair
 
 # CORE SIZE
-# The core is 3:2 and holds cells, taps and macros at 48%. Its height is an
-# even number of rows, so the width of 1.5 times that is whole sites. The
-# taps are counted from a first floorplan and the core is then sized again.
-set target_utilization 0.48
+# The outline was frozen with the RTL: a 3:2 core of 684 rows (184.68 x
+# 277.02 um) inside a die of 281.34 x 190.08 um, which held the synthesized
+# cells, taps and macros at 48% when it was frozen. The starting utilization
+# that results from each synthesis is reported, not used to size the core.
+set core_rows 684
 set aspect 1.5
 
 proc build_floorplan {core_height} {
@@ -196,21 +197,7 @@ proc area_of {kind} {
     return $total
 }
 
-proc core_height_for {area} {
-    global target_utilization aspect row_height
-    set core_area [expr {$area / $target_utilization}]
-    set pairs [expr {round(sqrt($core_area / $aspect) / (2 * $row_height))}]
-    return [expr {$pairs * 2 * $row_height}]
-}
-
-build_floorplan [core_height_for [expr {$cell_area + $macro_area}]]
-set tap_area [area_of tap]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-        odb::dbInst_destroy $inst
-    }
-}
-build_floorplan [core_height_for [expr {$cell_area + $macro_area + $tap_area}]]
+build_floorplan [expr {$core_rows * $row_height}]
 set tap_area [area_of tap]
 
 lassign $core_box core_x0 core_y0 core_x1 core_y1

@@ -15,24 +15,32 @@ proc um {value} {
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}]
 
 # GLOBAL PLACEMENT
-# The target density sits 20 points above the cells' share of the free area,
-# which packs logic near its macros and pins without crowding the crossbars.
-set cell_area 0.0
+# Cells are padded by two sites a side, and the target density sits 8 points
+# above their padded share of the free area, so the cells spread over the
+# whole core. With a target 20 points above the unpadded share, run 007's
+# cells filled about two thirds of the free core, and most of run 006's
+# detailed-route violations were M2 end-of-line spacing between the pins
+# of neighbouring cells.
+set global_padding 2
+set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+set padded_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set width [um [$master getWidth]]
+    set height [um [$master getHeight]]
     if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
+        set macro_area [expr {$macro_area + $width * $height}]
     } else {
-        set cell_area [expr {$cell_area + $area}]
+        set padded_area [expr {$padded_area + ($width + 2 * $global_padding * $site_width) * $height}]
     }
 }
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set placement_density [expr {min(0.70, $cell_area / ($core_area - $macro_area) + 0.20)}]
-puts [format "place: target density %.3f" $placement_density]
-global_placement -timing_driven -routability_driven -density $placement_density
+set placement_density [expr {min(0.70, $padded_area / ($core_area - $macro_area) + 0.08)}]
+puts [format "place: padded cells %.1f um2, target density %.3f" $padded_area $placement_density]
+global_placement -timing_driven -routability_driven -density $placement_density \
+    -pad_left $global_padding -pad_right $global_padding
 
 # SCAN CHAINS
 scan_stitch_chains $report_dir/scan_chains.txt

@@ -78,6 +78,11 @@ if {[file extension $stage_input] eq ".odb"} {
     link_design $design
 }
 
+# PLACEMENT PADDING
+# Legalization in every stage keeps a free site on each side of a cell, so
+# that neighbouring pins leave room for their M2 access.
+set_placement_padding -global -left 1 -right 1
+
 # RC SETTINGS
 source $platform/setRC.tcl
 
