@@ -250,3 +250,71 @@ We found no fault in the credit, the record timing, order and progress on
      - ``+test=stalls``, full load with ``pa_ready`` low one cycle in 50,
        which must reach 650 batches per 1,000 cycles (770 measured, 453 with
        two registers).
+
+Fourth review
+-------------
+
+We reviewed the change to the vertex queue, the R and AR channels and the unit
+gate enables, which was made for port timing. The vertex queue became a ring of
+three entries with one-hot write and read pointers, the R capture register
+loads whenever ``m_axi_rready`` is high, a burst is issued only while
+``m_axi_arvalid`` is low, and each unit gate's enable is a flop of its own in
+the clock control, loaded with its unit's request. We worked the cases below
+through the new RTL cycle by cycle and ran the bench on it. We also ran a copy
+of the bench that writes the ``gclk`` ports and the five gate enables in every
+cycle, once on the RTL from before the change and once on the new RTL with only
+the old AR issue rule put back. The two traces were equal in every cycle of all
+twelve runs and of the new patterns at two seeds.
+
+No case failed, so this review adds no row to the fault table. The cases are
+now covered by exact ready patterns at the end of ``+test=stalls`` and by a
+check in every run that ``arvalid`` is low in the cycle after each AR
+handshake. Both were seen to fail on broken copies of the RTL, which the
+testbench notes list under Results.
+
+The cases worked through and found sound:
+
+- Vertex queue. The write pointer stays the read pointer plus the count
+  modulo 3, because it moves by the pushes and the read pointer by the pop.
+  An issue needs the entries held plus a read in flight to be at most two, so
+  a full queue never has a read in flight and takes no push. A push therefore
+  goes only to a free entry or to the one being popped in that cycle, and a
+  held ``vd_*`` beat is never overwritten. With one push a cycle, ``vd_ready``
+  low for one cycle leaves two entries held. Two cycles fill the queue, so the
+  next half row goes to its macro and is read back in order, and longer stalls
+  build a backlog in the list. Two pushes in a cycle (the last read and a
+  direct half row) land at the write pointer and the entry after it, the read
+  first. ``vd_ready`` high every second cycle fills the queue and drains the
+  list at one half row in two cycles.
+- ``pa_ready`` stalls of 1, 2, 3 and many cycles. The logic is unchanged, and
+  ``out_work`` covers every queue or list entry held and every row arriving,
+  so the out gate is open in each cycle in which a pop or push needs an edge.
+- AR. With ``arready`` low for several cycles, ``arvalid`` and the request
+  stay as they are, and the next burst is issued in the cycle after the
+  handshake, so bursts are at least two cycles apart. The same holds with
+  ``arready`` high in the cycle ``arvalid`` rises. A 16-beat burst returns
+  over 16 cycles, so the full-load rate does not change.
+- R. Captured data is read only while ``capture_valid`` is high, in the cycle
+  after each handshake, and the reorder buffer writes the beat or its write
+  buffer holds it in that cycle. With ``rvalid`` high every second cycle, or
+  ``rready`` falling with a beat shown, the register loads other data in
+  between, but nothing reads it. A beat in the first cycle of ``rready`` is
+  captured as before.
+- Resets. The gate enables reset to 1, and from the first edge with
+  ``grst_n`` high they hold the registered request. The queue pointers,
+  occupancy and last flags reset. ``vd_ready``, ``pa_ready`` and ``arready``
+  low through a ``grst_n`` pulse and for 1, 2 or 40 cycles after it, with a
+  doorbell from the first ``hclk`` cycle after it, give the model's beats.
+- Unit gates. The sort, back and out gates see the same enable in every cycle
+  as before, because the old enable was the registered request ORed with a
+  flag that is low from the first edge after reset. The fetch and front
+  enables have the same next state as ``fetch_clock_on`` and
+  ``front_clock_on``. No gate opens later or closes earlier than before.
+- Rate and latency. The bench gives 999 batches per 1,000 cycles at full load
+  and at most 22 cycles of latency in every run that measures it, as the
+  RTL before the change did.
+
+The R capture register is now clocked in every cycle with ``rready`` high,
+about four times as often as before at quarter load. Its 261 flops are about
+2% of the ``gclk`` flops, against 3.9 points of margin at quarter load in run
+006. This was not measured on a netlist.

@@ -139,7 +139,9 @@ Ports
      - Interrupt, active high, level
 
 Every output is driven from a register, except ``scan_out``, which is driven
-low until scan insertion.
+low until scan insertion, and ``vd_data``, ``vd_count``, ``vd_slot`` and
+``vd_last``, which come from a multiplexer of three registers whose select is a
+register.
 
 Registers
 ---------
@@ -232,9 +234,10 @@ splits them into INCR bursts (``arsize`` = 5, ``arburst`` = 1) that never cross 
 first burst starts at the beat that holds the base. ``arcache`` is 0011,
 ``arprot`` is 000, ``arlock`` and ``arqos`` are 0. Up to 16 bursts are
 outstanding, one on each ID, and an ID is issued again only after every beat of
-its previous burst has left the reorder buffer. Beats of one ID return in order,
-as AXI requires, and bursts on different IDs may return in any order and
-interleaved. ``rlast`` is not needed to find the end of a burst, which the beat
+its previous burst has left the reorder buffer. A request is raised only from a
+cycle in which ``arvalid`` is low, so at least one cycle with ``arvalid`` low
+follows every AR handshake. Beats of one ID return in order, as AXI requires,
+and bursts on different IDs may return in any order and interleaved. ``rlast`` is not needed to find the end of a burst, which the beat
 count gives. ``m_axi_rready`` is low during reset, when the reorder buffer's
 write buffer is full, and while four beats that are next in draw order wait to be
 decoded.

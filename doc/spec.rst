@@ -206,7 +206,7 @@ Unique-vertex list
 The packing crossbar writes the batch's unique values into the 512-bit staging
 row at ``head`` modulo 16. Each half row that fills is written to its macro.
 When the list holds nothing older, the half row goes from the staging row
-straight to the ``vd_*`` output register and the macro is skipped.
+straight to the dispatch queue and the macro is skipped.
 
 A half row whose macro is being read waits in a holding register of two half
 rows. At full load a batch can complete two half rows in one cycle while both
@@ -220,6 +220,24 @@ where a rule that let the read leave two half rows over could need three. The
 rule that made reads wait whenever the register held anything gave 879 batches
 per 1,000 cycles, against 999 with this one. An RTL assertion holds that the
 register never overflows.
+
+Half rows leave through a dispatch queue of three entries of 267 bits (values,
+count, row) that drives ``vd_*``. A list read or a direct half row is issued
+only while the entries held, plus a read still on its way from the macro, number
+at most two, so the issue never looks at ``vd_ready``. The entries form a ring:
+
+- A half row is written at a one-hot write pointer, the second of two at the
+  entry after it, and stays in place until it is taken.
+- A one-hot read pointer selects the entry on ``vd_*`` through a three-way
+  multiplexer, and ``vd_last`` comes from a flag per entry with a reset.
+- ``vd_ready`` moves only the read pointer and the three occupancy flags.
+
+A shifting queue would let ``vd_ready``, which arrives 320 ps into the cycle,
+decide the loads of every entry, and synthesis puts leaf gates on those loads.
+The ring has the same occupancy rules, so the port timing does not change. It
+adds six pointer flops and drops the separate output flag of ``vd_last``, five
+flops in all. An RTL assertion holds the two pointers in step with the
+occupancy.
 
 Slot-reference queue
 ~~~~~~~~~~~~~~~~~~~~
@@ -440,11 +458,48 @@ cell and each driving a whole subtree:
    * - out
      - Dispatch and ``pa_*``
 
-Their enables come straight from flops, one cycle ahead of the data. Below them,
-synthesis infers leaf gates from each pipeline stage's valid. The reorder
-buffer's 768 per-beat flags (present, failed, in order) are written one beat at
-a time, which synthesis cannot turn into a gate, so they sit in 16 groups of 16
-beats, each behind its own gate that opens for a write or a read in the group.
+Each gate's enable is a flop in ``vru_clocks`` that drives that enable and
+nothing else. The flop resets to 1, so every gate is open while the ``gclk``
+reset is asserted, and it is loaded with its unit's request, so the gate
+passes the edge at the end of the cycle after the request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - Loaded with
+     - Request high for
+   * - ``fetch_gate_enable``
+     - ``fetch_request``
+     - A queued command, a draw not yet complete, or reorder-buffer work
+   * - ``front_gate_enable``
+     - ``front_request``
+     - Reorder-buffer reads or decoder work
+   * - ``sort_gate_enable``
+     - ``sort_work``
+     - A batch arriving, taken or held in a sort stage
+   * - ``back_gate_enable``
+     - ``back_work``
+     - A batch in the last sort stages, the slot stage or either crossbar,
+       or a pending release
+   * - ``out_gate_enable``
+     - ``out_work``
+     - A row or entry arriving from the crossbars, or work held in the list
+       or the slot-reference queue
+
+The five flops are placed by their gates and clocked from the ungated root, so
+each request has a whole cycle to cross the core. ``fetch_clock_on`` and
+``front_clock_on``, which the fetch unit, the reorder buffer and the decoder
+read, have the same next state as the fetch and front gate enables. They are
+kept as separate flops, with a keep attribute on both sets, because synthesis
+would otherwise merge them and the merged flop could not sit by the gate and
+by the logic at once.
+
+Below the unit gates, synthesis infers leaf gates from each pipeline stage's
+valid. The reorder buffer's 768 per-beat flags (present, failed, in order) are
+written one beat at a time, which synthesis cannot turn into a gate, so they
+sit in 16 groups of 16 beats, each behind its own gate that opens for a write
+or a read in the group.
 The test enable of every gate is ``scan_en``. The always-on group holds under
 200 flops: the gate enables, the pending-release counter and its count of
 accepted batches with their port registers, the gclk side of the command queue
@@ -554,8 +609,9 @@ a lockup latch. At about 11,000 gclk flops a gclk chain holds about 730 flops
 Floorplan
 ---------
 
-The core is a 3:2 rectangle sized so that synthesized cells, taps and macros
-fill 48% of it at the start. The macros add up as follows.
+The outline was frozen with the RTL, and the floorplan takes it as a fixed
+input. The die is 281.34 x 190.08 um (53,477 um2), around a 3:2 core of 277.02
+x 184.68 um (684 rows). The macros add up as follows.
 
 .. list-table::
    :header-rows: 1
@@ -581,10 +637,14 @@ fill 48% of it at the start. The macros add up as follows.
      - 10
      - 10,771.2
 
-With about 8,000 um2 of cells, the core holds (8,000 + 10,771) / 0.48 = 39,106
-um2. A 3:2 rectangle of that area is 242.2 um wide (the square root of 1.5 x
-39,106) and 161.5 um high, rounded in the floorplan script to the placement
-grid. The outline joins the specification's limits at RTL freeze.
+We sized the core at freeze from the synthesized netlist of that time, with
+its scan flops and taps: 13,822 um2 of cells and taps and 10,771 um2 of macros
+at 48% give 51,235 um2, and the nearest 3:2 core on the placement grid is
+51,160 um2. The core edge keeps 2.16 um to the die on three sides and 3.24 um
+at the bottom, so that the core top lands on a grid that both the 0.27 um rows
+and the macros' 0.048 um M4 pin pitch share. The floorplan script reports the
+starting utilization that each synthesis gives in this core, and the CI
+floorplan check holds it within a point of 48%.
 
 Macros keep R0, MY, MX or R180, because their M4 pins lie on one vertical edge.
 
@@ -625,7 +685,7 @@ Macros keep R0, MY, MX or R180, because their M4 pins lie on one vertical edge.
 The clusters' outlines include the 12 um channels and the 2 um gaps between
 stacked macros. The east side fits because the list stands as a pair and not
 as a stack (DR-11). The list and the queue below it take 46.8 + 2 + 68.8 = 117.6
-um of the 161.5 um height, where a stacked list alone would need 95.6 um and,
+um of the 184.7 um height, where a stacked list alone would need 95.6 um and,
 with the queue under it, about 170 um. Every macro keeps a halo of 2 um, and
 the channels between macros get soft placement blockages, so that the placer
 leaves them to the wires.
@@ -734,6 +794,19 @@ to the pin, with the registers placed by their pins.
      - hclk
      - 1,100
      - 1,295
+
+A leaf gate's enable must settle a subtree's insertion delay ahead of the edge
+at its flops, so a late input that reaches a gate's enable loses that delay
+from its budget. Three inputs therefore reach only a few flops:
+
+- ``vd_ready`` moves the dispatch queue's read pointer and occupancy flags.
+- ``m_axi_rvalid`` sets ``capture_valid`` alone. The R capture register loads
+  whenever ``m_axi_rready`` is high, beat or not, so its leaf gate follows a
+  flop. Every use of the captured beat is qualified by ``capture_valid``, and
+  the capture adds no cycle.
+- ``m_axi_arready`` clears ``m_axi_arvalid`` alone. A burst is issued only
+  while ``m_axi_arvalid`` is low, so bursts are at least two cycles apart, well
+  inside the 16 cycles that a full burst takes to return.
 
 Other budgets
 ~~~~~~~~~~~~~

@@ -101,9 +101,9 @@ module grunion_vru #(
     logic gclk_sort;
     logic gclk_back;
     logic gclk_out;
-    logic sort_clock_enable;
-    logic back_clock_enable;
-    logic out_clock_enable;
+    logic sort_work;
+    logic back_work;
+    logic out_work;
 
     vru_clocks clocks (
         .gclk(gclk),
@@ -111,9 +111,9 @@ module grunion_vru #(
         .scan_en(scan_en),
         .fetch_request(fetch_request),
         .front_request(front_request),
-        .sort_clock_enable(sort_clock_enable),
-        .back_clock_enable(back_clock_enable),
-        .out_clock_enable(out_clock_enable),
+        .sort_work(sort_work),
+        .back_work(back_work),
+        .out_work(out_work),
         .fetch_clock_on(fetch_clock_on),
         .front_clock_on(front_clock_on),
         .gclk_fetch(gclk_fetch),
@@ -322,9 +322,9 @@ module grunion_vru #(
         .batch_last(batch_last),
         .batch_credit(batch_credit),
         .draw_done(draw_done),
-        .sort_clock_enable(sort_clock_enable),
-        .back_clock_enable(back_clock_enable),
-        .out_clock_enable(out_clock_enable),
+        .sort_work(sort_work),
+        .back_work(back_work),
+        .out_work(out_work),
         .vd_valid(vd_valid),
         .vd_ready(vd_ready),
         .vd_data(vd_data),

@@ -126,7 +126,6 @@ module vru_fetch (
     logic [4:0]  length;
     logic [34:0] address_after;
     logic        id_available;
-    logic        address_free;
     logic        issue;
 
     // A burst either runs to the next 512-byte boundary or ends the draw short
@@ -137,8 +136,11 @@ module vru_fetch (
     assign address_after = to_boundary ? {draw_address[34:4] + 31'd1, 4'd0}
                                        : {draw_address[34:4], draw_address[3:0] + length[3:0]};
     assign id_available = !(issued - freed == 5'd16);
-    assign address_free = !m_axi_arvalid | m_axi_arready;
-    assign issue = draw_active & address_free & id_available;
+
+    // A burst is issued only while arvalid is low, so that m_axi_arready
+    // reaches the arvalid flop alone. The idle cycle after each handshake
+    // costs nothing, because a 16-beat burst takes 16 cycles to return.
+    assign issue = draw_active & !m_axi_arvalid & id_available;
 
     // BURSTS BY ID
     logic [7:0] burst_next [16];               // reorder-buffer place of the next beat
@@ -154,8 +156,11 @@ module vru_fetch (
 
     assign handshake = m_axi_rvalid & m_axi_rready;
 
+    // The capture register loads whenever rready is high, beat or not, so
+    // that m_axi_rvalid reaches capture_valid alone. Its contents are used
+    // only where capture_valid is high.
     always_ff @(posedge clock) begin
-        if (handshake) begin
+        if (m_axi_rready) begin
             capture_id <= m_axi_rid;
             capture_data <= m_axi_rdata;
             capture_error <= m_axi_rresp != 2'b00;

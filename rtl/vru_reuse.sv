@@ -18,9 +18,9 @@ module vru_reuse #(
     output logic                batch_credit,
     output logic                draw_done,
 
-    output logic                sort_clock_enable,
-    output logic                back_clock_enable,
-    output logic                out_clock_enable,
+    output logic                sort_work,
+    output logic                back_work,
+    output logic                out_work,
 
     output logic                vd_valid,
     input  logic                vd_ready,
@@ -269,17 +269,10 @@ module vru_reuse #(
         .busy(queue_busy)
     );
 
-    // UNIT CLOCK ENABLES
-    // Each enable is registered on the ungated clock and is high in every
-    // cycle in which a register of its unit may change: work arriving from
-    // the unit before, or work still held in the unit.
-    // Completion is registered once more, so that pa_ready meets a flop that
-    // can sit by its pin rather than one by the fetch unit.
-    logic sort_work;
-    logic back_work;
-    logic out_work;
-    logic last_accepted;
-
+    // UNIT WORK
+    // Each request is high in the cycle before any register of its unit may
+    // change: work arriving from the unit before, or work still held in the
+    // unit. The gate enable flops in vru_clocks register them.
     assign sort_work = batch_valid_next || accept || (sort_stage_valid[SORT_STAGES-2:0] != '0);
     assign back_work = sort_stage_valid[SORT_STAGES-2] || sort_stage_valid[SORT_STAGES-1]
                     || mark_valid || alloc_valid || compact_valid || reorder_valid
@@ -287,19 +280,18 @@ module vru_reuse #(
     assign out_work  = compact_valid || row_valid || reorder_valid || entry_valid
                     || list_busy || queue_busy;
 
+    // DRAW COMPLETION
+    // Completion is registered once more, so that pa_ready meets a flop that
+    // can sit by its pin rather than one by the fetch unit.
+    logic last_accepted;
+
     always_ff @(posedge gclk) begin
         if (!reset_n) begin
-            sort_clock_enable <= 1'b0;
-            back_clock_enable <= 1'b0;
-            out_clock_enable  <= 1'b0;
-            last_accepted     <= 1'b0;
-            draw_done         <= 1'b0;
+            last_accepted <= 1'b0;
+            draw_done     <= 1'b0;
         end else begin
-            sort_clock_enable <= sort_work;
-            back_clock_enable <= back_work;
-            out_clock_enable  <= out_work;
-            last_accepted     <= pa_accept && pa_last;
-            draw_done         <= last_accepted;
+            last_accepted <= pa_accept && pa_last;
+            draw_done     <= last_accepted;
         end
     end
 

@@ -325,12 +325,19 @@ module vru_uvl (
     end
 
     // VERTEX QUEUE
-    // Three entries, so that reads and direct half rows are issued without
-    // looking at vd_ready. Entry 0 drives the vd_* ports.
-    localparam int ENTRY_WIDTH = 256 + 4 + 7 + 1;
+    // Three entries in a ring, so that reads and direct half rows are issued
+    // without looking at vd_ready. An entry is written at the write pointer
+    // and stays in place until the read pointer has passed it, so vd_ready
+    // reaches only the read pointer and the occupancy flags, never the wide
+    // entries or their load enables.
+    localparam int ENTRY_WIDTH = 256 + 4 + 7;
 
-    logic [2:0]                  queue_valid;
+    logic [2:0]                  queue_valid;       // occupancy, entry k valid while more than k are held
     logic [2:0][ENTRY_WIDTH-1:0] queue_entry;
+    logic [2:0]                  queue_last;
+    logic [2:0]                  write_pointer;     // one-hot
+    logic [2:0]                  read_pointer;      // one-hot
+    logic [2:0]                  second_pointer;
     logic [ENTRY_WIDTH-1:0]      read_entry;
     logic [ENTRY_WIDTH-1:0]      direct_entry;
     logic [3:0]                  direct_count;
@@ -338,14 +345,16 @@ module vru_uvl (
     logic                        pop;
     logic [1:0]                  kept;
     logic [1:0][ENTRY_WIDTH-1:0] push_entry;
+    logic [1:0]                  push_last;
     logic [1:0]                  push_valid;
-    logic [2:0][ENTRY_WIDTH-1:0] queue_entry_next;
-    logic [2:0]                  queue_load;
+    logic [2:0]                  load_first;
+    logic [2:0]                  load_second;
+    logic [ENTRY_WIDTH-1:0]      output_entry;
 
     assign direct_count = (special && completed == 2'd1) ? special_count : 4'd8;
     assign direct_last  = special && completed == 2'd1 && row_last;
-    assign read_entry   = {read_last, read_row, read_count, list_read_data[read_half]};
-    assign direct_entry = {direct_last, first_row[6:0], direct_count, first_data};
+    assign read_entry   = {read_row, read_count, list_read_data[read_half]};
+    assign direct_entry = {first_row[6:0], direct_count, first_data};
 
     assign queue_count = 2'(queue_valid[0]) + 2'(queue_valid[1]) + 2'(queue_valid[2]);
     assign pop         = queue_valid[0] && vd_ready;
@@ -355,57 +364,70 @@ module vru_uvl (
     assign push_valid[1] = read_waiting && direct;
     assign push_entry[0] = read_waiting ? read_entry : direct_entry;
     assign push_entry[1] = direct_entry;
+    assign push_last[0]  = read_waiting ? read_last : direct_last;
+    assign push_last[1]  = direct_last;
 
-    always_comb begin
-        for (int entry = 0; entry < 3; entry++) begin
-            if (2'(entry) < kept) begin
-                queue_entry_next[entry] = queue_entry[entry + int'(pop)];
-                queue_load[entry]       = pop;
-            end else begin
-                // The push index is made unsigned before it is cut to one bit,
-                // because a size cast keeps the sign of an int, and synthesis
-                // then reads element -1 where Verilator reads element 1.
-                queue_entry_next[entry] = push_entry[1'(unsigned'(entry - int'(kept)))];
-                queue_load[entry]       = push_valid[1'(unsigned'(entry - int'(kept)))] && (entry - int'(kept) < 2);
-            end
-        end
-    end
+    // The first push goes to the write pointer and the second to the entry
+    // after it.
+    assign second_pointer = {write_pointer[1:0], write_pointer[2]};
+    assign load_first     = write_pointer & {3{push_valid[0]}};
+    assign load_second    = second_pointer & {3{push_valid[1]}};
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
-            queue_valid <= 3'b000;
+            queue_valid   <= 3'b000;
+            write_pointer <= 3'b001;
+            read_pointer  <= 3'b001;
         end else begin
             for (int entry = 0; entry < 3; entry++) begin
                 queue_valid[entry] <= 3'(entry) < 3'(kept) + 3'(push_valid[0]) + 3'(push_valid[1]);
             end
-        end
-    end
-
-    for (genvar entry = 0; entry < 3; entry++) begin : g_queue
-        always_ff @(posedge clock) begin
-            if (queue_load[entry]) begin
-                queue_entry[entry] <= queue_entry_next[entry];
+            if (push_valid[1]) begin
+                write_pointer <= {second_pointer[1:0], second_pointer[2]};
+            end else if (push_valid[0]) begin
+                write_pointer <= second_pointer;
+            end
+            if (pop) begin
+                read_pointer <= {read_pointer[1:0], read_pointer[2]};
             end
         end
     end
 
-    // The last flag of entry 0 is kept again in a flop with a reset, so
-    // vd_last is known from reset on while the wide entries take none.
-    logic output_last;
+    // The last flags take a reset, so that vd_last is known from reset on
+    // while the wide entries take none.
+    for (genvar entry = 0; entry < 3; entry++) begin : g_queue
+        always_ff @(posedge clock) begin
+            if (load_second[entry]) begin
+                queue_entry[entry] <= push_entry[1];
+            end else if (load_first[entry]) begin
+                queue_entry[entry] <= push_entry[0];
+            end
+        end
 
-    always_ff @(posedge clock) begin
-        if (!reset_n) begin
-            output_last <= 1'b0;
-        end else if (queue_load[0]) begin
-            output_last <= queue_entry_next[0][267];
+        always_ff @(posedge clock) begin
+            if (!reset_n) begin
+                queue_last[entry] <= 1'b0;
+            end else if (load_second[entry]) begin
+                queue_last[entry] <= push_last[1];
+            end else if (load_first[entry]) begin
+                queue_last[entry] <= push_last[0];
+            end
+        end
+    end
+
+    // OUTPUT SELECT
+    always_comb begin
+        output_entry = '0;
+        for (int entry = 0; entry < 3; entry++) begin
+            output_entry = output_entry | (queue_entry[entry] & {ENTRY_WIDTH{read_pointer[entry]}});
         end
     end
 
     assign vd_valid = queue_valid[0];
-    assign vd_data  = queue_entry[0][255:0];
-    assign vd_count = queue_entry[0][259:256];
-    assign vd_slot  = {queue_entry[0][266:260], 3'b000};
-    assign vd_last  = output_last;
+    assign vd_data  = output_entry[255:0];
+    assign vd_count = output_entry[259:256];
+    assign vd_slot  = {output_entry[266:260], 3'b000};
+    assign vd_last  = (queue_last & read_pointer) != 3'b000;
     assign busy     = holding_valid[0] || backlog || read_waiting || queue_valid[0];
 
     // CHECKS
@@ -422,6 +444,10 @@ module vru_uvl (
                 else $error("vru_uvl: read leaves two half rows over");
             assert (3'(kept) + 3'(push_valid[0]) + 3'(push_valid[1]) <= 3'd3)
                 else $error("vru_uvl: vertex queue overflow");
+            assert (write_pointer == (queue_count == 2'd1 ? {read_pointer[1:0], read_pointer[2]}
+                                    : queue_count == 2'd2 ? {read_pointer[0], read_pointer[2:1]}
+                                    : read_pointer))
+                else $error("vru_uvl: vertex queue pointers out of step");
         end
     end
 

@@ -180,6 +180,7 @@ module vru_testbench (
 
     int         arready_percent;
     bit         arready_hold;
+    int         arready_delay;     // cycles each AR request waits for arready
     int         latency_min;
     int         latency_max;
     int         order_mode;        // 0 in order, 1 bursts reordered, 2 beats interleaved
@@ -193,8 +194,13 @@ module vru_testbench (
     bit         rready_expected;   // no beat next in draw order has arrived
 
     bit         address_wait;
+    bit         address_taken;
+    int         address_age;
     longint     last_address_cycle;
     bit [68:0]  address_held;
+    bit         rready_before;
+    int         rready_falls_held;  // rready fell with a beat shown
+    int         rready_rises_taken; // a beat taken in the first cycle of rready
 
     // STREAMS
     bit         vd_hold;
@@ -283,6 +289,7 @@ module vru_testbench (
         burst_serial = 0;
         arready_percent = 100;
         arready_hold = 0;
+        arready_delay = 0;
         latency_min = 40;
         latency_max = 40;
         order_mode = 0;
@@ -295,8 +302,13 @@ module vru_testbench (
         last_present_cycle = -100;
         rready_expected = 0;
         address_wait = 0;
+        address_taken = 0;
+        address_age = 0;
         last_address_cycle = 0;
         address_held = 0;
+        rready_before = 0;
+        rready_falls_held = 0;
+        rready_rises_taken = 0;
         vd_hold = 0;
         vd_held = 0;
         vd_shown = 0;
@@ -425,12 +437,15 @@ module vru_testbench (
                              m_axi_arcache, m_axi_arprot, m_axi_arqos};
         if (address_wait && (!m_axi_arvalid || fields != address_held))
             fail("AR request changed or withdrawn before arready");
+        if (address_taken && m_axi_arvalid) fail("arvalid high in the cycle after an AR handshake");
         if (m_axi_arvalid && m_axi_arready) begin
             accept_address();
             progress_cycle = cycle;
             last_address_cycle = cycle;
         end
         address_wait = m_axi_arvalid && !m_axi_arready;
+        address_taken = m_axi_arvalid && m_axi_arready;
+        address_age = address_wait ? address_age + 1 : 0;
         address_held = fields;
     endfunction
 
@@ -479,6 +494,9 @@ module vru_testbench (
         int index;
         if (rready_expected && m_axi_rvalid && !m_axi_rready)
             fail("rready low while no beat next in draw order has arrived");
+        if (m_axi_rvalid && rready_before && !m_axi_rready) rready_falls_held++;
+        if (m_axi_rvalid && !rready_before && m_axi_rready) rready_rises_taken++;
+        rready_before = m_axi_rready;
         if (!(m_axi_rvalid && m_axi_rready)) return;
         progress_cycle = cycle;
         r_holding = 0;
@@ -496,7 +514,7 @@ module vru_testbench (
 
     function automatic void drive_slave();
         int index;
-        m_axi_arready <= !arready_hold && slave_random.chance(arready_percent);
+        m_axi_arready <= !arready_hold && slave_random.chance(arready_percent) && address_age >= arready_delay;
         if (r_holding) return;
         m_axi_rvalid <= 1'b0;
         if (cycle < last_present_cycle + beat_spacing) return;
@@ -784,6 +802,9 @@ module vru_testbench (
         pa_accepted = 0;
         last_alloc_end = 0;
         address_wait = 0;
+        address_taken = 0;
+        address_age = 0;
+        rready_before = 0;
         vd_hold = 0;
         pa_hold = 0;
         vd_shown = 0;
@@ -1937,6 +1958,8 @@ module vru_testbench (
         if (beat_handshake[draw.first_beat()] < beat_handshake[draw.last_beat()])
             fail("burst 0 returned before the last burst");
         check_status("burst 0 returned last");
+
+        test_backpressure();
     endtask
 
     // UNIQUE AND RESTART RUNS
@@ -2008,6 +2031,134 @@ module vru_testbench (
         end
         wait_released();
         check_status("head off a half row");
+    endtask
+
+    // BACK-PRESSURE
+    task automatic pattern_phase(string where, int kind, int pattern, int unsigned count, int draws_wanted);
+        vru_draw list[$];
+        vru_draw draw;
+        for (int i = 0; i < draws_wanted; i++) begin
+            new_draw(draw, kind, count, i % 2 ? 0 : 5 << kind);
+            fill(draw, pattern, 45);
+            load(draw);
+            list.push_back(draw);
+        end
+        ring_all(list);
+        wait_idle();
+        wait_released();
+        check_status(where);
+    endtask
+
+    task automatic test_backpressure();
+        int lows[] = '{1, 2, 3};
+        int delays[] = '{0, 1, 3, 7};
+        vru_draw draw;
+        int falls;
+        int rises;
+
+        // vd_ready low for exactly 1, 2 and 3 cycles, for many, and every
+        // second cycle, while the list pushes direct half rows and reads
+        set_slave(100, 40, 40, 0, 0, 1);
+        set_ready(1, 0);
+        set_release(1, 1);
+        foreach (lows[i]) begin
+            set_ready(0, 2, 100, 3, 10, lows[i], lows[i]);
+            pattern_phase($sformatf("vd_ready low %0d cycles, mesh", lows[i]), 1, PATTERN_MESH, 4096, 2);
+            pattern_phase($sformatf("vd_ready low %0d cycles, all unique", lows[i]), 1, PATTERN_UNIQUE, 1024, 2);
+        end
+        set_ready(0, 2, 100, 20, 200, 60, 300);
+        pattern_phase("vd_ready low many cycles", 1, PATTERN_MESH, 8192, 2);
+        set_ready(0, 2, 100, 1, 1, 1, 1);
+        pattern_phase("vd_ready every second cycle, mesh", 1, PATTERN_MESH, 4096, 2);
+        pattern_phase("vd_ready every second cycle, all unique", 1, PATTERN_UNIQUE, 1024, 2);
+        pattern_phase("vd_ready every second cycle, 8-bit", 0, PATTERN_MESH, 4096, 1);
+        set_ready(0, 2, 100, 1, 1, 2, 2);
+        pattern_phase("vd_ready one cycle in three", 1, PATTERN_MESH, 2048, 1);
+        set_ready(0, 2, 100, 2, 2, 1, 1);
+        pattern_phase("vd_ready two cycles in three", 1, PATTERN_MESH, 2048, 1);
+        set_ready(0, 2, 100, 1, 3, 1, 3);
+        pattern_phase("vd_ready in runs of 1 to 3, all unique", 2, PATTERN_UNIQUE, 1024, 2);
+
+        // pa_ready low for exactly 1, 2 and 3 cycles and for many, with
+        // vd_ready high and with vd_ready every second cycle
+        foreach (lows[i]) begin
+            set_ready(0, 0);
+            set_ready(1, 2, 100, 3, 10, lows[i], lows[i]);
+            pattern_phase($sformatf("pa_ready low %0d cycles", lows[i]), 1, PATTERN_MESH, 4096, 2);
+            set_ready(0, 2, 100, 1, 1, 1, 1);
+            pattern_phase($sformatf("pa_ready low %0d cycles, vd_ready every second cycle", lows[i]), 1,
+                          PATTERN_MESH, 2048, 2);
+        end
+        set_ready(0, 2, 100, 1, 3, 1, 3);
+        set_ready(1, 2, 100, 20, 200, 60, 300);
+        pattern_phase("pa_ready low many cycles", 1, PATTERN_MESH, 8192, 2);
+        set_ready(0, 0);
+        set_ready(1, 0);
+
+        // AR requests held for 0 to 7 cycles, with a slave that answers at once
+        // so that the bursts are requested back to back
+        foreach (delays[i]) begin
+            arready_delay = delays[i];
+            set_slave(100, 1, 3, 0, 0, 1);
+            pattern_phase($sformatf("arready after %0d cycles", delays[i]), 1, PATTERN_MESH, 4096, 2);
+            set_slave(100, 1, 3, 2, 0, 1);
+            pattern_phase($sformatf("arready after %0d cycles, 8-bit, interleaved", delays[i]), 0,
+                          PATTERN_MESH, 2048, 2);
+        end
+        arready_delay = 0;
+
+        // R beats every second cycle, with gaps, and with rready paced
+        falls = rready_falls_held;
+        rises = rready_rises_taken;
+        set_slave(100, 2, 20, 2, 0, 2);
+        pattern_phase("rvalid every second cycle", 1, PATTERN_MESH, 4096, 2);
+        set_slave(100, 1, 1, 2, 50, 1);
+        pattern_phase("rvalid with random gaps, 8-bit", 0, PATTERN_MESH, 4096, 2);
+        set_slave(100, 1, 1, 0, 0, 1);
+        pattern_phase("8-bit beats at one a cycle", 0, PATTERN_MESH, 8192, 1);
+        set_ready(1, 2, 100, 20, 60, 100, 200);
+        pattern_phase("pa_ready stalls, slave at once", 1, PATTERN_MESH, 8192, 1);
+        set_ready(1, 0);
+        $display("NOTE rready fell %0d times with a beat shown, and %0d beats were taken as it rose",
+                 rready_falls_held - falls, rready_rises_taken - rises);
+        if (rready_falls_held == falls) fail("rready never fell with a beat shown");
+        if (rready_rises_taken == rises) fail("no beat was taken in the first cycle of rready");
+
+        // vd_ready, pa_ready and arready low through a gclk reset and for 1,
+        // 2 or 40 cycles after it, with a doorbell from the first cycle on
+        write_register(REG_IRQ_ENABLE, STATUS_STICKY);
+        for (int round = 0; round < 3; round++) begin
+            int hold = round == 0 ? 1 : round == 1 ? 2 : 40;
+            set_slave(90, 20, 60, 2, 10, 1);
+            set_ready(0, 1, 90);
+            set_ready(1, 1, 90);
+            set_release(1, 40);
+            start_traffic(3, 2048);
+            wait_batches(40);
+            mesh_draw(draw, 1, 600, 45);
+            stage_registers(draw);
+            set_ready(0, 1, 0);
+            set_ready(1, 1, 0);
+            arready_hold = 1;
+            apply_reset(1, 0, 40.0);
+            fork
+                begin
+                    int low_cycles = hold;
+                    @(posedge gclk);
+                    gclk_cycles(low_cycles);
+                    arready_hold = 0;
+                    set_ready(0, 2, 100, 1, 1, 1, 1);
+                    set_ready(1, 2, 100, 1, 2, 1, 2);
+                end
+            join_none
+            @(posedge hclk);
+            doorbell_after_greset(draw);
+            wait_idle();
+            wait_released();
+            check_status($sformatf("ready low %0d cycles after a gclk reset", hold));
+        end
+        set_ready(0, 0);
+        set_ready(1, 0);
     endtask
 
     // WINDOW
@@ -2680,6 +2831,7 @@ module vru_testbench (
             "errors": test_errors();
             "stalls": test_stalls();
             "unique": test_unique();
+            "backpressure": test_backpressure();
             "window": test_window();
             "resets": test_resets();
             "registers": test_registers();
