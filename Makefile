@@ -48,6 +48,15 @@ SPEF ?= $(BUILD)/6_final.spef
 power-share:
 	scripts/power_share $(NETLIST) $(SPEF) --threads $(THREADS) --out $(BUILD)/power
 
+# Idle and quarter-load reports in $(BUILD)/power/reports. They are written
+# even when a budget fails, and the target then fails.
+.PHONY: power-reports
+power-reports:
+	status=0; \
+	scripts/power_share $(NETLIST) $(SPEF) --threads $(THREADS) --out $(BUILD)/power || status=1; \
+	scripts/power/reports.py $(BUILD)/power || status=1; \
+	exit $$status
+
 # SCAN SHIFT
 scan-shift:
 	scripts/scan_shift $(NETLIST) $(BUILD)/reports/scan_chains.txt --threads $(THREADS) --out build/scan-shift/run
@@ -62,7 +71,7 @@ model:
 SIGNOFF_OUT := build/signoff/grunion_vru
 
 ir-maps:
-	scripts/ir_maps $(SIGNOFF_OUT) $(BUILD)/ir_maps
+	scripts/ir_maps $(SIGNOFF_OUT) $(BUILD)/ir_maps --bumps signoff/grunion_vru.bumps.toml
 
 # SIGN-OFF
 # The command and every own script run even when an earlier one fails, and
@@ -70,7 +79,7 @@ ir-maps:
 signoff: finish
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
-	for check in ir-maps power-share scan-shift; do $(MAKE) $$check || status=1; done; \
+	for check in ir-maps power-reports scan-shift; do $(MAKE) $$check || status=1; done; \
 	scripts/vt_share $(BUILD)/6_final.odb || status=1; \
 	scripts/clock_report $(BUILD)/6_final.odb $(BUILD)/reports/clock_report_final.txt || status=1; \
 	exit $$status

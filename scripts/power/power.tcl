@@ -76,7 +76,7 @@ if {[info exists ::env(POWER_CLOCK_SLEW)] && $::env(POWER_CLOCK_SLEW) ne ""} {
 
 # POWER
 report_power > $reports/power.rpt
-report_power -format json > $reports/power.json
+report_power -digits 6 -format json > $reports/power.json
 
 set scene [sta::cmd_scene]
 set out [open $reports/instances.tsv w]
