@@ -90,3 +90,17 @@ clean:
 FORCE:
 
 include flow/flow.mk
+
+# HAND-OFF VIEWS
+# Built from the final database that make finish leaves in BUILD, and never
+# committed. The check reads every view back and compares its figures with
+# the last whole sign-off run, which must have run on the same database.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff handoff-check
+
+handoff:
+	scripts/handoff $(BUILD) $(HANDOFF) --threads $(THREADS)
+
+handoff-check:
+	scripts/handoff_check $(HANDOFF) --build $(BUILD) --signoff $(SIGNOFF_OUT) --threads $(THREADS)

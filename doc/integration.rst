@@ -157,8 +157,14 @@ reset synchronizers, whose flops are not on any chain. In functional use, tie
 Hand-off views
 --------------
 
-``make finish`` builds the views from a clean checkout with the installed
-tools, into ``build/grunion_vru``.
+The views are built from the final database that ``make finish`` leaves in
+the build folder, and they are never committed. ``make handoff`` writes them
+into ``handoff`` inside that folder, and ``make handoff-check`` reads each of
+them back. For run 006 we linked the final files into a folder of their own
+and ran::
+
+    make handoff BUILD=build/handoff-dev/grunion_vru THREADS=4
+    make handoff-check BUILD=build/handoff-dev/grunion_vru THREADS=4
 
 .. list-table::
    :header-rows: 1
@@ -167,27 +173,166 @@ tools, into ``build/grunion_vru``.
      - File
      - Content
    * - GDS
-     - ``6_final.gds``
-     - Final layout of ``grunion_vru``. The fakeram macros have no layout in
-       the kit and stay empty cells of their names.
+     - ``grunion_vru.gds``
+     - Final layout. The fakeram macros have no layout in the kit and stay
+       empty cells of their names.
    * - LEF
      - ``grunion_vru.lef``
-     - Abstract with pins, obstructions and supply pins
+     - Abstract of 280.53 x 190.08 um. Signal pins on M4 and M6 on the east
+       and west edges and on M5 on the north edge, VDD and VSS on the M8 and
+       M9 straps, obstructions over the whole die on M1 to M7.
    * - Liberty
      - ``grunion_vru_ss.lib``, ``grunion_vru_ff.lib``
-     - Timing views at the slow and fast corners, each written in a session of
-       its own and from the SDC without its driving cell
+     - Timing models of the ``func`` mode, one corner per session
    * - Netlist
-     - ``6_final.v``
-     - Final Verilog netlist, scan included, without fill and tap cells
+     - ``grunion_vru.v``
+     - Final netlist, scan included, without fill and tap cells
    * - SPEF
-     - ``6_final.spef``
+     - ``grunion_vru.spef``
      - Extracted parasitics. ASAP7 has one set of extraction rules, so one
        file serves both corners.
    * - SDC
-     - ``6_final.sdc``, ``constraints/shift.sdc``
-     - The ``func`` constraints as the flow last read them, and the ``shift``
-       constraints
+     - ``grunion_vru_func_ss.sdc``, ``grunion_vru_func_ff.sdc``,
+       ``grunion_vru_shift_ss.sdc``, ``grunion_vru_shift_ff.sdc``
+     - The project's constraints of each mode with every port delay as a
+       number, one file for each corner
+
+The port budgets count from the mean clock arrival at the block's registers,
+which the project's SDC finds on the layout through the sign-off
+installation. The hand-off SDC needs no such file. Each delay is the budget
+plus the arrival at the register nearest the mean, late for ``-max`` and
+early for ``-min``, and an output delay takes the arrival off instead. That
+arrival differs by about 200 ps between SS and FF, so no single number
+serves both corners, and each mode has one SDC for each corner. The first
+lines of every file name the database and its hash, and every budget and
+exception keeps its comment. For run 006 the arrivals were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and corner
+     - Reference register
+     - Late
+     - Early
+   * - gclk, SS
+     - ``reuse.sort.g_stage[5].key_out[485]``
+     - 549.11 ps
+     - 463.89 ps
+   * - gclk, FF
+     - ``fetch.draw_beats[21]``
+     - 326.11 ps
+     - 283.80 ps
+   * - hclk, SS
+     - ``command_queue.entry[0][12]``
+     - 165.48 ps
+     - 135.08 ps
+   * - hclk, FF
+     - ``command_queue.completion_sync.meta[2]``
+     - 94.03 ps
+     - 80.64 ps
+
+Both modes give the same registers and arrivals. Note that the kit's clock
+gates carry a ``when`` condition on their CLK to GCLK fall arc. With it,
+OpenSTA gives scan shift other clock arrivals than sign-off does (74 ps more
+hold slack and 174 ps more setup slack at SS on run 006). The hand-off
+therefore times with copies of the SEQ libraries without that condition, as
+sign-off does, and the same arrivals and slacks then come out.
+
+The LEF writer puts every supply shape of M1 to M9 into VDD and VSS and
+obstructs M8, M9 and the implant layers as well. The supply pins are cut
+down to their M8 and M9 shapes, where the bumps land, and the obstructions
+are replaced by one rectangle over the die on each of M1 to M7, as the kit's
+macros have them.
+
+Read-back
+~~~~~~~~~
+
+The check reads every view with a tool that uses it and fails on a missing or
+unreadable view, a session that does not finish, or a figure out of
+tolerance:
+
+- GDS in KLayout: one top cell, ``grunion_vru``, of the die's size.
+- LEF and Liberty in OpenROAD, with a wrapper netlist that instantiates the
+  block once. The abstract is read back from the database, not from the
+  file. All 926 signal pins match the netlist's ports and lie on their
+  edges on M1 to M7, VDD and VSS lie on M8 and M9 alone, and the
+  obstructions cover the die on M1 to M7. Every output has a
+  clock-to-output arc, except ``scan_out`` and the tied AXI attributes
+  (``m_axi_arburst``, ``arcache``, ``arlock``, ``arprot``, ``arqos`` and
+  ``arsize``), and both corners hold the same arcs. The
+  ``func`` SDC then times the ports through the model.
+- Netlist, SDC and SPEF in OpenSTA at SS and FF in both modes, compared with
+  the sign-off run on the same database (the SDC's hash must match). The
+  tolerance is 2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Worst setup
+     - Worst hold
+     - Setup to outputs
+     - Hold to outputs
+   * - ``func``, SS
+     - -61.3 ps
+     - -3.3 ps
+     - 173.1 ps
+     - 103.4 ps
+   * - ``func``, FF
+     - 142.2 ps
+     - -12.9 ps
+     - 298.4 ps
+     - 49.2 ps
+   * - ``shift``, SS
+     - 7,576.6 ps
+     - -42.0 ps
+     - 7,576.6 ps
+     - 147.8 ps
+   * - ``shift``, FF
+     - 7,708.2 ps
+     - -20.0 ps
+     - 7,708.2 ps
+     - 73.1 ps
+
+Every figure equals the sign-off run's to 0.1 ps. The Liberty models read
+optimistic at the ports, because ``write_timing_model`` folds the block's
+clock tree into each arc and loses the split between its early and late
+derates. They are held to 50 ps of the flat figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and check
+     - Model, inputs
+     - Flat, inputs
+     - Model, outputs
+     - Flat, outputs
+   * - SS setup
+     - -19.2 ps
+     - -61.3 ps
+     - 183.5 ps
+     - 173.1 ps
+   * - SS hold
+     - 29.7 ps
+     - -3.3 ps
+     - 113.6 ps
+     - 103.4 ps
+   * - FF setup
+     - 174.9 ps
+     - 142.2 ps
+     - 302.4 ps
+     - 298.4 ps
+   * - FF hold
+     - 16.1 ps
+     - -2.2 ps
+     - 54.0 ps
+     - 49.2 ps
+
+The worst SS setup path of the block starts at ``vd_ready``, so a top-level
+analysis on the models sees 42 ps less of that miss than the flat one does.
+
+A truncated abstract (tests/cases/handoff_truncated_lef) makes the check
+fail.
 
 Status
 ------
