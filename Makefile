@@ -6,12 +6,17 @@ export TMPDIR := /tmp
 .PHONY: test ci function early floorplan-check xcheck model synth power-share scan-shift ir-maps signoff clean
 
 # CI
-test: ci
+# The function checks run beside synthesis and placement, each with threads
+# of its own, and the output of each target is kept together.
+FUNCTION_THREADS ?= $(THREADS)
+
+test:
+	$(MAKE) -j 4 --output-sync=target ci
 
 ci: function place early floorplan-check xcheck
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_THREADS) --out build/signoff/function
 
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/3_place.odb -j $(THREADS) --out build/signoff/early
