@@ -595,40 +595,65 @@ proc report_corner_slack {label file} {
 # As in placement: repair takes LVT cells only.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}]
 
-# UNIT GATES AT THE ROOT
-# The five unit gates stand in a column beside the gclk pin, two rows apart.
-# Their enable flops stay by the logic that feeds them, since that path
-# starts from the ports and has no cycle to spare.
+# UNIT GATES BY THEIR UNITS
+# Each unit gate is placed at the centre of the registers below it, so that
+# its subtree starts among its loads and the long wires of the tree are
+# shared above the gates. With the gates beside the gclk pin (run 008) the
+# out subtree crossed the core from the west edge, every other subtree was
+# padded to its depth, and the mean insertion came to 617.6 ps at SS.
 set unit_names {fetch front sort back out}
-set core [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set pin_box [[lindex [[$block findBTerm gclk] getBPins] 0] getBBox]
-set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set gate_x [expr {[$core xMin] + round(1.0 * $dbu)}]
-set index 0
 foreach unit $unit_names {
     set gate [$block findInst clocks.${unit}_gate.gate]
     if {$gate eq "NULL"} {
         error "cts: no unit gate clocks.${unit}_gate.gate"
     }
-    set y [expr {$root_y + ($index - 2) * 2 * $row_height}]
-    set y [expr {$y - ($y - [$core yMin]) % $row_height}]
-    $gate setLocation $gate_x $y
+    set registers [subtree_registers $gate]
+    if {[llength $registers] == 0} {
+        error "cts: the $unit gate clocks no register"
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach name $registers {
+        lassign [[$block findInst $name] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    $gate setLocation [expr {round($sum_x / [llength $registers])}] [expr {round($sum_y / [llength $registers])}]
     $gate setPlacementStatus PLACED
-    incr index
 }
 
-# Each unit gate's enable comes from the logic that it watches, across the
-# core. After repair at global route in run 005, the out gate's enable
-# arrived with 248 ps of slew from a NAND2 driving 32 fF, which gave the gate
-# a setup time of 144 ps and the path -76 ps. A buffer beside each gate
-# gives the enable a sharp edge at the gate, and the repairs then work on
-# the long wire ahead of it.
+# ENABLE FLOPS BY THE GATES
+# Each unit gate's enable comes straight from a flop of its own, which is
+# placed beside the gate here and, once the tree is built, clocked from the
+# net that clocks the gate. The enable then has a whole cycle to reach the
+# gate, and the flop's data input, which comes from the unit's logic, has
+# the insertion below the gate in hand. In run 008 the enable flops sat by
+# their logic on leaf clocks, and the out and back gates' enables missed
+# by 94 ps after the tree.
+set enable_flops {}
 foreach unit $unit_names {
-    lassign [[$block findInst clocks.${unit}_gate.gate] getLocation] x y
-    set location [list [expr {double($x) / $dbu + 2.0}] [expr {double($y) / $dbu}]]
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins clocks.${unit}_gate.gate/ENA] \
-        -location $location -buffer_name unit_enable -net_name unit_enable_net
+    set gate [$block findInst clocks.${unit}_gate.gate]
+    set driver [net_driver [[$gate findITerm ENA] getNet]]
+    set cells {}
+    # The kit's scan flops have an inverted output only, so an inverter can
+    # stand between the flop and the gate.
+    if {$driver ne "NULL" && [regexp {^INV} [[[$driver getInst] getMaster] getName]]} {
+        lappend cells [$driver getInst]
+        set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+    }
+    if {$driver eq "NULL" || ![is_register [[$driver getInst] getMaster]]} {
+        error "cts: the $unit gate's enable does not come from a flop"
+    }
+    set flop [$driver getInst]
+    lappend cells $flop
+    lassign [$gate getLocation] x y
+    set x [expr {$x + [[$gate getMaster] getWidth]}]
+    foreach cell $cells {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set x [expr {$x + [[$cell getMaster] getWidth]}]
+    }
+    dict set enable_flops $unit $flop
 }
 detailed_placement
 foreach unit $unit_names {
@@ -666,6 +691,27 @@ sharpen_clock_pins 60.0
 advance_late_leaves 15.0
 balance_port_leaves {gclk hclk} 10.0
 balance_macros 8.0
+
+# Each enable flop moves to the net that clocks its gate, and a tree buffer
+# left with no load on the way is removed with its net.
+dict for {unit flop} $enable_flops {
+    set gate [$block findInst clocks.${unit}_gate.gate]
+    set clock_pin [$flop findITerm CLK]
+    set old_net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect [[$gate findITerm CLK] getNet]
+    while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+        set buffer [[net_driver $old_net] getInst]
+        if {![is_clock_cell [$buffer getMaster]] || [string match ICG* [[$buffer getMaster] getName]]} {
+            break
+        }
+        set next_net [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old_net
+        set old_net $next_net
+    }
+    puts "cts: [$flop getName] clocked with the $unit gate"
+}
 detailed_placement
 estimate_parasitics -placement
 report_tree $report_dir/cts_tree.rpt

@@ -22,6 +22,15 @@ proc report_hold {label file} {
     puts [exec tail -2 $file]
 }
 
+# REPAIR MARGIN ON THE SCAN INPUTS
+# The kit's clock-gate views leave scan shift with more hold slack than the
+# sign-off timing finds: on run 006's final database they gave 73 ps more at
+# SS. The scan inputs are therefore repaired here against a minimum input
+# delay 100 ps earlier than the shift constraints give. The other shift
+# paths keep the constraints as they are.
+set_input_delay {*}[at_mean_arrival gclk] -min -100 $chain_inputs
+set_input_delay {*}[at_mean_arrival hclk] -min -100 [get_ports {scan_in[15]}]
+
 # HOLD IN SHIFT
 # Both corners are repaired, since the skew between a scan input's
 # reference and a chain's first flop grows at SS. The margin covers the
