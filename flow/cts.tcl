@@ -623,14 +623,14 @@ foreach unit $unit_names {
 }
 
 # ENABLE FLOPS BY THE GATES
-# Each unit gate's enable comes straight from a flop of its own, which is
-# placed beside the gate here and, once the tree is built, clocked from the
-# net that clocks the gate. The enable then has a whole cycle to reach the
-# gate, and the flop's data input, which comes from the unit's logic, has
-# the insertion below the gate in hand. In run 008 the enable flops sat by
-# their logic on leaf clocks, and the out and back gates' enables missed
-# by 94 ps after the tree.
-set enable_flops {}
+# Each unit gate's enable comes from a flop of its own, which is placed
+# beside the gate and stays on a leaf of the tree. Its data input then has
+# the whole cycle from the unit's logic, and the short path to the gate has
+# the cycle less the insertion below the gate. In run 008 the enable flops
+# sat by their logic across the core from the gates, and the out and back
+# gates' enables missed by 94 ps after the tree. A trial of run 009 that
+# clocked these flops from the gates' own clock nets gave the back gate's
+# request, which follows a descriptor RAM read, 390 ps less than a cycle.
 foreach unit $unit_names {
     set gate [$block findInst clocks.${unit}_gate.gate]
     set driver [net_driver [[$gate findITerm ENA] getNet]]
@@ -653,7 +653,6 @@ foreach unit $unit_names {
         $cell setPlacementStatus PLACED
         set x [expr {$x + [[$cell getMaster] getWidth]}]
     }
-    dict set enable_flops $unit $flop
 }
 detailed_placement
 foreach unit $unit_names {
@@ -692,26 +691,6 @@ advance_late_leaves 15.0
 balance_port_leaves {gclk hclk} 10.0
 balance_macros 8.0
 
-# Each enable flop moves to the net that clocks its gate, and a tree buffer
-# left with no load on the way is removed with its net.
-dict for {unit flop} $enable_flops {
-    set gate [$block findInst clocks.${unit}_gate.gate]
-    set clock_pin [$flop findITerm CLK]
-    set old_net [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect [[$gate findITerm CLK] getNet]
-    while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
-        set buffer [[net_driver $old_net] getInst]
-        if {![is_clock_cell [$buffer getMaster]] || [string match ICG* [[$buffer getMaster] getName]]} {
-            break
-        }
-        set next_net [[$buffer findITerm A] getNet]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $old_net
-        set old_net $next_net
-    }
-    puts "cts: [$flop getName] clocked with the $unit gate"
-}
 detailed_placement
 estimate_parasitics -placement
 report_tree $report_dir/cts_tree.rpt
