@@ -27,7 +27,8 @@ stage_settings = 'openroad=$(openroad_version)' 'platform=$(FLOW_HOME)/platforms
 floorplan_inputs = flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl $(SYNTH_NETLIST) $(stage_settings)
 place_inputs = flow/setup.tcl flow/scan.tcl flow/place.tcl $(FUNC_SDC) $(FLOW_BUILD)/2_floorplan.odb $(stage_settings)
 cts_inputs = flow/setup.tcl flow/cts.tcl $(FUNC_SDC) $(FLOW_BUILD)/3_place.odb $(stage_settings)
-global_inputs = flow/setup.tcl flow/shift_hold.tcl flow/global_route.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/4_cts.odb $(stage_settings)
+global_inputs = flow/setup.tcl flow/shift_hold.tcl flow/global_route.tcl scripts/clock_gate_liberty $(FUNC_SDC) $(SHIFT_SDC) \
+	$(FLOW_BUILD)/4_cts.odb $(stage_settings)
 route_inputs = flow/setup.tcl flow/route.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_1_global.odb $(stage_settings) \
 	'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
 eco_inputs = flow/setup.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(stage_settings) 'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
@@ -71,8 +72,10 @@ $(FLOW_BUILD)/5_1_global.hash: flow-stamps $(FLOW_BUILD)/4_cts.odb
 	scripts/stage_hash $@ $(global_inputs)
 
 # Hold in shift is repaired in a session of its own under the shift
-# constraints, which then hands its database to the global route.
+# constraints, with clock gate views that keep their clock arc in shift,
+# and the session then hands its database to the global route.
 $(FLOW_BUILD)/5_1_global.odb: $(FLOW_BUILD)/5_1_global.hash
+	scripts/clock_gate_liberty $(FLOW_BUILD)/liberty --corners SS,FF
 	$(call run_stage,shift_hold,4_2_shift_hold)
 	$(call run_stage,global_route,5_1_global)
 

@@ -3,6 +3,23 @@
 # after the tree and ahead of global route. Run 006 missed it by 42 ps at SS.
 set ::env(CORNERS) {ss ff}
 set stage_input $::env(BUILD_DIR)/4_cts.odb
+
+# CLOCK GATE VIEWS
+# The SEQ libraries are read from the copies that scripts/clock_gate_liberty
+# leaves in the build folder, because the kit's clock gates lose their
+# clock arc in scan shift.
+rename read_liberty kit_read_liberty
+proc read_liberty {args} {
+    set file [lindex $args end]
+    if {[string match *_SEQ_* [file tail $file]]} {
+        set copy $::env(BUILD_DIR)/liberty/[file tail $file]
+        if {![file exists $copy]} {
+            error "shift_hold: no clock gate copy $copy"
+        }
+        lset args end $copy
+    }
+    kit_read_liberty {*}$args
+}
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc $shift_sdc
@@ -22,24 +39,22 @@ proc report_hold {label file} {
     puts [exec tail -2 $file]
 }
 
-# REPAIR MARGIN ON THE SCAN INPUTS
-# The kit's clock-gate views leave scan shift with more hold slack than the
-# sign-off timing finds: on run 006's final database they gave 73 ps more at
-# SS. The scan inputs are therefore repaired here against a minimum input
-# delay 100 ps earlier than the shift constraints give. The other shift
-# paths keep the constraints as they are.
-set_input_delay {*}[at_mean_arrival gclk] -min -100 $chain_inputs
-set_input_delay {*}[at_mean_arrival hclk] -min -100 [get_ports {scan_in[15]}]
-
 # HOLD IN SHIFT
 # Both corners are repaired, since the skew between a scan input's
-# reference and a chain's first flop grows at SS. The margin covers the
-# change from the placement's wire estimate to the routed wires.
+# reference and a chain's first flop grows at SS. The scan inputs take a
+# margin of 20 ps for the change from the placement's wire estimate to the
+# routed wires, set as an earlier minimum input delay in this session only.
+# Other paths are repaired to zero slack here: with a 20 ps margin on every
+# path, the first trial on run 009 had put 1,838 buffers on flops feeding
+# the list macros, whose hold the functional stages repair.
 estimate_parasitics -placement
 file delete $report_dir/shift_hold.rpt
 report_hold "after the tree" $report_dir/shift_hold.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 -scenes {ss ff} > $report_dir/shift_hold_before.rpt
-repair_timing -hold -hold_margin 20 -max_buffer_percent 5 -verbose
+set_input_delay {*}[at_mean_arrival gclk] -min -20 $chain_inputs
+set_input_delay {*}[at_mean_arrival hclk] -min -20 [get_ports {scan_in[15]}]
+repair_timing -hold -hold_margin 0 -max_buffer_percent 5 -verbose
+read_sdc $shift_sdc
 detailed_placement
 check_placement -verbose
 global_connect
