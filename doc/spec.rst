@@ -487,8 +487,12 @@ passes the edge at the end of the cycle after the request.
      - A row or entry arriving from the crossbars, or work held in the list
        or the slot-reference queue
 
-The five flops are placed by their gates and clocked from the ungated root, so
-each request has a whole cycle to cross the core. ``fetch_clock_on`` and
+The five flops are placed by their gates on leaves of the tree. Each request
+then has the whole cycle from the unit's logic, and the short path from the
+flop to its gate has the cycle less the insertion below the gate. A gate's
+enable flop clocked from the gate's own net would give that insertion to the
+request instead, and the back gate's request follows a descriptor RAM read,
+which leaves no room for it. ``fetch_clock_on`` and
 ``front_clock_on``, which the fetch unit, the reorder buffer and the decoder
 read, have the same next state as the fetch and front gate enables. They are
 kept as separate flops, with a keep attribute on both sets, because synthesis
@@ -505,8 +509,13 @@ The test enable of every gate is ``scan_en``. The always-on group holds under
 accepted batches with their port registers, the gclk side of the command queue
 and the activity detection that opens the gates for a new draw.
 
-The unit gates part the tree at its root, so about 290 ps of clock path is
-unshared between launch and capture (an estimate). The port registers of each
+Each unit gate is placed at the centre of the registers below it, so that
+its subtree starts among its loads, and the trunk from the ``gclk`` pin
+reaches the five gates before any branch to the registers. The tree builder
+then pads the shallower subtrees to the deepest with chains of buffers. On
+run 009 the mean insertion came to about 600 ps at SS, of which the trunk to
+the gates takes 150 to 330 ps, so 270 to 450 ps of clock path is unshared
+between launch and capture in different units. The port registers of each
 clock must sit within 30 ps of their mean arrival at every corner, so the tree
 balances them across the fetch and out gates and they are placed by their
 pins. The SRAM clock pins hang on the register tree after it is built, not on a

@@ -34,10 +34,10 @@ module vru_clocks (
 
     // GATE ENABLE FLOPS
     // The fetch and front flops repeat the clock-on flags and stay separate,
-    // because the flow places these flops by their gates, clocked from the
-    // ungated root, so that each enable has a whole cycle. Synthesis merges
-    // equal flops unless both carry keep, so both blocks do. Keep on the
-    // declarations names the flops after them rather than the gates' pins.
+    // because the flow places these flops by their gates, so that the path
+    // to each gate is short. Synthesis merges equal flops unless both carry
+    // keep, so both blocks do. Keep on the declarations names the flops after
+    // them rather than the gates' pins.
     (* keep *) logic fetch_gate_enable;
     (* keep *) logic front_gate_enable;
     (* keep *) logic sort_gate_enable;
