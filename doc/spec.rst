@@ -513,9 +513,10 @@ Each unit gate is placed at the centre of the registers below it, so that
 its subtree starts among its loads, and the trunk from the ``gclk`` pin
 reaches the five gates before any branch to the registers. The tree builder
 then pads the shallower subtrees to the deepest with chains of buffers. On
-run 009 the mean insertion came to about 600 ps at SS, of which the trunk to
-the gates takes 150 to 330 ps, so 270 to 450 ps of clock path is unshared
-between launch and capture in different units. The port registers of each
+run 009 the mean insertion came to 588.8 ps at SS, of which the trunk to the
+gates' clock pins takes 185 to 308 ps, so 280 to 400 ps of clock path is
+unshared between launch and capture in different units. The gate enables
+met with 108 to 257 ps to spare after the tree. The port registers of each
 clock must sit within 30 ps of their mean arrival at every corner, so the tree
 balances them across the fetch and out gates and they are placed by their
 pins. The SRAM clock pins hang on the register tree after it is built, not on a
