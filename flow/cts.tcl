@@ -467,9 +467,13 @@ proc balance_port_leaves {clocks tolerance} {
 }
 
 # The tree builder puts each macro on the tree of its unit's clock gates,
-# ahead of the unit's registers. Each macro gets delay ahead of its clock
-# pin until it arrives with the mean of its unit's registers.
-proc balance_macros {tolerance} {
+# ahead of the unit's registers. Each macro is brought to lead its unit's
+# registers by the given time, with delay added ahead of its clock pin or
+# taken from the buffers of fanout one above it. An early macro clock gives
+# the write data hold and the read data setup, and costs only the write
+# data's short paths. In run 009 the worst hold paths after the tree ended
+# at the write data pins of a reorder-buffer bank 18 ps later than its unit.
+proc balance_macros {lead tolerance} {
     set arrivals [select_arrivals [register_arrivals] clock gclk]
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set inst [sta::sta_to_db_inst [$pin instance]]
@@ -477,14 +481,16 @@ proc balance_macros {tolerance} {
             continue
         }
         set unit [unit_of_net [[$inst findITerm clk] getNet]]
-        set target [dict get [mean_arrival [select_arrivals $arrivals unit $unit]] ss]
+        set target [expr {[dict get [mean_arrival [select_arrivals $arrivals unit $unit]] ss] - $lead}]
         set arrival [mean_of_pins $pin ss]
-        set added 0
+        set change 0
         if {$target - $arrival > $tolerance} {
-            set added [add_clock_delay $pin $pin [expr {$target - $arrival}] $tolerance]
+            set change [add_clock_delay $pin $pin [expr {$target - $arrival}] $tolerance]
+        } elseif {$arrival - $target > $tolerance} {
+            set change [expr {-[remove_clock_delay [$inst findITerm clk] $pin [expr {$target - $arrival}] $tolerance]}]
         }
-        puts [format "cts: %s on the %s tree at %.1f ps (ss) against %.1f, %d buffers added" \
-            [$inst getName] $unit $arrival $target $added]
+        puts [format "cts: %s on the %s tree at %.1f ps (ss) against %.1f, %+d buffers" \
+            [$inst getName] $unit $arrival $target $change]
     }
 }
 
@@ -679,8 +685,8 @@ detailed_placement
 # mean arrival at every corner. Each subtree is moved as a whole first, and
 # slow clock edges are sharpened. Port registers that still come late then
 # lose delay buffers on their path, and those that come early get delay
-# ahead of their clock pins. The macros are brought to their unit's mean
-# last.
+# ahead of their clock pins. The macros are brought 25 ps ahead of their
+# unit's mean last.
 set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
@@ -689,7 +695,7 @@ balance_groups 15.0 8.0
 sharpen_clock_pins 60.0
 advance_late_leaves 15.0
 balance_port_leaves {gclk hclk} 10.0
-balance_macros 8.0
+balance_macros 25.0 8.0
 
 detailed_placement
 estimate_parasitics -placement
