@@ -86,7 +86,9 @@ sit within 30 ps of that mean at every corner. Inputs are timed with a
      - 2.0 ns
      - West
 
-Every output comes from a register. The streams need no gap between draws, and
+Every output comes from a register, except ``vd_data``, ``vd_count``,
+``vd_slot`` and ``vd_last``, which come through a three-way mux whose select
+is a register. The streams need no gap between draws, and
 either may be stalled for any time without loss. A long ``vd_ready`` stall
 stops ``pa_*`` too, once the unique-vertex list holds 1,024 slots, because the
 unit never overwrites a vertex that the shader has not received.
@@ -232,11 +234,13 @@ exception keeps its comment. For run 006 the arrivals were:
      - 80.64 ps
 
 Both modes give the same registers and arrivals. Note that the kit's clock
-gates carry a ``when`` condition on their CLK to GCLK fall arc. With it,
-OpenSTA gives scan shift other clock arrivals than sign-off does (74 ps more
-hold slack and 174 ps more setup slack at SS on run 006). The hand-off
-therefore times with copies of the SEQ libraries without that condition, as
-sign-off does, and the same arrivals and slacks then come out.
+gates carry a ``when`` condition on their CLK to GCLK fall arc. With
+``scan_en`` held at 1, OpenSTA drops that arc, so every flop behind a gate
+loses its clock in scan shift (on run 006 this gave 74 ps more hold slack and
+174 ps more setup slack at SS than sign-off's figures). The hand-off and the
+flow's shift hold session therefore read copies of the SEQ libraries without
+that condition (``scripts/clock_gate_liberty``), and the sign-off run's
+arrivals and slacks then come out.
 
 The LEF writer puts every supply shape of M1 to M9 into VDD and VSS and
 obstructs M8, M9 and the implant layers as well. The supply pins are cut
@@ -337,11 +341,12 @@ fail.
 Status
 ------
 
-Nothing in this note is signed off. The first whole sign-off run was made on
+Nothing in this note is signed off. The only whole sign-off run was made on
 the GDS of run 006 (the record of run 006 in the runs folder) and ended
 open: it misses setup, hold, slew, IR drop, routing, DRC, LVS and the RTL
-proof. The hand-off views of that run
-(GDS, DEF, netlist, SPEF, SDC, LEF and a Liberty view for each of SS and FF)
-are for trial integration only. The budgets here are the specification's
-targets, not measured results, and the power and IR figures of the
-specification are estimates that rest on the typical-only SRAM views.
+proof. The hand-off views of that run, built by ``make handoff``, are for
+trial integration only. Since run 006 the RTL changed at the ``vd_*``, R and
+AR ports and at the unit gate enables, and run 009 has taken the new RTL to
+global route only, so no layout of the current RTL has views yet. The budgets
+here are the specification's targets, not measured results, and the power
+and IR figures are estimates that rest on the typical-only SRAM views.
