@@ -99,3 +99,23 @@ estimates.
      - not run
      - 13,706 (placed)
      - 008-global-route.rst
+   * - 009 trials
+     - 8451cb2 (run 008's placement)
+     - clock tree, no repair
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - 13,706 (placed)
+     - 009-tree-trials.rst
+   * - 009
+     - 128e966 (flow of db6c114, ecf591a and 300b55d)
+     - global route
+     - -105.2 (global route, repaired)
+     - -17.4
+     - -11.3 (FF)
+     - 0
+     - not run
+     - 13,637 (placed)
+     - 009-global-route.rst

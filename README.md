@@ -12,51 +12,57 @@ registers on `hclk`. The design is one flat level, `grunion_vru`, in ASAP7 at
 
 ![Final layout, run 006](runs/006-final.png)
 
-**Status: not signed off.** The whole sign-off run on run 006's GDS ends
-`SIGNOFF OPEN`: 21 checks pass, and rtl, routing, ir, drc, lvs, slack and
-electrical are open, each miss under a row of `signoff/pending`
-(runs/006-route.rst). Run 006 took the frozen RTL through the clock tree,
-global route and two passes of detailed routing, which left 5,498
-violations; DRC and LVS fail where the router left them. Run 007, a trial
-to global route (runs/007-global-route.rst), judged the fixes that run
-006's sign-off called for; run 008 takes them from the committed files
-(runs/008-global-route.rst).
+**Status: not signed off.** The only whole sign-off run, on run 006's GDS,
+ended `SIGNOFF OPEN`: 21 checks pass, and rtl, routing, ir, drc, lvs, slack
+and electrical are open, each miss under a row of `signoff/pending`
+(runs/006-route.rst). Since then the RTL changed at the ports and the unit
+gate enables, the floorplan takes the frozen outline, placement spreads
+the cells over the whole core, and the tree places each unit gate among its
+registers. Run 009 took that design to global route with no overflow and
+-105.2 ps of setup after repair (runs/009-global-route.rst); it has no
+detailed route, GDS or sign-off run of its own yet.
 
-**RTL freeze: commit 8451cb2.** The RTL of commit cebcb28 was frozen with the
-bench cases of 03ea5b4, and 8451cb2 adds the third register of the
-slot-reference queue that design review DR-18 called for. Later RTL changes
-need a reason from a report, a review or a failing test.
+**RTL: commit 128e966.** The RTL was frozen at 8451cb2. Commit 128e966
+changes it at the ports, so that `vd_ready`, `m_axi_rvalid` and
+`m_axi_arready` each reach one flop or a small mux and no clock-gate enable,
+and gives each unit gate an enable flop of its own; the fourth design review
+worked the cases through (doc/design_review.rst). The reason is the worst
+paths of runs 006 to 008, which started at those ports and at the gate
+enables. e016151 changes a comment only.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, full load | at least 950 batches per 1,000 cycles | 999 | bench `+test=workload`, commit 8451cb2 |
-| Latency, beat accepted to slot references written | at most 24 cycles | 22 (worst run) | bench, commit 8451cb2 |
-| Bench runs | every run passes | 16 of 16 | `signoff run --only bench`, CI of commit ef8ab4a (RTL of 8451cb2) |
-| Coverage, lines and branches | at least 90% | 99.4% of lines, 98.6% of branches | `signoff run --only coverage`, commit 8451cb2 |
-| Mutants caught, all and control | at least 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `signoff run --only mutants`, commit 8451cb2 |
-| Gate-level bench on the synthesized and the final netlist | every run passes | all 24 items pass | whole sign-off run on run 006 |
+| Throughput, full load | at least 950 batches per 1,000 cycles | 999 | bench `+test=workload`, CI of commit 300b55d (RTL of 128e966) |
+| Latency, beat accepted to slot references written | at most 24 cycles | 22 (worst run) | bench, CI of commit 300b55d |
+| Bench runs | every run passes | 16 of 16 | `signoff run --only bench`, CI of commit 300b55d |
+| Coverage, lines and branches | at least 90% | 99.4% of lines, 98.6% of branches | `signoff run --only coverage`, CI of commit 300b55d |
+| Mutants caught, all and control | at least 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run --only mutants`, CI of commit 300b55d |
+| Gate-level bench on the synthesized and the final netlist | every run passes | all 24 items pass | whole sign-off run on run 006 (RTL of 8451cb2) |
 | Scan shift through every chain of the final netlist | every chain passes | 16 of 16 chains, 16,627 flops | run 006, `scripts/scan_shift` |
-| Cells | at most 100,000 at synthesis | 96,076 (synthesis), 93,696 (placed) | run 006 (synthesis script of 8639806) |
-| Cells with the synthesis of ef8ab4a | at most 100,000 at synthesis | 98,127 (synthesis), 95,657 (placed) | CI placement of ef8ab4a |
-| SLVT share of cells | at most 32% | 4.0% (placed), 3.2% (final, 115,194 cells) | run 006, `scripts/vt_share` |
-| Starting utilization | 48% | 48.08% | run 006 |
-| Utilization of the final layout | (for information) | 51.7%: 15,545 um2 of cells and 10,771 um2 of macros in a 50,861 um2 core | whole sign-off run on run 006 (`runs/signoff.csv`) |
-| Port registers around their clock's mean | within 30 ps at every corner | sign-off's clocks check passes on the final layout; the flow's own estimate after the tree gave gclk -15.7 to +30.8 ps at FF | whole sign-off run on run 006; run 006 after the tree |
+| Cells | at most 190,000 at synthesis | 96,012 (synthesis), 94,334 (placed) | run 009 |
+| SLVT share of cells | at most 32% | 3.8% (placed, run 009); 3.2% (final, run 006) | `scripts/vt_share` |
+| Die area (frozen outline) | 53,400 to 53,500 um2 | 53,477 um2 (281.34 x 190.08 um) | floorplan of run 009 |
+| Starting utilization | 48% | 47.75% | floorplan of run 009 |
+| Port registers around their clock's mean | within 30 ps at every corner | flow's estimate after the tree: gclk -20.9 to +33.0 ps at SS, -15.7 to +28.7 ps at FF; sign-off's clocks check passes on run 006's final layout | run 009 after the tree; whole sign-off run on run 006 |
+| Unit gate enables | met | +108.1 to +256.6 ps after the tree (run 008: -94.1 ps) | run 009 |
+| Mean gclk insertion at SS | (for information) | 588.8 ps (run 008: 617.6 ps) | run 009 after the tree |
 | Setup slack at SS | 0 | -61.3 ps, 435 endpoints, 5.6 ns in all (func) | whole sign-off run on run 006 |
-| Setup slack at SS, ideal clocks | 0 | +4.0 ps (placement) | CI placement of ef8ab4a |
-| Setup slack at SS after repair at global route | 0 | -61.4 ps, TNS -36.8 ns (hold -0.5 ps at FF) | run 008, flow of 0a5e327 and 0a568b3 |
+| Setup slack at SS after repair at global route | 0 | -105.2 ps, TNS -17.4 ns (run 008: -61.4 ps, TNS -36.8 ns) | run 009 |
 | Hold slack | 0 | -12.9 ps at FF in func (199 endpoints); in shift -42.0 ps at SS, -20.0 ps at FF (`scan_in` to a chain's first flop) | whole sign-off run on run 006 |
-| Global route overflow | none | 0 | run 006 |
+| Hold slack at FF after repair at global route | 0 | -11.3 ps | run 009 |
+| Global route overflow | none | 0 | run 009 |
 | Detailed route violations | none | 5,498 after the second pass (35,182 after the first) | run 006 |
-| Idle standard-cell power | at most 15% of full load | 2.0% (estimate: typical-only SRAM views) | run 006 final netlist and SPEF, `scripts/power_share` |
-| Quarter-load standard-cell power | at most 40% of full load | 36.1% (estimate, as above) | run 006 final netlist and SPEF, `scripts/power_share` |
-| Macro enables at idle | none | 0 | run 006 final netlist, `scripts/power_share` |
-| Static IR drop | at most 2.4% at full load | 3.07% on VDD, 2.63% on VSS (estimates: typical-only SRAM views); maps in runs/006-ir-VDD.png and runs/006-ir-VSS.png | whole sign-off run on run 006, `scripts/ir_maps` |
+| Idle standard-cell power | at most 15% of full load | 2.0% (estimate: typical-only SRAM views) | run 006 final netlist and SPEF, `make power-reports` (runs/006-power.txt) |
+| Quarter-load standard-cell power | at most 40% of full load | 36.1% (estimate, as above) | run 006 final netlist and SPEF, `make power-reports` |
+| Macro enables at idle | none | 0 | run 006 final netlist, `make power-reports` |
+| Static IR drop | at most 2.4% at full load (3% at 1.25 times) | 3.07% on VDD, 2.63% on VSS; 3.84% and 3.28% at 1.25 times (estimates: typical-only SRAM views); maps in runs/006-ir-VDD.png and runs/006-ir-VSS.png | whole sign-off run on run 006, `make ir-maps` (runs/006-ir.txt) |
 | DRC | clean | 11 of 14 rule items fail, 96 markers | whole sign-off run on run 006 |
 | LVS | clean | 211 shorts, VDD to VSS among them | whole sign-off run on run 006 |
 | Slew | at most 320 ps | 67 pins over at SS, 99 at FF, worst 442 ps | whole sign-off run on run 006 |
+| Hand-off views read back | figures equal the sign-off run's | flat STA of each mode and corner equals sign-off's slack to 2 ps | run 006, `make handoff-check` |
+| CI time | aim 20 minutes | 45 minutes | CI of commit 300b55d in a fresh clone |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass, 7 open | whole sign-off run on run 006, commit 058fee2's configuration |
 
 ## Using the repository
@@ -68,11 +74,12 @@ where it lies (`$FLOW_HOME/platforms/asap7`).
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run: bench, coverage and mutants through `signoff`, synthesis, floorplan and placement, the early sign-off check on the placed database, the floorplan check and the four-state check |
+| `make test` | The CI run: bench, coverage and mutants through `signoff` beside synthesis, floorplan and placement, then the early sign-off check on the placed database, the floorplan check and the four-state check |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `finish` | One stage each; a stage runs again only when the content of its inputs changes |
-| `make finish` | Also writes the hand-off views: GDS, DEF, netlist, SPEF, SDC, LEF and a Liberty view for each of SS and FF |
-| `make signoff` | Builds through `finish`, runs `signoff` on the whole design, then the project's own checks: IR maps, power shares, scan shift, SLVT share and the clock report |
-| `make power-share NETLIST=... SPEF=...` | Idle and quarter-load power as shares of full load |
+| `make finish` | Also writes the flow's own views of the final database (GDS, DEF, netlist, SPEF, SDC, LEF, Liberty at SS and FF) and the layout picture |
+| `make signoff` | Builds through `finish`, runs `signoff` on the whole design, then the project's own checks: IR maps, power reports, scan shift, SLVT share and the clock report |
+| `make power-reports NETLIST=... SPEF=...` | Idle and quarter-load power reports against full load, from the bench's activity (`make power-share` gives the shares alone) |
+| `make handoff`, `make handoff-check` | The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, one stand-alone SDC per mode and corner) and their read-back against the last sign-off run |
 | `make scan-shift NETLIST=...` | Shifts a pattern through all 16 scan chains of a gate-level netlist |
 | `make ir-maps` | One static IR drop map per rail from the last sign-off run |
 | `make bumps` | Writes the bump feed points of `signoff/grunion_vru.bumps.toml` from the floorplan |
@@ -97,53 +104,43 @@ design is one flat level, so no flat-timing script across levels is needed.
 
 ## Open items
 
-The items that are not yet met stand in `signoff/pending`. In short:
+The misses of the last whole sign-off run (run 006) stand in
+`signoff/pending`. What we know of them since, and what limits each:
 
-- Detailed routing. Run 006 left 5,498 violations after two passes of the
-  router (35,182 after the first), most of them end-of-line keep-outs on M2
-  where the cells' pins are reached. Each pass takes an hour or more on
-  eight threads and up to 43 GB. Sign-off's routing check fails 26 of its 30
-  items and finds 349 shorts, and the GDS has 211 shorts in LVS (VDD to VSS
-  among them) and 96 DRC markers, all where the router left violations.
-- Setup at SS misses by 61 ps on run 006 (435 endpoints), on flops behind
-  leaf gates whose enables follow `vd_ready`. The synthesis of ef8ab4a keeps
-  those flops off the gates; run 007 reached -48.7 ps after repair at
-  global route (run 006: -80.9 ps). Its worst paths end at leaf gates whose
-  enables follow `m_axi_rvalid`, whose cone synthesis should take off the
-  gates next, and at data inputs fed from `vd_ready` (about -40 ps).
-- Hold misses by 12.9 ps at FF in func (a list register to a list macro's
-  write data) and by up to 42 ps in shift from `scan_in` to each chain's
-  first flop, which the flow had never repaired because the functional
-  constraints cut the scan inputs. The flow now repairs hold in shift under
-  the shift constraints after the tree (`flow/shift_hold.tcl`).
-- Slew exceeds the 320 ps limit on 67 pins at SS and 99 at FF (worst
-  442 ps, long nets whose estimate passed at global route). Global route
-  now repairs with a margin, and the ECO stage repairs slew too.
-- Static IR drop is 3.07% on VDD and 2.63% on VSS against 2.4%, worst at
-  the north and east edges where no bump's pad lies wholly over the core.
-  The M8 and M9 mesh now has twice the metal per net; not yet judged.
-- The RTL proof pairs 525 RTL registers and 418 netlist registers with
-  nothing, so 7,446 registers' next states differ, while the same netlist
-  passes the gate-level bench and the equivalence with the synthesized
-  netlist. Synthesis had merged each register array's words into one wide
-  word, named after the first; it now maps arrays word by word, and the
-  check, run alone on run 008's netlist after the tree, passes (7 of 7
-  items). Not yet judged on a final layout.
-- Hold repair after the tree added many buffers on scan inputs between
-  subtrees (10,262 of 15,289 in run 007). Chains are now stitched along
-  clock-gate groups, and run 008 needed 5,183 hold buffers after the tree.
-- Run 008's tree is deeper than run 007's (617.6 ps mean insertion at SS
-  against 581.2), its port registers of gclk lie up to +44.9 ps from their
-  mean (outside the 30 ps band), and its worst setup paths after the tree
-  end at two unit gates' enables (-94 ps), which pay the whole insertion
-  delay. After repair at global route it reaches -61.4 ps (TNS -36.8 ns)
-  with no overflow and hold at -0.5 ps. Detailed routing waits until the
-  tree is made shallower and setup is nearly met at global route.
-- The tree pads its shallow branches with delay chains, so insertion is
-  about 575 ps at SS.
-- The power shares are measured on run 006's netlist, whose synthesis
-  still gates the flops that follow `vd_ready` and `pa_ready`; they must
-  be measured again on a netlist with the later synthesis.
+- Setup. Run 009 reaches -105.2 ps after repair at global route (TNS
+  -17.4 ns, against -36.8 ns in run 008). Its worst path is the one-cycle
+  credit update into `batch_credit`, with 725 ps of logic against about
+  635 ps that a stage has; next come the R data inputs, whose hold repair
+  after the tree put up to ten BUFx2 on each (about 430 ps at SS against a
+  340 ps budget), and some 30 sort lanes near -50 ps. The old worst paths
+  from `vd_ready`, `m_axi_rvalid` and the unit gate enables are gone.
+- Hold. Run 006 missed by 12.9 ps at FF in func and by 42.0 ps in shift
+  from `scan_in`. The flow's shift analysis had read the kit's clock gates,
+  whose `when` condition left every gated flop unclocked in shift, so the
+  flow never saw those paths; the shift hold session now reads copies
+  without the condition (`scripts/clock_gate_liberty`). Run 009 ends global
+  route at -11.3 ps at FF.
+- Detailed routing, DRC and LVS. Run 006 left 5,498 violations after two
+  passes; DRC and LVS fail where the router left them. Run 009 spreads the
+  cells over the whole core with padding, which costs 12% more wire at
+  global route; the router's first pass on it is the judge.
+- Slew: 67 pins over 320 ps at SS in run 006. Global route and the ECO now
+  repair with a margin; not yet judged on a routed layout.
+- Static IR drop: 3.07% on VDD and 2.63% on VSS in run 006 (3.84% and
+  3.28% at 1.25 times full load against 3%), worst at the north and east
+  edges. The M8 and M9 mesh now has twice the metal per net; not yet judged.
+- The RTL proof passes on run 008's tree netlist (run alone), not yet on a
+  final layout.
+- The clock tree still pads shallow subtrees with delay buffers (264 in run
+  009, 588.8 ps of mean insertion). Our own padding of early subtrees
+  brought the units within 27 ps of each other at 469 ps, but the
+  always-on group and the port trims then undid it (runs/009-tree-trials.rst).
+- Hold buffers after the tree rose to 8,939 in run 009 (5,183 in run 008);
+  the worst hold paths ended at a reorder-buffer bank's write data, and
+  each macro is now brought 25 ps ahead of its unit (not yet run).
+- Power shares, IR maps and the hand-off views come from run 006's
+  netlist, before the RTL change of 128e966.
+- CI takes 45 minutes against an aim of 20; placement alone takes 30.
 
 `BATCH` is 16. At 8 the first synthesis counted 64,747 cells against 92,939
 at 16, nearer the planned 50,000, but a batch below 16 cannot take the
