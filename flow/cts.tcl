@@ -436,9 +436,18 @@ proc balance_groups {late_tolerance tolerance} {
 
 # Port registers that come early against their clock's mean get delay ahead
 # of their clock pins, one leaf net at a time. Only the registers move, since
-# a net of the upper tree can drive registers and buffers alike.
-proc balance_port_leaves {clocks tolerance} {
+# a net of the upper tree can drive registers and buffers alike. A leaf
+# that captures an input is brought only to input_lead before the mean: an
+# input's minimum delay of 0 counts from the mean, so a capture clock later
+# than the mean at FF must be paid for with hold buffers on the input, and
+# in run 009 the R data inputs took up to ten, about 430 ps at SS.
+proc balance_port_leaves {clocks tolerance input_lead} {
     set ports [port_registers]
+    set capturing {}
+    set inputs [get_ports -filter "direction == input" {m_axi_* vd_* pa_* ahb_* scan_in*}]
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        dict set capturing [get_full_name [$pin instance]] 1
+    }
     set arrivals [register_arrivals]
     set trimmed 0
     set late 0
@@ -457,8 +466,15 @@ proc balance_port_leaves {clocks tolerance} {
             if {$leaf_mean > $target + 2 * $tolerance} {
                 incr late
             }
-            if {$target - $leaf_mean > $tolerance} {
-                set shift [expr {$target - $leaf_mean}]
+            set leaf_target $target
+            foreach pin $registers {
+                if {[dict exists $capturing [get_full_name [$pin instance]]]} {
+                    set leaf_target [expr {$target - $input_lead}]
+                    break
+                }
+            }
+            if {$leaf_target - $leaf_mean > $tolerance} {
+                set shift [expr {$leaf_target - $leaf_mean}]
                 incr trimmed [add_clock_delay $registers $registers $shift $tolerance]
             }
         }
@@ -694,7 +710,7 @@ report_tree $report_dir/cts_tree_built.rpt
 balance_groups 15.0 8.0
 sharpen_clock_pins 60.0
 advance_late_leaves 15.0
-balance_port_leaves {gclk hclk} 10.0
+balance_port_leaves {gclk hclk} 10.0 15.0
 balance_macros 25.0 8.0
 
 detailed_placement
