@@ -7,7 +7,12 @@ unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 set stage_start [clock seconds]
 
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}]
+# CELL CHOICE
+# Setup repair here may swap cells on the paths that still miss to SLVT.
+# Run 009's placed design held 3.8% SLVT against the 32% limit, and its
+# worst path at global route, the one-cycle credit update, has 725 ps of
+# logic against the 635 ps that a stage has. Hold repair takes LVT only.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}]
 
 proc report_corner_slack {label file} {
     set out [open $file a]
@@ -64,6 +69,7 @@ global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 15
 repair_timing -setup -repair_tns [env_or SETUP_REPAIR_TNS 20] \
     -skip_last_gasp -verbose
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
