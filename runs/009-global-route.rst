@@ -162,6 +162,22 @@ it to +16.3 ps with 13 buffers. A first try of that session with 20 ps of
 margin on every shift path put 1,838 buffers on flops feeding the list
 macros, so the margin now applies to the scan inputs alone.
 
+Trial: SLVT in the repair at global route
+------------------------------------------
+
+The repair at global route took LVT cells only, while the placed design
+held 3.8% SLVT against the 32% limit. We repeated the repair from this run's
+initial global route (``5_0_global_initial.odb``) with SLVT allowed in setup
+repair and LVT only in hold repair, on four threads. In the run itself
+``batch_credit`` was the worst endpoint in 699 of the repair's progress
+lines; in the trial it left the list of worst endpoints, and the worst was
+then ``fetch.capture_data[5]`` behind its hold buffers, at -107.5 ps after
+431 of about 565 endpoints. We stopped the trial there to leave the memory
+to the detailed router below. Commit 836108c allows SLVT in setup repair at
+global route and in the ECO, and commit 4b3b44c trims the input capture
+leaves to 15 ps before the mean, so that the R inputs need fewer hold
+buffers; neither has been through a whole run.
+
 Not run
 -------
 

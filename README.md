@@ -113,7 +113,11 @@ The misses of the last whole sign-off run (run 006) stand in
   635 ps that a stage has; next come the R data inputs, whose hold repair
   after the tree put up to ten BUFx2 on each (about 430 ps at SS against a
   340 ps budget), and some 30 sort lanes near -50 ps. The old worst paths
-  from `vd_ready`, `m_axi_rvalid` and the unit gate enables are gone.
+  from `vd_ready`, `m_axi_rvalid` and the unit gate enables are gone. A
+  trial repair with SLVT allowed took `batch_credit` off the worst path; the
+  flow now allows SLVT in setup repair at global route and in the ECO, and
+  trims the input capture leaves to 15 ps before the mean so that the R
+  inputs need fewer hold buffers. Neither has been through a whole run.
 - Hold. Run 006 missed by 12.9 ps at FF in func and by 42.0 ps in shift
   from `scan_in`. The flow's shift analysis had read the kit's clock gates,
   whose `when` condition left every gated flop unclocked in shift, so the
