@@ -178,10 +178,36 @@ global route and in the ECO, and commit 4b3b44c trims the input capture
 leaves to 15 ps before the mean, so that the R inputs need fewer hold
 buffers; neither has been through a whole run.
 
+Detailed route, first pass
+--------------------------
+
+The router was started on this run's global route (``flow/route.tcl`` run
+directly on ``5_1_global.odb``, eight threads) only to count the violations
+after its first pass, as the judge of the spread placement, and stopped in
+its second pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 33249.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    220      0    245      0     61      0      9      0
+   EOL                  0   1919      0    194      0    120      0     20      0      3      0      0
+   Metal Spacing      279    713      0   1476      0    405      0    110      0     16      0      0
+   Recheck             25   5693      0   3151      0    814      0    257      0     66      0     10
+   Short                0   2067     52    408     27    394     32    196     11    123      6      9
+   eolKeepOut           0  12528      0    726      0    705      0    135      0     24      0      0
+   [INFO DRT-0267] cpu time = 09:43:30, elapsed time = 01:16:25, memory = 40090.88 (MB), peak = 41795.68 (MB)
+
+Run 006's first pass left 35,182 violations and run 005's 41,016, so the
+spread and padded placement gained 5%, at 12% more wire. End-of-line
+keep-outs on M2 remain the largest class (12,528), so the cause lies in how
+the router reaches the pins on M2, not in the cells' density; the pass took
+76 minutes and 41.8 GB. The next attempt at routing works on M2 pin access
+itself (the router's own settings for ASAP7's M2 end-of-line rule and the
+layer the pins are reached from), judged again by the first pass.
+
 Not run
 -------
 
 Detailed routing to the end, finish and sign-off: setup at global route
-(-105.2 ps) is far from met. A detailed route of this database was started
-only to count the violations after the router's first pass, as the judge of
-the spread placement (below).
+(-105.2 ps) is far from met.

@@ -111,11 +111,11 @@ estimates.
      - 009-tree-trials.rst
    * - 009
      - 128e966 (flow of db6c114, ecf591a and 300b55d)
-     - global route
+     - global route; first pass of detailed route
      - -105.2 (global route, repaired)
      - -17.4
      - -11.3 (FF)
      - 0
-     - not run
+     - 33,249 router violations after the first pass
      - 13,637 (placed)
      - 009-global-route.rst

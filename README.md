@@ -53,7 +53,7 @@ enables. e016151 changes a comment only.
 | Hold slack | 0 | -12.9 ps at FF in func (199 endpoints); in shift -42.0 ps at SS, -20.0 ps at FF (`scan_in` to a chain's first flop) | whole sign-off run on run 006 |
 | Hold slack at FF after repair at global route | 0 | -11.3 ps | run 009 |
 | Global route overflow | none | 0 | run 009 |
-| Detailed route violations | none | 5,498 after the second pass (35,182 after the first) | run 006 |
+| Detailed route violations | none | 5,498 after the second pass (35,182 after the first); 33,249 after the first pass of run 009 | run 006; run 009 |
 | Idle standard-cell power | at most 15% of full load | 2.0% (estimate: typical-only SRAM views) | run 006 final netlist and SPEF, `make power-reports` (runs/006-power.txt) |
 | Quarter-load standard-cell power | at most 40% of full load | 36.1% (estimate, as above) | run 006 final netlist and SPEF, `make power-reports` |
 | Macro enables at idle | none | 0 | run 006 final netlist, `make power-reports` |
@@ -127,7 +127,10 @@ The misses of the last whole sign-off run (run 006) stand in
 - Detailed routing, DRC and LVS. Run 006 left 5,498 violations after two
   passes; DRC and LVS fail where the router left them. Run 009 spreads the
   cells over the whole core with padding, which costs 12% more wire at
-  global route; the router's first pass on it is the judge.
+  global route, and the router's first pass on it left 33,249 violations
+  against run 006's 35,182, still mostly M2 end-of-line keep-outs (12,528),
+  so the next attempt works on how the router reaches the pins on M2. A
+  pass takes 76 minutes and 42 GB on eight threads.
 - Slew: 67 pins over 320 ps at SS in run 006. Global route and the ECO now
   repair with a margin; not yet judged on a routed layout.
 - Static IR drop: 3.07% on VDD and 2.63% on VSS in run 006 (3.84% and
