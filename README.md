@@ -62,7 +62,7 @@ enables. e016151 changes a comment only.
 | LVS | clean | 211 shorts, VDD to VSS among them | whole sign-off run on run 006 |
 | Slew | at most 320 ps | 67 pins over at SS, 99 at FF, worst 442 ps | whole sign-off run on run 006 |
 | Hand-off views read back | figures equal the sign-off run's | flat STA of each mode and corner equals sign-off's slack to 2 ps | run 006, `make handoff-check` |
-| CI time | aim 20 minutes | 45 minutes | CI of commit 300b55d in a fresh clone |
+| CI time | aim 20 minutes | 41 minutes (placement alone 27) | CI of commit ff8d204 in a fresh clone |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass, 7 open | whole sign-off run on run 006, commit 058fee2's configuration |
 
 ## Using the repository
@@ -147,7 +147,7 @@ The misses of the last whole sign-off run (run 006) stand in
   each macro is now brought 25 ps ahead of its unit (not yet run).
 - Power shares, IR maps and the hand-off views come from run 006's
   netlist, before the RTL change of 128e966.
-- CI takes 45 minutes against an aim of 20; placement alone takes 30.
+- CI takes 41 minutes against an aim of 20; placement alone takes 27.
 
 `BATCH` is 16. At 8 the first synthesis counted 64,747 cells against 92,939
 at 16, nearer the planned 50,000, but a batch below 16 cannot take the
