@@ -614,7 +614,7 @@ proc report_corner_slack {label file} {
 }
 
 # CELL CHOICE
-# As in placement: repair takes LVT cells only.
+# The tree and hold repair take LVT cells only.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}]
 
 # UNIT GATES BY THEIR UNITS
@@ -736,7 +736,18 @@ write_db $build_dir/4_1_cts_tree.odb
 # placement's wire estimate took 21 minutes for 6,333 endpoints and gained
 # 90 ps. Endpoint repair waits for the global route's parasitics. Hold takes
 # 10 ps of margin for the fast corner's shift after extraction.
+# Setup repair may swap the cells of a missing path to SLVT, as at global
+# route, while the tree and hold repair keep to LVT. Run 009 repaired its
+# tree with LVT alone and held 3.8% SLVT after placement, against 32%.
+set slvt_logic {}
+foreach cell [get_lib_cells *_ASAP7_75t_SL] {
+    if {![regexp {x1p|xp|^SDF|^ICG|^DFFHQx4} [$cell name]]} {
+        lappend slvt_logic $cell
+    }
+}
+unset_dont_use $slvt_logic
 repair_timing -setup -repair_tns 0 -skip_last_gasp -verbose
+set_dont_use $slvt_logic
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
 detailed_placement
 check_placement -verbose
