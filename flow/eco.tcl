@@ -40,23 +40,20 @@ set hold_slack [sta::worst_slack_scene [sta::find_scene ff] min]
 set slew_misses [sta::max_slew_violation_count]
 puts "eco: $slew_misses pins over their slew limit"
 
-# A routed database that meets both checks goes on unchanged, and so does
-# one that misses by more than an ECO can mend. Each round of repair and
-# rerouting costs about 45 minutes here, and far from closing it gains
-# little, so such a database needs changes ahead of routing instead.
+# A routed database that meets every check goes on unchanged. Setup that
+# misses by more than the ECO's reach is left to changes ahead of routing,
+# since each round of repair and rerouting costs about 45 minutes here and
+# far from closing gains little, but hold and slew are still repaired.
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0} {
     puts "eco: no setup, hold or slew violation, nothing to repair"
     write_db $build_dir/5_eco.odb
     return
 }
 set eco_setup_reach [expr {[env_or ECO_SETUP_REACH 50] * 1e-12}]
-set eco_hold_reach [expr {[env_or ECO_HOLD_REACH 30] * 1e-12}]
-if {$setup_slack < -$eco_setup_reach || $hold_slack < -$eco_hold_reach} {
-    puts [format "eco: setup %.1f ps and hold %.1f ps lie beyond the ECO's reach of -%.0f and -%.0f ps, database unchanged" \
-        [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] \
-        [expr {$eco_setup_reach * 1e12}] [expr {$eco_hold_reach * 1e12}]]
-    write_db $build_dir/5_eco.odb
-    return
+set repair_setup [expr {$setup_slack < 0 && $setup_slack >= -$eco_setup_reach}]
+if {$setup_slack < -$eco_setup_reach} {
+    puts [format "eco: setup %.1f ps lies beyond the ECO's reach of -%.0f ps, only hold and slew are repaired" \
+        [expr {$setup_slack * 1e12}] [expr {$eco_setup_reach * 1e12}]]
 }
 
 # REPAIR
@@ -74,8 +71,10 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns [env_or SETUP_REPAIR_TNS 20] \
-    -skip_last_gasp -verbose
+if {$repair_setup} {
+    repair_timing -setup -repair_tns [env_or SETUP_REPAIR_TNS 20] \
+        -skip_last_gasp -verbose
+}
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
 set locked {}
