@@ -256,7 +256,11 @@ proc is_delay_buffer {inst} {
 # Cells that a clock cell drives
 proc clock_loads {inst} {
     set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
-    set net [[$inst findITerm $output] getNet]
+    set iterm [$inst findITerm $output]
+    if {$iterm eq "NULL"} {
+        return {}
+    }
+    set net [$iterm getNet]
     set loads {}
     if {$net ne "NULL"} {
         foreach iterm [$net getITerms] {
