@@ -119,3 +119,13 @@ estimates.
      - 33,249 router violations after the first pass
      - 13,637 (placed)
      - 009-global-route.rst
+   * - 010
+     - 128e966 (flow of 48befc3)
+     - global route
+     - -4.8 (global route, repaired)
+     - -0.04
+     - -0.5 (FF)
+     - 0
+     - not run
+     - 13,637 (placed)
+     - 010-route.rst

@@ -19,8 +19,11 @@ and electrical are open, each miss under a row of `signoff/pending`
 gate enables, the floorplan takes the frozen outline, placement spreads
 the cells over the whole core, and the tree places each unit gate among its
 registers. Run 009 took that design to global route with no overflow and
--105.2 ps of setup after repair (runs/009-global-route.rst); it has no
-detailed route, GDS or sign-off run of its own yet.
+-105.2 ps of setup after repair (runs/009-global-route.rst). Run 010, the
+same design with SLVT allowed in the tree's setup repair, reaches global
+route at -4.8 ps of setup and -0.5 ps of hold with no overflow
+(runs/010-route.rst). Neither has a finished detailed route, GDS or sign-off
+run of its own yet.
 
 **RTL: commit 128e966.** The RTL was frozen at 8451cb2. Commit 128e966
 changes it at the ports, so that `vd_ready`, `m_axi_rvalid` and
@@ -42,17 +45,17 @@ enables. e016151 changes a comment only.
 | Gate-level bench on the synthesized and the final netlist | every run passes | all 24 items pass | whole sign-off run on run 006 (RTL of 8451cb2) |
 | Scan shift through every chain of the final netlist | every chain passes | 16 of 16 chains, 16,627 flops | run 006, `scripts/scan_shift` |
 | Cells | at most 190,000 at synthesis | 96,012 (synthesis), 94,334 (placed) | run 009 |
-| SLVT share of cells | at most 32% | 3.8% (placed, run 009); 3.2% (final, run 006) | `scripts/vt_share` |
+| SLVT share of cells | at most 32% | 4.7% (global route, run 010); 3.8% (placed, run 009); 3.2% (final, run 006) | `scripts/vt_share` |
 | Die area (frozen outline) | 53,400 to 53,500 um2 | 53,477 um2 (281.34 x 190.08 um) | floorplan of run 009 |
 | Starting utilization | 48% | 47.75% | floorplan of run 009 |
-| Port registers around their clock's mean | within 30 ps at every corner | flow's estimate after the tree: gclk -20.9 to +33.0 ps at SS, -15.7 to +28.7 ps at FF; sign-off's clocks check passes on run 006's final layout | run 009 after the tree; whole sign-off run on run 006 |
+| Port registers around their clock's mean | within 30 ps at every corner | flow's estimate after the tree: gclk -31.8 to +33.4 ps at SS, -21.0 to +28.9 ps at FF; sign-off's clocks check passes on run 006's final layout | run 010 after the tree; whole sign-off run on run 006 |
 | Unit gate enables | met | +108.1 to +256.6 ps after the tree (run 008: -94.1 ps) | run 009 |
-| Mean gclk insertion at SS | (for information) | 588.8 ps (run 008: 617.6 ps) | run 009 after the tree |
+| Mean gclk insertion at SS | (for information) | 588.4 ps (run 008: 617.6 ps) | run 010 after the tree |
 | Setup slack at SS | 0 | -61.3 ps, 435 endpoints, 5.6 ns in all (func) | whole sign-off run on run 006 |
-| Setup slack at SS after repair at global route | 0 | -105.2 ps, TNS -17.4 ns (run 008: -61.4 ps, TNS -36.8 ns) | run 009 |
+| Setup slack at SS after repair at global route | 0 | -4.8 ps, TNS -43.1 ps (run 009: -105.2 ps, TNS -17.4 ns) | run 010 |
 | Hold slack | 0 | -12.9 ps at FF in func (199 endpoints); in shift -42.0 ps at SS, -20.0 ps at FF (`scan_in` to a chain's first flop) | whole sign-off run on run 006 |
-| Hold slack at FF after repair at global route | 0 | -11.3 ps | run 009 |
-| Global route overflow | none | 0 | run 009 |
+| Hold slack at FF after repair at global route | 0 | -0.5 ps (run 009: -11.3 ps) | run 010 |
+| Global route overflow | none | 0 | run 010 |
 | Detailed route violations | none | 5,498 after the second pass (35,182 after the first); 33,249 after the first pass of run 009 | run 006; run 009 |
 | Idle standard-cell power | at most 15% of full load | 2.0% (estimate: typical-only SRAM views) | run 006 final netlist and SPEF, `make power-reports` (runs/006-power.txt) |
 | Quarter-load standard-cell power | at most 40% of full load | 36.1% (estimate, as above) | run 006 final netlist and SPEF, `make power-reports` |
@@ -107,23 +110,21 @@ design is one flat level, so no flat-timing script across levels is needed.
 The misses of the last whole sign-off run (run 006) stand in
 `signoff/pending`. What we know of them since, and what limits each:
 
-- Setup. Run 009 reaches -105.2 ps after repair at global route (TNS
-  -17.4 ns, against -36.8 ns in run 008). Its worst path is the one-cycle
-  credit update into `batch_credit`, with 725 ps of logic against about
-  635 ps that a stage has; next come the R data inputs, whose hold repair
-  after the tree put up to ten BUFx2 on each (about 430 ps at SS against a
-  340 ps budget), and some 30 sort lanes near -50 ps. The old worst paths
-  from `vd_ready`, `m_axi_rvalid` and the unit gate enables are gone. A
-  trial repair with SLVT allowed took `batch_credit` off the worst path; the
-  flow now allows SLVT in setup repair at global route and in the ECO, and
-  trims the input capture leaves to 15 ps before the mean so that the R
-  inputs need fewer hold buffers. Neither has been through a whole run.
+- Setup. Run 010 reaches -4.8 ps after repair at global route (TNS
+  -43.1 ps, 13 endpoints: sort lanes and the reorder buffer's beat
+  register). The tree's setup repair now may swap cells to SLVT, as the
+  repair at global route may, and took the tree from -207.4 to -17.9 ps,
+  where LVT alone had stopped at -108.5 ps in run 009. The one-cycle credit
+  update into `batch_credit` (725 ps of logic in run 009) left the worst
+  paths; SLVT stands at 4.7% of cells against 32%. Setup after detailed
+  routing and extraction is not yet measured.
 - Hold. Run 006 missed by 12.9 ps at FF in func and by 42.0 ps in shift
   from `scan_in`. The flow's shift analysis had read the kit's clock gates,
   whose `when` condition left every gated flop unclocked in shift, so the
   flow never saw those paths; the shift hold session now reads copies
-  without the condition (`scripts/clock_gate_liberty`). Run 009 ends global
-  route at -11.3 ps at FF.
+  without the condition (`scripts/clock_gate_liberty`). Run 010 ends global
+  route at -0.5 ps at FF, and its shift hold session
+  repaired `scan_in` paths from -55.5 ps at SS to +24.7 ps.
 - Detailed routing, DRC and LVS. Run 006 left 5,498 violations after two
   passes; DRC and LVS fail where the router left them. Run 009 spreads the
   cells over the whole core with padding, which costs 12% more wire at
@@ -138,13 +139,13 @@ The misses of the last whole sign-off run (run 006) stand in
   edges. The M8 and M9 mesh now has twice the metal per net; not yet judged.
 - The RTL proof passes on run 008's tree netlist (run alone), not yet on a
   final layout.
-- The clock tree still pads shallow subtrees with delay buffers (264 in run
-  009, 588.8 ps of mean insertion). Our own padding of early subtrees
+- The clock tree still pads shallow subtrees with delay buffers (264 in
+  runs 009 and 010, 588.4 ps of mean insertion in run 010). Our own padding of early subtrees
   brought the units within 27 ps of each other at 469 ps, but the
   always-on group and the port trims then undid it (runs/009-tree-trials.rst).
-- Hold buffers after the tree rose to 8,939 in run 009 (5,183 in run 008);
-  the worst hold paths ended at a reorder-buffer bank's write data, and
-  each macro is now brought 25 ps ahead of its unit (not yet run).
+- Hold buffers after the tree: 7,367 in run 010, with each macro brought
+  towards 25 ps ahead of its unit and the R data capture leaves at 15 ps
+  before the mean (8,939 in run 009, 5,183 in run 008).
 - Power shares, IR maps and the hand-off views come from run 006's
   netlist, before the RTL change of 128e966.
 - CI takes 41 minutes against an aim of 20; placement alone takes 27.
