@@ -124,12 +124,65 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 global_connect
 
 # ROUTE
+# The router stops with DRT-1231 when it rips up a routed net whose pin has
+# lost its access point beside the new cells (run 010, on the scan enable
+# pin of a flop that the repair did not touch). Pin access is therefore run
+# first, and every net with a pin left without a preferred access point is
+# routed afresh. A pin that the router still names is handled the same way
+# and the route repeated, at most three times.
+proc remove_wires {nets} {
+    set removed 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+    }
+    return $removed
+}
+
 set route_threads [env_or ROUTE_THREADS $threads]
 set_thread_count $route_threads
-detailed_route \
-    -output_drc $report_dir/eco_drc.rpt \
-    -droute_end_iter [env_or DR_END_ITER 64] \
-    -verbose 1
+pin_access
+set unreachable {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}
+                && [llength [$iterm getPrefAccessPoints]] == 0} {
+            dict set unreachable [$net getName] $net
+        }
+    }
+}
+puts "eco: [dict size $unreachable] nets with a pin without access point, [remove_wires [dict values $unreachable]] wires removed"
+
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc $report_dir/eco_drc.rpt \
+            -droute_end_iter [env_or DR_END_ITER 64] \
+            -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set nets {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    if {[llength $nets] == 0 || $attempt >= 3} {
+        error "eco: detailed route failed on attempt $attempt: $message"
+    }
+    puts "eco: attempt $attempt stopped at [llength $nets] pins without access point, [remove_wires $nets] wires removed"
+}
 set_thread_count $threads
 
 write_db $build_dir/5_eco.odb
