@@ -126,6 +126,63 @@ rest left within tolerance). At the end of the stage six macros lie 21 to
 1 4.5 ps behind. The arrivals moved in the steps after the balancing,
 which this run did not break down further.
 
+Detailed route
+--------------
+
+The router ran to the end in one run on twelve threads
+(``ROUTE_THREADS=12``), with the machine given to it alone, and left no
+violation after eight passes, in 59 minutes and at most 46.6 GB:
+
+.. code-block:: text
+
+   pass   violations   elapsed
+      0       33,112     15:54
+      1        4,494     23:02
+      2        3,049     12:01
+      3           63      5:37
+      4           11      1:17
+      5            6      0:15
+      6            6      0:01
+      7            0      1:12
+   [INFO DRT-0267] cpu time = 10:37:29, elapsed time = 00:59:25, memory = 42137.93 (MB), peak = 46617.09 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+The first pass left the same classes as run 009's (12,531 end-of-line
+keep-outs on M2 of 33,112). The second pass left 4,494, 1,914 of them M2
+keep-outs, and the count fell at every pass after, so the router's input
+needed no change. Run 009's first pass had taken 76 minutes on eight threads; run 006
+stopped after its second pass at 5,498 violations.
+
+After extraction the routed design missed setup by 26.0 ps (TNS -0.12 ns)
+and hold by 5.0 ps (TNS -30.0 ps):
+
+.. code-block:: text
+
+   detailed route, extracted: ss setup worst slack -26.0 ps, total negative slack -118.9 ps
+   detailed route, extracted: ff hold worst slack -5.0 ps, total negative slack -30.0 ps
+
+ECO
+---
+
+The first ECO, with commit 48befc3's script, repaired setup to +0.4 ps
+with 55 swaps to SLVT and hold to +5.0 ps with 254 buffers, found no pin
+over its slew limit, and removed the wires of 397 touched nets. Its
+incremental route then stopped in its third pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1936.
+   [INFO DRT-0199]   Number of violations = 1137.
+   [ERROR DRT-1231] Pin beat_data\[50\]$_DFFE_PP_/SE does not have access point
+   Error: 5_eco.tcl, 132 DRT-1231
+
+The pin is the scan enable of a reorder-buffer flop that the repair had
+neither moved nor connected anew, and it had a preferred access point in
+the routed database. Commit 5a13f4e runs pin access before the ECO's
+route, routes afresh every net with a pin left without a preferred access
+point, and repeats the route, at most three times, for a pin that the
+router still names.
+
 Not run
 -------
 

@@ -121,11 +121,11 @@ estimates.
      - 009-global-route.rst
    * - 010
      - 128e966 (flow of 48befc3)
-     - global route
-     - -4.8 (global route, repaired)
-     - -0.04
-     - -0.5 (FF)
+     - detailed route to the end
+     - -26.0 (routed, extracted); -4.8 (global route, repaired)
+     - -0.12
+     - -5.0 (FF)
      - 0
-     - not run
+     - 0 router violations after eight passes
      - 13,637 (placed)
      - 010-route.rst

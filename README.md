@@ -22,8 +22,9 @@ registers. Run 009 took that design to global route with no overflow and
 -105.2 ps of setup after repair (runs/009-global-route.rst). Run 010, the
 same design with SLVT allowed in the tree's setup repair, reaches global
 route at -4.8 ps of setup and -0.5 ps of hold with no overflow
-(runs/010-route.rst). Neither has a finished detailed route, GDS or sign-off
-run of its own yet.
+(runs/010-route.rst). Its detailed route ran to the end with no violation
+and missed setup by 26.0 ps and hold by 5.0 ps after extraction; its ECO,
+GDS and sign-off run are not yet finished.
 
 **RTL: commit 128e966.** The RTL was frozen at 8451cb2. Commit 128e966
 changes it at the ports, so that `vd_ready`, `m_axi_rvalid` and
@@ -56,7 +57,7 @@ enables. e016151 changes a comment only.
 | Hold slack | 0 | -12.9 ps at FF in func (199 endpoints); in shift -42.0 ps at SS, -20.0 ps at FF (`scan_in` to a chain's first flop) | whole sign-off run on run 006 |
 | Hold slack at FF after repair at global route | 0 | -0.5 ps (run 009: -11.3 ps) | run 010 |
 | Global route overflow | none | 0 | run 010 |
-| Detailed route violations | none | 5,498 after the second pass (35,182 after the first); 33,249 after the first pass of run 009 | run 006; run 009 |
+| Detailed route violations | none | 0 after eight passes in 59 minutes on twelve threads (33,112 after the first) | run 010 (run 006: 5,498 after two passes) |
 | Idle standard-cell power | at most 15% of full load | 2.0% (estimate: typical-only SRAM views) | run 006 final netlist and SPEF, `make power-reports` (runs/006-power.txt) |
 | Quarter-load standard-cell power | at most 40% of full load | 36.1% (estimate, as above) | run 006 final netlist and SPEF, `make power-reports` |
 | Macro enables at idle | none | 0 | run 006 final netlist, `make power-reports` |
@@ -126,12 +127,12 @@ The misses of the last whole sign-off run (run 006) stand in
   route at -0.5 ps at FF, and its shift hold session
   repaired `scan_in` paths from -55.5 ps at SS to +24.7 ps.
 - Detailed routing, DRC and LVS. Run 006 left 5,498 violations after two
-  passes; DRC and LVS fail where the router left them. Run 009 spreads the
-  cells over the whole core with padding, which costs 12% more wire at
-  global route, and the router's first pass on it left 33,249 violations
-  against run 006's 35,182, still mostly M2 end-of-line keep-outs (12,528),
-  so the next attempt works on how the router reaches the pins on M2. A
-  pass takes 76 minutes and 42 GB on eight threads.
+  passes, and DRC and LVS failed where the router left them. Run 010's
+  router ran to the end in one run and left none, after eight passes in 59
+  minutes on twelve threads and at most 46.6 GB, so the spread and padded
+  placement of run 009 needed no change of the router's input. After
+  extraction that route missed setup by 26.0 ps and hold by 5.0 ps, which
+  the ECO repairs. DRC and LVS on its GDS are not yet run.
 - Slew: 67 pins over 320 ps at SS in run 006. Global route and the ECO now
   repair with a margin; not yet judged on a routed layout.
 - Static IR drop: 3.07% on VDD and 2.63% on VSS in run 006 (3.84% and
