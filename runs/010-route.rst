@@ -181,7 +181,34 @@ neither moved nor connected anew, and it had a preferred access point in
 the routed database. Commit 5a13f4e runs pin access before the ECO's
 route, routes afresh every net with a pin left without a preferred access
 point, and repeats the route, at most three times, for a pin that the
-router still names.
+router still names. The second ECO, with that script, found every pin
+with an access point after pin access (``#stdCellPinNoAp = 0``), and each
+of its three routes stopped in the third pass at other untouched flops:
+
+.. code-block:: text
+
+   attempt 1   1,936 and 1,137 violations   beat_data\[50\]$_DFFE_PP_/SE
+   attempt 2   3,083 and 2,275              rob.queue_data\[1\]\[234\]$_DFFE_PP_/SE
+                                            reuse.sort.g_stage\[0\].key_out\[387\]$_DFFE_PP_/D
+   attempt 3   4,226 and 3,405              command_queue.entry\[2\]\[17\]$_DFFE_PP_/D
+   Error: 5_eco.tcl, 185 eco: detailed route failed on attempt 3: DRT-1231
+
+So the pins lose their access points inside the router's incremental
+passes, not in pin access, and routing their nets afresh only moves the
+stop to other pins. Each attempt took about 25 minutes, longer than the
+route stage's passes, because the ECO session also holds both corners'
+parasitics and ran 2 to 3 GB into swap. The ECO's route will next be taken
+out of the timing session and, when it stops this way, route every signal
+net again from the guides, as a whole detailed route of this design
+completes without this error.
+
+Finish without the ECO
+----------------------
+
+To judge the routed layout in a whole sign-off run, the routed database
+was copied by hand to the ECO's output (``5_route.odb`` to ``5_eco.odb``)
+and ``make finish`` run on it. The final layout of this run therefore
+carries the routed design's -26.0 ps of setup and -5.0 ps of hold.
 
 Not run
 -------
