@@ -46,7 +46,7 @@ puts "eco: $slew_misses pins over their slew limit"
 # far from closing gains little, but hold and slew are still repaired.
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0} {
     puts "eco: no setup, hold or slew violation, nothing to repair"
-    write_db $build_dir/5_eco.odb
+    write_db $build_dir/5_eco_repaired.odb
     return
 }
 set eco_setup_reach [expr {[env_or ECO_SETUP_REACH 50] * 1e-12}]
@@ -69,14 +69,16 @@ foreach net [$block getNets] {
     dict set before_pins [$net getName] [llength [$net getITerms]]
 }
 
+# The route after the repair may have to route every net again, which
+# moves slack by a few picoseconds, so setup and hold keep 10 ps of margin.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 if {$repair_setup} {
-    repair_timing -setup -repair_tns [env_or SETUP_REPAIR_TNS 20] \
+    repair_timing -setup -setup_margin 10 -repair_tns [env_or SETUP_REPAIR_TNS 20] \
         -skip_last_gasp -verbose
 }
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -123,76 +125,7 @@ puts "eco: [dict size $touched] nets touched, $rewired wires removed"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 global_connect
 
-# ROUTE
-# The router stops with DRT-1231 when it rips up a routed net whose pin has
-# lost its access point beside the new cells (run 010, on the scan enable
-# pin of a flop that the repair did not touch). Pin access is therefore run
-# first, and every net with a pin left without a preferred access point is
-# routed afresh. A pin that the router still names is handled the same way
-# and the route repeated, at most three times.
-proc remove_wires {nets} {
-    set removed 0
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr removed
-        }
-    }
-    return $removed
-}
-
-set route_threads [env_or ROUTE_THREADS $threads]
-set_thread_count $route_threads
-pin_access
-set unreachable {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}
-                && [llength [$iterm getPrefAccessPoints]] == 0} {
-            dict set unreachable [$net getName] $net
-        }
-    }
-}
-puts "eco: [dict size $unreachable] nets with a pin without access point, [remove_wires [dict values $unreachable]] wires removed"
-
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route \
-            -output_drc $report_dir/eco_drc.rpt \
-            -droute_end_iter [env_or DR_END_ITER 64] \
-            -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set nets {}
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
-        set iterm [$block findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend nets [$iterm getNet]
-        }
-    }
-    if {[llength $nets] == 0 || $attempt >= 3} {
-        error "eco: detailed route failed on attempt $attempt: $message"
-    }
-    puts "eco: attempt $attempt stopped at [llength $nets] pins without access point, [remove_wires $nets] wires removed"
-}
-set_thread_count $threads
-
-write_db $build_dir/5_eco.odb
-
-# REPORTS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/5_eco.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/5_eco.spef
-}
-report_corner_slack "after the ECO, extracted" $report_dir/eco_slack.rpt
-puts [format "eco: stage %d s" [expr {[clock seconds] - $stage_start}]]
+# The nets that the repair touched are routed in a session of their own
+# (flow/eco_route.tcl), which holds no parasitics.
+write_db $build_dir/5_eco_repaired.odb
+puts [format "eco: repair %d s" [expr {[clock seconds] - $stage_start}]]

@@ -31,7 +31,7 @@ global_inputs = flow/setup.tcl flow/shift_hold.tcl flow/global_route.tcl scripts
 	$(FLOW_BUILD)/4_cts.odb $(stage_settings)
 route_inputs = flow/setup.tcl flow/route.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_1_global.odb $(stage_settings) \
 	'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
-eco_inputs = flow/setup.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(stage_settings) 'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
+eco_inputs = flow/setup.tcl flow/eco.tcl flow/eco_route.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(stage_settings) 'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
 finish_inputs = flow/setup.tcl flow/finish.tcl scripts/stream_gds.py $(FUNC_SDC) $(FLOW_BUILD)/5_eco.odb $(stage_settings)
 
 .PHONY: floorplan place cts global-route route eco finish bumps flow-stamps
@@ -90,8 +90,11 @@ $(FLOW_BUILD)/5_route.spef: $(FLOW_BUILD)/5_route.odb
 $(FLOW_BUILD)/5_eco.hash: flow-stamps $(FLOW_BUILD)/5_route.odb
 	scripts/stage_hash $@ $(eco_inputs)
 
+# The repair and the route of the ECO run in sessions of their own, so
+# that the router does not share the memory with the parasitics.
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.hash
-	$(call run_stage,eco,5_eco)
+	$(call run_stage,eco,5_eco_repair)
+	$(call run_stage,eco_route,5_eco)
 
 $(FLOW_BUILD)/6_final.hash: flow-stamps $(FLOW_BUILD)/5_eco.odb
 	scripts/stage_hash $@ $(finish_inputs)
