@@ -195,12 +195,13 @@ of its three routes stopped in the third pass at other untouched flops:
 
 So the pins lose their access points inside the router's incremental
 passes, not in pin access, and routing their nets afresh only moves the
-stop to other pins. Each attempt took about 25 minutes, longer than the
-route stage's passes, because the ECO session also holds both corners'
-parasitics and ran 2 to 3 GB into swap. The ECO's route will next be taken
-out of the timing session and, when it stops this way, route every signal
-net again from the guides, as a whole detailed route of this design
-completes without this error.
+stop to other pins. Each attempt took 35 to 40 minutes, longer than the route
+stage's passes, because the ECO session also held both corners' parasitics
+and ran 2 to 3 GB into swap. Commit 38e2592 therefore routes the ECO in a
+session of its own without parasitics and, when the incremental route stops
+this way, routes every signal net again from its guides, as a whole
+detailed route of this design completes without this error; setup and hold
+repair keep 10 ps of margin for such a reroute. It has not yet run.
 
 Finish without the ECO
 ----------------------
