@@ -211,8 +211,64 @@ was copied by hand to the ECO's output (``5_route.odb`` to ``5_eco.odb``)
 and ``make finish`` run on it. The final layout of this run therefore
 carries the routed design's -26.0 ps of setup and -5.0 ps of hold.
 
+Whole sign-off run
+------------------
+
+``make BUILD=build/r010 THREADS=12 ROUTE_THREADS=12 signoff`` found every
+stage up to date and ran the sign-off command on the final layout
+(``signoff run signoff/grunion_vru.toml -j 12 --record``, 48 minutes), then
+the IR maps, the power reports, the scan shift, the SLVT share and the clock
+report. The command ended:
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 350 s
+           fail pending/*: nothing fails under the pending row grunion_vru:lvs: remove the row
+   FAIL  drc          3 of 4 items passed, 624 s
+           fail pending/*: nothing fails under the pending row grunion_vru:drc: remove the row
+   FAIL  electrical   13 of 14 items passed, 894 s
+   OPEN  slack        39 of 42 items passed, 896 s
+           fail setup/func/SS: -0.050734 ns (at least 0), m_axi_rdata[26] to fetch.capture_data[26]$_DFFE_PP_/D; 40 of 35316 endpoints miss, by 0.2875 ns in all
+           fail hold/func/FF: -0.005012 ns (at least 0), reuse.entry_data[50]$_SDFFCE_PP0P_/QN to reuse.queue.g_spill[0].spill.macro/wd_in[50]; 19 of 35296 endpoints miss, by 0.03001 ns in all
+           fail hold/shift/FF: -0.005012 ns (at least 0), (the same path)
+   FAIL  rtl          7 of 8 items passed, 1059 s
+   FAIL  clocks       15 of 16 items passed, 1734 s
+           fail port_skew/func/SS/gclk: 0.049294 ns (at most 0.044445), fetch.capture_valid$_SDFF_PN0_/CLK at 0.5668, mean 0.5175; 3 of 1670 port registers over
+   FAIL  ir           2 of 3 items passed, 1827 s
+   FAIL  routing      6 of 7 items passed, 2407 s
+   SIGNOFF FAIL grunion_vru (not signed off): 20 passed; failed: rtl, routing, ir, drc, lvs, clocks, electrical; open: slack
+
+Routing, DRC, LVS, IR, electrical and the RTL proof failed only on their
+pending rows from run 006, under which nothing failed any more: the router
+left no violation, DRC finds no marker beyond the 15 rules that stock
+blocks break (on 116 of the die's 580 windows, which the deck samples), LVS
+finds every pin on its net, the static drop is 2.10% on VDD and 1.66% on
+VSS (runs/010-ir.txt), and the final netlist equals the RTL. The misses of
+this run are slack and clocks, and ``signoff/pending`` now holds those two
+rows and no others.
+
+- Setup at SS misses by 50.7 ps, where the flow's extracted figure was
+  -26.0 ps. The worst paths are ``m_axi_rdata`` inputs behind seven hold
+  buffers (the R data capture leaves), then reorder-buffer beat registers
+  near -26 ps. Sign-off launches the input from a port register's clock
+  (``rob.flag_groups[6].group_present[1]``, 558.8 ps late at SS) and
+  captures it at 497 ps early, so the 5% OCV on the whole insertion falls on
+  the 440 ps input budget; the seven hold buffers take 328 ps of the rest.
+  Where the flow's figure of -26.0 ps parts from sign-off's was not traced
+  in this run.
+- Hold at FF misses by 5.0 ps, in func and in shift, from the list queue's
+  entry registers to a spill macro's write data and from list rows to the
+  staging row: the ECO's hold repair, which the failed route left out.
+- The clocks check holds port registers within 44.4 ps of gclk's mean;
+  ``fetch.capture_valid`` lies 49.3 ps after it at SS, with two others over.
+
+The project's own scripts all passed on the final layout: IR maps (both
+rails within 3% at 1.25 times full load), power reports (idle 1.9%, quarter
+37.2%, no macro enable at idle; runs/010-power.txt), scan shift through all
+16 chains (16,620 flops), SLVT 4.7%, and the clock report.
+
 Not run
 -------
 
-The detailed route, the ECO, finish and the sign-off run of this design
-are not part of this record yet.
+The ECO on this run's routed database, whose route stopped as above, and
+the hand-off views and their read-back on this final layout.

@@ -121,11 +121,11 @@ estimates.
      - 009-global-route.rst
    * - 010
      - 128e966 (flow of 48befc3)
-     - detailed route to the end
-     - -26.0 (routed, extracted); -4.8 (global route, repaired)
-     - -0.12
+     - final layout without the ECO; whole sign-off run
+     - -50.7 (sign-off); -26.0 (routed, extracted); -4.8 (global route, repaired)
+     - -0.29
      - -5.0 (FF)
      - 0
-     - 0 router violations after eight passes
+     - 0 router violations after eight passes; sign-off DRC and LVS pass
      - 13,637 (placed)
      - 010-route.rst

@@ -10,21 +10,21 @@ on the primitive assembly stream (`pa_*`). Draws are started through AHB-Lite
 registers on `hclk`. The design is one flat level, `grunion_vru`, in ASAP7 at
 1.125 GHz, with ten fakeram macros.
 
-![Final layout, run 006](runs/006-final.png)
+![Final layout, run 010](runs/010-final.png)
 
-**Status: not signed off.** The only whole sign-off run, on run 006's GDS,
-ended `SIGNOFF OPEN`: 21 checks pass, and rtl, routing, ir, drc, lvs, slack
-and electrical are open, each miss under a row of `signoff/pending`
-(runs/006-route.rst). Since then the RTL changed at the ports and the unit
-gate enables, the floorplan takes the frozen outline, placement spreads
-the cells over the whole core, and the tree places each unit gate among its
-registers. Run 009 took that design to global route with no overflow and
--105.2 ps of setup after repair (runs/009-global-route.rst). Run 010, the
-same design with SLVT allowed in the tree's setup repair, reaches global
-route at -4.8 ps of setup and -0.5 ps of hold with no overflow
-(runs/010-route.rst). Its detailed route ran to the end with no violation
-and missed setup by 26.0 ps and hold by 5.0 ps after extraction; its ECO,
-GDS and sign-off run are not yet finished.
+**Status: not signed off.** The last whole sign-off run, on run 010's final
+layout at commit 09a469f, passes routing, DRC, LVS, static IR drop,
+electrical rules, the RTL proof and every other check but two: setup misses
+by 50.7 ps at SS and hold by 5.0 ps at FF (slack), and three port registers
+lie up to 49.3 ps from gclk's mean against 44.4 ps (clocks). That run
+printed `SIGNOFF FAIL`, because `signoff/pending` still held run 006's rows
+for the checks that now pass and no row for clocks; the pending file now
+holds exactly its two misses. Run 010's detailed route ran to the end with
+no violation, but its ECO, which repairs setup and hold on the routed
+database, stopped in the router (DRT-1231), so the final layout was
+finished from the routed database without it (runs/010-route.rst). The
+project's own scripts all pass on that layout: IR maps, power reports,
+scan shift, SLVT share and clock report.
 
 **RTL: commit 128e966.** The RTL was frozen at 8451cb2. Commit 128e966
 changes it at the ports, so that `vd_ready`, `m_axi_rvalid` and
@@ -38,36 +38,37 @@ enables. e016151 changes a comment only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, full load | at least 950 batches per 1,000 cycles | 999 | bench `+test=workload`, CI of commit 300b55d (RTL of 128e966) |
-| Latency, beat accepted to slot references written | at most 24 cycles | 22 (worst run) | bench, CI of commit 300b55d |
-| Bench runs | every run passes | 16 of 16 | `signoff run --only bench`, CI of commit 300b55d |
-| Coverage, lines and branches | at least 90% | 99.4% of lines, 98.6% of branches | `signoff run --only coverage`, CI of commit 300b55d |
-| Mutants caught, all and control | at least 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run --only mutants`, CI of commit 300b55d |
-| Gate-level bench on the synthesized and the final netlist | every run passes | all 24 items pass | whole sign-off run on run 006 (RTL of 8451cb2) |
-| Scan shift through every chain of the final netlist | every chain passes | 16 of 16 chains, 16,627 flops | run 006, `scripts/scan_shift` |
-| Cells | at most 190,000 at synthesis | 96,012 (synthesis), 94,334 (placed) | run 009 |
-| SLVT share of cells | at most 32% | 4.7% (global route, run 010); 3.8% (placed, run 009); 3.2% (final, run 006) | `scripts/vt_share` |
-| Die area (frozen outline) | 53,400 to 53,500 um2 | 53,477 um2 (281.34 x 190.08 um) | floorplan of run 009 |
-| Starting utilization | 48% | 47.75% | floorplan of run 009 |
-| Port registers around their clock's mean | within 30 ps at every corner | flow's estimate after the tree: gclk -31.8 to +33.4 ps at SS, -21.0 to +28.9 ps at FF; sign-off's clocks check passes on run 006's final layout | run 010 after the tree; whole sign-off run on run 006 |
+| Throughput, full load | at least 950 batches per 1,000 cycles | 999 | bench `+test=workload`, whole sign-off run on run 010 (RTL of 128e966) |
+| Latency, beat accepted to slot references written | at most 24 cycles | 22 (worst run) | bench, whole sign-off run on run 010 |
+| Bench runs | every run passes | 16 of 16 | whole sign-off run on run 010 |
+| Coverage, lines and branches | at least 90% | 99.4% of lines, 98.6% of branches | whole sign-off run on run 010 |
+| Mutants caught, all and control | at least 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | whole sign-off run on run 010 |
+| Gate-level bench on the synthesized and the final netlist | every run passes | all 24 items pass | whole sign-off run on run 010 |
+| Scan shift through every chain of the final netlist | every chain passes | 16 of 16 chains, 16,620 flops | run 010, `make signoff` (`scripts/scan_shift`) |
+| Cells | at most 190,000 at synthesis | 96,002 (synthesis), 106,028 (final layout) | whole sign-off run on run 010 |
+| SLVT share of cells | at most 32% | 4.7% (final layout) | run 010, `scripts/vt_share` |
+| Die area (frozen outline) | 53,400 to 53,500 um2 | 53,477 um2 (281.34 x 190.08 um) | whole sign-off run on run 010 |
+| Starting utilization | 48% | 47.75% | floorplan of run 010 |
+| Port registers around their clock's mean | within 44.4 ps (5% of the period) at every corner | gclk up to 49.3 ps at SS (`fetch.capture_valid`, 3 of 1,670 over); hclk within | whole sign-off run on run 010 |
 | Unit gate enables | met | +108.1 to +256.6 ps after the tree (run 008: -94.1 ps) | run 009 |
 | Mean gclk insertion at SS | (for information) | 588.4 ps (run 008: 617.6 ps) | run 010 after the tree |
-| Setup slack at SS | 0 | -61.3 ps, 435 endpoints, 5.6 ns in all (func) | whole sign-off run on run 006 |
+| Setup slack at SS | 0 | -50.7 ps in func, 40 endpoints, 0.29 ns in all (`m_axi_rdata` inputs behind hold buffers) | whole sign-off run on run 010 |
 | Setup slack at SS after repair at global route | 0 | -4.8 ps, TNS -43.1 ps (run 009: -105.2 ps, TNS -17.4 ns) | run 010 |
-| Hold slack | 0 | -12.9 ps at FF in func (199 endpoints); in shift -42.0 ps at SS, -20.0 ps at FF (`scan_in` to a chain's first flop) | whole sign-off run on run 006 |
+| Hold slack | 0 | -5.0 ps at FF in func and in shift (19 endpoints, list queue entries to a spill macro's write data); at SS and TT met | whole sign-off run on run 010 |
 | Hold slack at FF after repair at global route | 0 | -0.5 ps (run 009: -11.3 ps) | run 010 |
 | Global route overflow | none | 0 | run 010 |
 | Detailed route violations | none | 0 after eight passes in 59 minutes on twelve threads (33,112 after the first) | run 010 (run 006: 5,498 after two passes) |
-| Idle standard-cell power | at most 15% of full load | 2.0% (estimate: typical-only SRAM views) | run 006 final netlist and SPEF, `make power-reports` (runs/006-power.txt) |
-| Quarter-load standard-cell power | at most 40% of full load | 36.1% (estimate, as above) | run 006 final netlist and SPEF, `make power-reports` |
-| Macro enables at idle | none | 0 | run 006 final netlist, `make power-reports` |
-| Static IR drop | at most 2.4% at full load (3% at 1.25 times) | 3.07% on VDD, 2.63% on VSS; 3.84% and 3.28% at 1.25 times (estimates: typical-only SRAM views); maps in runs/006-ir-VDD.png and runs/006-ir-VSS.png | whole sign-off run on run 006, `make ir-maps` (runs/006-ir.txt) |
-| DRC | clean | 11 of 14 rule items fail, 96 markers | whole sign-off run on run 006 |
-| LVS | clean | 211 shorts, VDD to VSS among them | whole sign-off run on run 006 |
-| Slew | at most 320 ps | 67 pins over at SS, 99 at FF, worst 442 ps | whole sign-off run on run 006 |
-| Hand-off views read back | figures equal the sign-off run's | flat STA of each mode and corner equals sign-off's slack to 2 ps | run 006, `make handoff-check` |
+| Idle standard-cell power | at most 15% of full load | 1.9% (estimate: typical-only SRAM views) | run 010 final netlist and SPEF, `make power-reports` (runs/010-power.txt) |
+| Quarter-load standard-cell power | at most 40% of full load | 37.2% (estimate, as above) | run 010 final netlist and SPEF, `make power-reports` |
+| Macro enables at idle | none | 0 | run 010 final netlist, `make power-reports` |
+| Static IR drop | at most 2.4% at full load (3% at 1.25 times) | 2.10% on VDD, 1.66% on VSS; 2.63% and 2.08% at 1.25 times (estimates: typical-only SRAM views); maps in runs/010-ir-VDD.png and runs/010-ir-VSS.png | whole sign-off run on run 010, `make ir-maps` (runs/010-ir.txt) |
+| RTL proof on the final netlist | equal to the RTL | passes, with 3 of 52,916 compare points resting on 20,000 random cycles | whole sign-off run on run 010 |
+| DRC | no class of error beyond a stock block's | passes (no marker outside the 15 rules that stock blocks break; the deck ran on 116 of 580 windows) | whole sign-off run on run 010 |
+| LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | whole sign-off run on run 010 |
+| Slew, capacitance and fanout | within Liberty's and the SDC's limits | pass at every corner | whole sign-off run on run 010 |
+| Hand-off views read back | figures equal the sign-off run's | flat STA of each mode and corner equals sign-off's slack to 2 ps | run 006, `make handoff-check` (not yet run on run 010) |
 | CI time | aim 20 minutes | 41 minutes (placement alone 27) | CI of commit ff8d204 in a fresh clone |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass, 7 open | whole sign-off run on run 006, commit 058fee2's configuration |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, slack open, clocks failed, and six checks failed only on run 006's stale pending rows | whole sign-off run on run 010, commit 09a469f |
 
 ## Using the repository
 
@@ -108,47 +109,38 @@ design is one flat level, so no flat-timing script across levels is needed.
 
 ## Open items
 
-The misses of the last whole sign-off run (run 006) stand in
-`signoff/pending`. What we know of them since, and what limits each:
+The misses of the last whole sign-off run (run 010) stand in
+`signoff/pending`. What limits each, and what else is open:
 
-- Setup. Run 010 reaches -4.8 ps after repair at global route (TNS
-  -43.1 ps, 13 endpoints: sort lanes and the reorder buffer's beat
-  register). The tree's setup repair now may swap cells to SLVT, as the
-  repair at global route may, and took the tree from -207.4 to -17.9 ps,
-  where LVT alone had stopped at -108.5 ps in run 009. The one-cycle credit
-  update into `batch_credit` (725 ps of logic in run 009) left the worst
-  paths; SLVT stands at 4.7% of cells against 32%. Setup after detailed
-  routing and extraction is not yet measured.
-- Hold. Run 006 missed by 12.9 ps at FF in func and by 42.0 ps in shift
-  from `scan_in`. The flow's shift analysis had read the kit's clock gates,
-  whose `when` condition left every gated flop unclocked in shift, so the
-  flow never saw those paths; the shift hold session now reads copies
-  without the condition (`scripts/clock_gate_liberty`). Run 010 ends global
-  route at -0.5 ps at FF, and its shift hold session
-  repaired `scan_in` paths from -55.5 ps at SS to +24.7 ps.
-- Detailed routing, DRC and LVS. Run 006 left 5,498 violations after two
-  passes, and DRC and LVS failed where the router left them. Run 010's
-  router ran to the end in one run and left none, after eight passes in 59
-  minutes on twelve threads and at most 46.6 GB, so the spread and padded
-  placement of run 009 needed no change of the router's input. After
-  extraction that route missed setup by 26.0 ps and hold by 5.0 ps, which
-  the ECO repairs. DRC and LVS on its GDS are not yet run.
-- Slew: 67 pins over 320 ps at SS in run 006. Global route and the ECO now
-  repair with a margin; not yet judged on a routed layout.
-- Static IR drop: 3.07% on VDD and 2.63% on VSS in run 006 (3.84% and
-  3.28% at 1.25 times full load against 3%), worst at the north and east
-  edges. The M8 and M9 mesh now has twice the metal per net; not yet judged.
-- The RTL proof passes on run 008's tree netlist (run alone), not yet on a
-  final layout.
+- Setup: -50.7 ps at SS in sign-off, 40 endpoints. The worst are the
+  `m_axi_rdata` capture flops, each behind seven hold buffers that cost
+  328 ps at SS, with 5% OCV on the whole insertion against the 440 ps input
+  budget; next come reorder-buffer beat registers near -26 ps. The flow's
+  own extracted figure was -26.0 ps, and where the two part was not traced.
+  The tree's setup repair now may swap cells to SLVT and took the tree from
+  -207.4 to -17.9 ps (run 009, LVT alone: -108.5 ps); the credit update
+  into `batch_credit` left the worst paths, and SLVT stands at 4.7%.
+- Hold: -5.0 ps at FF in func and in shift, 19 endpoints (list queue
+  entries to a spill macro's write data, list rows to the staging row).
+  These are what the ECO's hold repair fixes on the routed database.
+- ECO. Run 010's ECO repaired setup to +0.4 ps and hold to +5.0 ps on the
+  flow's timing, but its route stopped with DRT-1231 in all three attempts,
+  each at another flop that the repair had not touched, so the final layout
+  was finished without it. The ECO now routes in a session of its own and,
+  when the incremental route stops this way, routes every signal net again
+  from its guides (commit 38e2592), not yet run.
+- Clocks: `fetch.capture_valid` and two other port registers lie up to
+  49.3 ps after gclk's mean at SS, against 44.4 ps.
 - The clock tree still pads shallow subtrees with delay buffers (264 in
-  runs 009 and 010, 588.4 ps of mean insertion in run 010). Our own padding of early subtrees
-  brought the units within 27 ps of each other at 469 ps, but the
-  always-on group and the port trims then undid it (runs/009-tree-trials.rst).
-- Hold buffers after the tree: 7,367 in run 010, with each macro brought
-  towards 25 ps ahead of its unit and the R data capture leaves at 15 ps
-  before the mean (8,939 in run 009, 5,183 in run 008).
-- Power shares, IR maps and the hand-off views come from run 006's
-  netlist, before the RTL change of 128e966.
+  runs 009 and 010, 588.4 ps of mean insertion in run 010). Our own padding
+  of early subtrees brought the units within 27 ps of each other at 469 ps,
+  but the always-on group and the port trims then undid it
+  (runs/009-tree-trials.rst). The deep tree is what puts 5% OCV of some
+  27 ps on each side of the input paths above.
+- Hold buffers after the tree: 7,367 in run 010 (8,939 in run 009, 5,183
+  in run 008).
+- The hand-off views and their read-back (`make handoff`, `make
+  handoff-check`) were last built from run 006, not yet from run 010.
 - CI takes 41 minutes against an aim of 20; placement alone takes 27.
 
 `BATCH` is 16. At 8 the first synthesis counted 64,747 cells against 92,939
