@@ -338,15 +338,54 @@ analysis on the models sees 42 ps less of that miss than the flat one does.
 A truncated abstract (tests/cases/handoff_truncated_lef) makes the check
 fail.
 
+Power and IR drop
+-----------------
+
+The figures below come from run 010's final netlist with its extracted
+parasitics and the testbench's activity, at the typical corner. They rest on
+the typical-only SRAM views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Standard cells
+     - Macros
+     - Share of full load (standard cells)
+   * - Full load (one 16-bit beat a cycle, about half unique)
+     - 60.7 mW
+     - 31.7 mW
+     - 100%
+   * - Quarter load (one beat every four cycles)
+     - 22.6 mW
+     - 28.2 mW
+     - 37.2%
+   * - Idle (clocks running, no draw)
+     - 1.2 mW
+     - 1.3 mW
+     - 1.9%
+
+No macro enable is asserted at idle. Sign-off's static analysis at the
+workload's 102.0 mW, with the macros counted as the specification gives
+them, drops 14.7 mV (2.10%) on VDD and 11.6 mV (1.66%) on VSS, which is
+2.63% and 2.08% at 1.25 times full load against the 3% limit.
+
 Status
 ------
 
-Nothing in this note is signed off. The only whole sign-off run was made on
-the GDS of run 006 (the record of run 006 in the runs folder) and ended
-open: it misses setup, hold, slew, IR drop, routing, DRC, LVS and the RTL
-proof. The hand-off views of that run, built by ``make handoff``, are for
-trial integration only. Since run 006 the RTL changed at the ``vd_*``, R and
-AR ports and at the unit gate enables, and run 009 has taken the new RTL to
-global route only, so no layout of the current RTL has views yet. The budgets
-here are the specification's targets, not measured results, and the power
-and IR figures are estimates that rest on the typical-only SRAM views.
+Nothing in this note is signed off. The last whole sign-off run was made on
+run 010's final layout, which is the current RTL, routed with no violation
+and finished without its ECO. It passes routing, DRC, LVS, IR drop,
+electrical rules and the RTL proof, and misses two checks, slack and clocks:
+
+- Setup at SS by 50.7 ps (40 endpoints), at the ``m_axi_rdata`` capture
+  flops and reorder-buffer beat registers.
+- Hold at FF by 5.0 ps in both modes (19 endpoints), at spill macro write
+  data and the list's staging row.
+- Port registers of gclk up to 49.3 ps from the clock's mean at SS against
+  44.4 ps (three registers, ``fetch.capture_valid`` the worst).
+
+The hand-off views described above were last built and read back from run
+006, before the RTL change at the ports, and are for trial integration
+only. The budgets here are the specification's targets, not measured
+results.
