@@ -162,11 +162,10 @@ Hand-off views
 The views are built from the final database that ``make finish`` leaves in
 the build folder, and they are never committed. ``make handoff`` writes them
 into ``handoff`` inside that folder, and ``make handoff-check`` reads each of
-them back. For run 006 we linked the final files into a folder of their own
-and ran::
+them back. For run 010 we ran::
 
-    make handoff BUILD=build/handoff-dev/grunion_vru THREADS=4
-    make handoff-check BUILD=build/handoff-dev/grunion_vru THREADS=4
+    make handoff BUILD=build/r010 THREADS=2
+    make handoff-check BUILD=build/r010 THREADS=2
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +179,7 @@ and ran::
        empty cells of their names.
    * - LEF
      - ``grunion_vru.lef``
-     - Abstract of 280.53 x 190.08 um. Signal pins on M4 and M6 on the east
+     - Abstract of 281.34 x 190.08 um. Signal pins on M4 and M6 on the east
        and west edges and on M5 on the north edge, VDD and VSS on the M8 and
        M9 straps, obstructions over the whole die on M1 to M7.
    * - Liberty
@@ -207,7 +206,7 @@ early for ``-min``, and an output delay takes the arrival off instead. That
 arrival differs by about 200 ps between SS and FF, so no single number
 serves both corners, and each mode has one SDC for each corner. The first
 lines of every file name the database and its hash, and every budget and
-exception keeps its comment. For run 006 the arrivals were:
+exception keeps its comment. For run 010 the arrivals were:
 
 .. list-table::
    :header-rows: 1
@@ -217,21 +216,21 @@ exception keeps its comment. For run 006 the arrivals were:
      - Late
      - Early
    * - gclk, SS
-     - ``reuse.sort.g_stage[5].key_out[485]``
-     - 549.11 ps
-     - 463.89 ps
+     - ``rob.flag_groups[6].group_present[1]``
+     - 558.81 ps
+     - 476.17 ps
    * - gclk, FF
-     - ``fetch.draw_beats[21]``
-     - 326.11 ps
-     - 283.80 ps
+     - ``reuse.alloc_position[55]``
+     - 336.30 ps
+     - 287.22 ps
    * - hclk, SS
-     - ``command_queue.entry[0][12]``
-     - 165.48 ps
-     - 135.08 ps
+     - ``command_queue.entry[2][71]``
+     - 169.07 ps
+     - 138.02 ps
    * - hclk, FF
-     - ``command_queue.completion_sync.meta[2]``
-     - 94.03 ps
-     - 80.64 ps
+     - ``command_queue.entry[3][51]``
+     - 97.14 ps
+     - 81.40 ps
 
 Both modes give the same registers and arrivals. Note that the kit's clock
 gates carry a ``when`` condition on their CLK to GCLK fall arc. With
@@ -278,25 +277,25 @@ tolerance:
      - Setup to outputs
      - Hold to outputs
    * - ``func``, SS
-     - -61.3 ps
-     - -3.3 ps
-     - 173.1 ps
-     - 103.4 ps
+     - -50.7 ps
+     - 8.9 ps
+     - 30.3 ps
+     - 106.7 ps
    * - ``func``, FF
-     - 142.2 ps
-     - -12.9 ps
-     - 298.4 ps
-     - 49.2 ps
+     - 159.5 ps
+     - -5.0 ps
+     - 243.5 ps
+     - 49.7 ps
    * - ``shift``, SS
-     - 7,576.6 ps
-     - -42.0 ps
-     - 7,576.6 ps
-     - 147.8 ps
+     - 7,529.0 ps
+     - 8.9 ps
+     - 7,529.0 ps
+     - 141.8 ps
    * - ``shift``, FF
-     - 7,708.2 ps
-     - -20.0 ps
-     - 7,708.2 ps
-     - 73.1 ps
+     - 7,659.8 ps
+     - -5.0 ps
+     - 7,659.8 ps
+     - 69.5 ps
 
 Every figure equals the sign-off run's to 0.1 ps. The Liberty models read
 optimistic at the ports, because ``write_timing_model`` folds the block's
@@ -312,28 +311,31 @@ derates. They are held to 50 ps of the flat figures:
      - Model, outputs
      - Flat, outputs
    * - SS setup
-     - -19.2 ps
-     - -61.3 ps
-     - 183.5 ps
-     - 173.1 ps
+     - -0.2 ps
+     - -50.7 ps
+     - 33.4 ps
+     - 30.3 ps
    * - SS hold
-     - 29.7 ps
-     - -3.3 ps
-     - 113.6 ps
-     - 103.4 ps
+     - 45.1 ps
+     - 30.3 ps
+     - 115.7 ps
+     - 106.7 ps
    * - FF setup
-     - 174.9 ps
-     - 142.2 ps
-     - 302.4 ps
-     - 298.4 ps
+     - 190.9 ps
+     - 159.5 ps
+     - 242.1 ps
+     - 243.5 ps
    * - FF hold
-     - 16.1 ps
-     - -2.2 ps
-     - 54.0 ps
-     - 49.2 ps
+     - 16.8 ps
+     - 9.9 ps
+     - 54.8 ps
+     - 49.7 ps
 
-The worst SS setup path of the block starts at ``vd_ready``, so a top-level
-analysis on the models sees 42 ps less of that miss than the flat one does.
+The worst SS setup path of the block starts at ``m_axi_rdata``, and the
+model's input setup at SS reads 50.5 ps better than the flat figure, so the
+check fails there on run 010 by 0.5 ps. A top-level analysis on the models
+sees none of that miss; use the flat netlist with its SPEF for the R
+channel until the block meets setup.
 
 A truncated abstract (tests/cases/handoff_truncated_lef) makes the check
 fail.
@@ -385,7 +387,8 @@ electrical rules and the RTL proof, and misses two checks, slack and clocks:
 - Port registers of gclk up to 49.3 ps from the clock's mean at SS against
   44.4 ps (three registers, ``fetch.capture_valid`` the worst).
 
-The hand-off views described above were last built and read back from run
-006, before the RTL change at the ports, and are for trial integration
-only. The budgets here are the specification's targets, not measured
+The hand-off views described above were built and read back from run 010's
+final layout and are for trial integration only. Their read-back fails on
+one figure, the model's input setup at SS (50.5 ps from the flat figure
+against 50 ps). The budgets here are the specification's targets, not measured
 results.

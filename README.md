@@ -66,7 +66,7 @@ enables. e016151 changes a comment only.
 | DRC | no class of error beyond a stock block's | passes (no marker outside the 15 rules that stock blocks break; the deck ran on 116 of 580 windows) | whole sign-off run on run 010 |
 | LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | whole sign-off run on run 010 |
 | Slew, capacitance and fanout | within Liberty's and the SDC's limits | pass at every corner | whole sign-off run on run 010 |
-| Hand-off views read back | figures equal the sign-off run's | flat STA of each mode and corner equals sign-off's slack to 2 ps | run 006, `make handoff-check` (not yet run on run 010) |
+| Hand-off views read back | flat figures within 2 ps of sign-off's, models within 50 ps | flat STA of each mode and corner equals sign-off's to 0.0 ps; the SS model's input setup reads 50.5 ps better than flat (fails) | run 010, `make handoff-check` |
 | CI time | aim 20 minutes | 41 minutes (placement alone 27) | CI of commit ff8d204 in a fresh clone |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, slack open, clocks failed, and six checks failed only on run 006's stale pending rows | whole sign-off run on run 010, commit 09a469f |
 
@@ -139,8 +139,11 @@ The misses of the last whole sign-off run (run 010) stand in
   27 ps on each side of the input paths above.
 - Hold buffers after the tree: 7,367 in run 010 (8,939 in run 009, 5,183
   in run 008).
-- The hand-off views and their read-back (`make handoff`, `make
-  handoff-check`) were last built from run 006, not yet from run 010.
+- Hand-off views: `make handoff-check` on run 010 finds every flat figure
+  equal to sign-off's, but the SS Liberty model's input setup 50.5 ps
+  better than the flat figure against its 50 ps tolerance, since the model
+  folds the clock tree into each arc and loses its early and late derates
+  (row `handoff_check` in `signoff/pending`).
 - CI takes 41 minutes against an aim of 20; placement alone takes 27.
 
 `BATCH` is 16. At 8 the first synthesis counted 64,747 cells against 92,939
