@@ -267,8 +267,28 @@ rails within 3% at 1.25 times full load), power reports (idle 1.9%, quarter
 37.2%, no macro enable at idle; runs/010-power.txt), scan shift through all
 16 chains (16,620 flops), SLVT 4.7%, and the clock report.
 
+Hand-off views
+--------------
+
+``make handoff`` and ``make handoff-check`` (``BUILD=build/r010``, two
+threads) built the views of the final layout and read each back. Flat STA
+of the netlist, SDC and SPEF equals the sign-off run in every mode and
+corner to 0.0 ps, and the check fails on one figure of the Liberty models:
+
+.. code-block:: text
+
+   model func SS setup, inputs             -0.2     -50.7    50.5  50.0  FAIL
+   model func SS hold, inputs              45.1      30.3    14.8  50.0  ok
+   model func FF setup, inputs            190.9     159.5    31.4  50.0  ok
+   handoff_check: FAIL, 1 problems
+
+The models fold the block's clock tree into each arc, so the early and late
+derates on its 517 ps of insertion at SS no longer split, and the input
+setup reads optimistic by about their sum. Run 006's models read 42 ps
+better than flat at the same place; the check stays as it is and the miss
+is listed in ``signoff/pending``.
+
 Not run
 -------
 
-The ECO on this run's routed database, whose route stopped as above, and
-the hand-off views and their read-back on this final layout.
+The ECO on this run's routed database, whose route stopped as above.
