@@ -285,7 +285,7 @@ corner to 0.0 ps, and the check fails on one figure of the Liberty models:
 The models fold the block's clock tree into each arc, so the early and late
 derates on its 517 ps of insertion at SS no longer split, and the input
 setup reads optimistic by about their sum. Run 006's models read 42 ps
-better than flat at the same place; the check stays as it is and the miss
+better than flat on the inputs; the check stays as it is and the miss
 is listed in ``signoff/pending``.
 
 Not run
