@@ -1,9 +1,10 @@
-Run 010: SLVT in the tree's setup repair, to global route and the detailed router
-==================================================================================
+Run 010: SLVT in the tree's setup repair, to the final layout and sign-off
+==========================================================================
 
 The RTL of commit 128e966 and the flow of commit 48befc3, built from a clean
 checkout (``make BUILD=build/r010 THREADS=8 global-route``, then
-``make BUILD=build/r010 THREADS=8 ROUTE_THREADS=12 finish``). Synthesis and
+``make BUILD=build/r010 THREADS=8 ROUTE_THREADS=12 finish``); the second ECO
+attempt ran the script of commit 5a13f4e. Synthesis and
 placement repeat run 009's exactly (placed WNS -112.1 ps, TNS -4.08 ns,
 94,334 cells, 48.05%), so the run judges the tree and global route stages
 alone.
@@ -110,10 +111,10 @@ Port registers
 --------------
 
 The port registers of gclk lie from -31.8 to +33.4 ps around their mean at
-SS after the tree, against a band of 30 ps, where run 009 had -20.9 to
-+33.0 ps. The flow's report gives the range only, so the registers at
-either end are not named here; sign-off's clocks check judges the final
-layout.
+SS after the tree, where run 009 had -20.9 to +33.0 ps. The flow's report
+gives the range only. On the final layout sign-off's clocks check, which
+allows 44.4 ps (5% of the period), found ``fetch.capture_valid`` 49.3 ps
+after the mean and two other registers over.
 
 Macros
 ------
@@ -149,8 +150,8 @@ violation after eight passes, in 59 minutes and at most 46.6 GB:
 
 The first pass left the same classes as run 009's (12,531 end-of-line
 keep-outs on M2 of 33,112). The second pass left 4,494, 1,914 of them M2
-keep-outs, and the count fell at every pass after, so the router's input
-needed no change. Run 009's first pass had taken 76 minutes on eight threads; run 006
+keep-outs, and the count kept falling, so the router's input needed no
+change. Run 009's first pass had taken 76 minutes on eight threads; run 006
 stopped after its second pass at 5,498 violations.
 
 After extraction the routed design missed setup by 26.0 ps (TNS -0.12 ns)

@@ -49,7 +49,7 @@ enables. e016151 changes a comment only.
 | SLVT share of cells | at most 32% | 4.7% (final layout) | run 010, `scripts/vt_share` |
 | Die area (frozen outline) | 53,400 to 53,500 um2 | 53,477 um2 (281.34 x 190.08 um) | whole sign-off run on run 010 |
 | Starting utilization | 48% | 47.75% | floorplan of run 010 |
-| Port registers around their clock's mean | within 44.4 ps (5% of the period) at every corner | gclk up to 49.3 ps at SS (`fetch.capture_valid`, 3 of 1,670 over); hclk within | whole sign-off run on run 010 |
+| Port registers around their clock's mean | within 30 ps at every corner (specification); sign-off's clocks check allows 44.4 ps | gclk up to 49.3 ps at SS (`fetch.capture_valid`, 3 of 1,670 over 44.4 ps); every other clock, mode and corner within its band (gclk 42.6 ps at TT, 38.2 ps at FF; hclk 7.3 ps against 125 ps) | whole sign-off run on run 010 |
 | Unit gate enables | met | +108.1 to +256.6 ps after the tree (run 008: -94.1 ps) | run 009 |
 | Mean gclk insertion at SS | (for information) | 588.4 ps (run 008: 617.6 ps) | run 010 after the tree |
 | Setup slack at SS | 0 | -50.7 ps in func, 40 endpoints, 0.29 ns in all (`m_axi_rdata` inputs behind hold buffers) | whole sign-off run on run 010 |
