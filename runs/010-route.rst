@@ -246,7 +246,14 @@ blocks break (on 116 of the die's 580 windows, which the deck samples), LVS
 finds every pin on its net, the static drop is 2.10% on VDD and 1.66% on
 VSS (runs/010-ir.txt), and the final netlist equals the RTL. The misses of
 this run are slack and clocks, and ``signoff/pending`` now holds those two
-rows and no others.
+rows and no other row of the command's checks. The command run again on
+the same layout with that file (commit e464a89, 45 minutes) ended:
+
+.. code-block:: text
+
+   OPEN  slack        39 of 42 items passed, 773 s
+   OPEN  clocks       15 of 16 items passed, 1592 s
+   SIGNOFF OPEN grunion_vru (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 - Setup at SS misses by 50.7 ps, where the flow's extracted figure was
   -26.0 ps. The worst paths are ``m_axi_rdata`` inputs behind seven hold

@@ -13,18 +13,19 @@ registers on `hclk`. The design is one flat level, `grunion_vru`, in ASAP7 at
 ![Final layout, run 010](runs/010-final.png)
 
 **Status: not signed off.** The last whole sign-off run, on run 010's final
-layout at commit 09a469f, passes routing, DRC, LVS, static IR drop,
-electrical rules, the RTL proof and every other check but two: setup misses
-by 50.7 ps at SS and hold by 5.0 ps at FF (slack), and three port registers
-lie up to 49.3 ps from gclk's mean against 44.4 ps (clocks). That run
-printed `SIGNOFF FAIL`, because `signoff/pending` still held run 006's rows
-for the checks that now pass and no row for clocks; the pending file now
-holds exactly its two misses. Run 010's detailed route ran to the end with
-no violation, but its ECO, which repairs setup and hold on the routed
+layout with the configuration of commit e464a89, ended `SIGNOFF OPEN`: 26
+checks pass, routing, DRC, LVS, static IR drop, electrical rules and the RTL
+proof among them, and two are open, each under its row of
+`signoff/pending`. Setup misses by 50.7 ps at SS and hold by 5.0 ps at FF
+(slack), and three port registers lie up to 49.3 ps from gclk's mean
+against 44.4 ps (clocks). Run 010's detailed route ran to the end with no
+violation, but its ECO, which repairs setup and hold on the routed
 database, stopped in the router (DRT-1231), so the final layout was
 finished from the routed database without it (runs/010-route.rst). The
-project's own scripts all pass on that layout: IR maps, power reports,
-scan shift, SLVT share and clock report.
+project's own scripts pass on that layout (IR maps, power reports, scan
+shift, SLVT share, clock report) except the hand-off read-back, whose SS
+Liberty model reads the input setup 50.5 ps better than flat timing
+against a 50 ps tolerance.
 
 **RTL: commit 128e966.** The RTL was frozen at 8451cb2. Commit 128e966
 changes it at the ports, so that `vd_ready`, `m_axi_rvalid` and
@@ -68,7 +69,7 @@ enables. e016151 changes a comment only.
 | Slew, capacitance and fanout | within Liberty's and the SDC's limits | pass at every corner | whole sign-off run on run 010 |
 | Hand-off views read back | flat figures within 2 ps of sign-off's, models within 50 ps | flat STA of each mode and corner equals sign-off's to 0.0 ps; the SS model's input setup reads 50.5 ps better than flat (fails) | run 010, `make handoff-check` |
 | CI time | aim 20 minutes | 41 minutes (placement alone 27) | CI of commit ff8d204 in a fresh clone |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, slack open, clocks failed, and six checks failed only on run 006's stale pending rows | whole sign-off run on run 010, commit 09a469f |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, slack and clocks open | whole sign-off run on run 010, configuration of commit e464a89 |
 
 ## Using the repository
 
