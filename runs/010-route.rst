@@ -217,7 +217,7 @@ Whole sign-off run
 
 ``make BUILD=build/r010 THREADS=12 ROUTE_THREADS=12 signoff`` found every
 stage up to date and ran the sign-off command on the final layout
-(``signoff run signoff/grunion_vru.toml -j 12 --record``, 48 minutes), then
+(``signoff run signoff/grunion_vru.toml -j 12 --record``, 40 minutes), then
 the IR maps, the power reports, the scan shift, the SLVT share and the clock
 report. The command ended:
 
@@ -247,7 +247,7 @@ finds every pin on its net, the static drop is 2.10% on VDD and 1.66% on
 VSS (runs/010-ir.txt), and the final netlist equals the RTL. The misses of
 this run are slack and clocks, and ``signoff/pending`` now holds those two
 rows and no other row of the command's checks. The command run again on
-the same layout with that file (commit e464a89, 45 minutes) ended:
+the same layout with that file (commit e464a89, 39 minutes) ended:
 
 .. code-block:: text
 
