@@ -21,7 +21,9 @@ proof among them, and two are open, each under its row of
 against 44.4 ps (clocks). Run 010's detailed route ran to the end with no
 violation, but its ECO, which repairs setup and hold on the routed
 database, stopped in the router (DRT-1231), so the final layout was
-finished from the routed database without it (runs/010-route.rst). The
+finished from the routed database without it, copied by hand to the ECO's
+output, a step that `make signoff` does not repeat (runs/010-route.rst).
+Run 010 was built with the RTL of 128e966 and the flow of commit 48befc3. The
 project's own scripts pass on that layout (IR maps, power reports, scan
 shift, SLVT share, clock report) except the hand-off read-back, whose SS
 Liberty model reads the input setup 50.5 ps better than flat timing
