@@ -70,7 +70,7 @@ enables. e016151 changes a comment only.
 | LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | whole sign-off run on run 010 |
 | Slew, capacitance and fanout | within Liberty's and the SDC's limits | pass at every corner | whole sign-off run on run 010 |
 | Hand-off views read back | flat figures within 2 ps of sign-off's, models within 50 ps | flat STA of each mode and corner equals sign-off's to 0.0 ps; the SS model's input setup reads 50.5 ps better than flat (fails) | run 010, `make handoff-check` |
-| CI time | aim 20 minutes | 41 minutes (placement alone 27) | CI of commit ff8d204 in a fresh clone |
+| CI time | aim 20 minutes | 21 minutes 26 seconds, passed, with nothing else running (41 minutes at ff8d204) | CI of commit 305caaf in a fresh clone |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, slack and clocks open | whole sign-off run on run 010, configuration of commit e464a89 |
 
 ## Using the repository
@@ -147,7 +147,7 @@ The misses of the last whole sign-off run (run 010) stand in
   better than the flat figure against its 50 ps tolerance, since the model
   folds the clock tree into each arc and loses its early and late derates
   (row `handoff_check` in `signoff/pending`).
-- CI takes 41 minutes against an aim of 20; placement alone takes 27.
+- CI took 21.4 minutes in a fresh clone of 305caaf against an aim of 20, with synthesis, floorplan and placement the long pole; the function checks beside them take under 4 minutes.
 
 `BATCH` is 16. At 8 the first synthesis counted 64,747 cells against 92,939
 at 16, nearer the planned 50,000, but a batch below 16 cannot take the
