@@ -262,8 +262,12 @@ the same layout with that file (commit e464a89, 39 minutes) ended:
   (``rob.flag_groups[6].group_present[1]``, 558.8 ps late at SS) and
   captures it at 497 ps early, so the 5% OCV on the whole insertion falls on
   the 440 ps input budget; the seven hold buffers take 328 ps of the rest.
-  Where the flow's figure of -26.0 ps parts from sign-off's was not traced
-  in this run.
+  The flow's own timing of the same layout reads this path at -25.5 ps:
+  its SDC launches the input from ``reuse.queue.spill_read_pointer[4]`` at
+  533.6 ps, 25.2 ps before sign-off's reference, and the rest of the path
+  and the capture clock agree to 0.1 ps. So the flow's port budgets sit
+  25 ps easier than sign-off's on the inputs, and its repairs stop short of
+  them by as much.
 - Hold at FF misses by 5.0 ps, in func and in shift, from the list queue's
   entry registers to a spill macro's write data and from list rows to the
   staging row: the ECO's hold repair, which the failed route left out.

@@ -119,7 +119,9 @@ The misses of the last whole sign-off run (run 010) stand in
   `m_axi_rdata` capture flops, each behind seven hold buffers that cost
   328 ps at SS, with 5% OCV on the whole insertion against the 440 ps input
   budget; next come reorder-buffer beat registers near -26 ps. The flow's
-  own extracted figure was -26.0 ps, and where the two part was not traced.
+  own timing reads the same input path at -25.5 ps, because its SDC
+  launches the inputs from a reference register 25.2 ps earlier than
+  sign-off's, so the flow's repairs stop 25 ps short on the inputs.
   The tree's setup repair now may swap cells to SLVT and took the tree from
   -207.4 to -17.9 ps (run 009, LVT alone: -108.5 ps); the credit update
   into `batch_credit` left the worst paths, and SLVT stands at 4.7%.
