@@ -30,9 +30,8 @@ proc report_corner_slack {label file} {
 # EXTRACTED TIMING
 # The route stage wrote the SPEF after its database, because extraction
 # drops the router's patches from the wires in memory.
-foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/5_route.spef
-}
+source flow/port_reference.tcl
+read_spef_and_sdc $build_dir/5_route.spef $func_sdc 1
 file delete $report_dir/eco_slack.rpt
 report_corner_slack "routed, extracted" $report_dir/eco_slack.rpt
 set setup_slack [sta::worst_slack_scene [sta::find_scene ss] max]

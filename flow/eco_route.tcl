@@ -77,8 +77,7 @@ write_db $build_dir/5_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/5_eco.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/5_eco.spef
-}
+source flow/port_reference.tcl
+read_spef_and_sdc $build_dir/5_eco.spef $func_sdc 1
 report_corner_slack "after the ECO, extracted" $report_dir/eco_slack.rpt
 puts [format "eco: route %d s" [expr {[clock seconds] - $stage_start}]]

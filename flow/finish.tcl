@@ -13,8 +13,8 @@ if {[info exists ::env(MODEL_CORNER)]} {
     rename set_driving_cell ignored_set_driving_cell
     proc set_driving_cell {args} {}
     set ::clock_tree_built 1
-    read_sdc $func_sdc
-    read_spef $build_dir/6_final.spef
+    source flow/port_reference.tcl
+    read_spef_and_sdc $build_dir/6_final.spef $func_sdc
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name ${design}_$model_corner -cell_name $design \
         $build_dir/${design}_$model_corner.lib
@@ -112,9 +112,8 @@ exec klayout -zz \
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/6_final.spef
-}
+source flow/port_reference.tcl
+read_spef_and_sdc $build_dir/6_final.spef $func_sdc
 
 # TIMING
 proc report_corner_slack {label file} {

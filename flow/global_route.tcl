@@ -53,6 +53,18 @@ if {[file exists $report_dir/route_congestion.rpt]} {
 puts "route: global route ends with $overflow congested regions"
 write_db $build_dir/5_0_global_initial.odb
 estimate_parasitics -global_routing
+
+# PORT REFERENCES
+# at_mean_arrival picks each port budget's reference register on the
+# arrivals of the moment the SDC is read, and this session read it before
+# any wire had parasitics. In run 010 the register that the flow's timing
+# launched the inputs from came 22.6 ps before the clock's mean once the
+# layout was extracted, so the flow's repairs stopped 25 ps short of
+# sign-off's setup on every input. The SDC is read again here on the
+# global route's parasitics, and the estimate repeated for its port loads.
+read_sdc $func_sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
 file delete $report_dir/route_slack.rpt
 report_corner_slack "global route" $report_dir/route_slack.rpt
 

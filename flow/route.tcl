@@ -49,9 +49,8 @@ write_db $build_dir/5_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/5_route.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/5_route.spef
-}
+source flow/port_reference.tcl
+read_spef_and_sdc $build_dir/5_route.spef $func_sdc 1
 report_corner_slack "detailed route, extracted" $report_dir/route_slack.rpt
 report_design_area
 puts [format "route: stage %d s" [expr {[clock seconds] - $stage_start}]]

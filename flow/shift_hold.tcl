@@ -22,6 +22,9 @@ proc read_liberty {args} {
 }
 source flow/setup.tcl
 set ::clock_tree_built 1
+# at_mean_arrival picks each port budget's reference register on the
+# arrivals of the moment the SDC is read, so the wire estimate comes first.
+estimate_parasitics -placement
 read_sdc $shift_sdc
 set stage_start [clock seconds]
 
