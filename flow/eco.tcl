@@ -32,6 +32,192 @@ proc report_corner_slack {label file} {
 # drops the router's patches from the wires in memory.
 source flow/port_reference.tcl
 read_spef_and_sdc $build_dir/5_route.spef $func_sdc 1
+
+# PORT REGISTER SKEW
+# Sign-off holds the registers on port paths within 5% of the period
+# (44.4 ps) of their clock's mean arrival at every corner. The tree stage
+# balances the subtrees on the placement's wire estimate, and in run 010's
+# extracted layout the 43 registers below the fetch unit's register gate
+# came 44.5 to 49.6 ps after the mean at SS, behind a chain of 19 delay
+# buffers that the tree builder had put there (17 ps each at SS, 10 ps at
+# FF): three port registers of that subtree missed the band by up to
+# 4.9 ps. The delay buffers of such a chain are therefore made faster here,
+# on the extracted layout. The arrivals are sign-off's own measure
+# (::clock_arrival, which the SDC sources): the rising edge midway between
+# early and late, against the mean of the clock's registers at each corner.
+proc port_register_names {} {
+    set found {}
+    set inputs [get_ports -filter "direction == input" {m_axi_* vd_* pa_* ahb_* scan_in*}]
+    set outputs [get_ports -filter "direction == output" {m_axi_* vd_* pa_* ahb_* irq scan_out*}]
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        dict set found [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+        if {![$pin is_top_level_port]} {
+            dict set found [[sta::sta_to_db_inst [$pin instance]] getName] 1
+        }
+    }
+    return $found
+}
+
+# {instance {corner ps}} of the port registers of a clock, from its mean,
+# by database name
+proc port_register_offsets {clock} {
+    sta::worst_slack_cmd min
+    lassign [::clock_arrival::measure $clock] name pins means
+    set ports [port_register_names]
+    set offsets {}
+    dict for {pin corners} $pins {
+        set inst [[sta::sta_to_db_inst [$pin instance]] getName]
+        if {![dict exists $ports $inst]} {
+            continue
+        }
+        dict for {corner time} $corners {
+            dict set offsets $inst $corner [expr {($time - [dict get $means $corner]) * 1e12}]
+        }
+    }
+    return $offsets
+}
+
+proc worst_port_offset {offsets} {
+    set worst {0.0 none none}
+    dict for {inst corners} $offsets {
+        dict for {corner offset} $corners {
+            if {abs($offset) > abs([lindex $worst 0])} {
+                set worst [list $offset $inst $corner]
+            }
+        }
+    }
+    return $worst
+}
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc clock_output {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+}
+
+proc clock_input {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+# The tree builder's delay buffers of fanout one nearest above a register,
+# from the top of the chain down, or nothing
+proc delay_chain_above {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set chain {}
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [driver_inst $net]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            break
+        }
+        set single [expr {[llength [$net getITerms]] == 2}]
+        if {[string match delaybuf* [$driver getName]] && $single} {
+            set chain [linsert $chain 0 $driver]
+        } elseif {[llength $chain] > 0} {
+            break
+        }
+        set net [[clock_input $driver] getNet]
+    }
+    return $chain
+}
+
+proc registers_below {inst} {
+    set found {}
+    foreach iterm [[[clock_output $inst] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[regexp {^(SDF|DFF|ASYNC)} $master]} {
+            lappend found [$load getName]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
+            lappend found {*}[registers_below $load]
+        }
+    }
+    return $found
+}
+
+# Worst distance from the mean, at either corner, of the named registers
+proc worst_of {offsets names} {
+    set worst 0.0
+    foreach name $names {
+        if {[dict exists $offsets $name]} {
+            foreach corner {ss ff} {
+                set worst [expr {max($worst, abs([dict get $offsets $name $corner]))}]
+            }
+        }
+    }
+    return $worst
+}
+
+# Each subtree whose port registers miss the limit at some corner, and that
+# hangs below a chain of delay buffers, is brought earlier by giving the
+# chain's buffers, from the top down, the SLVT cell of the same size. The
+# flavours share one layout, so the routed wires stay as they are. A swap
+# is kept while the subtree's port registers come nearer the mean.
+proc balance_port_subtrees {clock limit} {
+    set block [ord::get_db_block]
+    set offsets [port_register_offsets $clock]
+    set chains {}
+    dict for {inst corners} $offsets {
+        if {max(abs([dict get $corners ss]), abs([dict get $corners ff])) <= $limit} {
+            continue
+        }
+        set chain [delay_chain_above [$block findInst $inst]]
+        if {[llength $chain] == 0} {
+            puts [format "eco: port register %s at %+.1f ps (ss), %+.1f ps (ff), no delay chain above it" \
+                $inst [dict get $corners ss] [dict get $corners ff]]
+            continue
+        }
+        dict set chains [[lindex $chain end] getName] $chain
+    }
+    dict for {bottom chain} $chains {
+        set ports {}
+        foreach name [registers_below [lindex $chain end]] {
+            if {[dict exists $offsets $name]} {
+                lappend ports $name
+            }
+        }
+        set start [worst_of $offsets $ports]
+        set worst $start
+        set swapped 0
+        foreach inst $chain {
+            set master [[$inst getMaster] getName]
+            if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]} {
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster $faster]
+            set now [port_register_offsets $clock]
+            set moved [worst_of $now $ports]
+            if {$moved >= $worst} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                break
+            }
+            set worst $moved
+            set offsets $now
+            incr swapped
+            if {$worst <= $limit} {
+                break
+            }
+        }
+        puts [format "eco: %d port registers below %s, %d delay buffers: %d given SLVT, worst offset %.1f ps, then %.1f ps" \
+            [llength $ports] $bottom [llength $chain] $swapped $start $worst]
+    }
+}
+
+set port_late [env_or ECO_PORT_LATE 35.0]
+set port_worst [worst_port_offset [port_register_offsets gclk]]
+puts [format "eco: gclk port registers up to %.1f ps from the mean (%s at %s)" {*}$port_worst]
+
 file delete $report_dir/eco_slack.rpt
 report_corner_slack "routed, extracted" $report_dir/eco_slack.rpt
 set setup_slack [sta::worst_slack_scene [sta::find_scene ss] max]
@@ -43,8 +229,8 @@ puts "eco: $slew_misses pins over their slew limit"
 # misses by more than the ECO's reach is left to changes ahead of routing,
 # since each round of repair and rerouting costs about 45 minutes here and
 # far from closing gains little, but hold and slew are still repaired.
-if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0} {
-    puts "eco: no setup, hold or slew violation, nothing to repair"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && abs([lindex $port_worst 0]) <= $port_late} {
+    puts "eco: no setup, hold, slew or port register skew violation, nothing to repair"
     write_db $build_dir/5_eco_repaired.odb
     return
 }
@@ -53,6 +239,15 @@ set repair_setup [expr {$setup_slack < 0 && $setup_slack >= -$eco_setup_reach}]
 if {$setup_slack < -$eco_setup_reach} {
     puts [format "eco: setup %.1f ps lies beyond the ECO's reach of -%.0f ps, only hold and slew are repaired" \
         [expr {$setup_slack * 1e12}] [expr {$eco_setup_reach * 1e12}]]
+}
+
+# PORT REGISTERS
+# The tree is edited ahead of the repair, which then sees the new
+# arrivals. The swapped buffers keep their place and wires.
+if {abs([lindex $port_worst 0]) > $port_late} {
+    balance_port_subtrees gclk $port_late
+    set port_worst [worst_port_offset [port_register_offsets gclk]]
+    puts [format "eco: gclk port registers up to %.1f ps from the mean (%s at %s) after the tree edit" {*}$port_worst]
 }
 
 # REPAIR
