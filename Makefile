@@ -3,7 +3,7 @@ BUILD := build/grunion_vru
 CONFIG := signoff/grunion_vru.toml
 export TMPDIR := /tmp
 
-.PHONY: test ci function early floorplan-check xcheck model synth power-share scan-shift ir-maps signoff clean
+.PHONY: test ci function early floorplan-check xcheck model synth power-share scan-shift ir-maps signoff release clean
 
 # CI
 # The function checks run beside synthesis and placement, each with threads
@@ -88,6 +88,14 @@ signoff: finish
 	scripts/vt_share $(BUILD)/6_final.odb || status=1; \
 	scripts/clock_report $(BUILD)/6_final.odb $(BUILD)/reports/clock_report_final.txt || status=1; \
 	exit $$status
+
+# RELEASE
+# The release bars on the final layout, once a whole sign-off run
+# (make signoff) has recorded its figures in runs/signoff.csv: nothing may
+# be open, and the figures must repeat that record. Its own folder keeps
+# the sign-off run's output, which the hand-off check reads.
+release:
+	signoff run $(CONFIG) -j $(THREADS) --release --out build/signoff/release
 
 clean:
 	rm -rf $(BUILD) build/signoff
