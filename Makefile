@@ -81,21 +81,21 @@ ir-maps:
 # SIGN-OFF
 # The command and every own script run even when an earlier one fails, and
 # the target fails if any of them did.
+SIGNOFF_FLAGS ?=
+
 signoff: finish
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in ir-maps power-reports scan-shift; do $(MAKE) $$check || status=1; done; \
 	scripts/vt_share $(BUILD)/6_final.odb || status=1; \
 	scripts/clock_report $(BUILD)/6_final.odb $(BUILD)/reports/clock_report_final.txt || status=1; \
 	exit $$status
 
 # RELEASE
-# The release bars on the final layout, once a whole sign-off run
-# (make signoff) has recorded its figures in runs/signoff.csv: nothing may
-# be open, and the figures must repeat that record. Its own folder keeps
-# the sign-off run's output, which the hand-off check reads.
+# The whole sign-off run under the release bars, where nothing may be
+# open, with the project's own scripts after it as in make signoff.
 release:
-	signoff run $(CONFIG) -j $(THREADS) --release --out build/signoff/release
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 clean:
 	rm -rf $(BUILD) build/signoff
