@@ -250,76 +250,188 @@ if {abs([lindex $port_worst 0]) > $port_late} {
     puts [format "eco: gclk port registers up to %.1f ps from the mean (%s at %s) after the tree edit" {*}$port_worst]
 }
 
-# REPAIR
-# Only new and resized cells may move: the rest are locked through
-# legalization. Each cell's master and place and each net's pin count are
-# kept, so that the nets that the repair touched can be found afterwards.
-set before_cells {}
-foreach inst [$block getInsts] {
-    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set before_pins {}
-foreach net [$block getNets] {
-    dict set before_pins [$net getName] [llength [$net getITerms]]
+# REPAIR WITHOUT NEW WIRES
+# Run 012's ECO inserted 1,004 hold buffers and touched 2,595 nets. Its
+# incremental route stopped with DRT-1231 at two flops that the repair had
+# not touched, the same two as in run 010's second attempt, and the whole
+# signal route from the guides that followed in the same session ended with
+# 1,295 violations, most of them M2 spacing between clock wires and the
+# rails. The ECO therefore only gives cells another flavour of the same
+# layout: setup takes faster ones (repair_timing with the Vt swap as its
+# only move), hold slower ones on the cells in front of each missing
+# endpoint, and the port registers as above. The routed wires stay as they
+# are, and this session's timing is the extracted timing that sign-off
+# repeats, so the margins are small.
+set setup_margin [env_or ECO_SETUP_MARGIN 2]
+set hold_margin [env_or ECO_HOLD_MARGIN 2]
+
+proc master_sizes {} {
+    set sizes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set sizes [$inst getName] [[$inst getMaster] getName]
+    }
+    return $sizes
 }
 
-# The route after the repair may have to route every net again, which
-# moves slack by a few picoseconds, so setup and hold keep 10 ps of margin.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-if {$repair_setup} {
-    repair_timing -setup -setup_margin 10 -repair_tns [env_or SETUP_REPAIR_TNS 20] \
-        -skip_last_gasp -verbose
-}
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED"
-            && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+proc same_layout {a b} {
+    set ma [[ord::get_db] findMaster $a]
+    set mb [[ord::get_db] findMaster $b]
+    return [expr {[$ma getWidth] == [$mb getWidth] && [$ma getHeight] == [$mb getHeight]
+        && [regsub {_ASAP7_75t_(R|L|SL)$} $a {}] eq [regsub {_ASAP7_75t_(R|L|SL)$} $b {}]}]
 }
 
-# Wires of every net whose pins changed, moved or went to a new cell are
-# removed, so that the router routes them afresh.
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_cells $name]
-            && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-        continue
+# The next slower flavour of a cell, or nothing
+proc slower_master {name} {
+    if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower]} {
+        return $slower
     }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-            dict set touched [[$iterm getNet] getName] [$iterm getNet]
+    if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
+        return $slower
+    }
+    return ""
+}
+
+proc driver_of_iterm {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    return [driver_inst $net]
+}
+
+# Cells in front of an endpoint, nearest first: the driver of its net and,
+# through cells of one input, the drivers before it, up to a register, a
+# macro or a gate of several inputs, which is the last one taken
+proc cells_before {pin count} {
+    set found {}
+    set inst [driver_of_iterm [sta::sta_to_db_pin $pin]]
+    while {$inst ne "NULL" && [llength $found] < $count} {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|ASYNC|ICG|TIE)} $master]} {
+            break
+        }
+        lappend found $inst
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} {
+            break
+        }
+        set inst [driver_of_iterm [lindex $inputs 0]]
+    }
+    return $found
+}
+
+proc end_pin {end} {
+    if {[catch {$end pin} pin]} {
+        set pin [[$end vertex] pin]
+    }
+    return $pin
+}
+
+proc hold_slack {pin} {
+    set ends [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+    return [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e12 : 1e6}]
+}
+
+proc setup_through {inst} {
+    set outputs [get_pins -quiet -of_objects [get_cells -quiet [$inst getName]] -filter "direction == output"]
+    if {![llength $outputs]} {
+        return -1e6
+    }
+    set ends [find_timing_paths -path_delay max -through $outputs -group_path_count 1 -endpoint_path_count 1]
+    return [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e12 : 1e6}]
+}
+
+# Each endpoint under the hold margin gets slower flavours on the cells in
+# front of it while its hold slack rises and the setup slack through each
+# cell stays at or over the setup margin.
+proc repair_hold_by_flavour {hold_margin setup_margin} {
+    set swapped 0
+    for {set round 1} {$round <= 10} {incr round} {
+        set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+            -slack_max [expr {$hold_margin * 1e-12 / [sta::time_ui_sta 1.0]}]]
+        if {![llength $ends]} {
+            break
+        }
+        # Path ends do not outlive a change to the design, so their pins
+        # are taken first.
+        set pins {}
+        foreach end $ends {
+            lappend pins [end_pin $end]
+        }
+        set count [llength $ends]
+        set progress 0
+        foreach pin $pins {
+            set slack [hold_slack $pin]
+            foreach inst [cells_before $pin 8] {
+                if {$slack >= $hold_margin} {
+                    break
+                }
+                set old [[$inst getMaster] getName]
+                set new [slower_master $old]
+                if {$new eq "" || [[ord::get_db] findMaster $new] eq "NULL"} {
+                    continue
+                }
+                $inst swapMaster [[ord::get_db] findMaster $new]
+                set now [hold_slack $pin]
+                if {$now <= $slack || [setup_through $inst] < $setup_margin} {
+                    $inst swapMaster [[ord::get_db] findMaster $old]
+                    continue
+                }
+                set slack $now
+                incr swapped
+                set progress 1
+            }
+        }
+        puts [format "eco: hold round %d, %d endpoints under %.0f ps, %d cells slower so far" \
+            $round $count $hold_margin $swapped]
+        if {!$progress} {
+            break
         }
     }
+    return $swapped
 }
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $before_pins $name] || [dict get $before_pins $name] != [llength [$net getITerms]]} {
-        dict set touched $name $net
-    }
-}
-set rewired 0
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rewired
-    }
-}
-puts "eco: [dict size $touched] nets touched, $rewired wires removed"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-global_connect
 
-# The nets that the repair touched are routed in a session of their own
-# (flow/eco_route.tcl), which holds no parasitics.
+# The resizer's cell swaps tell the global router which nets they touch,
+# and crash it unless it has been started; no net changes its pins here.
+set before_masters [master_sizes]
+global_route -start_incremental
+if {$repair_setup} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
+        -sequence vt_swap -match_cell_footprint -verbose
+}
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set slowed [repair_hold_by_flavour $hold_margin $setup_margin]
+puts "eco: $slowed cells given a slower flavour for hold"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# Every changed cell must keep its layout, since no wire is routed again.
+set changed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_masters $name]} {
+        error "eco: the repair added cell $name, which would need new wires"
+    }
+    set old [dict get $before_masters $name]
+    set new [[$inst getMaster] getName]
+    if {$old ne $new} {
+        if {![same_layout $old $new]} {
+            error "eco: $name went from $old to $new, another layout"
+        }
+        incr changed
+    }
+}
+if {[llength [[ord::get_db_block] getInsts]] != [dict size $before_masters]} {
+    error "eco: the repair removed cells"
+}
+puts "eco: $changed cells changed flavour, no wire changed"
+report_corner_slack "after the ECO's swaps, extracted" $report_dir/eco_slack.rpt
+
+# flow/eco_route.tcl routes any net left without wires, in a session of
+# its own that holds no parasitics; after this repair there is none.
 write_db $build_dir/5_eco_repaired.odb
 puts [format "eco: repair %d s" [expr {[clock seconds] - $stage_start}]]
