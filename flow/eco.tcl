@@ -397,7 +397,8 @@ proc repair_hold_by_flavour {hold_margin setup_margin} {
 }
 
 # The resizer's cell swaps tell the global router which nets they touch,
-# and crash it unless it has been started; no net changes its pins here.
+# and crash it unless it has been started (signal 11 in addDirtyNet); no
+# net changes its pins here.
 set before_masters [master_sizes]
 global_route -start_incremental
 if {$repair_setup} {
@@ -407,7 +408,9 @@ if {$repair_setup} {
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set slowed [repair_hold_by_flavour $hold_margin $setup_margin]
 puts "eco: $slowed cells given a slower flavour for hold"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+# The incremental global route is not ended: its end destroys the wires of
+# every net that a swap marked, although no pin moved (a trial on run 012's
+# routed database lost the wires of ten nets for five swaps).
 
 # Every changed cell must keep its layout, since no wire is routed again.
 set changed 0
