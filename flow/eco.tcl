@@ -257,8 +257,8 @@ if {abs([lindex $port_worst 0]) > $port_late} {
 # signal route from the guides that followed in the same session ended with
 # 1,295 violations, most of them M2 spacing between clock wires and the
 # rails. The ECO therefore only gives cells another flavour of the same
-# layout: setup takes faster ones (repair_timing with the Vt swap as its
-# only move), hold slower ones on the cells in front of each missing
+# layout: setup takes faster ones on each missing endpoint's worst path,
+# hold slower ones on the cells in front of each missing
 # endpoint, and the port registers as above. The routed wires stay as they
 # are, and this session's timing is the extracted timing that sign-off
 # repeats, so the margins are small.
@@ -299,12 +299,36 @@ proc driver_of_iterm {iterm} {
     return [driver_inst $net]
 }
 
+# A cell that drives a clock net, which a data path may cross where a clock
+# is also data; its flavour stays, since the timing through it that the
+# swaps check covers data paths only.
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return [regexp {^(clkbuf|delaybuf|clock_|clkload)} [$inst getName]]
+}
+
+# The cell that drives an endpoint, a register's pin or an output port
+proc endpoint_driver {pin} {
+    if {[$pin is_top_level_port]} {
+        set bterm [[ord::get_db_block] findBTerm [get_full_name $pin]]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            return NULL
+        }
+        return [driver_inst [$bterm getNet]]
+    }
+    return [driver_of_iterm [sta::sta_to_db_pin $pin]]
+}
+
 # Cells in front of an endpoint, nearest first: the driver of its net and,
 # through cells of one input, the drivers before it, up to a register, a
 # macro or a gate of several inputs, which is the last one taken
 proc cells_before {pin count} {
     set found {}
-    set inst [driver_of_iterm [sta::sta_to_db_pin $pin]]
+    set inst [endpoint_driver $pin]
     while {$inst ne "NULL" && [llength $found] < $count} {
         set master [[$inst getMaster] getName]
         if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|ASYNC|ICG|TIE)} $master]} {
@@ -371,9 +395,12 @@ proc repair_hold_by_flavour {hold_margin setup_margin} {
                 if {$slack >= $hold_margin} {
                     break
                 }
+                if {[drives_clock $inst]} {
+                    continue
+                }
                 set old [[$inst getMaster] getName]
                 set new [slower_master $old]
-                if {$new eq "" || [[ord::get_db] findMaster $new] eq "NULL"} {
+                if {$new eq "" || ![timed_alike $old $new]} {
                     continue
                 }
                 $inst swapMaster [[ord::get_db] findMaster $new]
@@ -396,21 +423,140 @@ proc repair_hold_by_flavour {hold_margin setup_margin} {
     return $swapped
 }
 
-# The resizer's cell swaps tell the global router which nets they touch,
-# and crash it unless it has been started (signal 11 in addDirtyNet); no
-# net changes its pins here.
-set before_masters [master_sizes]
-global_route -start_incremental
-if {$repair_setup} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
-        -sequence vt_swap -match_cell_footprint -verbose
+# The next faster flavour of a cell, or nothing
+proc faster_master {name} {
+    if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster]} {
+        return $faster
+    }
+    if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
+        return $faster
+    }
+    return ""
 }
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+# A flavour counts only where both corners' Liberty has it, as the old cell
+proc timed_alike {old new} {
+    if {[[ord::get_db] findMaster $new] eq "NULL"} {
+        return 0
+    }
+    return [expr {[llength [get_lib_cells -quiet */$new]] == [llength [get_lib_cells -quiet */$old]]}]
+}
+
+proc pin_slack {pin side} {
+    set value [get_property $pin slack_$side]
+    return [expr {[string is double -strict $value] ? $value : 1e6}]
+}
+
+proc setup_slack {pin} {
+    set ends [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+    return [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e12 : 1e6}]
+}
+
+proc hold_through {inst} {
+    set outputs [get_pins -quiet -of_objects [get_cells -quiet [$inst getName]] -filter "direction == output"]
+    if {![llength $outputs]} {
+        return -1e6
+    }
+    set ends [find_timing_paths -path_delay min -through $outputs -group_path_count 1 -endpoint_path_count 1]
+    return [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e12 : 1e6}]
+}
+
+# Cells on an endpoint's worst setup path, nearest first: from the driver of
+# its net back through the input of least setup slack, up to a register or
+# a macro
+proc setup_path_cells {pin count} {
+    set found {}
+    set inst [endpoint_driver $pin]
+    while {$inst ne "NULL" && [llength $found] < $count} {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|ASYNC|ICG|TIE)} $master]} {
+            break
+        }
+        lappend found $inst
+        set worst ""
+        set worst_slack 1e9
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set slack [pin_slack [get_pins [$inst getName]/[[$iterm getMTerm] getName]] max]
+            if {$slack < $worst_slack} {
+                set worst $iterm
+                set worst_slack $slack
+            }
+        }
+        if {$worst eq ""} {
+            break
+        }
+        set inst [driver_of_iterm $worst]
+    }
+    return $found
+}
+
+# Each endpoint under the setup margin gets faster flavours on the cells of
+# its worst path while its setup slack rises and the hold slack through
+# each cell stays at or over the hold margin. The resizer's own Vt swap is
+# not used: its timing updates route the nets that it touches again in the
+# global router, which destroys their wires (run 012: 29 nets for ten
+# swaps).
+proc repair_setup_by_flavour {setup_margin hold_margin} {
+    set swapped 0
+    for {set round 1} {$round <= 10} {incr round} {
+        set ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+            -slack_max [expr {$setup_margin * 1e-12 / [sta::time_ui_sta 1.0]}]]
+        if {![llength $ends]} {
+            break
+        }
+        set pins {}
+        foreach end $ends {
+            lappend pins [end_pin $end]
+        }
+        set count [llength $ends]
+        set progress 0
+        foreach pin $pins {
+            set slack [setup_slack $pin]
+            foreach inst [setup_path_cells $pin 40] {
+                if {$slack >= $setup_margin} {
+                    break
+                }
+                if {[drives_clock $inst]} {
+                    continue
+                }
+                set old [[$inst getMaster] getName]
+                set new [faster_master $old]
+                if {$new eq "" || ![timed_alike $old $new]} {
+                    continue
+                }
+                $inst swapMaster [[ord::get_db] findMaster $new]
+                set now [setup_slack $pin]
+                if {$now <= $slack || [hold_through $inst] < $hold_margin} {
+                    $inst swapMaster [[ord::get_db] findMaster $old]
+                    continue
+                }
+                set slack $now
+                incr swapped
+                set progress 1
+            }
+        }
+        puts [format "eco: setup round %d, %d endpoints under %.0f ps, %d cells faster so far" \
+            $round $count $setup_margin $swapped]
+        if {!$progress} {
+            break
+        }
+    }
+    return $swapped
+}
+
+# Only the database's own swap is used, outside the resizer and the global
+# router, so that every wire stays.
+set before_masters [master_sizes]
+set faster 0
+if {$repair_setup} {
+    set faster [repair_setup_by_flavour $setup_margin $hold_margin]
+}
+puts "eco: $faster cells given a faster flavour for setup"
 set slowed [repair_hold_by_flavour $hold_margin $setup_margin]
 puts "eco: $slowed cells given a slower flavour for hold"
-# The incremental global route is not ended: its end destroys the wires of
-# every net that a swap marked, although no pin moved (a trial on run 012's
-# routed database lost the wires of ten nets for five swaps).
 
 # Every changed cell must keep its layout, since no wire is routed again.
 set changed 0
@@ -431,8 +577,36 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength [[ord::get_db_block] getInsts]] != [dict size $before_masters]} {
     error "eco: the repair removed cells"
 }
+set unwired 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+            && [$net getWire] eq "NULL"} {
+        incr unwired
+    }
+}
+if {$unwired > 0} {
+    error "eco: $unwired nets lost their wires"
+}
 puts "eco: $changed cells changed flavour, no wire changed"
-report_corner_slack "after the ECO's swaps, extracted" $report_dir/eco_slack.rpt
+# After the database's own swaps the timer's running worst slack can stay
+# stale (a trial on run 012 read -1328.4 ps at SS while the worst path of
+# every group met), so the figures here come from the worst paths.
+proc worst_path_slack {side scene} {
+    set worst 1e6
+    foreach end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [$end slack] * 1e12)}]
+    }
+    return $worst
+}
+set out [open $report_dir/eco_slack.rpt a]
+puts $out [format "after the ECO's swaps, worst paths: ss setup worst slack %.1f ps" [worst_path_slack max ss]]
+puts $out [format "after the ECO's swaps, worst paths: ff hold worst slack %.1f ps" [worst_path_slack min ff]]
+close $out
+puts [exec tail -2 $report_dir/eco_slack.rpt]
+if {[worst_path_slack max ss] < min(0.0, $setup_slack * 1e12)} {
+    report_checks -path_delay max -scenes ss -group_path_count 1 -format full_clock_expanded
+    error "eco: the swaps left setup worse than the routed database's"
+}
 
 # flow/eco_route.tcl routes any net left without wires, in a session of
 # its own that holds no parasitics; after this repair there is none.
