@@ -129,3 +129,23 @@ estimates.
      - 0 router violations after eight passes; sign-off DRC and LVS pass
      - 13,637 (placed)
      - 010-route.rst
+   * - 011
+     - 128e966 (flow of cc9b8c2, ECO of 68ae011)
+     - ECO repair on the routed database; stopped before the ECO's route
+     - -27.5 (routed, extracted); -8.0 (global route, repaired)
+     - -0.10
+     - -7.0 (FF, routed)
+     - 0
+     - 0 router violations after seven passes
+     - 13,637 (placed)
+     - 011-route.rst
+   * - 012
+     - 128e966 (flow of 68ae011 to the route, clean checkout)
+     - detailed route; ECO trials on the routed database
+     - -21.9 (routed, extracted); -8.0 (global route, repaired)
+     - -0.07
+     - -5.7 (FF, routed)
+     - 0
+     - 0 router violations after seven passes; the buffer ECO's reroute ended at 1,295
+     - 13,637 (placed)
+     - 012-final.rst

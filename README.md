@@ -27,7 +27,10 @@ Run 010 was built with the RTL of 128e966 and the flow of commit 48befc3. The
 project's own scripts pass on that layout (IR maps, power reports, scan
 shift, SLVT share, clock report) except the hand-off read-back, whose SS
 Liberty model reads the input setup 50.5 ps better than flat timing
-against a 50 ps tolerance.
+against a 50 ps tolerance. Runs 011 and 012 (runs/011-route.rst,
+runs/012-final.rst) build the flow of commits cc9b8c2 and later, run 012
+from a clean checkout; they reach the routed stage, and their ECO is
+described under open items.
 
 **RTL: commit 128e966.** The RTL was frozen at 8451cb2. Commit 128e966
 changes it at the ports, so that `vd_ready`, `m_axi_rvalid` and
@@ -86,6 +89,7 @@ where it lies (`$FLOW_HOME/platforms/asap7`).
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `finish` | One stage each; a stage runs again only when the content of its inputs changes |
 | `make finish` | Also writes the flow's own views of the final database (GDS, DEF, netlist, SPEF, SDC, LEF, Liberty at SS and FF) and the layout picture |
 | `make signoff` | Builds through `finish`, runs `signoff` on the whole design, then the project's own checks: IR maps, power reports, scan shift, SLVT share and the clock report |
+| `make release` | `make signoff` under the sign-off command's release bars (`--release`), where nothing may be open |
 | `make power-reports NETLIST=... SPEF=...` | Idle and quarter-load power reports against full load, from the bench's activity (`make power-share` gives the shares alone) |
 | `make handoff`, `make handoff-check` | The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, one stand-alone SDC per mode and corner) and their read-back against the last sign-off run |
 | `make scan-shift NETLIST=...` | Shifts a pattern through all 16 scan chains of a gate-level netlist |
@@ -115,27 +119,31 @@ design is one flat level, so no flat-timing script across levels is needed.
 The misses of the last whole sign-off run (run 010) stand in
 `signoff/pending`. What limits each, and what else is open:
 
-- Setup: -50.7 ps at SS in sign-off, 40 endpoints. The worst are the
-  `m_axi_rdata` capture flops, each behind seven hold buffers that cost
-  328 ps at SS, with 5% OCV on the whole insertion against the 440 ps input
-  budget; next come reorder-buffer beat registers near -26 ps. The flow's
-  own timing reads the same input path at -25.5 ps, because its SDC
-  launches the inputs from a reference register 25.2 ps earlier than
-  sign-off's, so the flow's repairs stop 25 ps short on the inputs.
-  The tree's setup repair now may swap cells to SLVT and took the tree from
-  -207.4 to -17.9 ps (run 009, LVT alone: -108.5 ps); the credit update
-  into `batch_credit` left the worst paths, and SLVT stands at 4.7%.
-- Hold: -5.0 ps at FF in func and in shift, 19 endpoints (list queue
-  entries to a spill macro's write data, list rows to the staging row).
-  These are what the ECO's hold repair fixes on the routed database.
-- ECO. Run 010's ECO repaired setup to +0.4 ps and hold to +5.0 ps on the
-  flow's timing, but its route stopped with DRT-1231 in all three attempts,
-  each at another flop that the repair had not touched, so the final layout
-  was finished without it. The ECO now routes in a session of its own and,
-  when the incremental route stops this way, routes every signal net again
-  from its guides (commit 38e2592), not yet run.
-- Clocks: `fetch.capture_valid` and two other port registers lie up to
-  49.3 ps after gclk's mean at SS, against 44.4 ps.
+- Setup: -50.7 ps at SS in run 010's sign-off, 40 endpoints, the worst
+  the `m_axi_rdata` capture flops behind seven hold buffers. The flow's
+  own timing read that path 25 ps easier, because its stages read the SDC
+  before any parasitics and `at_mean_arrival` then picked a reference
+  register that came 22.6 ps before the clock's mean once extracted.
+  Commit cc9b8c2 reads the SDC after the parasitics in every stage that
+  repairs or reports on them (runs/011-route.rst); on run 010's routed
+  database the flow then reads -50.6 ps, and runs 011 and 012 reach the
+  routed stage at -27.5 and -21.9 ps with the inputs no longer among the
+  worst paths (reorder-buffer beat registers are).
+- Hold: -5.0 ps at FF in run 010 (-5.7 ps routed in run 012).
+- Clocks: in run 010 `fetch.capture_valid` and two other port registers
+  lay up to 49.3 ps after gclk's mean at SS, against 44.4 ps, below a chain
+  of 19 delay buffers whose routed delay exceeds the tree stage's estimate.
+  The ECO now gives such a chain's buffers the SLVT cell of the same size
+  (commit 68ae011): 50.1 to 34.5 ps in run 012, no wire changed.
+- ECO. A repair that adds hold buffers cannot be routed on this design:
+  the incremental route stops with DRT-1231 at the same untouched flops
+  (run 010's second attempt and run 012), and the whole signal route from
+  the guides in the same session ended at 1,295 violations (run 012). The
+  ECO therefore changes only cell flavours of the same layout: faster on
+  setup paths, slower in front of hold endpoints, SLVT on port subtrees'
+  delay buffers (commits fb089dd to 75e3f20). On run 012's routed database
+  that reads setup +2.5 ps and hold +0.7 ps with every wire kept, not
+  yet judged by a whole sign-off run.
 - The clock tree still pads shallow subtrees with delay buffers (264 in
   runs 009 and 010, 588.4 ps of mean insertion in run 010). Our own padding
   of early subtrees brought the units within 27 ps of each other at 469 ps,
