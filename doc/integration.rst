@@ -162,10 +162,10 @@ Hand-off views
 The views are built from the final database that ``make finish`` leaves in
 the build folder, and they are never committed. ``make handoff`` writes them
 into ``handoff`` inside that folder, and ``make handoff-check`` reads each of
-them back. For run 010 we ran::
+them back. For run 012 we ran, in the checkout that built it::
 
-    make handoff BUILD=build/r010 THREADS=2
-    make handoff-check BUILD=build/r010 THREADS=2
+    make handoff THREADS=2
+    make handoff-check THREADS=2
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +206,7 @@ early for ``-min``, and an output delay takes the arrival off instead. That
 arrival differs by about 200 ps between SS and FF, so no single number
 serves both corners, and each mode has one SDC for each corner. The first
 lines of every file name the database and its hash, and every budget and
-exception keeps its comment. For run 010 the arrivals were:
+exception keeps its comment. For run 012 the arrivals were:
 
 .. list-table::
    :header-rows: 1
@@ -216,21 +216,21 @@ exception keeps its comment. For run 010 the arrivals were:
      - Late
      - Early
    * - gclk, SS
-     - ``rob.flag_groups[6].group_present[1]``
-     - 558.81 ps
-     - 476.17 ps
+     - ``reuse.list.queue_entry[469]``
+     - 558.17 ps
+     - 475.53 ps
    * - gclk, FF
-     - ``reuse.alloc_position[55]``
-     - 336.30 ps
-     - 287.22 ps
+     - ``reuse.list.queue_entry[587]``
+     - 334.85 ps
+     - 287.80 ps
    * - hclk, SS
-     - ``command_queue.entry[2][71]``
-     - 169.07 ps
-     - 138.02 ps
+     - ``command_queue.entry[2][59]``
+     - 169.61 ps
+     - 138.53 ps
    * - hclk, FF
-     - ``command_queue.entry[3][51]``
-     - 97.14 ps
-     - 81.40 ps
+     - ``command_queue.entry[2][19]``
+     - 97.39 ps
+     - 81.64 ps
 
 Both modes give the same registers and arrivals. Note that the kit's clock
 gates carry a ``when`` condition on their CLK to GCLK fall arc. With
@@ -277,25 +277,25 @@ tolerance:
      - Setup to outputs
      - Hold to outputs
    * - ``func``, SS
-     - -50.7 ps
-     - 8.9 ps
-     - 30.3 ps
-     - 106.7 ps
+     - 2.5 ps
+     - 13.7 ps
+     - 6.9 ps
+     - 108.2 ps
    * - ``func``, FF
-     - 159.5 ps
-     - -5.0 ps
-     - 243.5 ps
-     - 49.7 ps
+     - 189.4 ps
+     - 0.7 ps
+     - 229.8 ps
+     - 50.4 ps
    * - ``shift``, SS
-     - 7,529.0 ps
-     - 8.9 ps
-     - 7,529.0 ps
-     - 141.8 ps
+     - 7,523.6 ps
+     - 9.4 ps
+     - 7,523.6 ps
+     - 142.4 ps
    * - ``shift``, FF
-     - 7,659.8 ps
-     - -5.0 ps
-     - 7,659.8 ps
-     - 69.5 ps
+     - 7,654.4 ps
+     - 0.7 ps
+     - 7,654.4 ps
+     - 69.9 ps
 
 Every figure equals the sign-off run's to 0.1 ps. The Liberty models read
 optimistic at the ports, because ``write_timing_model`` folds the block's
@@ -311,31 +311,31 @@ derates. They are held to 50 ps of the flat figures:
      - Model, outputs
      - Flat, outputs
    * - SS setup
-     - -0.2 ps
-     - -50.7 ps
-     - 33.4 ps
-     - 30.3 ps
+     - 57.8 ps
+     - 9.5 ps
+     - 10.1 ps
+     - 6.9 ps
    * - SS hold
-     - 45.1 ps
-     - 30.3 ps
-     - 115.7 ps
-     - 106.7 ps
+     - 44.1 ps
+     - 29.4 ps
+     - 117.4 ps
+     - 108.2 ps
    * - FF setup
-     - 190.9 ps
-     - 159.5 ps
-     - 242.1 ps
-     - 243.5 ps
+     - 219.2 ps
+     - 189.4 ps
+     - 228.4 ps
+     - 229.8 ps
    * - FF hold
-     - 16.8 ps
-     - 9.9 ps
-     - 54.8 ps
-     - 49.7 ps
+     - 15.0 ps
+     - 3.2 ps
+     - 55.6 ps
+     - 50.4 ps
 
-The worst SS setup path of the block starts at ``m_axi_rdata``, and the
-model's input setup at SS reads 50.5 ps better than the flat figure, so the
-check fails there on run 010 by 0.5 ps. A top-level analysis on the models
-sees none of that miss; use the flat netlist with its SPEF for the R
-channel until the block meets setup.
+The model's input setup at SS reads 48.3 ps better than the flat figure,
+within the check's 50 ps but near it. A top-level analysis on the models
+therefore sees up to about 50 ps more setup slack on the inputs than the
+block has; the inputs' worst flat setup slack at SS is 9.5 ps, so for
+input timing use the flat netlist with its SPEF.
 
 A truncated abstract (tests/cases/handoff_truncated_lef) makes the check
 fail.
@@ -343,7 +343,7 @@ fail.
 Power and IR drop
 -----------------
 
-The figures below come from run 010's final netlist with its extracted
+The figures below come from run 012's final netlist with its extracted
 parasitics and the testbench's activity, at the typical corner. They rest on
 the typical-only SRAM views, so they are estimates.
 
@@ -355,40 +355,32 @@ the typical-only SRAM views, so they are estimates.
      - Macros
      - Share of full load (standard cells)
    * - Full load (one 16-bit beat a cycle, about half unique)
-     - 60.7 mW
+     - 60.6 mW
      - 31.7 mW
      - 100%
    * - Quarter load (one beat every four cycles)
      - 22.6 mW
      - 28.2 mW
-     - 37.2%
+     - 37.3%
    * - Idle (clocks running, no draw)
      - 1.2 mW
      - 1.3 mW
      - 1.9%
 
 No macro enable is asserted at idle. Sign-off's static analysis at the
-workload's 102.0 mW, with the macros counted as the specification gives
-them, drops 14.7 mV (2.10%) on VDD and 11.6 mV (1.66%) on VSS, which is
+workload's 101.9 mW, with the macros counted as the specification gives
+them, drops 14.8 mV (2.11%) on VDD and 11.6 mV (1.66%) on VSS, which is
 2.63% and 2.08% at 1.25 times full load against the 3% limit.
 
 Status
 ------
 
-Nothing in this note is signed off. The last whole sign-off run was made on
-run 010's final layout, which is the current RTL, routed with no violation
-and finished without its ECO. It passes routing, DRC, LVS, IR drop,
-electrical rules and the RTL proof, and misses two checks, slack and clocks:
-
-- Setup at SS by 50.7 ps (40 endpoints), at the ``m_axi_rdata`` capture
-  flops and reorder-buffer beat registers.
-- Hold at FF by 5.0 ps in both modes (19 endpoints), at spill macro write
-  data and the list's staging row.
-- Port registers of gclk up to 49.3 ps from the clock's mean at SS against
-  44.4 ps (three registers, ``fetch.capture_valid`` the worst).
-
-The hand-off views described above were built and read back from run 010's
-final layout and are for trial integration only. Their read-back fails on
-one figure, the model's input setup at SS (50.5 ps from the flat figure
-against 50 ps). The budgets here are the specification's targets, not measured
+The block is signed off on run 012's final layout: ``make signoff`` from a
+clean checkout (RTL of commit 128e966, flow of commit 75e3f20) ended
+``SIGNOFF PASS`` with no open item. Its thin margins are setup at SS
+(+2.5 ps), hold at FF (+0.7 ps, list row to a list macro's write data) and
+the gclk port registers (35.6 ps from the mean at SS, inside sign-off's
+44.4 ps but over the specification's 30 ps). The hand-off views above were
+built and read back from that layout, and the read-back passes.
+The budgets here are the specification's targets, not measured
 results.

@@ -114,7 +114,8 @@ that session; the repair now runs inside ``global_route
 -start_incremental`` and ``-end_incremental``.
 
 The ECO of commit fb089dd on the routed database (220 s on eight threads)
-gave the same figures as its trial on a copy:
+gave the same figures as its trial on a copy (its setup repair still ran
+through the resizer's Vt swap):
 
 .. code-block:: text
 
@@ -143,3 +144,81 @@ wires after ``global_route -end_incremental``, none before). That route
 was stopped in its first pass (1,106 violations at 80%), and commit
 8d87b7c leaves the incremental global route open, so that the ECO's
 database keeps every wire and its route session has nothing to route.
+
+Even so, the route session found 29 nets without wires: the resizer's
+timing updates had routed the nets of its ten swaps again in the global
+router. Commit 75e3f20 takes setup off the resizer too: each endpoint under
+2 ps gets faster flavours on its worst path (found back from the endpoint
+through the input of least slack) with the database's own swap, kept only
+where the endpoint's setup slack rises and the hold slack through the cell
+stays at 2 ps or more; a flavour counts only where both corners' Liberty
+has it, and no cell that drives a clock net changes. Its first trial read
+-1328.4 ps at SS from the timer's running worst slack while the worst path
+of every path group met (+2.45 ps in gclk), so the figures after the
+swaps now come from the worst paths, and the route session, which starts
+afresh, reports them again. The final ECO:
+
+.. code-block:: text
+
+   eco: setup round 1, 11 endpoints under 2 ps, 12 cells faster so far
+   eco: hold round 1, 49 endpoints under 2 ps, 55 cells slower so far
+   eco: hold round 2, 4 endpoints under 2 ps, 55 cells slower so far
+   eco: 67 cells changed flavour, no wire changed
+   after the ECO's swaps, worst paths: ss setup worst slack 2.5 ps
+   after the ECO's swaps, worst paths: ff hold worst slack 0.7 ps
+   eco: 0 nets to route
+   after the ECO, extracted: ss setup worst slack 2.5 ps, total negative slack 0.0 ps
+   after the ECO, extracted: ff hold worst slack 0.7 ps, total negative slack 0.0 ps
+
+with nine delay buffers given SLVT for the port registers before these,
+76 cells in all.
+
+Finish and whole sign-off run
+-----------------------------
+
+The finish stage (388 s) read the ECO's database and reported the same
+extracted figures, +2.5 ps of setup at SS and +0.7 ps of hold at FF.
+``make THREADS=8 ROUTE_THREADS=12 signoff`` then found every stage up to
+date and ran the sign-off command (``-j 8 --record``, 41 minutes) and the
+project's own scripts:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 981 s
+   PASS  clocks       16 of 16 items passed, 1749 s
+   PASS  ir           2 of 2 items passed, 1986 s
+   PASS  routing      6 of 6 items passed, 2480 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS grunion_vru: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+- Setup at SS +2.5 ps (``batch_index[309]`` to
+  ``reuse.sort.g_stage[0].key_out[343]``), +137.6 ps at TT, +189.4 ps at FF;
+  hold at FF +0.7 ps in func and in shift
+  (``reuse.list.candidate_data[203]`` to list macro 1's ``wd_in[203]``),
+  +13.7 ps at SS and +7.0 ps at TT. The input that run 010 missed by
+  50.7 ps, ``m_axi_rdata[26]`` to ``fetch.capture_data[26]``, is the worst
+  setup path at TT with +137.6 ps.
+- Port registers of gclk within 35.6 ps of the mean at SS
+  (``fetch.capture_data[20]``), 33.5 ps at TT and 34.5 ps at FF, against
+  44.4 ps; hclk within 7.2 ps.
+- Routing: 0 of 107,752 signal nets open, no short, no violation. DRC: no
+  marker outside the 15 rules that stock blocks break, on the 116 of 580
+  windows that the deck samples. LVS passes. IR drop 2.11% on VDD and
+  1.66% on VSS (runs/012-ir.txt). The RTL proof passes with 3 of 52,916
+  compare points resting on random cycles, as in run 010.
+- The lock check had nothing to compare: the worktree has no locked
+  limits beside it. The same limits are compared in this checkout, where
+  the function checks of CI run it.
+
+The own scripts all passed: IR maps (both rails within 3% at 1.25 times
+full load), power reports (idle 1.9%, quarter 37.3%, no macro enable at
+idle; runs/012-power.txt), scan shift through all 16 chains (16,620 flops,
+104 s), SLVT 4.7% (RVT 0.3%, the ECO's slower cells among them), and the
+clock report.
+
+``make THREADS=2 handoff`` and ``make THREADS=2 handoff-check`` then built
+the hand-off views from the final database and read them back against this
+sign-off run: flat STA equals sign-off in every mode and corner to 0.0 ps,
+and the Liberty models lie within 50 ps of flat timing, the nearest the SS
+input setup at 48.3 ps (``handoff_check: PASS``). ``signoff/pending`` holds
+no row.

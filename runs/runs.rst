@@ -140,12 +140,12 @@ estimates.
      - 13,637 (placed)
      - 011-route.rst
    * - 012
-     - 128e966 (flow of 68ae011 to the route, clean checkout)
-     - detailed route; ECO trials on the routed database
-     - -21.9 (routed, extracted); -8.0 (global route, repaired)
-     - -0.07
-     - -5.7 (FF, routed)
+     - 128e966 (flow of 75e3f20, clean checkout)
+     - final layout; whole sign-off run, SIGNOFF PASS
+     - +2.5 (sign-off); -21.9 (routed, extracted); -8.0 (global route, repaired)
      - 0
-     - 0 router violations after seven passes; the buffer ECO's reroute ended at 1,295
+     - +0.7 (FF)
+     - 0
+     - 0 router violations after seven passes; sign-off DRC and LVS pass
      - 13,637 (placed)
      - 012-final.rst
