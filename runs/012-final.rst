@@ -222,3 +222,20 @@ sign-off run: flat STA equals sign-off in every mode and corner to 0.0 ps,
 and the Liberty models lie within 50 ps of flat timing, the nearest the SS
 input setup at 48.3 ps (``handoff_check: PASS``). ``signoff/pending`` holds
 no row.
+
+Release run
+-----------
+
+``signoff run signoff/grunion_vru.toml -j 8 --release --out
+build/signoff/release`` in the main checkout, with its build folder linked
+to this run's, judged the same final layout under the release bars (44
+minutes):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 907 s
+   PASS  clocks       16 of 16 items passed, 1727 s
+   PASS  routing      6 of 6 items passed, 2459 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS grunion_vru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

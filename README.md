@@ -26,8 +26,9 @@ that worktree, which has no locked limits beside it (it passes in this
 checkout and in CI); and the detailed router did not repeat itself across
 runs 011 and 012 from equal global routes, so another build gives another
 routed layout, whose ECO figures can differ from run 012's (setup +2.5 ps,
-hold +0.7 ps). The release run under the release bars is recorded under
-open items.
+hold +0.7 ps). The release run (`signoff run --release`) on the same
+layout in this checkout also ended `SIGNOFF PASS` (29 checks, lock and
+record among them); this is release 1.0 (doc/release-1.0.rst).
 
 **RTL: commit 128e966.** The RTL was frozen at 8451cb2. Commit 128e966
 changes it at the ports, so that `vd_ready`, `m_axi_rvalid` and
@@ -74,7 +75,7 @@ enables. e016151 changes a comment only.
 | Hand-off views read back | flat figures within 2 ps of sign-off's, models within 50 ps | passes: flat STA of each mode and corner equals sign-off's to 0.0 ps; the models read up to 48.3 ps better than flat (SS input setup) | run 012, `make handoff-check` |
 | CI time | aim 20 minutes | 21 minutes 26 seconds, passed, with nothing else running (41 minutes at ff8d204); not measured again since | CI of commit 305caaf in a fresh clone |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass; not applicable: lock (nothing to compare in that worktree), frozen, antenna, rebuilt, levels, faults, record | whole sign-off run on run 012, `make signoff` from a clean checkout, flow of commit 75e3f20 |
-| Release bars | `signoff run --release` passes | not yet judged: the release run on run 012's final layout had not ended at this commit | `signoff run --release` on run 012's final layout in this checkout |
+| Release bars | `signoff run --release` passes | SIGNOFF PASS under the release bars (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) | `signoff run --release` on run 012's final layout in this checkout |
 
 ## Using the repository
 
@@ -110,6 +111,7 @@ design is one flat level, so no flat-timing script across levels is needed.
 - `doc/design_review.rst`: faults found in the plan, their fixes and the tests
   that cover them.
 - `doc/integration.rst`: notes for chip integration.
+- `doc/release-1.0.rst`: the release note of release 1.0.
 - `model/README.rst`: the protocol models and what they found.
 - `tb/README.rst`: the testbench's runs and checks.
 - `runs/runs.rst`: the table of runs and a record of each.
@@ -119,9 +121,9 @@ design is one flat level, so no flat-timing script across levels is needed.
 The last whole sign-off run (run 012) has no miss, and `signoff/pending`
 is empty. What is still open or thin:
 
-- Release 1.0 is not made. The release run (`signoff run --release`,
-  which allows nothing open) on run 012's final layout had not ended at
-  this commit, and there is no release note yet.
+- Release 1.0 is made: `signoff run --release` on run 012's final layout
+  in this checkout ended `SIGNOFF PASS`, and doc/release-1.0.rst gives its
+  content, the commits its figures come from and these open items.
 - Margins. Setup is met by 2.5 ps at SS and hold by 0.7 ps at FF. The
   ECO keeps them that small on purpose, since it moves no wire and its
   timing is the extracted timing that sign-off repeats (to 0.0 ps in the
