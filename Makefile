@@ -3,7 +3,7 @@ BUILD := build/grunion_vru
 CONFIG := signoff/grunion_vru.toml
 export TMPDIR := /tmp
 
-.PHONY: test ci function early floorplan-check xcheck model synth power-share scan-shift ir-maps signoff release clean
+.PHONY: test ci function early floorplan-check xcheck formal model synth power-share scan-shift ir-maps hold-buffers signoff release clean
 
 # CI
 # The function checks run beside synthesis and placement, each with threads
@@ -13,7 +13,7 @@ FUNCTION_THREADS ?= $(THREADS)
 test:
 	$(MAKE) -j 4 --output-sync=target ci
 
-ci: function place early floorplan-check xcheck
+ci: function place early floorplan-check xcheck formal
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_THREADS) --out build/signoff/function
@@ -26,6 +26,10 @@ floorplan-check: place
 
 xcheck:
 	scripts/xcheck
+
+# Reorder buffer queue indices, proved in range
+formal:
+	tests/formal/run
 
 # SYNTHESIS
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
@@ -65,6 +69,12 @@ power-reports:
 # SCAN SHIFT
 scan-shift:
 	scripts/scan_shift $(NETLIST) $(BUILD)/reports/scan_chains.txt --threads $(THREADS) --out build/scan-shift/run
+
+# HOLD BUFFERS BY ENDPOINT CLASS
+hold-buffers:
+	for stage in 4_cts 5_1_global 6_final; do \
+		scripts/hold_buffers --strict --units --output $(BUILD)/reports/hold_buffers_$$stage.txt $(BUILD)/$$stage.odb || exit 1; \
+	done
 
 # PROTOCOL MODELS
 model:

@@ -318,3 +318,44 @@ The R capture register is now clocked in every cycle with ``rready`` high,
 about four times as often as before at quarter load. Its 261 flops are about
 2% of the ``gclk`` flops, against 3.9 points of margin at quarter load in run
 006. This was not measured on a netlist.
+
+Release 1.0 review
+------------------
+
+The review of release 1.0 found the fault below in the RTL. Release 1.1 keeps
+the RTL of release 1.0, so we show with a proof that the fault cannot occur,
+and its fix waits for the next RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - Synthesis warns that 256 bits of the reorder buffer's output queue
+       read mux have no driver (``rob.queue_data`` in run 012). The 2-bit
+       read index ``queue_read`` addresses the three entries of
+       ``queue_data``, so an index of 3 would read an undriven arm.
+     - Low
+     - Open. A proof shows that neither ``queue_read`` nor ``queue_write``
+       reaches 3 once the front clock has sampled a reset, so the undriven
+       arm is never read. At the next RTL change the read is to be made
+       total, with a default arm or an index that counts only the three
+       entries.
+     - ``tests/formal/run``: abc pdr proves both assertions, and the copy of
+       the checker that bounds the indices at 2 must fail
+
+The proof binds a checker into ``vru_rob`` and clocks the buffer through the
+clock control's unit gates, with a latch model of the gate cell. Every input is
+free, the reset and the gate requests included, so the proof also covers resets
+shorter than the specification's minimum and a gate that opens or closes in any
+cycle. The checker starts once the front clock has sampled a reset, because the
+queue registers take a synchronous reset and power up at any value. The macro
+models lie outside the cone of the indices. The buffer's own RTL assertions are
+left out, since some of them hold only with the fetch unit and the clock
+requests around the buffer. abc pdr proves both assertions in about 3 seconds
+on one thread, and the copy with the bound at 2 gets a counterexample for each.

@@ -746,6 +746,15 @@ Budgets
 Stage timing
 ~~~~~~~~~~~~
 
+We take the budget from the worst setup path in the sign-off timing of run
+012's final layout, at SS in the functional mode (slack +2.5 ps). It runs from
+``batch_index[309]`` under the front gate to a key register of the first sort
+stage under the sort gate. The launch and capture clock paths part at the
+output of the root buffer ``clkbuf_0_gclk``, 85 ps from the pin, because the
+unit gates sit below it. From there the launch path takes 446.8 ps and the
+capture path 388.0 ps, both midway between early and late arrival. The mean
+gclk insertion at SS is 516.9 ps by the same measure.
+
 .. list-table::
    :header-rows: 1
 
@@ -754,16 +763,29 @@ Stage timing
    * - gclk period
      - 888.9
    * - Setup uncertainty
-     - -27
-   * - Skew
-     - -30
-   * - Derate, 5% on about 290 ps of clock path on each side plus 5% of the
-       data path
-     - about -67
-   * - Clock-to-output and setup (SDFH at a sort lane's load)
-     - about -130
-   * - Logic and wire per stage at SS
-     - about 635
+     - -27.0
+   * - Skew, launch clock at 531.7 ps and capture clock at 472.8 ps
+     - -58.9
+   * - Derate, 5% of the unshared clock path on each side (446.8 and 388.0 ps)
+     - -41.7
+   * - Early and late pin capacitance on the unshared clock path
+     - -26.4
+   * - Clock-to-output (SDFHx1, 81.4 ps late) and setup (19.5 ps)
+     - -100.9
+   * - Logic and wire per stage at SS, with the 5% late derate
+     - 634.0
+
+The timer takes the low end of each Liberty pin capacitance range on the early
+path and the high end on the late one, so the clock arrivals part by 26.4 ps
+more than the 5% derate alone gives. The 11.9 ps of derate on the shared root
+is removed as reconvergence pessimism and is not counted. The worst path uses
+631.5 ps of the 634.0. The plan counted 30 ps of skew, about 29 ps of derate on
+290 ps of clock path a side, 5% of the data path and 130 ps for the flops, which
+left about 635 ps of logic before its derate. On the same footing the built
+tree leaves about 604 ps, because skew and clock derate take 127.0 ps against
+about 59, while the SDFHx1 flops take 29 ps less than planned. Release 1.1
+aims at a mean insertion of at most 450 ps, which shortens the unshared paths,
+and its budget is to be measured again on its own layout.
 
 Two compare-exchange layers (a 32-bit compare and a 36-bit mux) with 20 to 60
 um crossings came to 585 to 657 ps in LVT in the design review, so the sort may
@@ -832,8 +854,11 @@ Other budgets
      - GPU leakage budget. LVT is the default, and SLVT goes on critical paths
        only. Closing the whole sort in SLVT would take about 33%.
    * - Cells
-     - About 50,000 planned, ceiling 100,000
-     - The ceiling in the specification's limits is twice the plan.
+     - About 95,000 planned, ceiling 190,000 at synthesis
+     - The first plan of about 50,000 was corrected once trial synthesis
+       counted 92,939 cells at ``BATCH`` 16 (run 001). The ceiling in the
+       specification's limits is twice the corrected plan. Run 012 counted
+       96,002 cells at synthesis and 105,643 placed in the final layout.
    * - Latency
      - 13 to 15 cycles from the decoder's accept, 19 to 21 from the R
        handshake
