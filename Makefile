@@ -1,4 +1,9 @@
-THREADS ?= 4
+# THREAD COUNTS
+# Release 1.1 is built at these counts. Placement, the tree and routing
+# depend on them, so a build at other counts gives another layout. The
+# detailed router takes its own count (ROUTE_THREADS in flow/flow.mk),
+# which sets its peak memory.
+THREADS ?= 8
 BUILD := build/grunion_vru
 CONFIG := signoff/grunion_vru.toml
 export TMPDIR := /tmp
@@ -68,7 +73,7 @@ power-reports:
 
 # SCAN SHIFT
 scan-shift:
-	scripts/scan_shift $(NETLIST) $(BUILD)/reports/scan_chains.txt --threads $(THREADS) --out build/scan-shift/run
+	scripts/scan_shift $(NETLIST) $(BUILD)/reports/scan_chains_final.txt --threads $(THREADS) --out build/scan-shift/run
 
 # HOLD BUFFERS BY ENDPOINT CLASS
 hold-buffers:

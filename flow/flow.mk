@@ -3,14 +3,14 @@
 # rewritten by scripts/stage_hash only when the content of a script, the SDC,
 # the upstream netlist or database, or a setting differs from the last run.
 OPENROAD ?= openroad
-THREADS ?= 4
+THREADS ?= 8
 FLOW_BUILD ?= $(BUILD)
 SYNTH_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 CORNERS ?= ss
 DR_END_ITER ?= 64
-ROUTE_THREADS ?= $(THREADS)
+ROUTE_THREADS ?= 10
 SHELL := /bin/bash
 
 flow_env = DR_END_ITER=$(DR_END_ITER) ROUTE_THREADS=$(ROUTE_THREADS) BUILD_DIR=$(FLOW_BUILD) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
