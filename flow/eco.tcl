@@ -1,9 +1,48 @@
+# SESSIONS BY MODE
+# A session holds the constraints of one mode, so each mode is repaired in
+# an openroad session of its own, started from here in turn: func repairs
+# setup and hold, shift then repairs its own hold with the same margin, and
+# func is timed once more when shift changed a cell. Every session reads
+# the clock gate views that keep their clock arc in scan shift, as sign-off
+# does in both modes.
+if {![info exists ::env(ECO_SESSION)]} {
+    set build_dir $::env(BUILD_DIR)
+    exec scripts/clock_gate_liberty $build_dir/liberty --corners SS,FF >@ stdout 2>@ stderr
+    file delete $build_dir/reports/eco_slack.rpt $build_dir/5_eco_repaired.odb $build_dir/5_eco_shift.odb
+    set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+    set script [info script]
+    set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+    foreach session {func shift check} {
+        if {$session eq "check" && ![file exists $build_dir/5_eco_shift.odb]} {
+            break
+        }
+        set ::env(ECO_SESSION) $session
+        exec $openroad -no_init -no_splash -threads $threads -exit $script >@ stdout 2>@ stderr
+    }
+    if {[file exists $build_dir/5_eco_shift.odb]} {
+        file rename -force $build_dir/5_eco_shift.odb $build_dir/5_eco_repaired.odb
+    }
+    puts [exec cat $build_dir/reports/eco_slack.rpt]
+    exit
+}
+set session $::env(ECO_SESSION)
+
+rename read_liberty kit_read_liberty
+proc read_liberty {args} {
+    set file [lindex $args end]
+    if {[string match *_SEQ_* [file tail $file]]} {
+        lset args end $::env(BUILD_DIR)/liberty/[file tail $file]
+    }
+    kit_read_liberty {*}$args
+}
+
 set ::env(CORNERS) {ss ff}
-set stage_input $::env(BUILD_DIR)/5_route.odb
+set stage_input $::env(BUILD_DIR)/[dict get {func 5_route.odb shift 5_eco_func.odb check 5_eco_shift.odb} $session]
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_sdc $func_sdc
-unset_case_analysis [get_ports scan_en]
+set mode [expr {$session eq "shift" ? "shift" : "func"}]
+set mode_sdc [expr {$mode eq "shift" ? $shift_sdc : $func_sdc}]
+read_sdc $mode_sdc
 set block [ord::get_db_block]
 set stage_start [clock seconds]
 
@@ -14,24 +53,69 @@ set stage_start [clock seconds]
 # logic against the 635 ps that a stage has. Hold repair takes LVT only.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}]
 
-proc report_corner_slack {label file} {
-    set out [open $file a]
-    foreach {corner side} {ss max ff min} {
-        set scene [sta::find_scene $corner]
-        puts $out [format "%s: %s %s worst slack %.1f ps, total negative slack %.1f ps" $label \
-            $corner [expr {$side eq "max" ? "setup" : "hold"}] \
-            [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
-            [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+# After the database's own swaps the timer's running worst slack can stay
+# stale (a trial on run 012 read -1328.4 ps at SS while the worst path of
+# every group met), so the figures come from the worst paths.
+proc worst_path_slack {side scene} {
+    set worst 1e6
+    foreach end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [$end slack] * 1e12)}]
+    }
+    return $worst
+}
+
+proc negative_slack {side scene} {
+    set total 0.0
+    foreach end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max 0] {
+        set total [expr {$total + [$end slack] * 1e12}]
+    }
+    return $total
+}
+
+proc report_mode_slack {label} {
+    set out [open $::report_dir/eco_slack.rpt a]
+    foreach corner {ss ff} {
+        foreach side {max min} {
+            set line [format "%s: %s %s %s worst slack %.1f ps, total negative slack %.1f ps" $label $::mode \
+                $corner [expr {$side eq "max" ? "setup" : "hold"}] [worst_path_slack $side $corner] \
+                [negative_slack $side $corner]]
+            puts $out $line
+            puts $line
+        }
     }
     close $out
-    puts [exec tail -2 $file]
 }
 
 # EXTRACTED TIMING
 # The route stage wrote the SPEF after its database, because extraction
 # drops the router's patches from the wires in memory.
 source flow/port_reference.tcl
-read_spef_and_sdc $build_dir/5_route.spef $func_sdc 1
+array unset ::clock_arrival::chosen
+read_spef_and_sdc $build_dir/5_route.spef $mode_sdc
+
+# PORT REFERENCES
+# Sign-off times each corner in a session of its own and takes the register
+# nearest its clock's mean at that corner, while this session takes one
+# register for both corners. Only port paths differ from sign-off's, by the
+# gap between the two registers' early or late arrival. On run 012 that was
+# 0.9 ps of hold at FF, 1.6 ps of hold at SS on the scan inputs and 1.5 ps
+# of setup at SS, although the midpoint of the register taken here lay
+# within 0.2 ps of the gclk mean at both corners.
+set out [open $report_dir/eco_slack.rpt a]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set clock [lindex [split $key ,] 0]
+    set pin $::clock_arrival::chosen($key)
+    set means [lindex [::clock_arrival::measure $clock] 2]
+    set rising [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+    set offsets {}
+    foreach corner {ss ff} {
+        lappend offsets [format "%+.2f ps at %s" \
+            [expr {([dict get $rising $corner] - [dict get $means $corner]) * 1e12}] $corner]
+    }
+    puts $out "$session session, $mode port reference of $clock [get_full_name $pin]: [join $offsets {, }] from the mean"
+}
+close $out
 
 # PORT REGISTER SKEW
 # Sign-off holds the registers on port paths within 5% of the period
@@ -215,39 +299,42 @@ proc balance_port_subtrees {clock limit} {
 }
 
 set port_late [env_or ECO_PORT_LATE 35.0]
-set port_worst [worst_port_offset [port_register_offsets gclk]]
-puts [format "eco: gclk port registers up to %.1f ps from the mean (%s at %s)" {*}$port_worst]
-
-file delete $report_dir/eco_slack.rpt
-report_corner_slack "routed, extracted" $report_dir/eco_slack.rpt
-set setup_slack [sta::worst_slack_scene [sta::find_scene ss] max]
-set hold_slack [sta::worst_slack_scene [sta::find_scene ff] min]
-set slew_misses [sta::max_slew_violation_count]
-puts "eco: $slew_misses pins over their slew limit"
-
-# A routed database that meets every check goes on unchanged. Setup that
-# misses by more than the ECO's reach is left to changes ahead of routing,
-# since each round of repair and rerouting costs about 45 minutes here and
-# far from closing gains little, but hold and slew are still repaired.
-if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && abs([lindex $port_worst 0]) <= $port_late} {
-    puts "eco: no setup, hold, slew or port register skew violation, nothing to repair"
-    write_db $build_dir/5_eco_repaired.odb
-    return
-}
-set eco_setup_reach [expr {[env_or ECO_SETUP_REACH 50] * 1e-12}]
-set repair_setup [expr {$setup_slack < 0 && $setup_slack >= -$eco_setup_reach}]
-if {$setup_slack < -$eco_setup_reach} {
-    puts [format "eco: setup %.1f ps lies beyond the ECO's reach of -%.0f ps, only hold and slew are repaired" \
-        [expr {$setup_slack * 1e12}] [expr {$eco_setup_reach * 1e12}]]
-}
-
-# PORT REGISTERS
-# The tree is edited ahead of the repair, which then sees the new
-# arrivals. The swapped buffers keep their place and wires.
-if {abs([lindex $port_worst 0]) > $port_late} {
-    balance_port_subtrees gclk $port_late
+set repair 1
+set repair_setup 0
+if {$session eq "func"} {
     set port_worst [worst_port_offset [port_register_offsets gclk]]
-    puts [format "eco: gclk port registers up to %.1f ps from the mean (%s at %s) after the tree edit" {*}$port_worst]
+    puts [format "eco: gclk port registers up to %.1f ps from the mean (%s at %s)" {*}$port_worst]
+
+    report_mode_slack "routed, extracted"
+    set setup_slack [expr {min([worst_path_slack max ss], [worst_path_slack max ff]) * 1e-12}]
+    set hold_slack [expr {min([worst_path_slack min ss], [worst_path_slack min ff]) * 1e-12}]
+    set slew_misses [sta::max_slew_violation_count]
+    puts "eco: $slew_misses pins over their slew limit"
+
+    # A routed database that meets every check goes on unchanged. Setup
+    # that misses by more than the ECO's reach is left to changes ahead of
+    # routing, since each round of repair and rerouting costs about 45
+    # minutes here and far from closing gains little, but hold and slew are
+    # still repaired.
+    if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && abs([lindex $port_worst 0]) <= $port_late} {
+        puts "eco: no setup, hold, slew or port register skew violation in func, nothing to repair"
+        set repair 0
+    }
+    set eco_setup_reach [expr {[env_or ECO_SETUP_REACH 50] * 1e-12}]
+    set repair_setup [expr {$repair && $setup_slack < 0 && $setup_slack >= -$eco_setup_reach}]
+    if {$setup_slack < -$eco_setup_reach} {
+        puts [format "eco: setup %.1f ps lies beyond the ECO's reach of -%.0f ps, only hold and slew are repaired" \
+            [expr {$setup_slack * 1e12}] [expr {$eco_setup_reach * 1e12}]]
+    }
+
+    # PORT REGISTERS
+    # The tree is edited ahead of the repair, which then sees the new
+    # arrivals. The swapped buffers keep their place and wires.
+    if {abs([lindex $port_worst 0]) > $port_late} {
+        balance_port_subtrees gclk $port_late
+        set port_worst [worst_port_offset [port_register_offsets gclk]]
+        puts [format "eco: gclk port registers up to %.1f ps from the mean (%s at %s) after the tree edit" {*}$port_worst]
+    }
 }
 
 # REPAIR WITHOUT NEW WIRES
@@ -370,6 +457,19 @@ proc setup_through {inst} {
     return [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e12 : 1e6}]
 }
 
+# Func setup through a cell after a swap that the shift session makes:
+# the func session's figure plus the change that this session sees
+proc func_setup_kept {inst before after setup_margin} {
+    if {![info exists ::func_setup]} {
+        return 1
+    }
+    set name [$inst getName]
+    if {![dict exists $::func_setup $name]} {
+        return 0
+    }
+    return [expr {[dict get $::func_setup $name] + $after - $before >= $setup_margin}]
+}
+
 # Each endpoint under the hold margin gets slower flavours on the cells in
 # front of it while its hold slack rises and the setup slack through each
 # cell stays at or over the setup margin.
@@ -403,9 +503,11 @@ proc repair_hold_by_flavour {hold_margin setup_margin} {
                 if {$new eq "" || ![timed_alike $old $new]} {
                     continue
                 }
+                set through [setup_through $inst]
                 $inst swapMaster [[ord::get_db] findMaster $new]
                 set now [hold_slack $pin]
-                if {$now <= $slack || [setup_through $inst] < $setup_margin} {
+                set after [setup_through $inst]
+                if {$now <= $slack || $after < $setup_margin || ![func_setup_kept $inst $through $after $setup_margin]} {
                     $inst swapMaster [[ord::get_db] findMaster $old]
                     continue
                 }
@@ -547,68 +649,129 @@ proc repair_setup_by_flavour {setup_margin hold_margin} {
     return $swapped
 }
 
-# Only the database's own swap is used, outside the resizer and the global
-# router, so that every wire stays.
-set before_masters [master_sizes]
-set faster 0
-if {$repair_setup} {
-    set faster [repair_setup_by_flavour $setup_margin $hold_margin]
+# FUNC SETUP FOR THE SHIFT SESSION
+# The shift session can't time func, so this session leaves the func setup
+# slack through each cell that could take a slower flavour. A shift swap
+# must keep that slack, less the change that shift itself sees, at or over
+# the setup margin, and the func session that follows checks the result.
+proc write_func_setup {file} {
+    set out [open $file w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[slower_master [[$inst getMaster] getName]] eq "" || [drives_clock $inst]} {
+            continue
+        }
+        set worst 1e6
+        foreach pin [get_pins -quiet -of_objects [get_cells -quiet [$inst getName]] -filter "direction == output"] {
+            set worst [expr {min($worst, [pin_slack $pin max])}]
+        }
+        puts $out [list [$inst getName] [expr {$worst >= 1e6 ? 1e6 : [sta::time_ui_sta $worst] * 1e12}]]
+    }
+    close $out
 }
-puts "eco: $faster cells given a faster flavour for setup"
-set slowed [repair_hold_by_flavour $hold_margin $setup_margin]
-puts "eco: $slowed cells given a slower flavour for hold"
+
+proc read_func_setup {file} {
+    set slacks {}
+    set in [open $file]
+    while {[gets $in line] >= 0} {
+        dict set slacks {*}$line
+    }
+    close $in
+    return $slacks
+}
 
 # Every changed cell must keep its layout, since no wire is routed again.
-set changed 0
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_masters $name]} {
-        error "eco: the repair added cell $name, which would need new wires"
-    }
-    set old [dict get $before_masters $name]
-    set new [[$inst getMaster] getName]
-    if {$old ne $new} {
-        if {![same_layout $old $new]} {
-            error "eco: $name went from $old to $new, another layout"
+proc check_layout_kept {before_masters} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_masters $name]} {
+            error "eco: the repair added cell $name, which would need new wires"
         }
-        incr changed
+        set old [dict get $before_masters $name]
+        set new [[$inst getMaster] getName]
+        if {$old ne $new} {
+            if {![same_layout $old $new]} {
+                error "eco: $name went from $old to $new, another layout"
+            }
+            incr changed
+        }
+    }
+    if {[llength [[ord::get_db_block] getInsts]] != [dict size $before_masters]} {
+        error "eco: the repair removed cells"
+    }
+    set unwired 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+                && [$net getWire] eq "NULL"} {
+            incr unwired
+        }
+    }
+    if {$unwired > 0} {
+        error "eco: $unwired nets lost their wires"
+    }
+    return $changed
+}
+
+# FUNC REPAIR
+# Only the database's own swap is used, outside the resizer and the global
+# router, so that every wire stays.
+if {$session eq "func"} {
+    set before_masters [master_sizes]
+    set faster 0
+    if {$repair_setup} {
+        set faster [repair_setup_by_flavour $setup_margin $hold_margin]
+    }
+    puts "eco: $faster cells given a faster flavour for setup"
+    set slowed 0
+    if {$repair} {
+        set slowed [repair_hold_by_flavour $hold_margin $setup_margin]
+    }
+    puts "eco: $slowed cells given a slower flavour for hold in func"
+    puts "eco: [check_layout_kept $before_masters] cells changed flavour, no wire changed"
+
+    report_mode_slack "after the func swaps"
+    set setup_after [expr {min([worst_path_slack max ss], [worst_path_slack max ff])}]
+    if {$setup_after < min(0.0, $setup_slack * 1e12)} {
+        report_checks -path_delay max -group_path_count 1 -format full_clock_expanded
+        error "eco: the swaps left setup worse than the routed database's"
+    }
+    write_func_setup $build_dir/5_eco_func_setup.txt
+    set out [open $build_dir/5_eco_func_setup.txt a]
+    puts $out [list {} $setup_after]
+    close $out
+    write_db $build_dir/5_eco_func.odb
+}
+
+# SHIFT REPAIR
+# Scan shift has paths that func cuts (scan_in to the first flop of each
+# chain) and its own port references, so its hold is repaired here with
+# the func session's margin. Slower flavours only lengthen paths, so func
+# hold can only gain.
+if {$session eq "shift"} {
+    report_mode_slack "after the func swaps"
+    set ::func_setup [read_func_setup $build_dir/5_eco_func_setup.txt]
+    set before_masters [master_sizes]
+    set slowed [repair_hold_by_flavour $hold_margin $setup_margin]
+    puts "eco: $slowed cells given a slower flavour for hold in shift"
+    puts "eco: [check_layout_kept $before_masters] cells changed flavour, no wire changed"
+    if {$slowed > 0} {
+        report_mode_slack "after the shift swaps"
+        write_db $build_dir/5_eco_shift.odb
+    } else {
+        file copy -force $build_dir/5_eco_func.odb $build_dir/5_eco_repaired.odb
     }
 }
-if {[llength [[ord::get_db_block] getInsts]] != [dict size $before_masters]} {
-    error "eco: the repair removed cells"
-}
-set unwired 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-            && [$net getWire] eq "NULL"} {
-        incr unwired
+
+# FUNC AFTER THE SHIFT SWAPS
+if {$session eq "check"} {
+    report_mode_slack "after the shift swaps"
+    set floor [dict get [read_func_setup $build_dir/5_eco_func_setup.txt] {}]
+    if {min([worst_path_slack max ss], [worst_path_slack max ff]) < min(0.0, $floor)} {
+        report_checks -path_delay max -group_path_count 1 -format full_clock_expanded
+        error "eco: the shift swaps left func setup worse than the func session's"
     }
-}
-if {$unwired > 0} {
-    error "eco: $unwired nets lost their wires"
-}
-puts "eco: $changed cells changed flavour, no wire changed"
-# After the database's own swaps the timer's running worst slack can stay
-# stale (a trial on run 012 read -1328.4 ps at SS while the worst path of
-# every group met), so the figures here come from the worst paths.
-proc worst_path_slack {side scene} {
-    set worst 1e6
-    foreach end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
-        set worst [expr {min($worst, [$end slack] * 1e12)}]
-    }
-    return $worst
-}
-set out [open $report_dir/eco_slack.rpt a]
-puts $out [format "after the ECO's swaps, worst paths: ss setup worst slack %.1f ps" [worst_path_slack max ss]]
-puts $out [format "after the ECO's swaps, worst paths: ff hold worst slack %.1f ps" [worst_path_slack min ff]]
-close $out
-puts [exec tail -2 $report_dir/eco_slack.rpt]
-if {[worst_path_slack max ss] < min(0.0, $setup_slack * 1e12)} {
-    report_checks -path_delay max -scenes ss -group_path_count 1 -format full_clock_expanded
-    error "eco: the swaps left setup worse than the routed database's"
 }
 
 # flow/eco_route.tcl routes any net left without wires, in a session of
 # its own that holds no parasitics; after this repair there is none.
-write_db $build_dir/5_eco_repaired.odb
-puts [format "eco: repair %d s" [expr {[clock seconds] - $stage_start}]]
+puts [format "eco: %s session %d s" $session [expr {[clock seconds] - $stage_start}]]
