@@ -167,6 +167,10 @@ them back. For run 012 we ran, in the checkout that built it::
     make handoff THREADS=2
     make handoff-check THREADS=2
 
+The timing models and the figures below them come from a later build of
+the views of run 012's final layout with the scripts of this checkout
+(``scripts/handoff`` and ``scripts/handoff_check`` on four threads).
+
 .. list-table::
    :header-rows: 1
 
@@ -183,8 +187,12 @@ them back. For run 012 we ran, in the checkout that built it::
        and west edges and on M5 on the north edge, VDD and VSS on the M8 and
        M9 straps, obstructions over the whole die on M1 to M7.
    * - Liberty
-     - ``grunion_vru_ss.lib``, ``grunion_vru_ff.lib``
-     - Timing models of the ``func`` mode, one corner per session
+     - ``grunion_vru_<mode>_<corner>_late.lib``,
+       ``grunion_vru_<mode>_<corner>_early.lib``
+     - Timing models of ``func`` and ``shift`` at SS and FF. The late model
+       serves the max paths and the early model the min paths (OpenSTA's
+       ``read_liberty -max`` and ``-min``). Both hold the same setup and
+       hold arcs.
    * - Netlist
      - ``grunion_vru.v``
      - Final netlist, scan included, without fill and tap cells
@@ -247,6 +255,44 @@ down to their M8 and M9 shapes, where the bumps land, and the obstructions
 are replaced by one rectangle over the die on each of M1 to M7, as the kit's
 macros have them.
 
+Timing models
+~~~~~~~~~~~~~
+
+``write_timing_model`` removes the SDC's derates while it writes, so its
+model holds nominal delays with the clock tree folded into every setup and
+hold arc. Release 1.0's SS model (run 012) therefore read 48.3 ps better
+than flat timing at input setup, and its single clock-to-output table
+served hold as well, up to 278 ps optimistic at the ``vd_data`` outputs. The read-back
+compared only the worst slack of all inputs or all outputs, which hid the
+latter.
+
+``make handoff`` now keeps that model as a draft only. It times the draft
+in a wrapper that instantiates the block once, with the hand-off SDC of the
+same mode and corner, and compares every port with the flat netlist. Each
+setup and hold arc, and each clock-to-output table, is then moved so that
+every port, check and transition gives the flat slack less 0.05 ps. The
+late model takes the setup side of the clock-to-output tables and the early
+model the hold side. The load-dependent part of each table takes the cell
+derate of the SDC.
+
+Use the models as follows:
+
+- They carry the block's own derates (5%, and 10% on the SRAM macros), so the
+  block instance takes no further derate at the top
+  (``set_timing_derate -cell_delay 1.0`` on it). A derate applied on top
+  only adds pessimism.
+- They equal flat timing with the SDC's ``BUFx4_ASAP7_75t_R`` driver and
+  10 fF load. The setup and hold arcs are scalars, so an input transition
+  slower than that driver's is not covered.
+- Where a port has arcs to two clocks (``grst_n`` and ``hrst_n``), its
+  worst flat slack bounds all of them, and those arcs are only made more
+  pessimistic.
+- The falling edge of ``grst_n`` and ``hrst_n`` asserts the resets
+  asynchronously under a ``set_max_delay`` bound alone and has no arc in
+  the models. Flat timing gives 842.9 ps of slack or more there.
+- The clock tree path arcs (insertion delay) stay nominal and are for
+  information only.
+
 Read-back
 ~~~~~~~~~
 
@@ -260,10 +306,13 @@ tolerance:
   file. All 926 signal pins match the netlist's ports and lie on their
   edges on M1 to M7, VDD and VSS lie on M8 and M9 alone, and the
   obstructions cover the die on M1 to M7. Every output has a
-  clock-to-output arc, except ``scan_out`` and the tied AXI attributes
-  (``m_axi_arburst``, ``arcache``, ``arlock``, ``arprot``, ``arqos`` and
-  ``arsize``), and both corners hold the same arcs. The
-  ``func`` SDC then times the ports through the model.
+  clock-to-output arc in ``func``, except ``scan_out`` and the tied AXI
+  attributes (``m_axi_arburst``, ``arcache``, ``arlock``, ``arprot``,
+  ``arqos`` and ``arsize``). In ``shift`` every ``scan_in`` has a setup arc
+  and every ``scan_out`` a clock-to-output arc. The late and early models
+  and both corners of a mode hold the same arcs, and each model names the
+  signed database. The SDC of each mode and corner then times the ports
+  through the two models, with the block instance not derated.
 - Netlist, SDC and SPEF in OpenSTA at SS and FF in both modes, compared with
   the sign-off run on the same database (the SDC's hash must match). The
   tolerance is 2 ps.
@@ -297,48 +346,51 @@ tolerance:
      - 7,654.4 ps
      - 69.9 ps
 
-Every figure equals the sign-off run's to 0.1 ps. The Liberty models read
-optimistic at the ports, because ``write_timing_model`` folds the block's
-clock tree into each arc and loses the split between its early and late
-derates. They are held to 50 ps of the flat figures:
+Every figure equals the sign-off run's to 0.1 ps.
+
+The models are compared with flat timing at every port with loads, check
+(setup or hold) and transition. The check fails where a model's slack
+exceeds the flat one by more than 0.01 ps, where a model lacks an arc that
+flat timing has, or where a model's worst slack at the inputs or the
+outputs lies more than 2 ps from the flat one. Ports held by
+``set_case_analysis`` are left out. On run 012 the largest difference,
+model minus flat, is -0.05 ps in every mode, corner, check and direction,
+so no arc is optimistic, and the most pessimistic is -1.3 ps (``func`` at
+SS). The worst slacks are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner and check
-     - Model, inputs
-     - Flat, inputs
-     - Model, outputs
-     - Flat, outputs
-   * - SS setup
-     - 57.8 ps
-     - 9.5 ps
-     - 10.1 ps
-     - 6.9 ps
-   * - SS hold
-     - 44.1 ps
-     - 29.4 ps
-     - 117.4 ps
-     - 108.2 ps
-   * - FF setup
-     - 219.2 ps
-     - 189.4 ps
-     - 228.4 ps
-     - 229.8 ps
-   * - FF hold
-     - 15.0 ps
-     - 3.2 ps
-     - 55.6 ps
-     - 50.4 ps
+   * - Mode and corner
+     - Setup, inputs
+     - Hold, inputs
+     - Setup, outputs
+     - Hold, outputs
+   * - ``func``, SS
+     - 9.5 (9.5) ps
+     - 29.4 (29.4) ps
+     - 6.9 (6.9) ps
+     - 108.1 (108.2) ps
+   * - ``func``, FF
+     - 189.3 (189.4) ps
+     - 3.2 (3.2) ps
+     - 229.7 (229.8) ps
+     - 50.3 (50.4) ps
+   * - ``shift``, SS
+     - 7,554.6 (7,554.6) ps
+     - 9.3 (9.4) ps
+     - 7,523.5 (7,523.6) ps
+     - 142.4 (142.4) ps
+   * - ``shift``, FF
+     - 7,678.5 (7,678.6) ps
+     - 2.6 (2.6) ps
+     - 7,654.4 (7,654.4) ps
+     - 69.8 (69.9) ps
 
-The model's input setup at SS reads 48.3 ps better than the flat figure,
-within the check's 50 ps but near it. A top-level analysis on the models
-therefore sees up to about 50 ps more setup slack on the inputs than the
-block has; the inputs' worst flat setup slack at SS is 9.5 ps, so for
-input timing use the flat netlist with its SPEF.
-
-A truncated abstract (tests/cases/handoff_truncated_lef) makes the check
-fail.
+The flat figure is in parentheses. A truncated abstract
+(tests/cases/handoff_truncated_lef) makes the check fail, and so does a
+late SS model of ``func`` whose setup arc at ``m_axi_rdata[26]`` is 1 ps
+optimistic (tests/cases/handoff_optimistic_model), at 0.95 ps.
 
 Power and IR drop
 -----------------
