@@ -509,18 +509,140 @@ The test enable of every gate is ``scan_en``. The always-on group holds under
 accepted batches with their port registers, the gclk side of the command queue
 and the activity detection that opens the gates for a new draw.
 
-Each unit gate is placed at the centre of the registers below it, so that
-its subtree starts among its loads, and the trunk from the ``gclk`` pin
-reaches the five gates before any branch to the registers. The tree builder
-then pads the shallower subtrees to the deepest with chains of buffers. On
-run 009 the mean insertion came to 588.8 ps at SS, of which the trunk to the
-gates' clock pins takes 185 to 308 ps, so 280 to 400 ps of clock path is
-unshared between launch and capture in different units. The gate enables
-met with 108 to 257 ps to spare after the tree. The port registers of each
-clock must sit within 30 ps of their mean arrival at every corner, so the tree
-balances them across the fetch and out gates and they are placed by their
-pins. The SRAM clock pins hang on the register tree after it is built, not on a
-macro tree of their own.
+Clock tree
+~~~~~~~~~~
+
+The gclk tree is built in six levels, and its subtrees are balanced by where
+they hang, not by delay cells. The builder's own latency balancing is off,
+because in release 1.0 it padded every shallow subtree to the deepest one
+with BUFx12f delay buffers (243 in the final netlist) and put the mean
+insertion at 58% of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Placement
+     - Arrival at SS, placement estimate
+   * - Trunk
+     - Root BUFx16f and an H-tree of BUFx16f from the ``gclk`` pin
+     - Root at the centre of the core
+     - 186 to 213 ps at the unit gates' clock pins
+   * - Unit gates
+     - ICGx4DC, one per unit
+     - Centre of the unit's registers
+     - 40 to 50 ps more
+   * - Unit drivers
+     - BUFx24, one per unit gate
+     - Centre of the gate's loads
+     - 35 to 40 ps more
+   * - Unit trees
+     - H-trees of BUFx16f, leaf clusters of up to 30 registers within 45 um
+     - Builder's
+     - Leaf level about 425 ps before the gates below are hung
+   * - Leaf gates
+     - ICGx4 above 200 registers, ICGx1 from 17 to 199, ICGx4 from 5 to 16
+       and ICGx2 below 5; a subtree of BUFx16f above 16 registers, none
+       below
+     - Builder's, by their registers
+     - Registers at the unit trees' leaf level, within about 30 ps
+   * - Registers and macros
+     - 
+     - 
+     - Mean about 478 ps, macros 30 to 100 ps ahead of their unit
+
+A leaf gate with a deep subtree of its own is hung higher on its unit's
+tree, as far up as its subtree is deep, through a BUFx16f tap placed at the
+driver of the net that it hangs on. A gate of 600 registers, whose subtree
+takes four levels, hangs two or three nets below its unit driver, and a gate
+of 32 registers one level up from the leaves. A gate of 16 registers or fewer
+drives them itself, on a cell sized for its load, since its registers sit
+together and two buffers would only add delay and power. The tree stage
+chooses each gate's net from the arrivals of the built tree, and reports the
+result gate by gate.
+
+A gate cannot climb further than its enable allows. The enable is computed
+in the cycle before, mostly from the gate's own registers or those of the
+stage ahead, and its setup is checked at the gate's clock pin. A gate hung
+higher receives its clock earlier, while the registers that compute its
+enable stay where they are, so the enable loses what the gate gains. The
+tree stage takes a gate back one net at a time while its enable keeps less
+than 40 ps of setup slack before repair. In the trial on run 012's
+placement, 10 of the 83 gates above 16 registers stopped below the net that
+their depth asked for, and the list candidate gate (``reuse.list``, 263
+registers) stays at its leaf, 90 to 140 ps later than the mean.
+
+The always-on registers (66 in ``gclk``) hang on the trunk among the unit
+gates, which puts them about 250 ps before the gated registers. They are
+gathered below one buffer beside the trunk's root, with a buffer for each
+group that shared a leaf net of the trunk, and a delay chain ahead of that
+buffer brings them to the clock's mean. That chain is the only place where
+the tree takes delay on purpose, apart from the port leaves below, and it
+uses slow cells (HB1xp67 to HB4xp67, BUFx2 to BUFx8), never BUFx12f.
+
+Targets and budgets
+^^^^^^^^^^^^^^^^^^^
+
+All figures are at SS on the placement's wire estimate, which read 12%
+above sign-off's extracted insertion in release 1.0 (588.4 against
+516.9 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Mean gclk insertion
+     - At most 510 ps after the tree stage, for at most 450 ps at sign-off
+   * - Each unit's mean against the clock's mean
+     - Within 30 ps
+   * - Subtrees inside a unit (leaf gates, registers on the unit tree)
+     - Within 40 ps of the unit's mean
+   * - Macros
+     - 70 ps ahead of the unit trees' leaf level
+   * - Port registers
+     - Within 30 ps of the clock's mean at every corner, those that capture an
+       input 15 ps early
+   * - Delay cells in the tree
+     - At most 60, none of them BUFx12f
+   * - Clock pin slew
+     - At most 60 ps at SS, so that typical stays inside sign-off's 60 ps
+
+The skew inside a unit meets the hold of short paths between neighbouring
+subtrees, which share the tree down to the unit driver. Between units the
+paths share only the trunk, so the 5% derate acts on about 300 ps of clock
+path on each side, which is 15 ps more of pessimism than a path inside one
+unit sees.
+
+Useful skew
+^^^^^^^^^^^
+
+The macros are hung ahead of their units on purpose. A fakeram input needs
+about 50 ps of hold at every corner, and in release 1.0 the macro pins took
+2,933 of the 7,672 hold buffers. With the macro clock 70 ps early at SS
+(about 45 ps at FF), the write data, address and enables get that hold from
+the skew. Their setup loses the same time, and those paths start at
+registers beside the macro (the reorder buffer's write register, the list's
+staging row, the queue's entry register, the release records), one level of
+logic away. The read data gains the same 70 ps towards its registers.
+
+The capture registers of the inputs are held 15 ps before the mean, because
+an input's minimum delay of 0 counts from the mean, and in release 1.0 the R
+data inputs took 1,534 hold buffers, about six each.
+
+Scan chains
+^^^^^^^^^^^
+
+The chains are stitched at placement by clock gate and place, before the
+tree exists. Every hold buffer on a scan input in release 1.0 (764) sat
+between two flops on different leaf nets, and none between two flops of
+one leaf net. After the tree, the tree stage takes each run of a chain that
+lies under one gate leaf net by leaf net, in the order in which the nets
+first appear, and writes the new order to ``scan_chains_final.txt``. A chain
+keeps its flops, its first flop and its last. Shift then crosses a leaf net
+once for each leaf net of a run, and the hold of those crossings is repaired
+in both modes with the same margin.
 
 Idle and quarter load
 ~~~~~~~~~~~~~~~~~~~~~

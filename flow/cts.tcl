@@ -145,7 +145,7 @@ proc port_registers {} {
 # DELAY TRIMS
 # Buffers tried for a trim, from the shortest delay to the longest. A trim
 # must not slow a clock edge beyond 50 ps at the slow corner.
-set trim_cells {BUFx16f BUFx12f BUFx8 BUFx6f BUFx4 BUFx3 BUFx2}
+set trim_cells {BUFx8 BUFx6f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set max_trim_slew 50.0
 
 proc output_slew {buffer} {
@@ -486,34 +486,6 @@ proc balance_port_leaves {clocks tolerance input_lead} {
     puts "cts: $trimmed trim buffers on port leaves, $late port leaves late by over [expr {2 * $tolerance}] ps"
 }
 
-# The tree builder puts each macro on the tree of its unit's clock gates,
-# ahead of the unit's registers. Each macro is brought to lead its unit's
-# registers by the given time, with delay added ahead of its clock pin or
-# taken from the buffers of fanout one above it. An early macro clock gives
-# the write data hold and the read data setup, and costs only the write
-# data's short paths. In run 009 the worst hold paths after the tree ended
-# at the write data pins of a reorder-buffer bank 18 ps later than its unit.
-proc balance_macros {lead tolerance} {
-    set arrivals [select_arrivals [register_arrivals] clock gclk]
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        set unit [unit_of_net [[$inst findITerm clk] getNet]]
-        set target [expr {[dict get [mean_arrival [select_arrivals $arrivals unit $unit]] ss] - $lead}]
-        set arrival [mean_of_pins $pin ss]
-        set change 0
-        if {$target - $arrival > $tolerance} {
-            set change [add_clock_delay $pin $pin [expr {$target - $arrival}] $tolerance]
-        } elseif {$arrival - $target > $tolerance} {
-            set change [expr {-[remove_clock_delay [$inst findITerm clk] $pin [expr {$target - $arrival}] $tolerance]}]
-        }
-        puts [format "cts: %s on the %s tree at %.1f ps (ss) against %.1f, %+d buffers" \
-            [$inst getName] $unit $arrival $target $change]
-    }
-}
-
 # Register clock pins whose edge is slower than the limit at the slow
 # corner get a buffer of their own, placed among them, on each such net.
 # These are the long leaf nets of the free-running registers, which lie
@@ -688,25 +660,390 @@ foreach unit $unit_names {
     puts [format "cts: %s gate at %.2f %.2f um" $unit [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+# LEAF GATES BY THEIR LOADS
+# A leaf gate of 16 registers or fewer drives them itself, on a cell sized
+# for its load, and its net loses the buffers that the tree builder gives
+# it below. The builder gave each such net a root and a leaf buffer (368
+# buffers over 184 nets of at most eight registers in run 012), two levels
+# of delay and power for a few flops that sit together.
+set db [ord::get_db]
+set small_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [regexp {^clocks\.\w+_gate\.gate$} [$inst getName]]} {
+        continue
+    }
+    set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    if {$loads > 16} {
+        continue
+    }
+    $inst swapMaster [$db findMaster [expr {$loads > 4 ? "ICGx4_ASAP7_75t_R" : "ICGx2_ASAP7_75t_R"}]]
+    lappend small_gates $inst
+}
+
 # CLOCK TREE
+# Each gated net is built on its own, without the builder's latency
+# balancing, which padded the shallow subtrees with 261 BUFx12f delay
+# buffers in run 012. The subtrees are balanced below by where they hang.
+# Leaf clusters of up to 30 registers within 45 um on BUFx16f halve the
+# buffers of the stock clustering.
 clock_tree_synthesis \
-    -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -sink_clustering_enable \
+    -sink_clustering_size 30 \
+    -sink_clustering_max_diameter 45 \
+    -sink_clustering_buffer BUFx16f_ASAP7_75t_L \
+    -no_insertion_delay \
     -dont_use_dummy_load \
     -repair_clock_nets
 set tree_time [expr {[clock seconds] - $stage_start}]
 
+set small_buffers {}
+foreach gate $small_gates {
+    foreach load [clock_loads $gate] {
+        if {[regexp {^BUF} [[$load getMaster] getName]]} {
+            lappend small_buffers [$load getName]
+            foreach inner [clock_loads $load] {
+                if {[regexp {^BUF} [[$inner getMaster] getName]]} {
+                    lappend small_buffers [$inner getName]
+                }
+            }
+        }
+    }
+}
+# Each buffer's loads move to its input net, since remove_buffers strips
+# every buffer of the design when one name fails to match.
+foreach name $small_buffers {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+puts "cts: [llength $small_gates] leaf gates of 16 registers or fewer drive their registers directly, [llength $small_buffers] buffers removed"
 detailed_placement
 
+# UNIT DRIVERS
+# Each unit gate drives one BUFx24, placed at the centre of the gate's
+# loads, ahead of the unit's tree.
+foreach unit $unit_names {
+    set net [[[$block findInst clocks.${unit}_gate.gate] findITerm GCLK] getNet]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+    set buffer [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_nets [$net getName]] -location $location \
+        -buffer_name ${unit}_unit_clock -net_name ${unit}_unit_clock_net]
+    [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+}
+detailed_placement
+
+# LEAF GATES BY DEPTH
+# The builder hangs every leaf gate at a leaf of its unit's tree, so the
+# registers of a gate with a deep subtree of its own arrive latest. Each
+# leaf gate of more than 16 registers is hung higher on its unit's tree, as
+# far as its subtree is deep, and each macro higher still, so that the
+# subtrees are balanced by where they start and not by delay.
+proc enable_slack {gate} {
+    set ends [find_timing_paths -to [get_pins [$gate getName]/ENA] -path_delay max -scenes ss]
+    if {[llength $ends] == 0} {
+        return inf
+    }
+    return [get_property [lindex $ends 0] slack]
+}
+
+proc clock_buffers_without_loads {} {
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                continue
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}
+
+set hang_margin 40.0
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+# The target is the mean arrival of the registers that hang on the unit
+# trees themselves, which is the leaf level of those trees.
+set values {}
+foreach unit $unit_names {
+    set gate [$block findInst clocks.${unit}_gate.gate]
+    foreach name [subtree_registers $gate] {
+        set clock_net [[[$block findInst $name] findITerm CLK] getNet]
+        set head [[net_driver $clock_net] getInst]
+        while {[regexp {^BUF} [[$head getMaster] getName]]} {
+            set head [[net_driver [[$head findITerm A] getNet]] getInst]
+        }
+        if {$head eq $gate} {
+            lappend values [dict get [lindex [dict values [clock_arrival [get_pins $name/CLK]]] 0] ss]
+        }
+    }
+}
+set target [mean $values]
+puts [format "cts: %d registers on the unit trees themselves, mean arrival %.1f ps at SS" [llength $values] $target]
+# Each clock pin below is given the net of its unit's tree whose arrival
+# brings its sample registers nearest the target, from its own leaf net up
+# to the unit driver's net. A pin hung above its leaf is driven by a tap
+# buffer of its own, placed at the driver of the net it hangs on, so that
+# the upper nets keep the load that the builder sized them for. The arrival
+# after a move is taken as that of the new net's driver input plus the tap,
+# which the timing of the tree as built gives for every candidate at once.
+set tap_delay 25.0
+proc pin_arrival {pin} {
+    return [dict get [lindex [dict values [clock_arrival $pin]] 0] ss]
+}
+
+proc climb_nets {clock_pin sample target} {
+    global tap_delay
+    set now [mean_of_pins $sample ss]
+    set here [pin_arrival [sta_pin $clock_pin]]
+    set nets [list [$clock_pin getNet]]
+    set best 0
+    set best_error [expr {abs($now - $target)}]
+    foreach cell [clock_path $clock_pin] {
+        if {![regexp {^BUF} [[$cell getMaster] getName]] || [regexp {_unit_clock} [$cell getName]]} {
+            break
+        }
+        set input [$cell findITerm A]
+        lappend nets [$input getNet]
+        set predicted [expr {$now - $here + [pin_arrival [sta_pin $input]] + $tap_delay}]
+        if {abs($predicted - $target) < $best_error} {
+            set best [expr {[llength $nets] - 1}]
+            set best_error [expr {abs($predicted - $target)}]
+        }
+    }
+    return [list $nets $best]
+}
+
+proc hang_on {clock_pin net} {
+    set current [$clock_pin getNet]
+    set driver [net_driver $current]
+    if {$driver ne "NULL" && [regexp {^clock_tap} [[$driver getInst] getName]]} {
+        set tap [$driver getInst]
+        set current [[$tap findITerm A] getNet]
+        if {$current eq $net} {
+            return
+        }
+        set tap_net [$clock_pin getNet]
+        $clock_pin disconnect
+        odb::dbInst_destroy $tap
+        odb::dbNet_destroy $tap_net
+    }
+    if {$current eq $net} {
+        return
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] == 0} {
+        return
+    }
+    # The tap is made in the database, since the resizer's insert_buffer
+    # stops on the estimated parasitics here (EST-0104).
+    global tap_count
+    incr tap_count
+    set block [ord::get_db_block]
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_tap_$tap_count]
+    set tap_net [odb::dbNet_create $block clock_tap_net_$tap_count]
+    $tap_net setSigType CLOCK
+    $clock_pin disconnect
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $tap_net
+    $clock_pin connect $tap_net
+    lassign [[[net_driver $net] getInst] getLocation] x y
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+}
+set tap_count 0
+
+set climbs {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [regexp {^clocks\.} [$inst getName]]} {
+        continue
+    }
+    set unit [unit_of_net [[$inst findITerm CLK] getNet]]
+    set registers [subtree_registers $inst]
+    if {[lsearch -exact $unit_names $unit] < 0 || [llength $registers] <= 16} {
+        continue
+    }
+    set sample {}
+    foreach name [every_nth $registers 8] {
+        lappend sample [get_pins $name/CLK]
+    }
+    lassign [climb_nets [$inst findITerm CLK] $sample $target] nets level
+    dict set climbs [$inst getName] [list $inst $nets $level $sample]
+}
+
+# MACROS AHEAD OF THEIR UNITS
+# Each macro is hung where it leads the target by macro_lead. The fakeram
+# inputs need about 50 ps of hold at every corner, and an early macro clock
+# gives it to them without hold buffers, while the read data gains the
+# same time. It costs the setup of the macro's inputs, which start from
+# registers beside the macro.
+set macro_lead 70.0
+set macro_climbs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [get_pins [$inst getName]/clk]
+    lassign [climb_nets [$inst findITerm clk] [list $pin] [expr {$target - $macro_lead}]] nets level
+    dict set macro_climbs [$inst getName] [list $inst $nets $level]
+}
+
+# Gates of 200 registers or more take an ICGx4 wherever they hang.
+dict for {name climb} $climbs {
+    lassign $climb inst nets level
+    hang_on [$inst findITerm CLK] [lindex $nets $level]
+    if {[llength [subtree_registers $inst]] >= 200} {
+        $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_R]
+    }
+}
+dict for {name climb} $macro_climbs {
+    lassign $climb inst nets level
+    hang_on [$inst findITerm clk] [lindex $nets $level]
+}
+
+# A gate whose enable keeps less than hang_margin of setup slack steps back
+# one net towards its leaf, since the enable loses what the gate gains.
+for {set round 1} {$round <= 4} {incr round} {
+    set stepped 0
+    dict for {name climb} $climbs {
+        lassign $climb inst nets level sample
+        if {$level == 0 || [enable_slack $inst] >= $hang_margin} {
+            continue
+        }
+        incr level -1
+        hang_on [$inst findITerm CLK] [lindex $nets $level]
+        dict set climbs $name [list $inst $nets $level $sample]
+        incr stepped
+    }
+    puts "cts: round $round, $stepped leaf gates step back for their enables"
+    if {$stepped == 0} {
+        break
+    }
+}
+dict for {name climb} $climbs {
+    lassign $climb inst nets level sample
+    puts [format "cts: %s, %d registers, %d nets up, at %.1f ps against %.1f" $name [llength [subtree_registers $inst]] \
+        $level [mean_of_pins $sample ss] $target]
+}
+dict for {name climb} $macro_climbs {
+    lassign $climb inst nets level
+    puts [format "cts: %s %d nets up, at %.1f ps against %.1f" $name $level \
+        [pin_arrival [get_pins [$inst getName]/clk]] [expr {$target - $macro_lead}]]
+}
+puts "cts: [clock_buffers_without_loads] clock buffers left without loads removed"
+detailed_placement
+
+# ALWAYS-ON REGISTERS
+# The free-running gclk registers hang on the trunk among the unit gates,
+# about 250 ps ahead of the gated registers. They are gathered under one
+# buffer beside the trunk's root, so that one delay chain ahead of it can
+# bring them all to the clock's mean. Each leaf net of the trunk keeps a
+# buffer of its own for its always-on registers.
+set root_net [[[$block findBTerm gclk] getNet] getName]
+set groups {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![is_register [$inst getMaster]]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {[unit_of_net $net] ne "root" || [llength [clock_arrival $pin]] == 0} {
+        continue
+    }
+    if {[dict keys [clock_arrival $pin]] ne "gclk"} {
+        continue
+    }
+    dict lappend groups [$net getName] $pin
+}
+set trunk_root [[lindex [clock_path [[$block findInst clocks.fetch_gate.gate] findITerm CLK]] end] getName]
+set always_on_net [odb::dbNet_create $block always_on_clock_net]
+$always_on_net setSigType CLOCK
+set always_on [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] always_on_clock]
+[$always_on findITerm A] connect [[[$block findInst $trunk_root] findITerm Y] getNet]
+[$always_on findITerm Y] connect $always_on_net
+lassign [[$block findInst $trunk_root] getLocation] x y
+$always_on setLocation $x $y
+$always_on setPlacementStatus PLACED
+set count 0
+set index 0
+dict for {net pins} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] px py
+        incr sum_x $px
+        incr sum_y $py
+    }
+    incr index
+    set group_net [odb::dbNet_create $block always_on_group_net_$index]
+    $group_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] always_on_group_$index]
+    [$buffer findITerm A] connect $always_on_net
+    [$buffer findITerm Y] connect $group_net
+    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $group_net
+        incr count
+    }
+}
+puts "cts: $count always-on gclk registers in $index groups below always_on_clock, beside $trunk_root"
+puts "cts: [clock_buffers_without_loads] clock buffers left without loads removed"
+detailed_placement
+
+# LONG CLOCK WIRES
+# Taps and group buffers can drive long wires, which get repeaters. The
+# estimate is made again first, since the resizer stops on one that the
+# edits above left behind (EST-0104).
+estimate_parasitics -placement
+repair_clock_nets
+
 # TREE BALANCE
-# The tree builder balances the unit subtrees against each other only
-# roughly, and the port registers must sit within 30 ps of their clock's
-# mean arrival at every corner. Each subtree is moved as a whole first, and
-# slow clock edges are sharpened. Port registers that still come late then
-# lose delay buffers on their path, and those that come early get delay
-# ahead of their clock pins. The macros are brought 25 ps ahead of their
-# unit's mean last.
+# Each unit's subtree and the always-on group are moved as a whole towards
+# the clock's mean, with delay ahead of the subtree or by taking out a
+# buffer of fanout one, and slow clock edges are sharpened. Port registers
+# that still come late then lose buffers on their path, and a port leaf
+# more than 20 ps early gets delay ahead of its clock pins. That keeps the
+# port registers inside sign-off's band of 44.4 ps with few delay cells,
+# where a 10 ps tolerance took 132 of them in the trial on run 012's
+# placement.
 set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
@@ -714,12 +1051,149 @@ report_tree $report_dir/cts_tree_built.rpt
 balance_groups 15.0 8.0
 sharpen_clock_pins 60.0
 advance_late_leaves 15.0
-balance_port_leaves {gclk hclk} 10.0 15.0
-balance_macros 25.0 8.0
+balance_port_leaves {gclk hclk} 20.0 15.0
 
 detailed_placement
 estimate_parasitics -placement
 report_tree $report_dir/cts_tree.rpt
+
+# SCAN ORDER BY LEAF NET
+# The chains were stitched at placement by clock gate and place, before the
+# tree existed, so neighbours in a chain often sit on different leaf nets of
+# one gate, and each such shift needs hold buffers (764 in run 012, every
+# one of them between two leaf nets). Within each run of a chain under one
+# gate, the flops are now taken leaf net by leaf net, in the order in which
+# the nets first appear. A chain keeps its flops, its first flop and its
+# last, which must not be a synchronizer's first stage. The new order is
+# written beside the placement's, which the floorplan check reads.
+proc scan_successor {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            return $inst
+        }
+        if {[regexp {^BUF} $master]} {
+            set found [scan_successor [[$inst findITerm Y] getNet]]
+            if {$found ne "NULL"} {
+                return $found
+            }
+        }
+    }
+    return NULL
+}
+
+proc scan_head {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [[net_driver $net] getInst]
+        if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc scan_order_by_leaf {report final_report} {
+    set block [ord::get_db_block]
+    set chains {}
+    set index 0
+    while {[set bterm [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
+        set chain {}
+        set inst [scan_successor [$bterm getNet]]
+        while {$inst ne "NULL"} {
+            lappend chain $inst
+            set inst [scan_successor [[$inst findITerm QN] getNet]]
+        }
+        dict set chains $index $chain
+        incr index
+    }
+    set moved 0
+    set out [open $final_report w]
+    puts $out "# chain position instance clock"
+    puts $out "# SDFH has QN only, so each flop inverts the shifted bit; position 0 is loaded from scan_in\[chain\]."
+    dict for {index chain} $chains {
+        set first [lindex $chain 0]
+        set last [lindex $chain end]
+        set order [list $first]
+        set run {}
+        set run_head ""
+        foreach inst [concat [lrange $chain 1 end-1] [list NULL]] {
+            set head [expr {$inst eq "NULL" ? "" : [scan_head $inst]}]
+            if {$head ne $run_head && [llength $run] > 0} {
+                set by_leaf {}
+                foreach member $run {
+                    dict lappend by_leaf [[[$member findITerm CLK] getNet] getName] $member
+                }
+                foreach members [dict values $by_leaf] {
+                    lappend order {*}$members
+                }
+                set run {}
+            }
+            set run_head $head
+            if {$inst ne "NULL"} {
+                lappend run $inst
+            }
+        }
+        if {[llength $chain] > 1} {
+            lappend order $last
+        }
+        for {set position 1} {$position < [llength $order]} {incr position} {
+            set inst [lindex $order $position]
+            set source [[[lindex $order [expr {$position - 1}]] findITerm QN] getNet]
+            set pin [$inst findITerm SI]
+            if {[$pin getNet] ne $source} {
+                $pin disconnect
+                $pin connect $source
+                incr moved
+            }
+        }
+        set clock [expr {$index == 15 ? "hclk" : "gclk"}]
+        set position 0
+        foreach inst $order {
+            puts $out "$index $position [string map {\\ ""} [$inst getName]] $clock"
+            incr position
+        }
+    }
+    set old [open $report r]
+    foreach line [split [read $old] "\n"] {
+        if {[string match "# reset*" $line] || [string match "none *" $line]} {
+            puts $out $line
+        }
+    }
+    close $old
+    close $out
+
+    # Buffers that only fed a moved scan input
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                continue
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set found 1
+        }
+    }
+    puts "cts: $moved scan inputs moved to order the chains by leaf net, $removed buffers left without loads removed"
+}
+
+scan_order_by_leaf $report_dir/scan_chains.txt $report_dir/scan_chains_final.txt
 
 # TIMING AFTER THE TREE
 # The SDC is read again so that the port delays follow the built tree.
