@@ -1040,10 +1040,10 @@ repair_clock_nets
 # the clock's mean, with delay ahead of the subtree or by taking out a
 # buffer of fanout one, and slow clock edges are sharpened. Port registers
 # that still come late then lose buffers on their path, and a port leaf
-# more than 20 ps early gets delay ahead of its clock pins. That keeps the
-# port registers inside sign-off's band of 44.4 ps with few delay cells,
-# where a 10 ps tolerance took 132 of them in the trial on run 012's
-# placement.
+# more than 30 ps early (35 ps for one that captures an input) gets delay
+# ahead of its clock pins. That keeps the port registers inside sign-off's
+# band of 44.4 ps with few delay cells, where tolerances of 10 and 20 ps
+# took 132 and 118 of them in the trials on run 012's placement.
 set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
@@ -1051,7 +1051,7 @@ report_tree $report_dir/cts_tree_built.rpt
 balance_groups 15.0 8.0
 sharpen_clock_pins 60.0
 advance_late_leaves 15.0
-balance_port_leaves {gclk hclk} 20.0 15.0
+balance_port_leaves {gclk hclk} 30.0 5.0
 
 detailed_placement
 estimate_parasitics -placement
