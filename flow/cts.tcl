@@ -144,9 +144,11 @@ proc port_registers {} {
 
 # DELAY TRIMS
 # Buffers tried for a trim, from the shortest delay to the longest. A trim
-# must not slow a clock edge beyond 50 ps at the slow corner.
-set trim_cells {BUFx8 BUFx6f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
-set max_trim_slew 50.0
+# must not slow a clock edge beyond 40 ps at its output at the slow corner,
+# since the first trim drives a whole leaf net, 30 registers of it in the
+# trials on run 012, whose pins took 65 ps behind a BUFx8 at 50 ps.
+set trim_cells {BUFx16f BUFx8 BUFx6f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set max_trim_slew 40.0
 
 proc output_slew {buffer} {
     set pin [get_pins [get_full_name $buffer]/Y]
@@ -487,10 +489,11 @@ proc balance_port_leaves {clocks tolerance input_lead} {
 }
 
 # Register clock pins whose edge is slower than the limit at the slow
-# corner get a buffer of their own, placed among them, on each such net.
-# These are the long leaf nets of the free-running registers, which lie
-# spread over the core beside the logic that they serve. At 60 ps at the
-# slow corner a pin stays well inside the 60 ps limit at typical.
+# corner get a BUFx24 of their own, placed among them, on each such net.
+# These are leaf nets whose registers spread over their cluster's 45 um. A
+# BUFx12f left 25 such pins at 97 ps in the trial on run 012's placement.
+# At 60 ps at the slow corner a pin stays well inside the 60 ps limit at
+# typical.
 proc sharpen_clock_pins {limit} {
     set slow {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -509,7 +512,7 @@ proc sharpen_clock_pins {limit} {
             incr y [expr {([$box yMin] + [$box yMax]) / 2}]
         }
         set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
-        set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location $location \
+        set buffer [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $pins -location $location \
             -buffer_name clock_sharp -net_name clock_sharp_net]
         [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
         puts [format "cts: %d clock pins on %s get a buffer of their own" [llength $pins] $net]
