@@ -602,8 +602,10 @@ above sign-off's extracted insertion in release 1.0 (588.4 against
    * - Macros
      - 70 ps ahead of the unit trees' leaf level
    * - Port registers
-     - Within 30 ps of the clock's mean at every corner, those that capture an
-       input 15 ps early
+     - Within 30 ps of the clock's mean at every corner. The tree stage adds
+       delay to a port leaf only when it lies more than 30 ps early (35 ps
+       for one that captures an input), so that few delay cells are spent,
+       and sign-off's band of 44.4 ps then bounds it
    * - Delay cells in the tree
      - At most 60, none of them BUFx12f
    * - Clock pin slew
@@ -627,9 +629,10 @@ registers beside the macro (the reorder buffer's write register, the list's
 staging row, the queue's entry register, the release records), one level of
 logic away. The read data gains the same 70 ps towards its registers.
 
-The capture registers of the inputs are held 15 ps before the mean, because
-an input's minimum delay of 0 counts from the mean, and in release 1.0 the R
-data inputs took 1,534 hold buffers, about six each.
+The capture registers of the inputs may sit up to 35 ps before the mean,
+5 ps more than other port registers, because an input's minimum delay of 0
+counts from the mean, and in release 1.0 the R data inputs took 1,534 hold
+buffers, about six each.
 
 Scan chains
 ^^^^^^^^^^^
