@@ -447,7 +447,7 @@ proc balance_groups {late_tolerance tolerance} {
 # input's minimum delay of 0 counts from the mean, so a capture clock later
 # than the mean at FF must be paid for with hold buffers on the input, and
 # in run 009 the R data inputs took up to ten, about 430 ps at SS.
-proc balance_port_leaves {clocks tolerance input_lead} {
+proc balance_port_leaves {clocks trigger tolerance input_lead} {
     set ports [port_registers]
     set capturing {}
     set inputs [get_ports -filter "direction == input" {m_axi_* vd_* pa_* ahb_* scan_in*}]
@@ -479,13 +479,44 @@ proc balance_port_leaves {clocks tolerance input_lead} {
                     break
                 }
             }
-            if {$leaf_target - $leaf_mean > $tolerance} {
+            if {$leaf_target - $leaf_mean > $trigger} {
                 set shift [expr {$leaf_target - $leaf_mean}]
                 incr trimmed [add_clock_delay $registers $registers $shift $tolerance]
             }
         }
     }
     puts "cts: $trimmed trim buffers on port leaves, $late port leaves late by over [expr {2 * $tolerance}] ps"
+}
+
+# A slow leaf net first gets a BUFx24 as its driver, which adds no stage.
+# Only a net still slow then gets a second buffer for its slow pins, since
+# that buffer makes those pins later than the rest of the leaf (in the
+# trial, seven R capture registers 53 ps after the clock's mean).
+proc slow_clock_nets {limit} {
+    set slow {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        get_property $pin arrival_max_rise
+        if {[[lindex [$pin vertices] 0] slew rise max] * 1e12 > $limit} {
+            dict lappend slow [get_full_name [$pin net]] $pin
+        }
+    }
+    return $slow
+}
+
+proc strengthen_clock_drivers {limit} {
+    set upsized 0
+    dict for {net pins} [slow_clock_nets $limit] {
+        set driver [net_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne "BUFx24_ASAP7_75t_L"} {
+            $inst swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+            incr upsized
+        }
+    }
+    puts "cts: $upsized drivers of slow leaf nets take a BUFx24"
 }
 
 # Register clock pins whose edge is slower than the limit at the slow
@@ -495,13 +526,8 @@ proc balance_port_leaves {clocks tolerance input_lead} {
 # At 60 ps at the slow corner a pin stays well inside the 60 ps limit at
 # typical.
 proc sharpen_clock_pins {limit} {
-    set slow {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        get_property $pin arrival_max_rise
-        if {[[lindex [$pin vertices] 0] slew rise max] * 1e12 > $limit} {
-            dict lappend slow [get_full_name [$pin net]] $pin
-        }
-    }
+    strengthen_clock_drivers $limit
+    set slow [slow_clock_nets $limit]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     dict for {net pins} $slow {
         set x 0
@@ -891,6 +917,12 @@ proc hang_on {clock_pin net} {
 }
 set tap_count 0
 
+# A gate whose registers include port registers is hung to come
+# port_offset later than the leaf level, where the clock's mean ends after
+# the balance steps (442 to 470 ps against a leaf level of 425 ps in the
+# trials on run 012's placement).
+set port_offset 35.0
+set ports [port_registers]
 set climbs {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [regexp {^clocks\.} [$inst getName]]} {
@@ -905,7 +937,14 @@ foreach inst [$block getInsts] {
     foreach name [every_nth $registers 8] {
         lappend sample [get_pins $name/CLK]
     }
-    lassign [climb_nets [$inst findITerm CLK] $sample $target] nets level
+    set goal $target
+    foreach name $registers {
+        if {[dict exists $ports [string map {\\ ""} $name]] || [dict exists $ports $name]} {
+            set goal [expr {$target + $port_offset}]
+            break
+        }
+    }
+    lassign [climb_nets [$inst findITerm CLK] $sample $goal] nets level
     dict set climbs [$inst getName] [list $inst $nets $level $sample]
 }
 
@@ -1044,9 +1083,10 @@ repair_clock_nets
 # buffer of fanout one, and slow clock edges are sharpened. Port registers
 # that still come late then lose buffers on their path, and a port leaf
 # more than 30 ps early (35 ps for one that captures an input) gets delay
-# ahead of its clock pins. That keeps the port registers inside sign-off's
-# band of 44.4 ps with few delay cells, where tolerances of 10 and 20 ps
-# took 132 and 118 of them in the trials on run 012's placement.
+# ahead of its clock pins, to within 15 ps. That keeps the port registers
+# inside sign-off's band of 44.4 ps with few delay cells, where trimming
+# every leaf more than 10 or 20 ps early took 132 and 118 of them in the
+# trials on run 012's placement.
 set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
@@ -1054,7 +1094,7 @@ report_tree $report_dir/cts_tree_built.rpt
 balance_groups 15.0 8.0
 sharpen_clock_pins 60.0
 advance_late_leaves 15.0
-balance_port_leaves {gclk hclk} 30.0 5.0
+balance_port_leaves {gclk hclk} 30.0 15.0 5.0
 
 detailed_placement
 estimate_parasitics -placement
