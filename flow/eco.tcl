@@ -192,8 +192,9 @@ proc clock_input {inst} {
     return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
 }
 
-# The tree builder's delay buffers of fanout one nearest above a register,
-# from the top of the chain down, or nothing
+# The buffers of fanout one nearest above a register, from the top of the
+# chain down, or nothing: the tree builder's delay buffers, and the tree
+# stage's trims and taps
 proc delay_chain_above {inst} {
     set net [[$inst findITerm CLK] getNet]
     set chain {}
@@ -203,7 +204,7 @@ proc delay_chain_above {inst} {
             break
         }
         set single [expr {[llength [$net getITerms]] == 2}]
-        if {[string match delaybuf* [$driver getName]] && $single} {
+        if {[regexp {^(delaybuf|clock_trim|clock_tap)} [$driver getName]] && $single} {
             set chain [linsert $chain 0 $driver]
         } elseif {[llength $chain] > 0} {
             break
