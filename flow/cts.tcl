@@ -252,7 +252,7 @@ proc remove_clock_buffer {inst} {
 
 proc is_delay_buffer {inst} {
     set name [$inst getName]
-    return [expr {[regexp {^BUF} [[$inst getMaster] getName]] && ![regexp {^(wire|clock_sharp)} $name]}]
+    return [expr {[regexp {^BUF} [[$inst getMaster] getName]] && ![regexp {^(wire|clock_sharp|clock_split)} $name]}]
 }
 
 # Cells that a clock cell drives
@@ -527,22 +527,56 @@ proc strengthen_clock_drivers {limit} {
 # typical.
 proc sharpen_clock_pins {limit} {
     strengthen_clock_drivers $limit
-    set slow [slow_clock_nets $limit]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    dict for {net pins} $slow {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    dict for {net pins} [slow_clock_nets $limit] {
+        set leaf_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+        set driver [[net_driver $leaf_net] getInst]
+        set places {}
+        foreach iterm [$leaf_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set box [$iterm getBBox]
+            lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+        }
+        # The far half of the leaf along its wider spread moves to a BUFx24
+        # beside its pins, driven from the driver's own input, so the leaf
+        # gains no stage. A buffer below the slow pins instead left seven R
+        # capture registers 53 ps after the mean in the release build's tree.
+        set xs [lsort -integer [lmap place $places {lindex $place 0}]]
+        set ys [lsort -integer [lmap place $places {lindex $place 1}]]
+        set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+        lassign [$driver getLocation] driver_x driver_y
+        set from [expr {$axis == 0 ? $driver_x : $driver_y}]
+        set sorted [lsort -command [list far_from $axis $from] $places]
+        set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? [$driver findITerm GCLK] : [$driver findITerm A]}]
+        set input_net [expr {[string match ICG* [[$driver getMaster] getName]] ? $leaf_net : [$input getNet]}]
+        incr count
+        set clone [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clock_split_$count]
+        set clone_net [odb::dbNet_create $block clock_split_net_$count]
+        $clone_net setSigType CLOCK
         set x 0
         set y 0
-        foreach pin $pins {
-            set box [[sta::sta_to_db_pin $pin] getBBox]
-            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach place $moved {
+            incr x [lindex $place 0]
+            incr y [lindex $place 1]
+            set iterm [lindex $place 2]
+            $iterm disconnect
+            $iterm connect $clone_net
         }
-        set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
-        set buffer [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $pins -location $location \
-            -buffer_name clock_sharp -net_name clock_sharp_net]
-        [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
-        puts [format "cts: %d clock pins on %s get a buffer of their own" [llength $pins] $net]
+        [$clone findITerm A] connect $input_net
+        [$clone findITerm Y] connect $clone_net
+        $clone setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+        $clone setPlacementStatus PLACED
+        puts [format "cts: %d of %d clock pins on %s move to a BUFx24 beside them" [llength $moved] [llength $places] $net]
     }
+}
+
+proc far_from {axis from a b} {
+    return [expr {abs([lindex $a $axis] - $from) - abs([lindex $b $axis] - $from) > 0 ? 1 : -1}]
 }
 
 # TREE REPORT
