@@ -545,6 +545,10 @@ proc sharpen_clock_pins {limit} {
         # beside its pins, driven from the driver's own input, so the leaf
         # gains no stage. A buffer below the slow pins instead left seven R
         # capture registers 53 ps after the mean in the release build's tree.
+        # A single pin keeps its driver, which the BUFx24 above has sized.
+        if {[llength $places] < 2} {
+            continue
+        }
         set xs [lsort -integer [lmap place $places {lindex $place 0}]]
         set ys [lsort -integer [lmap place $places {lindex $place 1}]]
         set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
