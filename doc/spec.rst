@@ -542,9 +542,10 @@ insertion at 58% of the period.
      - Builder's
      - Leaf level about 425 ps before the gates below are hung
    * - Leaf gates
-     - ICGx4 above 200 registers, ICGx1 from 17 to 199, ICGx4 from 5 to 16
-       and ICGx2 below 5; a subtree of BUFx16f above 16 registers, none
-       below
+     - ICGx4 from 200 registers up, the synthesized cell from 17 to 199
+       (ICGx1, or ICGx4DC for the reorder buffer's flag groups), ICGx4 from
+       5 to 16 and ICGx2 below 5; a subtree of BUFx16f above 16 registers,
+       none below
      - Builder's, by their registers
      - Registers at the unit trees' leaf level, within about 30 ps
    * - Registers and macros
@@ -609,7 +610,9 @@ above sign-off's extracted insertion in release 1.0 (588.4 against
    * - Delay cells in the tree
      - At most 60, none of them BUFx12f
    * - Clock pin slew
-     - At most 60 ps at SS, so that typical stays inside sign-off's 60 ps
+     - At most 60 ps at SS, so that typical stays inside sign-off's 60 ps.
+       A slow leaf net first takes a BUFx24 driver, and then hands its far
+       half to a BUFx24 clone of that driver, so that no leaf gains a stage
 
 The skew inside a unit meets the hold of short paths between neighbouring
 subtrees, which share the tree down to the unit driver. Between units the
@@ -628,6 +631,10 @@ the skew. Their setup loses the same time, and those paths start at
 registers beside the macro (the reorder buffer's write register, the list's
 staging row, the queue's entry register, the release records), one level of
 logic away. The read data gains the same 70 ps towards its registers.
+
+A leaf gate whose registers include port registers hangs to come 35 ps
+after the unit trees' leaf level, which is where the clock's mean ends
+after the balance steps, and not at the leaf level itself.
 
 The capture registers of the inputs may sit up to 35 ps before the mean,
 5 ps more than other port registers, because an input's minimum delay of 0
