@@ -541,14 +541,28 @@ proc sharpen_clock_pins {limit} {
             set box [$iterm getBBox]
             lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
         }
-        # The far half of the leaf along its wider spread moves to a BUFx24
-        # beside its pins, driven from the driver's own input, so the leaf
-        # gains no stage. A buffer below the slow pins instead left seven R
-        # capture registers 53 ps after the mean in the release build's tree.
-        # A single pin keeps its driver, which the BUFx24 above has sized.
+        # A single pin, a macro's at the end of a tap's long wire, gets a
+        # BUFx24 beside it.
+        incr count
         if {[llength $places] < 2} {
+            set iterm [lindex $places 0 2]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clock_sharp_$count]
+            set buffer_net [odb::dbNet_create $block clock_sharp_net_$count]
+            $buffer_net setSigType CLOCK
+            $iterm disconnect
+            [$buffer findITerm A] connect $leaf_net
+            [$buffer findITerm Y] connect $buffer_net
+            $iterm connect $buffer_net
+            $buffer setLocation [lindex $places 0 0] [lindex $places 0 1]
+            $buffer setPlacementStatus PLACED
+            puts "cts: the clock pin on $net gets a BUFx24 beside it"
             continue
         }
+        # Otherwise the far half of the leaf along its wider spread moves to
+        # a BUFx24 beside its pins, driven from the driver's own input, so
+        # the leaf gains no stage. A buffer below the slow pins instead left
+        # seven R capture registers 53 ps after the mean in the release
+        # build's tree.
         set xs [lsort -integer [lmap place $places {lindex $place 0}]]
         set ys [lsort -integer [lmap place $places {lindex $place 1}]]
         set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
@@ -558,7 +572,6 @@ proc sharpen_clock_pins {limit} {
         set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
         set input [expr {[string match ICG* [[$driver getMaster] getName]] ? [$driver findITerm GCLK] : [$driver findITerm A]}]
         set input_net [expr {[string match ICG* [[$driver getMaster] getName]] ? $leaf_net : [$input getNet]}]
-        incr count
         set clone [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clock_split_$count]
         set clone_net [odb::dbNet_create $block clock_split_net_$count]
         $clone_net setSigType CLOCK
