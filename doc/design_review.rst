@@ -359,3 +359,175 @@ models lie outside the cone of the indices. The buffer's own RTL assertions are
 left out, since some of them hold only with the fetch unit and the clock
 requests around the buffer. abc pdr proves both assertions in about 3 seconds
 on one thread, and the copy with the bound at 2 gets a counterexample for each.
+
+Clock tree plan review (release 1.1)
+------------------------------------
+
+We worked the clock tree plan of release 1.1 through the tree stage of commit
+d9afb82, run on run 012's placement. All figures come from that stage's
+database before repair, timed by the flow at SS and FF on the placement's
+wire estimate with the functional constraints, unless a row names another
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - The R capture registers are meant to sit before the mean, since an
+       input's minimum delay counts from it, but ``fetch.capture_data[81]``,
+       five other data bits and ``fetch.capture_id[2]`` lie 54.3 to 54.6 ps
+       after it at SS and up to 43.9 ps at FF. Their leaf driver was made a BUFx24 and
+       stayed slow, so the seven pins still got a buffer of their own
+       (``clock_sharp10462``, 50.7 ps at FF), which the removal of late
+       buffers passes over. The subtree moves also allow a unit's latest
+       port leaf 15 ps after the mean, capture leaves included, and the
+       fetch subtree was moved 15.1 ps late under that limit. The hold of
+       ``m_axi_rdata[81]`` at FF reads -80.7 ps, the worst hold of the stage,
+       so the R inputs take hold buffers again.
+     - High
+     - Capture leaves keep a target before the mean in the subtree moves
+       and get no port offset. A sharpening buffer on a port leaf counts as
+       delay that the balance takes back or replaces by a higher net. The
+       tree stage fails while a capture leaf lies after the mean.
+     - Tree report with capture and launch port registers apart at SS and
+       FF, hold before repair on ``m_axi_r*``
+   * - DR-21
+     - At SS, 30 port registers lie outside 30 ps of the mean: 22 of the out
+       unit's down to -31.5 ps, the seven of DR-20, and
+       ``reuse.last_accepted`` at +35.4 ps. At FF the seven lie at +43.9 ps.
+       The specification keeps 30 ps at every corner and leaves the rest to
+       sign-off's 44.4 ps band, but the band on the estimate is no margin.
+       The flow's measure of run 012's final layout widened from -31.8 and
+       +33.7 ps on the estimate to -45.9 and +42.1 ps with sign-off's SS
+       extraction (sign-off's own check read 35.6 ps).
+     - High
+     - The tree stage ends with every port register inside 30 ps at both
+       corners and fails otherwise. The ``pa_*`` and ``vd_*`` registers hang
+       together on one branch of the out tree, moved as one group.
+     - Tree report's port register lines, sign-off's port register check on
+       the routed run
+   * - DR-22
+     - The tree holds 147 trim cells (81 BUFx16f, 28 BUFx8, 24 BUFx4, 7
+       HB4xp67, 4 HB2xp67 and 3 HB1xp67), 140 of them on port leaves,
+       against a target of at most 60. Trimming a leaf to within 15 ps
+       instead of 30 ps took the port trims from 100 to 140.
+     - Medium
+     - The port branch of DR-21 replaces the trims per leaf. The target
+       stays, and the tree stage reports the count against it.
+     - Clock report of the tree stage
+   * - DR-23
+     - The reorder-buffer banks lead the fetch registers by 37.3 to 43.6 ps
+       at SS and by 20.8 to 24.0 ps at FF, not by 70 and 45 ps. Their inputs
+       then miss hold at FF by up to 34.4 ps (``rob.banks[0]`` ``ce_in`` from
+       ``rob.banks[0].sram.read``), and the descriptor RAM's write data by
+       16.7 ps with 47.5 ps of lead. The climb takes a macro's arrival as its
+       new net's driver plus 25 ps, without the tap's wire or the repeaters
+       that long clock wires get later, and no step measures the lead after
+       the balance.
+     - Medium
+     - Each macro's lead is set after the balance from the hold that its
+       inputs need at FF, with a trim or a higher net, and the tree report
+       gives it against that need.
+     - Tree report's macro lines, hold before repair on macro pins
+   * - DR-24
+     - The list macros lead the out registers by 56.7 and 60.8 ps at SS, and
+       their write data does not start one level of logic from the macro.
+       ``reuse.list.queue_valid[1]`` reaches ``g_list[1]`` ``wd_in[101]``
+       through the holding-register select, eleven cells with placement
+       buffers of fanout 35 to 43, at -108.9 ps, and ``g_list[0]`` at -94.2
+       ps. ``reuse.list.half`` in the back unit reaches both at -18.1 and
+       -15.5 ps. Their hold at FF has 8.5 ps to spare, so the lead buys
+       little there. In the stage of commit a190bbb these inputs stayed among
+       the worst endpoints after repair (-7.1 ps).
+     - Medium
+     - A macro's lead is bounded by the setup slack of its inputs, as a leaf
+       gate's climb is by its enable. The specification lists the list's
+       write data among the paths that pay.
+     - Setup before and after repair at the list macro pins
+   * - DR-25
+     - Four leaf gates hung above their leaf keep less than 40 ps of enable
+       setup slack: ``_163169_`` (256 registers, fetch, three nets up) -95.0
+       ps from ``fetch.capture_id[0]``, ``_162969_`` (263 registers, out,
+       four nets up) -62.9 ps from ``reuse.list.queue_valid[1]``,
+       ``_163157_`` (257 registers, front, three nets up) +13.9 ps and
+       ``_163188_`` (265 registers, fetch, three nets up) +23.8 ps. The
+       step-back loop stops after four rounds while it still moves a gate
+       (round 4 steps one back), and the check is not made again after the
+       subtree moves, sharpening buffers and trims that follow it.
+     - Medium
+     - The loop runs until no gate moves, and the check runs again at the
+       end of the balance, stepping gates back there.
+     - Tree stage log, enable slack of every climbed gate in the tree report
+   * - DR-26
+     - Ordering by leaf net holds inside a run: none of the 15,129 shifts
+       within one leaf net misses hold at FF (worst +13.3 ps). The 286 shifts
+       between runs under different gates keep their placement order, and 26
+       of them miss, worst the shift from ``reuse.sort.g_stage[4].valid_out``
+       (sort) to ``reuse.list.short_last[77]`` (out) at -58.6 ps. Its launch
+       clock arrives at 191.3 ps early and its capture clock at 293.1 ps
+       late, with 9.9 ps of shared clock credited. Inside runs, 9 of the 653
+       shifts between leaf nets of one gate miss as well (worst -41.2 ps).
+       The specification counts only the crossings inside a run.
+     - Low
+     - The specification counts both kinds. Hold repair covers them at its
+       10 ps margin.
+     - Hold before and after repair at the scan inputs, in both modes at
+       sign-off
+   * - DR-27
+     - 23 register clock pins have more than 60 ps of slew at SS, all of
+       them reorder-buffer write registers on ``clock_sharp_net10449``
+       behind a BUFx24 of their own (``clock_sharp10469``), from 63.2 ps to
+       79.7 ps at ``rob.bank_write_data[189]``.
+     - Medium
+     - A slow leaf net is split among sharpeners by place, and the slew is
+       checked again after the trims.
+     - Tree report's worst clock pin slew
+   * - DR-28
+     - The placement estimate is said to read 12% above sign-off's insertion
+       (588.4 against 516.9 ps, which is 13.8% above). On run 012's final
+       layout the flow's timing reads 588.3 ps on the estimate and 557.9 ps
+       with sign-off's SS extraction, so the wire estimate accounts for 5.4%.
+       The other 41.0 ps lie between the flow's timing and sign-off's and
+       were not traced. Extraction also moved the units by different amounts
+       (sort by -40.9 ps, fetch by -12.9 ps), which the unit balance on the
+       estimate does not allow for.
+     - Low
+     - The specification gives the two ratios apart, and the 450 ps target
+       is checked on release 1.1's own sign-off run. The unit balance keeps
+       room for the extraction's spread between units.
+     - Sign-off's clock arrival on release 1.1's final layout
+
+The cases that passed, with their figures from the same stage:
+
+- Setup at SS between the earliest unit (out, mean 442.4 ps) and the latest
+  (sort, 480.6 ps). The two units are joined only by scan shifts, whose setup
+  has 778.9 and 610.6 ps to spare. For registers at the two means, both clocks
+  run through ``clkbuf_1_1_0_gclk`` (about 130 ps, of which 16.8 ps of derate
+  is credited back), and 350.6 ps of the launch clock and 312.4 ps of the
+  capture clock are unshared. Launching in sort and capturing in out costs
+  38.2 ps of skew, 33.2 ps of 5% derate and about 21.0 ps of pin capacitance
+  spread (release 1.0's 3.2% of the unshared path). With the uncertainty and
+  100.9 ps for the flops, 668.6 ps are left for logic, 34.6 ps more than the
+  specification's 634.0 ps. The other way round the skew gives 38.2 ps back,
+  and 745.0 ps are left.
+- Hold at FF between the same units. The shift from
+  ``reuse.list.short_count[301]`` (out) to ``reuse.sort.g_stage[3].valid_out``
+  has 57.9 ps to spare, and the one the other way is DR-26. Shift mode forces
+  every gate open, so its hold sees this tree with the same 8 ps uncertainty.
+  In the flow's timing with the shift constraints no gclk arrival reached a
+  register below a unit gate, so these figures come from the functional
+  constraints, which time the scan inputs as well.
+- Port registers of the latest unit. The nine in sort lie from -2.0 to +15.6
+  ps at SS and from -3.3 to +14.3 ps at FF, inside both 30 ps and 44.4 ps.
+- The always-on group. Its 66 registers sit behind three HB4xp67 and a BUFx4
+  (about 195 ps at SS), 14.3 ps before the clock's mean at SS and 15.0 ps at
+  FF, with no BUFx12f in the chain.
+- Each unit's mean lies within 30 ps of the clock's mean (out at -24.1 ps,
+  sort at +14.1 ps at SS), and the mean insertion is 466.5 ps at SS on the
+  estimate, inside the 510 ps target of the tree stage.
