@@ -592,6 +592,32 @@ proc sharpen_clock_pins {limit} {
     }
 }
 
+# Pins still slow after the trims and splits, each far from its net's
+# other pins, get a BUFx24 beside them (in the release build's tree, one
+# pin of twelve on a split leaf at 97 ps).
+proc buffer_slow_pins {limit} {
+    set block [ord::get_db_block]
+    set count 0
+    dict for {net pins} [slow_clock_nets $limit] {
+        foreach pin $pins {
+            set iterm [sta::sta_to_db_pin $pin]
+            set leaf_net [$iterm getNet]
+            incr count
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clock_pin_buffer_$count]
+            set buffer_net [odb::dbNet_create $block clock_pin_buffer_net_$count]
+            $buffer_net setSigType CLOCK
+            $iterm disconnect
+            [$buffer findITerm A] connect $leaf_net
+            [$buffer findITerm Y] connect $buffer_net
+            $iterm connect $buffer_net
+            set box [$iterm getBBox]
+            $buffer setLocation [$box xMin] [$box yMin]
+            $buffer setPlacementStatus PLACED
+        }
+    }
+    puts "cts: $count clock pins still slow after the trims get a BUFx24 beside them"
+}
+
 proc far_from {axis from a b} {
     return [expr {abs([lindex $a $axis] - $from) - abs([lindex $b $axis] - $from) > 0 ? 1 : -1}]
 }
@@ -1137,7 +1163,8 @@ repair_clock_nets
 # ahead of its clock pins, to within 15 ps. That keeps the port registers
 # inside sign-off's band of 44.4 ps with few delay cells, where trimming
 # every leaf more than 10 or 20 ps early took 132 and 118 of them in the
-# trials on run 012's placement.
+# trials on run 012's placement. The clock pin slews are checked once more
+# at the end, since the trims drive leaf nets of their own.
 set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
@@ -1146,6 +1173,8 @@ balance_groups 15.0 8.0
 sharpen_clock_pins 60.0
 advance_late_leaves 15.0
 balance_port_leaves {gclk hclk} 30.0 15.0 5.0
+estimate_parasitics -placement
+buffer_slow_pins 60.0
 
 detailed_placement
 estimate_parasitics -placement
