@@ -252,7 +252,7 @@ proc remove_clock_buffer {inst} {
 
 proc is_delay_buffer {inst} {
     set name [$inst getName]
-    return [expr {[regexp {^BUF} [[$inst getMaster] getName]] && ![regexp {^(wire|clock_sharp|clock_split)} $name]}]
+    return [expr {[regexp {^BUF} [[$inst getMaster] getName]] && ![regexp {^(wire|clock_sharp|clock_split|clock_pin_clone)} $name]}]
 }
 
 # Cells that a clock cell drives
@@ -592,30 +592,41 @@ proc sharpen_clock_pins {limit} {
     }
 }
 
-# Pins still slow after the trims and splits, each far from its net's
-# other pins, get a BUFx24 beside them (in the release build's tree, one
-# pin of twelve on a split leaf at 97 ps).
-proc buffer_slow_pins {limit} {
+# Pins still slow after the trims and splits lie far from their net's
+# other pins (in the release build's tree, one pin of twelve on a split leaf
+# at 97 ps). They move to a BUFx24 clone of their driver beside them, fed
+# from the driver's input, so they gain no stage. A buffer below them
+# instead put R capture registers 81 ps after the mean.
+proc clone_for_slow_pins {limit} {
     set block [ord::get_db_block]
     set count 0
     dict for {net pins} [slow_clock_nets $limit] {
+        set leaf_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+        set driver [[net_driver $leaf_net] getInst]
+        set input_net $leaf_net
+        if {[regexp {^BUF} [[$driver getMaster] getName]]} {
+            set input_net [[$driver findITerm A] getNet]
+        }
+        incr count
+        set clone [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clock_pin_clone_$count]
+        set clone_net [odb::dbNet_create $block clock_pin_clone_net_$count]
+        $clone_net setSigType CLOCK
+        set x 0
+        set y 0
         foreach pin $pins {
             set iterm [sta::sta_to_db_pin $pin]
-            set leaf_net [$iterm getNet]
-            incr count
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clock_pin_buffer_$count]
-            set buffer_net [odb::dbNet_create $block clock_pin_buffer_net_$count]
-            $buffer_net setSigType CLOCK
-            $iterm disconnect
-            [$buffer findITerm A] connect $leaf_net
-            [$buffer findITerm Y] connect $buffer_net
-            $iterm connect $buffer_net
             set box [$iterm getBBox]
-            $buffer setLocation [$box xMin] [$box yMin]
-            $buffer setPlacementStatus PLACED
+            incr x [$box xMin]
+            incr y [$box yMin]
+            $iterm disconnect
+            $iterm connect $clone_net
         }
+        [$clone findITerm A] connect $input_net
+        [$clone findITerm Y] connect $clone_net
+        $clone setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+        $clone setPlacementStatus PLACED
     }
-    puts "cts: $count clock pins still slow after the trims get a BUFx24 beside them"
+    puts "cts: slow clock pins on $count nets move to clones of their drivers"
 }
 
 proc far_from {axis from a b} {
@@ -1174,7 +1185,7 @@ sharpen_clock_pins 60.0
 advance_late_leaves 15.0
 balance_port_leaves {gclk hclk} 30.0 15.0 5.0
 estimate_parasitics -placement
-buffer_slow_pins 60.0
+clone_for_slow_pins 60.0
 
 detailed_placement
 estimate_parasitics -placement
