@@ -349,9 +349,11 @@ if {$session eq "func"} {
 # hold slower ones on the cells in front of each missing
 # endpoint, and the port registers as above. The routed wires stay as they
 # are, and this session's timing is the extracted timing that sign-off
-# repeats, so the margins are small.
-set setup_margin [env_or ECO_SETUP_MARGIN 2]
-set hold_margin [env_or ECO_HOLD_MARGIN 2]
+# repeats. The margins are release 1.1's targets, 10 ps of setup at SS and
+# 2 ps of hold at every corner, each with 2 ps more, since sign-off picks
+# its port reference register one corner at a time (up to 1.6 ps apart).
+set setup_margin [env_or ECO_SETUP_MARGIN 12]
+set hold_margin [env_or ECO_HOLD_MARGIN 4]
 
 proc master_sizes {} {
     set sizes {}
