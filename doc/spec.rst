@@ -585,9 +585,11 @@ uses slow cells (HB1xp67 to HB4xp67, BUFx2 to BUFx8), never BUFx12f.
 Targets and budgets
 ^^^^^^^^^^^^^^^^^^^
 
-All figures are at SS on the placement's wire estimate, which read 12%
-above sign-off's extracted insertion in release 1.0 (588.4 against
-516.9 ps).
+All figures are at SS on the placement's wire estimate. In release 1.0
+the tree stage's mean insertion read 13.8% above sign-off's (588.4 against
+516.9 ps). Of that, 5.4% is the wire estimate, since the flow's own timing
+on the final layout read 557.9 ps with sign-off's extraction, and the rest
+lies between the flow's timing and sign-off's and was not traced.
 
 .. list-table::
    :header-rows: 1
@@ -595,7 +597,7 @@ above sign-off's extracted insertion in release 1.0 (588.4 against
    * - Item
      - Target
    * - Mean gclk insertion
-     - At most 510 ps after the tree stage, for at most 450 ps at sign-off
+     - At most 450 ps at sign-off, about 510 ps after the tree stage
    * - Each unit's mean against the clock's mean
      - Within 30 ps
    * - Subtrees inside a unit (leaf gates, registers on the unit tree)
