@@ -355,6 +355,11 @@ if {$session eq "func"} {
 set setup_margin [env_or ECO_SETUP_MARGIN 12]
 set hold_margin [env_or ECO_HOLD_MARGIN 4]
 
+# A hold swap may spend setup down to this floor, below the setup margin:
+# with the floor at the setup margin of 12 ps, release 1.1's first ECO left
+# hold at -1.3 ps in func and -5.7 ps in shift at FF.
+set hold_setup_floor [env_or ECO_HOLD_SETUP_FLOOR 3]
+
 proc master_sizes {} {
     set sizes {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -727,7 +732,7 @@ if {$session eq "func"} {
     puts "eco: $faster cells given a faster flavour for setup"
     set slowed 0
     if {$repair} {
-        set slowed [repair_hold_by_flavour $hold_margin $setup_margin]
+        set slowed [repair_hold_by_flavour $hold_margin $hold_setup_floor]
     }
     puts "eco: $slowed cells given a slower flavour for hold in func"
     puts "eco: [check_layout_kept $before_masters] cells changed flavour, no wire changed"
@@ -754,7 +759,7 @@ if {$session eq "shift"} {
     report_mode_slack "after the func swaps"
     set ::func_setup [read_func_setup $build_dir/5_eco_func_setup.txt]
     set before_masters [master_sizes]
-    set slowed [repair_hold_by_flavour $hold_margin $setup_margin]
+    set slowed [repair_hold_by_flavour $hold_margin $hold_setup_floor]
     puts "eco: $slowed cells given a slower flavour for hold in shift"
     puts "eco: [check_layout_kept $before_masters] cells changed flavour, no wire changed"
     if {$slowed > 0} {
