@@ -720,6 +720,49 @@ proc check_layout_kept {before_masters} {
     return $changed
 }
 
+# A net over its slew limit gets the faster flavour of its driver, of the
+# same layout. In release 1.1's first routed layout one BUFx10 drove 142
+# loads at 454 ps against 320, since the global route's setup repair had
+# removed the buffers of its branches.
+proc repair_slew_by_flavour {} {
+    set file $::build_dir/reports/eco_slew.rpt
+    report_check_types -max_slew -violators > $file
+    set handle [open $file]
+    set drivers {}
+    foreach line [split [read $handle] "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pins [get_pins -quiet $name]
+        if {[llength $pins] == 0} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver [driver_inst $net]
+        if {$driver ne "NULL"} {
+            dict set drivers [$driver getName] $driver
+        }
+    }
+    close $handle
+    set swapped 0
+    dict for {name inst} $drivers {
+        if {[drives_clock $inst]} {
+            continue
+        }
+        set old [[$inst getMaster] getName]
+        set new [faster_master $old]
+        if {$new ne "" && [timed_alike $old $new]} {
+            $inst swapMaster [[ord::get_db] findMaster $new]
+            incr swapped
+        }
+    }
+    puts "eco: [dict size $drivers] drivers of nets over their slew limit, $swapped given a faster flavour, [sta::max_slew_violation_count] pins over their limit after"
+    return $swapped
+}
+
 # FUNC REPAIR
 # Only the database's own swap is used, outside the resizer and the global
 # router, so that every wire stays.
@@ -735,6 +778,7 @@ if {$session eq "func"} {
         set slowed [repair_hold_by_flavour $hold_margin $hold_setup_floor]
     }
     puts "eco: $slowed cells given a slower flavour for hold in func"
+    repair_slew_by_flavour
     puts "eco: [check_layout_kept $before_masters] cells changed flavour, no wire changed"
 
     report_mode_slack "after the func swaps"
