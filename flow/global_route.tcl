@@ -81,6 +81,11 @@ global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 15
 repair_timing -setup -repair_tns [env_or SETUP_REPAIR_TNS 20] \
     -skip_last_gasp -verbose
+
+# Setup repair can remove the buffers of a net's branches. In run 014 that
+# left one BUFx10 with 142 loads at 454 ps of slew once routed, against
+# 320 ps, which no flavour swap reaches, so the design is repaired again.
+repair_design -slew_margin 25 -cap_margin 15
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
 detailed_placement
