@@ -1115,6 +1115,18 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[unit_of_net $net] ne "root" || [llength [clock_arrival $pin]] == 0} {
         continue
     }
+    # A register behind a leaf gate that hangs on the trunk is gated, and
+    # must keep its gate. Run 014 moved the gclk side of the command queue
+    # off such a gate, and its final netlist failed the RTL proof.
+    set gated 0
+    foreach cell [clock_path [$inst findITerm CLK]] {
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+            set gated 1
+        }
+    }
+    if {$gated} {
+        continue
+    }
     if {[dict keys [clock_arrival $pin]] ne "gclk"} {
         continue
     }
