@@ -104,6 +104,7 @@ signoff: finish
 	for check in ir-maps power-reports scan-shift; do $(MAKE) $$check || status=1; done; \
 	scripts/vt_share $(BUILD)/6_final.odb || status=1; \
 	scripts/clock_report $(BUILD)/6_final.odb $(BUILD)/reports/clock_report_final.txt || status=1; \
+	scripts/clock_gates $(BUILD)/3_place.odb $(BUILD)/6_final.odb || status=1; \
 	scripts/clock_tree_picture $(BUILD)/6_final.odb $(BUILD)/reports/clock_tree.png || status=1; \
 	$(MAKE) hold-buffers || status=1; \
 	exit $$status

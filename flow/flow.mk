@@ -65,10 +65,12 @@ $(FLOW_BUILD)/4_cts.hash: flow-stamps $(FLOW_BUILD)/3_place.odb
 	scripts/stage_hash $@ $(cts_inputs)
 
 # The clock report's limits are judged in make signoff on the final
-# layout, so here its problems are printed and the build goes on.
+# layout, so here its problems are printed and the build goes on. A
+# register that lost or changed its clock gates stops the build.
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.hash
 	$(call run_stage,cts,4_cts)
 	scripts/clock_report $@ $(FLOW_BUILD)/reports/clock_report.txt || echo "cts: the clock report above lists problems"
+	scripts/clock_gates $(FLOW_BUILD)/3_place.odb $@ || { rm -f $@; exit 1; }
 
 $(FLOW_BUILD)/5_1_global.hash: flow-stamps $(FLOW_BUILD)/4_cts.odb
 	scripts/stage_hash $@ $(global_inputs)
