@@ -531,3 +531,13 @@ The cases that passed, with their figures from the same stage:
 - Each unit's mean lies within 30 ps of the clock's mean (out at -24.1 ps,
   sort at +14.1 ps at SS), and the mean insertion is 466.5 ps at SS on the
   estimate, inside the 510 ps target of the tree stage.
+
+Status after run 014, the release build of the plan: DR-20 is fixed, since
+slow leaf nets now hand half their pins to a clone of their driver and add
+no stage, and run 014's port registers lay within 39.7 ps of the mean in
+sign-off. DR-27 is not: the tree stage read 65.3 ps at worst on its
+estimate, and sign-off read 100.2 ps at TT on 28 routed clock pins. DR-21 to
+DR-26 and DR-28 stay open as written. Run 014 also showed a fault that the
+review did not: the always-on step took the 26 registers of two leaf gates
+on the trunk off their gates, which the RTL proof caught. It is fixed in the
+flow and held by ``scripts/clock_gates`` after the tree.

@@ -574,11 +574,15 @@ placement, 10 of the 83 gates above 16 registers stopped below the net that
 their depth asked for, and the list candidate gate (``reuse.list``, 263
 registers) stays at its leaf, 90 to 140 ps later than the mean.
 
-The always-on registers (66 in ``gclk``) hang on the trunk among the unit
-gates, which puts them about 250 ps before the gated registers. They are
-gathered below one buffer beside the trunk's root, with a buffer for each
-group that shared a leaf net of the trunk, and a delay chain ahead of that
-buffer brings them to the clock's mean. That chain is the only place where
+The always-on registers (40 in ``gclk``, those with no clock gate on their
+path) hang on the trunk among the unit gates, which puts them about 250 ps
+before the gated registers. They are gathered below one buffer beside the
+trunk's root, with a buffer for each group that shared a leaf net of the
+trunk, and a delay chain ahead of that buffer brings them to the clock's
+mean. Two small leaf gates of the command queue also hang on the trunk, and
+their 26 registers keep their gates. Every register and macro must keep the
+clock gates that it has in the placed design, which ``scripts/clock_gates``
+checks after the tree and on the final layout. That chain is the only place where
 the tree takes delay on purpose, apart from the port leaves below, and it
 uses slow cells (HB1xp67 to HB4xp67, BUFx2 to BUFx8), never BUFx12f.
 

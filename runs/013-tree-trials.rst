@@ -122,6 +122,67 @@ tolerance of 10 ps, which is why the release flow trims a port leaf only
 when it is more than 20 ps early, and the old macro step took the macros
 back to 25 ps ahead of their units, which is why it was dropped.
 
+Tree stages of the release build
+--------------------------------
+
+The tree stage then ran in the release build's worktree (on the same
+placement, eight threads), and each stage's reports were read before the
+next change. Figures are the stage's own, at SS on the placement estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Port registers around the mean
+     - Worst clock pin slew
+     - Port trims
+   * - 3e6d8a9
+     - port leaves trimmed only beyond 30 ps early
+     - -44.1 to +53.6 ps
+     - 89.0 ps
+     - 105
+   * - d9afb82
+     - slow leaf nets first take a BUFx24 driver, trims to within 15 ps
+     - -31.5 to +54.6 ps
+     - 79.7 ps
+     - 140
+   * - 0ffa6e6
+     - a slow leaf hands its far half to a clone of its driver
+     - -35.2 to +37.5 ps
+     - 170 ps at the macros' taps
+     - 142
+   * - 1c34543
+     - a slow single pin gets a BUFx24 beside it
+     - -35.2 to +37.5 ps
+     - 65 to 97 ps on a few split leaves
+     - 142
+   * - 72b03a7
+     - pins still slow after the trims get a BUFx24 below them
+     - -35.3 to +81.5 ps
+     - not read
+     - 142
+   * - 7f30fe5 (run 014)
+     - such pins move to a clone of their driver instead
+     - -35.3 to +37.4 ps
+     - 65.3 ps
+     - 142
+
+The R capture registers that came 53 ps late (3e6d8a9, d9afb82) sat behind
+a second buffer that the slew step had put below their slow pins, and a
+buffer below a slow pin put other capture registers 81 ps late (72b03a7).
+A clone of the leaf's driver, fed from the driver's own input, adds no
+stage. Run 014's routed layout then read 100.2 ps of clock pin slew at TT
+on 28 pins in sign-off, against the stage's own 65.3 ps at SS.
+
+Run 015 rebuilt the tree of commit 7861ee1 on run 012's placement in the
+main checkout's build folder: the always-on group holds 40 registers in four
+groups (66 in eight before, 26 of them gated), ``scripts/clock_gates``
+passes against the placed design, and the stage read -12.9 ps of setup and
++9.9 ps of hold after repair, with port registers from -31.9 to +22.3 ps at
+SS and 162 delay cells. It stopped at global route when the session ended
+its work.
+
 What failed or went unchecked
 -----------------------------
 
@@ -131,5 +192,5 @@ What failed or went unchecked
   and a climb that retimed the design at every step, 30 s a gate). Trial
   f8 stopped at the scan reordering, on an hclk chain whose clock net is
   the port's.
-- None of the trials ran timing repair or a global route. Those figures
-  come from the release build's own stages (runs/014-final.rst).
+- The trials on four threads ran no timing repair or global route. Those
+  figures come from the release build's own stages (runs/014-final.rst).

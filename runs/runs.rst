@@ -149,3 +149,33 @@ estimates.
      - 0 router violations after seven passes; sign-off DRC and LVS pass
      - 13,637 (placed)
      - 012-final.rst
+   * - 013
+     - 128e966 (flow of a190bbb to 7f30fe5)
+     - tree trials on run 012's placement, then six tree stages of the release build, stopped at the tree or at global route
+     - -307 (f7, tree before repair); -10.2 to -14.6 (tree stages after repair)
+     - -29.4 (f7, before repair)
+     - -144 (f7, FF, before repair)
+     - not run
+     - not run
+     - 13,637 (placed)
+     - 013-tree-trials.rst
+   * - 014
+     - 128e966 (flow of 7a1a8d2, clean checkout)
+     - final layout; whole sign-off run, SIGNOFF FAIL (equiv, gatesim, rtl, electrical, clocks, slack; power and ir not run)
+     - +10.2 (sign-off); -13.0 (routed, extracted); -17.6 (global route, repaired)
+     - 0
+     - -3.9 (FF, shift); +0.55 (FF, func)
+     - 0
+     - 0 router violations after eight passes; sign-off DRC and LVS pass
+     - 14,457 (final cells)
+     - 014-final.rst
+   * - 015
+     - 128e966 (flow of 7861ee1, run 012's placement)
+     - tree and global route with the fixed always-on step and the electrical repair after setup repair
+     - -12.9 (tree, after repair)
+     - -0.17 (tree)
+     - +9.9 (FF, tree)
+     - see record
+     - not run
+     - 13,637 (placed)
+     - 013-tree-trials.rst
