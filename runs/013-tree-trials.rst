@@ -176,12 +176,27 @@ stage. Run 014's routed layout then read 100.2 ps of clock pin slew at TT
 on 28 pins in sign-off, against the stage's own 65.3 ps at SS.
 
 Run 015 rebuilt the tree of commit 7861ee1 on run 012's placement in the
-main checkout's build folder: the always-on group holds 40 registers in four
-groups (66 in eight before, 26 of them gated), ``scripts/clock_gates``
-passes against the placed design, and the stage read -12.9 ps of setup and
+main checkout's build folder, to global route only: the always-on group
+holds 40 registers in four groups (66 in eight before, 26 of them gated),
+and ``scripts/clock_gates`` passes against the placed design after the tree
+and after the global route. The tree stage read -12.9 ps of setup and
 +9.9 ps of hold after repair, with port registers from -31.9 to +22.3 ps at
-SS and 162 delay cells. It stopped at global route when the session ended
-its work.
+SS and 162 delay cells. The global route, with the electrical repair after
+the setup repair (commit b53ff72), had no congested region and read -4.7 ps
+of setup (TNS -18.5 ps) and +2.7 ps of hold after repair, with 6,034 hold
+buffers. Its second electrical repair found the 3 slew misses that the
+setup repair's 3 removed buffers had left and mended them with 4 buffers:
+
+.. code-block:: text
+
+   [INFO RSZ-0059] Removed 3 buffers.
+   [INFO RSZ-0034] Found 3 slew violations.
+   [INFO RSZ-0038] Inserted 4 buffers in 3 nets.
+   global route, repaired: ss setup worst slack -4.7 ps, total negative slack -18.5 ps
+   global route, repaired: ff hold worst slack 2.7 ps, total negative slack 0.0 ps
+
+It was not routed, since a detailed route, the ECO and a sign-off run take
+about three hours here.
 
 What failed or went unchecked
 -----------------------------

@@ -172,10 +172,10 @@ estimates.
    * - 015
      - 128e966 (flow of 7861ee1, run 012's placement)
      - tree and global route with the fixed always-on step and the electrical repair after setup repair
-     - -12.9 (tree, after repair)
-     - -0.17 (tree)
-     - +9.9 (FF, tree)
-     - see record
+     - -4.7 (global route, repaired); -12.9 (tree, after repair)
+     - -0.02 (global route, repaired)
+     - +2.7 (FF, global route, repaired)
+     - 0
      - not run
      - 13,637 (placed)
      - 013-tree-trials.rst

@@ -18,8 +18,9 @@ registers on `hclk`. The design is one flat level, `grunion_vru`, in ASAP7 at
 targets table below gives its figures. Release 1.1, a clock tree and hold
 recovery on the same RTL, was built once from a clean checkout (run 014,
 flow of commit 7a1a8d2, runs/014-final.rst). Its tree meets the release's
-insertion and setup targets, but its sign-off run failed, for three causes
-that are fixed in the flow and not yet rebuilt:
+insertion and setup targets, but its sign-off run failed. The first two
+causes below are fixed in the flow and not yet rebuilt, and the third is
+open:
 
 - The tree stage's always-on step took the registers of two leaf gates
   that hang on the trunk (26 flops of the command queue's gclk side) off
