@@ -80,7 +80,7 @@ enables. e016151 changes a comment only.
 | LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | whole sign-off run on run 012 |
 | Routing | no violation, short or open | passes (0 of 107,752 signal nets open, 0 shorts) | whole sign-off run on run 012 |
 | Slew, capacitance and fanout | within Liberty's and the SDC's limits | pass at every corner | whole sign-off run on run 012 |
-| Hand-off views read back | flat figures within 2 ps of sign-off's, models within 50 ps | passes: flat STA of each mode and corner equals sign-off's to 0.0 ps; the models read up to 48.3 ps better than flat (SS input setup) | run 012, `make handoff-check` |
+| Hand-off views read back | flat figures within 2 ps of sign-off's; no model arc better than flat | passes: flat STA of each mode and corner equals sign-off's to 0.0 ps, and every model arc reads 0.05 to 1.3 ps worse than flat (release 1.0's own models read the SS input setup 48.3 ps better) | run 012's layout with the hand-off scripts of commit d9ef872, `make handoff-check` |
 | CI time | aim 20 minutes | 21 minutes 26 seconds, passed, with nothing else running (41 minutes at ff8d204); not measured again since | CI of commit 305caaf in a fresh clone |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass; not applicable: lock (nothing to compare in that worktree), frozen, antenna, rebuilt, levels, faults, record | whole sign-off run on run 012, `make signoff` from a clean checkout, flow of commit 75e3f20 |
 | Release bars | `signoff run --release` passes | SIGNOFF PASS under the release bars (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) | `signoff run --release` on run 012's final layout in this checkout |
