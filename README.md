@@ -119,7 +119,7 @@ where it lies (`$FLOW_HOME/platforms/asap7`).
 | `make test` | The CI run: bench, coverage and mutants through `signoff` beside synthesis, floorplan and placement, then the early sign-off check on the placed database, the floorplan check, the four-state check and the proof of the reorder buffer's queue indices |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `finish` | One stage each; a stage runs again only when the content of its inputs changes |
 | `make finish` | Also writes the flow's own views of the final database (GDS, DEF, netlist, SPEF, SDC, LEF, Liberty at SS and FF) and the layout picture |
-| `make signoff` | Builds through `finish`, runs `signoff` on the whole design, then the project's own checks: IR maps, power reports, scan shift, SLVT share, the clock report (which fails above 60 delay cells in the tree), the clock tree picture and the hold buffers by class |
+| `make signoff` | Builds through `finish`, runs `signoff` on the whole design, then the project's own checks: IR maps, power reports, scan shift, SLVT share, the clock report (which fails above 60 delay cells in the tree), the clock gate check against the placed design, the clock tree picture and the hold buffers by class |
 | `make release` | `make signoff` under the sign-off command's release bars (`--release`), where nothing may be open |
 | `make power-reports NETLIST=... SPEF=...` | Idle and quarter-load power reports against full load, from the bench's activity (`make power-share` gives the shares alone) |
 | `make handoff`, `make handoff-check` | The hand-off views (GDS, LEF, a late and an early Liberty model per mode and corner, netlist, SPEF, one stand-alone SDC per mode and corner) and their read-back against the last sign-off run, which fails where a model reads better than flat timing |
