@@ -188,6 +188,14 @@ sdc. Sign-off's timing, per corner:
      - -3.9 ps
      -
 
+The worst hold paths at FF start at ports, whose minimum delay of 0 counts
+from the clock's mean:
+
+.. code-block:: text
+
+   func/FF hold:  m_axi_rdata[172] to fetch.capture_data[172]     0.0006 slack (MET)
+   shift/FF hold: scan_in[14] to rob.buffer_data[1][237]/SI     -0.0039 slack (VIOLATED)
+
 The unit gates' enables met with +276.0 to +351.2 ps at SS (out gate
 first), from sign-off's slack list at each gate's ENA pin.
 
