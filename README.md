@@ -133,7 +133,9 @@ where it lies (`$FLOW_HOME/platforms/asap7`).
 The Makefile pins eight threads for every stage (`THREADS`) and ten for the
 detailed router (`ROUTE_THREADS`), the counts that release 1.1 was built
 with. Placement, the tree and routing depend on them, so other counts give
-another layout.
+another layout. At ten threads the detailed route of run 014 peaked at
+45.3 GB of the machine's 47 GB (run 012 at twelve: 46.3 GB), which leaves
+little room for anything else while it runs.
 
 `build/` holds every stage's database and report and is not committed.
 `runs/signoff.csv` is written by `signoff run --record` (in `make signoff`)
