@@ -81,7 +81,7 @@ enables. e016151 changes a comment only.
 | Routing | no violation, short or open | passes (0 of 107,752 signal nets open, 0 shorts) | whole sign-off run on run 012 |
 | Slew, capacitance and fanout | within Liberty's and the SDC's limits | pass at every corner | whole sign-off run on run 012 |
 | Hand-off views read back | flat figures within 2 ps of sign-off's; no model arc better than flat | passes: flat STA of each mode and corner equals sign-off's to 0.0 ps, and every model arc reads 0.05 to 1.3 ps worse than flat (release 1.0's own models read the SS input setup 48.3 ps better) | run 012's layout with the hand-off scripts of commit d9ef872, `make handoff-check` |
-| CI time | aim 20 minutes | 21 minutes 26 seconds, passed, with nothing else running (41 minutes at ff8d204); not measured again since | CI of commit 305caaf in a fresh clone |
+| CI time | aim 20 minutes | 29 minutes 4 seconds, passed, beside a global route and a power simulation on the same machine (21 minutes 26 seconds for 305caaf with nothing else running) | `.ci/run` on commit 7861ee1 in a fresh clone |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass; not applicable: lock (nothing to compare in that worktree), frozen, antenna, rebuilt, levels, faults, record | whole sign-off run on run 012, `make signoff` from a clean checkout, flow of commit 75e3f20 |
 | Release bars | `signoff run --release` passes | SIGNOFF PASS under the release bars (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) | `signoff run --release` on run 012's final layout in this checkout |
 
@@ -199,8 +199,9 @@ figures. What is open or thin:
   were not written for run 014.
 - Port registers: run 014 reaches 39.7 ps around gclk's mean against the
   specification's 30 ps (sign-off allows 44.4 ps).
-- CI took 21.4 minutes in a fresh clone of 305caaf against an aim of 20;
-  see the targets table for the last time measured.
+- CI passed in a fresh clone of 7861ee1 in 29.1 minutes beside other
+  runs, and took 21.4 minutes for 305caaf with the machine to itself,
+  against an aim of 20.
 
 `BATCH` is 16. At 8 the first synthesis counted 64,747 cells against 92,939
 at 16, nearer the planned 50,000, but a batch below 16 cannot take the
