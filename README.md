@@ -150,7 +150,7 @@ design is one flat level, so no flat-timing script across levels is needed.
 - `doc/design_review.rst`: faults found in the plan, their fixes and the tests
   that cover them.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/release-1.0.rst` and `doc/release-1.1.rst`: the release notes.
+- `doc/release-1.0.rst`: the release note of release 1.0.
 - `model/README.rst`: the protocol models and what they found.
 - `tb/README.rst`: the testbench's runs and checks.
 - `runs/runs.rst`: the table of runs and a record of each.
