@@ -149,6 +149,9 @@ proc port_registers {} {
 # trials on run 012, whose pins took 65 ps behind a BUFx8 at 50 ps.
 set trim_cells {BUFx16f BUFx8 BUFx6f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set max_trim_slew 40.0
+# The furthest that a register clock pin may lie from its net's driver, in
+# um (see WIDE AND SLOW LEAF NETS)
+set far_limit 28.0
 
 proc output_slew {buffer} {
     set pin [get_pins [get_full_name $buffer]/Y]
@@ -168,8 +171,18 @@ proc add_clock_delay {loads registers shift tolerance} {
     set shortfall $shift
     set added 0
     while {$shortfall > $tolerance && $added < 6} {
+        # The trim stands among its loads, so that the leaf's long wire, if
+        # any, lies ahead of it on a net of one pin. Run 014's resizer put
+        # one 55 um from the six registers that it drove, which sign-off
+        # read at 64.5 ps of slew at TT.
+        set places {}
+        foreach pin $loads {
+            lappend places [iterm_place [sta::sta_to_db_pin $pin]]
+        }
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set location [lmap value [centre_of $places] {expr {double($value) / $dbu}}]
         set buffer [insert_buffer -buffer_cell [lindex $trim_cells 0]_ASAP7_75t_L -load_pins $loads \
-            -buffer_name clock_trim -net_name clock_trim_net]
+            -location $location -buffer_name clock_trim -net_name clock_trim_net]
         set best_cell [lindex $trim_cells 0]
         set best_error inf
         foreach cell $trim_cells {
@@ -511,126 +524,259 @@ proc strengthen_clock_drivers {limit} {
             continue
         }
         set inst [$driver getInst]
+        if {[string match clock_trim* [$inst getName]]} {
+            continue
+        }
+        # A small leaf gate drives its registers itself (ICGx2 for up to
+        # four), and a split's BUFx24 clone loads it further: the tree
+        # trial of this stage left one ICGx2 net slow through four rounds.
+        if {[regexp {^ICGx[123]_} [[$inst getMaster] getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+            incr upsized
+            continue
+        }
         if {[regexp {^BUF} [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne "BUFx24_ASAP7_75t_L"} {
             $inst swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
             incr upsized
         }
     }
-    puts "cts: $upsized drivers of slow leaf nets take a BUFx24"
+    puts "cts: $upsized drivers of slow leaf nets take a BUFx24 or an ICGx4"
 }
 
-# Register clock pins whose edge is slower than the limit at the slow
-# corner get a BUFx24 of their own, placed among them, on each such net.
-# These are leaf nets whose registers spread over their cluster's 45 um. A
-# BUFx12f left 25 such pins at 97 ps in the trial on run 012's placement.
-# At 60 ps at the slow corner a pin stays well inside the 60 ps limit at
-# typical.
-proc sharpen_clock_pins {limit} {
-    strengthen_clock_drivers $limit
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set count 0
-    dict for {net pins} [slow_clock_nets $limit] {
-        set leaf_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-        set driver [[net_driver $leaf_net] getInst]
-        set places {}
-        foreach iterm [$leaf_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set box [$iterm getBBox]
-            lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+# WIDE AND SLOW LEAF NETS
+# A leaf net is split where its edge at a register clock pin is slower than
+# the limit at the slow corner, or where a pin lies further than far_limit
+# from the net's driver. The placement estimate gives every pin of a net the
+# driver's slew, since it carries no wire slew to the pins: in run 014 the
+# tree stage read 14.1 ps at SS on a BUFx24 net of 15 pins up to 61 um from
+# it, which sign-off's extraction read at 100.2 ps at TT against its 60 ps
+# limit. In that run every register clock net whose pins lay within 30 um
+# of its driver stayed under 58 ps at TT, and the nets beyond 30 um reached
+# 68, 64 and 100 ps, so the distance is judged here beside the slew.
+proc clock_sink_nets {} {
+    set nets {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
         }
-        # A single pin, a macro's at the end of a tap's long wire, gets a
-        # BUFx24 beside it.
-        incr count
-        if {[llength $places] < 2} {
-            set iterm [lindex $places 0 2]
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clock_sharp_$count]
-            set buffer_net [odb::dbNet_create $block clock_sharp_net_$count]
-            $buffer_net setSigType CLOCK
-            $iterm disconnect
-            [$buffer findITerm A] connect $leaf_net
-            [$buffer findITerm Y] connect $buffer_net
-            $iterm connect $buffer_net
-            $buffer setLocation [lindex $places 0 0] [lindex $places 0 1]
-            $buffer setPlacementStatus PLACED
-            puts "cts: the clock pin on $net gets a BUFx24 beside it"
+    }
+    return $nets
+}
+
+proc iterm_place {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+# The loads of a net, each as {x y iterm}, and the furthest Manhattan
+# distance of one from the driver, in um
+proc net_spread {net} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set driver [net_driver $net]
+    lassign [iterm_place $driver] driver_x driver_y
+    set places {}
+    set far 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
             continue
         }
-        # Otherwise the far half of the leaf along its wider spread moves to
-        # a BUFx24 beside its pins, driven from the driver's own input, so
-        # the leaf gains no stage. A buffer below the slow pins instead left
-        # seven R capture registers 53 ps after the mean in the release
-        # build's tree.
-        set xs [lsort -integer [lmap place $places {lindex $place 0}]]
-        set ys [lsort -integer [lmap place $places {lindex $place 1}]]
-        set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-        lassign [$driver getLocation] driver_x driver_y
-        set from [expr {$axis == 0 ? $driver_x : $driver_y}]
-        set sorted [lsort -command [list far_from $axis $from] $places]
-        set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
-        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? [$driver findITerm GCLK] : [$driver findITerm A]}]
-        set input_net [expr {[string match ICG* [[$driver getMaster] getName]] ? $leaf_net : [$input getNet]}]
-        set clone [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clock_split_$count]
-        set clone_net [odb::dbNet_create $block clock_split_net_$count]
-        $clone_net setSigType CLOCK
-        set x 0
-        set y 0
-        foreach place $moved {
-            incr x [lindex $place 0]
-            incr y [lindex $place 1]
-            set iterm [lindex $place 2]
-            $iterm disconnect
-            $iterm connect $clone_net
-        }
-        [$clone findITerm A] connect $input_net
-        [$clone findITerm Y] connect $clone_net
-        $clone setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
-        $clone setPlacementStatus PLACED
-        puts [format "cts: %d of %d clock pins on %s move to a BUFx24 beside them" [llength $moved] [llength $places] $net]
+        lassign [iterm_place $iterm] x y
+        lappend places [list $x $y $iterm]
+        set far [expr {max($far, (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu))}]
     }
+    return [list $places $far]
 }
 
-# Pins still slow after the trims and splits lie far from their net's
-# other pins (in the release build's tree, one pin of twelve on a split leaf
-# at 97 ps). They move to a BUFx24 clone of their driver beside them, fed
-# from the driver's input, so they gain no stage. A buffer below them
-# instead put R capture registers 81 ps after the mean.
-proc clone_for_slow_pins {limit} {
+proc wide_or_slow_clock_nets {limit far_limit} {
+    set found {}
+    dict for {name pins} [slow_clock_nets $limit] {
+        dict set found $name slow
+    }
+    dict for {name net} [clock_sink_nets] {
+        if {[net_driver $net] eq "NULL" || [dict exists $found $name]} {
+            continue
+        }
+        lassign [net_spread $net] places far
+        if {[llength $places] > 1 && $far > $far_limit} {
+            dict set found $name wide
+        }
+    }
+    return $found
+}
+
+# The bounding box centre of some places, and the furthest Manhattan
+# distance from it to a corner, in database units
+proc box_of {places} {
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [expr {($x1 - $x0 + $y1 - $y0) / 2}]]
+}
+
+# Splits the loads into two runs along the net's wider spread, at the cut
+# that leaves the smaller of the two runs' reaches from their own centres
+# as small as it can be, so that a net whose pins lie in two clusters on
+# either side of its driver is cut between them. Run 014's split took the
+# half furthest from the driver by distance alone, which took pins on both
+# sides and put its BUFx24 between them, 57 um from each.
+proc best_cut {places} {
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $places]
+    set best_cost inf
+    set best_index 1
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+        set first [lindex [box_of [lrange $sorted 0 [expr {$index - 1}]]] 2]
+        set second [lindex [box_of [lrange $sorted $index end]] 2]
+        # the larger reach first, the sum to break ties
+        set cost [expr {max($first, $second) * 4.0 + $first + $second}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best_index $index
+        }
+    }
+    return [list [lrange $sorted 0 [expr {$best_index - 1}]] [lrange $sorted $best_index end]]
+}
+
+proc half_cut {places} {
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $places]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc centre_of {places} {
+    set x 0
+    set y 0
+    foreach place $places {
+        incr x [lindex $place 0]
+        incr y [lindex $place 1]
+    }
+    return [list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]]
+}
+
+# A cell is placed with its output pin near the given point
+proc place_driver {inst x y} {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# A slow leaf net's driver first becomes a BUFx24 (not a trim, whose cell
+# sets its delay). A single slow pin, a macro's at the end of a tap's long
+# wire, then gets a BUFx24 beside it. A net that is wide only because its
+# buffer stands off to one side gets the buffer moved to the centre of its
+# pins. Otherwise the run of pins further from the driver moves to a clone
+# at the centre of that run, driven from the driver's own input so that it
+# gains no stage, and a buffer driving the rest moves to their centre. The
+# clone is a BUFx24, or the trim's own cell on a trim's net; a gate's clone
+# hangs on the gate's output. A buffer below the slow pins instead left
+# seven R capture registers 53 ps after the mean in the release build's
+# tree. Nets are checked again after each round, since a run can still be
+# wide.
+proc sharpen_clock_pins {limit far_limit {label tree}} {
+    strengthen_clock_drivers $limit
     set block [ord::get_db_block]
-    set count 0
-    dict for {net pins} [slow_clock_nets $limit] {
-        set leaf_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-        set driver [[net_driver $leaf_net] getInst]
-        set input_net $leaf_net
-        if {[regexp {^BUF} [[$driver getMaster] getName]]} {
-            set input_net [[$driver findITerm A] getNet]
-        }
-        incr count
-        set clone [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clock_pin_clone_$count]
-        set clone_net [odb::dbNet_create $block clock_pin_clone_net_$count]
-        $clone_net setSigType CLOCK
-        set x 0
-        set y 0
-        foreach pin $pins {
-            set iterm [sta::sta_to_db_pin $pin]
-            set box [$iterm getBBox]
-            incr x [$box xMin]
-            incr y [$box yMin]
-            $iterm disconnect
-            $iterm connect $clone_net
-        }
-        [$clone findITerm A] connect $input_net
-        [$clone findITerm Y] connect $clone_net
-        $clone setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
-        $clone setPlacementStatus PLACED
+    set db [ord::get_db]
+    set dbu [$block getDbUnitsPerMicron]
+    global sharpen_count
+    if {![info exists sharpen_count]} {
+        set sharpen_count 0
     }
-    puts "cts: slow clock pins on $count nets move to clones of their drivers"
-}
-
-proc far_from {axis from a b} {
-    return [expr {abs([lindex $a $axis] - $from) - abs([lindex $b $axis] - $from) > 0 ? 1 : -1}]
+    for {set round 1} {$round <= 4} {incr round} {
+        estimate_parasitics -placement
+        set nets [wide_or_slow_clock_nets $limit $far_limit]
+        if {[dict size $nets] == 0} {
+            break
+        }
+        set singles 0
+        set splits 0
+        set moves 0
+        dict for {name reason} $nets {
+            set leaf_net [$block findNet $name]
+            set driver [[net_driver $leaf_net] getInst]
+            set master [$driver getMaster]
+            set is_gate [string match ICG* [$master getName]]
+            lassign [net_spread $leaf_net] places far
+            lassign [box_of $places] box_x box_y reach
+            if {$reason eq "wide" && !$is_gate && $reach <= 0.9 * $far_limit * $dbu} {
+                place_driver $driver $box_x $box_y
+                incr moves
+                continue
+            }
+            incr sharpen_count
+            set count $sharpen_count
+            if {[llength $places] < 2} {
+                set iterm [lindex $places 0 2]
+                set buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] clock_sharp_$count]
+                set buffer_net [odb::dbNet_create $block clock_sharp_net_$count]
+                $buffer_net setSigType CLOCK
+                $iterm disconnect
+                [$buffer findITerm A] connect $leaf_net
+                [$buffer findITerm Y] connect $buffer_net
+                $iterm connect $buffer_net
+                place_driver $buffer [lindex $places 0 0] [lindex $places 0 1]
+                incr singles
+                continue
+            }
+            # A slow net within reach is cut in two halves of equal count
+            # along its wider spread, and a wide one at its best cut.
+            if {$reason eq "slow" && $reach <= $far_limit * $dbu} {
+                lassign [half_cut $places] first second
+            } else {
+                lassign [best_cut $places] first second
+            }
+            lassign [iterm_place [net_driver $leaf_net]] driver_x driver_y
+            lassign [centre_of $first] x1 y1
+            lassign [centre_of $second] x2 y2
+            if {abs($x1 - $driver_x) + abs($y1 - $driver_y) > abs($x2 - $driver_x) + abs($y2 - $driver_y)} {
+                set moved $first
+                set kept $second
+            } else {
+                set moved $second
+                set kept $first
+            }
+            set input_net [expr {$is_gate ? $leaf_net : [[$driver findITerm A] getNet]}]
+            set clone_master [expr {[string match clock_trim* [$driver getName]] ? $master : [$db findMaster BUFx24_ASAP7_75t_L]}]
+            set clone [odb::dbInst_create $block $clone_master clock_split_$count]
+            set clone_net [odb::dbNet_create $block clock_split_net_$count]
+            $clone_net setSigType CLOCK
+            foreach place $moved {
+                set iterm [lindex $place 2]
+                $iterm disconnect
+                $iterm connect $clone_net
+            }
+            [$clone findITerm A] connect $input_net
+            [$clone findITerm Y] connect $clone_net
+            lassign [box_of $moved] x y
+            place_driver $clone $x $y
+            if {!$is_gate} {
+                lassign [box_of $kept] x y
+                place_driver $driver $x $y
+            }
+            incr splits
+            puts [format "cts: %s net %s, %d pins up to %.1f um from its driver: %d move to a %s beside them" \
+                $reason $name [llength $places] $far [llength $moved] [$clone_master getName]]
+        }
+        puts "cts: $label round $round, $splits leaf nets split, $moves buffers moved to the centre of their pins, $singles single clock pins get a BUFx24 beside them"
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set left [wide_or_slow_clock_nets $limit $far_limit]
+    puts "cts: $label, [dict size $left] clock nets still wide or slow after legalization: [dict keys $left]"
 }
 
 # TREE REPORT
@@ -1193,11 +1339,10 @@ read_sdc $func_sdc
 estimate_parasitics -placement
 report_tree $report_dir/cts_tree_built.rpt
 balance_groups 15.0 8.0
-sharpen_clock_pins 60.0
+sharpen_clock_pins 60.0 $far_limit
 advance_late_leaves 15.0
 balance_port_leaves {gclk hclk} 30.0 15.0 5.0
-estimate_parasitics -placement
-clone_for_slow_pins 60.0
+sharpen_clock_pins 60.0 $far_limit trims
 
 detailed_placement
 estimate_parasitics -placement

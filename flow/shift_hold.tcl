@@ -45,8 +45,11 @@ proc report_hold {label file} {
 # HOLD IN SHIFT
 # Both corners are repaired, since the skew between a scan input's
 # reference and a chain's first flop grows at SS. The scan inputs take a
-# margin of 20 ps for the change from the placement's wire estimate to the
-# routed wires, set as an earlier minimum input delay in this session only.
+# margin of 40 ps for the change from the placement's wire estimate to the
+# routed wires, set as an earlier minimum input delay in this session only:
+# run 014 left this stage at +10.0 ps of hold at FF with 20 ps of margin,
+# and the routed layout read -15.0 ps before the ECO, on a chain's first
+# flop whose leaf lay 108 um from the buffer that drove it.
 # Other paths are repaired to zero slack here: with a 20 ps margin on every
 # path, the first trial on run 009 had put 1,838 buffers on flops feeding
 # the list macros, whose hold the functional stages repair.
@@ -54,8 +57,8 @@ estimate_parasitics -placement
 file delete $report_dir/shift_hold.rpt
 report_hold "after the tree" $report_dir/shift_hold.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 -scenes {ss ff} > $report_dir/shift_hold_before.rpt
-set_input_delay {*}[at_mean_arrival gclk] -min -20 $chain_inputs
-set_input_delay {*}[at_mean_arrival hclk] -min -20 [get_ports {scan_in[15]}]
+set_input_delay {*}[at_mean_arrival gclk] -min -40 $chain_inputs
+set_input_delay {*}[at_mean_arrival hclk] -min -40 [get_ports {scan_in[15]}]
 repair_timing -hold -hold_margin 0 -max_buffer_percent 5 -verbose
 read_sdc $shift_sdc
 detailed_placement
