@@ -612,13 +612,22 @@ lies between the flow's timing and sign-off's and was not traced.
      - Within 30 ps of the clock's mean at every corner. The tree stage adds
        delay to a port leaf only when it lies more than 30 ps early (35 ps
        for one that captures an input), so that few delay cells are spent,
-       and sign-off's band of 44.4 ps then bounds it
+       and sign-off's band of 44.4 ps then bounds it. The delay goes ahead
+       of the leaf buffer's input, on a net of one pin, where one slow
+       cell does the work of a chain of fast ones at the registers
    * - Delay cells in the tree
      - At most 60, none of them BUFx12f
    * - Clock pin slew
-     - At most 60 ps at SS, so that typical stays inside sign-off's 60 ps.
-       A slow leaf net first takes a BUFx24 driver, and then hands its far
-       half to a BUFx24 clone of that driver, so that no leaf gains a stage
+     - At most 60 ps at SS in the tree stage's estimate, and no register
+       clock pin more than 28 um from its net's driver, so that typical
+       stays inside sign-off's 60 ps. The estimate gives every pin of a net
+       its driver's slew, so the distance stands for the wire: in run 014
+       every net within 30 um stayed under 58 ps at TT, and three beyond it
+       reached 64 to 100 ps. A wide net is cut where its pins cluster, the
+       further run moves to a BUFx24 clone of its driver (fed from the
+       driver's input, so no leaf gains a stage), and each buffer stands at
+       the centre of what it drives; a slow net is halved the same way, and
+       a small gate that drives its registers itself takes an ICGx4
 
 The skew inside a unit meets the hold of short paths between neighbouring
 subtrees, which share the tree down to the unit driver. Between units the

@@ -149,6 +149,9 @@ proc port_registers {} {
 # trials on run 012, whose pins took 65 ps behind a BUFx8 at 50 ps.
 set trim_cells {BUFx16f BUFx8 BUFx6f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set max_trim_slew 40.0
+# A trim ahead of a leaf buffer drives that buffer alone, whose own output
+# edge stays sharp, so it may be slower
+set max_trim_input_slew 90.0
 # The furthest that a register clock pin may lie from its net's driver, in
 # um (see WIDE AND SLOW LEAF NETS)
 set far_limit 28.0
@@ -166,8 +169,12 @@ proc output_slew {buffer} {
 # different base names, since the numbers appended to each can meet, and a
 # Verilog netlist cannot hold a cell and a net of one name (run 007).
 proc add_clock_delay {loads registers shift tolerance} {
-    global trim_cells max_trim_slew
+    global trim_cells max_trim_slew max_trim_input_slew
     set target [expr {[mean_of_pins $registers ss] + $shift}]
+    set slew_limit $max_trim_slew
+    if {[llength $loads] == 1 && ![is_register [[sta::sta_to_db_inst [[lindex $loads 0] instance]] getMaster]]} {
+        set slew_limit $max_trim_input_slew
+    }
     set shortfall $shift
     set added 0
     while {$shortfall > $tolerance && $added < 6} {
@@ -189,7 +196,7 @@ proc add_clock_delay {loads registers shift tolerance} {
             replace_cell $buffer ${cell}_ASAP7_75t_L
             set error [expr {$target - [mean_of_pins $registers ss]}]
             # A weaker cell than this one would only slow the edge further
-            if {[output_slew $buffer] > $max_trim_slew} {
+            if {[output_slew $buffer] > $slew_limit} {
                 break
             }
             if {abs($error) < $best_error} {
@@ -207,6 +214,7 @@ proc add_clock_delay {loads registers shift tolerance} {
         [[$db_buffer findITerm Y] getNet] setSigType CLOCK
         incr added
         set loads [get_pins [get_full_name $buffer]/A]
+        set slew_limit $max_trim_input_slew
     }
     return $added
 }
@@ -494,11 +502,27 @@ proc balance_port_leaves {clocks trigger tolerance input_lead} {
             }
             if {$leaf_target - $leaf_mean > $trigger} {
                 set shift [expr {$leaf_target - $leaf_mean}]
-                incr trimmed [add_clock_delay $registers $registers $shift $tolerance]
+                incr trimmed [add_clock_delay [trim_point $registers] $registers $shift $tolerance]
             }
         }
     }
     puts "cts: $trimmed trim buffers on port leaves, $late port leaves late by over [expr {2 * $tolerance}] ps"
+}
+
+# Where a port leaf's trim goes. A leaf buffer that drives only the leaf's
+# registers takes the trim ahead of its input, on a net of one pin, where
+# one slow cell gives the delay that a chain of fast ones gave at the
+# registers: run 014's 149 delay cells were mostly BUFx16f in chains of up
+# to six, since a weaker cell driving 30 registers broke the 40 ps edge
+# limit. Elsewhere the trim drives the registers.
+proc trim_point {registers} {
+    set net [[sta::sta_to_db_pin [lindex $registers 0]] getNet]
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]
+            && [llength [$net getITerms]] == [llength $registers] + 1} {
+        return [get_pins [[$driver getInst] getName]/A]
+    }
+    return $registers
 }
 
 # A slow leaf net first gets a BUFx24 as its driver, which adds no stage.
