@@ -179,3 +179,13 @@ estimates.
      - not run
      - 13,637 (placed)
      - 013-tree-trials.rst
+   * - 016
+     - 128e966 (flow of 17fb311 and b05d27b, run 015's placement)
+     - two tree stages, each through global route: leaf nets judged by distance, trims ahead of the leaf buffer
+     - -8.7 (global route, repaired, flow of b05d27b); -5.2 (17fb311)
+     - -0.06 (b05d27b); -0.02 (17fb311)
+     - +2.4 (FF, global route, repaired, b05d27b); -0.8 (17fb311)
+     - 0
+     - not run
+     - 13,637 (placed)
+     - 016-tree-trials.rst
