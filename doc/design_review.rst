@@ -541,3 +541,17 @@ DR-26 and DR-28 stay open as written. Run 014 also showed a fault that the
 review did not: the always-on step took the 26 registers of two leaf gates
 on the trunk off their gates, which the RTL proof caught. It is fixed in the
 flow and held by ``scripts/clock_gates`` after the tree.
+
+Status after run 017, release 1.1's build: DR-27 is fixed. Sign-off read
+the 28 slow pins of run 014 on three nets, each with pins far from their
+driver, which the placement estimate cannot see since it gives every pin
+the driver's slew; leaf nets are now also judged by the distance from the
+driver (28 um), cut where their pins cluster, and checked again after the
+trims. Run 017's worst register clock pin read 56.2 ps at TT. DR-22 is in
+part: the port trims go ahead of the leaf buffer, one cell for each early
+leaf, which took the tree's delay cells to 93 against the target of 60.
+DR-21 stays open, since its fix was not made and the tree stage still
+ends without checking 30 ps, though sign-off put run 017's port registers
+of gclk within 28.2 ps of the mean at SS and 23.2 ps at FF. DR-23 to DR-26
+and DR-28 stay open as written; for DR-28, sign-off's mean insertion was 414.3 ps
+against the tree stage's estimate of 471.7 ps.

@@ -189,3 +189,13 @@ estimates.
      - not run
      - 13,637 (placed)
      - 016-tree-trials.rst
+   * - 017
+     - 128e966 (flow of b05d27b, clean checkout)
+     - final layout; make signoff from an empty build folder, then signoff run --release on the same layout: release 1.1
+     - +11.7 (sign-off); -20.4 (routed, extracted); -8.7 (global route, repaired)
+     - 0
+     - +0.07 (FF, func and shift)
+     - 0
+     - 0 router violations after seven passes; sign-off DRC and LVS pass
+     - 14,489 (final cells)
+     - 017-final.rst
