@@ -110,9 +110,17 @@ set_false_path -hold -from [get_clocks gclk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks gclk]
 
 # RESETS
-# grst_n and hrst_n assert asynchronously and reach only the reset
-# synchronizers of both domains while test_mode is 0. The same bound keeps
-# their arrival at the first stages within one gclk period of each other, and
-# the synchronizers absorb the release, so hold is not checked.
-set_max_delay -ignore_clock_latency -from [get_ports {grst_n hrst_n}] 888.9
-set_false_path -hold -from [get_ports {grst_n hrst_n}]
+# grst_n asserts and releases asynchronously and reaches only the two-flop
+# synchronizers that bring it into each domain while test_mode is 0. The bound
+# keeps its arrival at both first stages within one gclk period, and the
+# synchronizers absorb it, so hold is not checked.
+set_max_delay -ignore_clock_latency -from [get_ports grst_n] 888.9
+set_false_path -hold -from [get_ports grst_n]
+
+# AHB-Lite releases HRESETn just after a rising HCLK edge, and the pin itself
+# releases the hclk logic at the next edge, so hrst_n is timed as an AHB input.
+# Its assertion may come at any time and waits for the hclk synchronizer, and
+# gclk sees it only through that synchronizer's first stage.
+set outside [at_mean_arrival hclk]
+set_input_delay {*}$outside -max 1100 [get_ports hrst_n]
+set_input_delay {*}$outside -min 0 [get_ports hrst_n]

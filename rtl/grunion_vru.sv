@@ -74,7 +74,9 @@ module grunion_vru #(
     assign scan_out = 16'd0;
 
     // RESETS
+    logic gate_reset_n;
     logic gclk_reset_n;
+    logic completion_reset_n;
     logic hclk_reset_n;
     logic gclk_reset_in_hclk_n;
     logic hclk_reset_in_gclk_n;
@@ -85,7 +87,9 @@ module grunion_vru #(
         .grst_n(grst_n),
         .hrst_n(hrst_n),
         .test_mode(test_mode),
+        .gate_reset_n(gate_reset_n),
         .gclk_reset_n(gclk_reset_n),
+        .completion_reset_n(completion_reset_n),
         .hclk_reset_n(hclk_reset_n),
         .gclk_reset_in_hclk_n(gclk_reset_in_hclk_n),
         .hclk_reset_in_gclk_n(hclk_reset_in_gclk_n)
@@ -107,7 +111,7 @@ module grunion_vru #(
 
     vru_clocks clocks (
         .gclk(gclk),
-        .reset_n(gclk_reset_n),
+        .reset_n(gate_reset_n),
         .scan_en(scan_en),
         .fetch_request(fetch_request),
         .front_request(front_request),
@@ -182,6 +186,7 @@ module grunion_vru #(
         .cancel_event(cancel_event),
         .gclk(gclk),
         .gclk_reset_n(gclk_reset_n),
+        .completion_reset_n(completion_reset_n),
         .hclk_reset_in_gclk_n(hclk_reset_in_gclk_n),
         .command_valid(command_valid),
         .command(command),
@@ -197,7 +202,8 @@ module grunion_vru #(
     logic [255:0] write_data;
     logic         write_error;
     logic [1:0]   write_buffer_next;
-    logic         head_waiting;
+    logic         rready_stop;
+    logic [1:0]   pace_level_next;
     logic         burst_free;
     logic [4:0]   oldest_length;
     logic         draw_valid;
@@ -209,6 +215,7 @@ module grunion_vru #(
     vru_fetch fetch (
         .clock(gclk_fetch),
         .reset_n(gclk_reset_n),
+        .completion_reset_n(completion_reset_n),
         .hclk_reset_in_gclk_n(hclk_reset_in_gclk_n),
         .clock_on(fetch_clock_on),
         .command_valid(command_valid),
@@ -229,7 +236,7 @@ module grunion_vru #(
         .write_data(write_data),
         .write_error(write_error),
         .write_buffer_next(write_buffer_next),
-        .head_waiting(head_waiting),
+        .rready_stop(rready_stop),
         .burst_free(burst_free),
         .oldest_length(oldest_length),
         .draw_valid(draw_valid),
@@ -261,7 +268,9 @@ module grunion_vru #(
         .write_data(write_data),
         .write_error(write_error),
         .write_buffer_next(write_buffer_next),
-        .head_waiting(head_waiting),
+        .rready(m_axi_rready),
+        .pace_level_next(pace_level_next),
+        .rready_stop(rready_stop),
         .oldest_length(oldest_length),
         .burst_free(burst_free),
         .beat_valid(beat_valid),
@@ -283,6 +292,7 @@ module grunion_vru #(
     logic [4:0]          batch_count;
     logic                batch_last;
     logic                decode_busy;
+    logic [1:0]          decode_type;
 
     vru_decode #(.BATCH(BATCH)) decode (
         .clock(gclk_front),
@@ -302,8 +312,27 @@ module grunion_vru #(
         .batch_restart(batch_restart),
         .batch_count(batch_count),
         .batch_last(batch_last),
+        .active_type(decode_type),
         .busy(decode_busy)
     );
+
+    // READY PACING LEVEL
+    // Decoding cycles per beat, taken from the draw in the decoder and the
+    // next one, whichever is slower: an 8-bit beat fills two batches of 16
+    // or four of 8, a 16-bit beat two batches of 8.
+    function automatic logic [1:0] pace_level(input logic [1:0] index_type);
+        if (BATCH == 8) begin
+            return (index_type == 2'd0) ? 2'd2 : (index_type == 2'd1) ? 2'd1 : 2'd0;
+        end
+        return (index_type == 2'd0) ? 2'd1 : 2'd0;
+    endfunction
+
+    logic [1:0] active_level;
+    logic [1:0] next_level;
+
+    assign active_level = pace_level(decode_type);
+    assign next_level = draw_valid ? pace_level(draw_parameters[30:29]) : 2'd0;
+    assign pace_level_next = (next_level > active_level) ? next_level : active_level;
 
     assign front_request = rob_front_busy | decode_busy;
 
@@ -314,6 +343,7 @@ module grunion_vru #(
         .gclk_back(gclk_back),
         .gclk_out(gclk_out),
         .reset_n(gclk_reset_n),
+        .completion_reset_n(completion_reset_n),
         .batch_valid(batch_valid),
         .batch_valid_next(batch_valid_next),
         .batch_index(batch_index),

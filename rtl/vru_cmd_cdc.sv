@@ -16,6 +16,7 @@ module vru_cmd_cdc (
     // GCLK SIDE
     input  logic        gclk,
     input  logic        gclk_reset_n,
+    input  logic        completion_reset_n,
     input  logic        hclk_reset_in_gclk_n,
     output logic        command_valid,
     output logic [88:0] command,
@@ -44,15 +45,42 @@ module vru_cmd_cdc (
                 value[3] ^ value[2] ^ value[1] ^ value[0]};
     endfunction
 
-    // Each side clears its own pointer and its copy of the other side's pointer
-    // while either domain is in reset. The reset is at least as long as both
-    // synchronizer chains, so the copies read zero once the flush ends and no
-    // stale entry is replayed or lost.
+    // FLUSH
+    // Each side flushes while its own domain or the other is in reset: it
+    // takes nothing from the queue and reads the other side's pointer as zero.
+    // A side clears its own pointer only once the other side's flush has come
+    // back through a synchronizer, so that the far side never sees the jump.
+    // The reset is long enough for the cleared pointers to cross before either
+    // flush ends.
     logic hclk_flush;
     logic gclk_flush;
+    logic hclk_flushing;
+    logic gclk_flushing;
+    logic hclk_flushing_in_gclk;
+    logic gclk_flushing_in_hclk;
 
     assign hclk_flush = !hclk_reset_n | !gclk_reset_in_hclk_n;
-    assign gclk_flush = !gclk_reset_n | !hclk_reset_in_gclk_n;
+    assign gclk_flush = !gclk_reset_n | !completion_reset_n | !hclk_reset_in_gclk_n;
+
+    always_ff @(posedge hclk) begin
+        hclk_flushing <= hclk_flush;
+    end
+
+    always_ff @(posedge gclk) begin
+        gclk_flushing <= gclk_flush;
+    end
+
+    vru_sync hclk_flush_sync (
+        .clock(gclk),
+        .data_in(hclk_flushing),
+        .data_out(hclk_flushing_in_gclk)
+    );
+
+    vru_sync gclk_flush_sync (
+        .clock(hclk),
+        .data_in(gclk_flushing),
+        .data_out(gclk_flushing_in_hclk)
+    );
 
     // QUEUE STORAGE
     // Entries are written in hclk and read in gclk only after the synchronized
@@ -73,7 +101,7 @@ module vru_cmd_cdc (
 
     // HCLK WRITE POINTER
     always_ff @(posedge hclk) begin
-        if (hclk_flush) begin
+        if (hclk_flush & gclk_flushing_in_hclk) begin
             write_pointer <= 3'd0;
             write_gray <= 3'd0;
         end else if (push) begin
@@ -89,7 +117,7 @@ module vru_cmd_cdc (
     );
 
     assign read_pointer_seen = hclk_flush ? 3'd0 : binary3(read_gray_synced);
-    assign queued = write_pointer - read_pointer_seen;
+    assign queued = hclk_flush ? 3'd0 : write_pointer - read_pointer_seen;
     assign queue_full = queued[2];
 
     // GCLK READ POINTER
@@ -107,7 +135,7 @@ module vru_cmd_cdc (
     assign command = entry[read_pointer[1:0]];
 
     always_ff @(posedge gclk) begin
-        if (gclk_flush) begin
+        if (gclk_flush & hclk_flushing_in_gclk) begin
             read_pointer <= 3'd0;
             read_gray <= 3'd0;
         end else if (command_take & command_valid) begin
@@ -121,6 +149,9 @@ module vru_cmd_cdc (
     // count against BUSY, and completions with an error response. A
     // completion increments them at most once per gclk cycle, and hclk reads
     // them at least every three gclk cycles, so four bits never alias.
+    // The gclk reset leaves them alone, so that a completion just before it
+    // still reaches hclk. They clear only while the hclk logic is in reset,
+    // and the fetch unit holds completions back meanwhile.
     logic [3:0] done_binary;
     logic [3:0] busy_done_binary;
     logic [3:0] error_binary;
@@ -129,7 +160,7 @@ module vru_cmd_cdc (
     logic [3:0] error_gray;
 
     always_ff @(posedge gclk) begin
-        if (!gclk_reset_n) begin
+        if (!hclk_reset_in_gclk_n) begin
             done_binary <= 4'd0;
             busy_done_binary <= 4'd0;
             error_binary <= 4'd0;
@@ -173,18 +204,18 @@ module vru_cmd_cdc (
     assign busy_done_now = binary4(busy_done_synced);
     assign error_now = binary4(error_synced);
 
-    // The seen copies follow the synchronized counters in every cycle, in reset
-    // too, so a completion that lands while either domain is in reset is never
-    // counted later, and one after an hclk reset alone is counted once.
+    // The seen copies follow the synchronized counters in every cycle. Counts
+    // are dropped only while the hclk logic itself is in reset, and a gclk
+    // reset alone stops none of them.
     always_ff @(posedge hclk) begin
         done_seen <= done_now;
         busy_done_seen <= busy_done_now;
         error_seen <= error_now;
     end
 
-    assign done_increment = hclk_flush ? 4'd0 : done_now - done_seen;
-    assign busy_done_increment = hclk_flush ? 4'd0 : busy_done_now - busy_done_seen;
-    assign error_event = !hclk_flush & (error_now != error_seen);
+    assign done_increment = hclk_reset_n ? done_now - done_seen : 4'd0;
+    assign busy_done_increment = hclk_reset_n ? busy_done_now - busy_done_seen : 4'd0;
+    assign error_event = hclk_reset_n & (error_now != error_seen);
 
     // BUSY
     always_ff @(posedge hclk) begin

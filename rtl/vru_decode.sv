@@ -25,6 +25,7 @@ module vru_decode #(
     output logic [BATCH-1:0]   batch_restart,
     output logic [4:0]         batch_count,
     output logic               batch_last,
+    output logic [1:0]         active_type,       // index type of the draw being decoded
     output logic               busy
 );
 
@@ -121,6 +122,7 @@ module vru_decode #(
     assign draw_take = load & clock_on;
 
     assign input_present = active & beat_valid & beats_pending;
+    assign active_type = index_type;
     assign input_error = beat_error | error_latched;
 
     assign lanes_needed = full_batch ? 5'(BATCH) : remaining[4:0];

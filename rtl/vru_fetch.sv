@@ -2,6 +2,7 @@
 module vru_fetch (
     input  logic         clock,
     input  logic         reset_n,
+    input  logic         completion_reset_n,   // two edges after reset_n
     input  logic         hclk_reset_in_gclk_n,
     input  logic         clock_on,
 
@@ -28,7 +29,7 @@ module vru_fetch (
     output logic [255:0] write_data,
     output logic         write_error,
     input  logic [1:0]   write_buffer_next,    // write-buffer entries after this cycle
-    input  logic         head_waiting,         // four beats next in draw order are present
+    input  logic         rready_stop,          // enough beats wait for the decoder
     input  logic         burst_free,
     output logic [4:0]   oldest_length,
 
@@ -241,8 +242,8 @@ module vru_fetch (
     end
 
     // READY PACING
-    // Ready falls while the write buffer is full, and while four beats next in
-    // draw order wait to be decoded. Two entries are enough with the beat in the
+    // Ready falls while the write buffer is full, and while the reorder buffer
+    // holds enough beats for the decoder. Two entries are enough with the beat in the
     // capture register as well: the buffer fills only when two beats meet a
     // read on their bank, and the next read is on another bank, so the older
     // of them is written in the next cycle.
@@ -256,18 +257,22 @@ module vru_fetch (
             m_axi_rready <= 1'b0;
         end else begin
             capture_valid <= handshake;
-            m_axi_rready <= buffer_room & !head_waiting;
+            m_axi_rready <= buffer_room & !rready_stop;
         end
     end
 
     // COMPLETION
+    // The draw table and the completion pop take the later reset, so a draw
+    // whose last batch was taken just before a gclk reset still completes.
+    // Completions wait while the hclk logic is in reset, so that none is
+    // lost while the counters in the command queue clear.
     logic [3:0] done_pending;
     logic       done_available;
     logic       pop;
     logic       pop_done;
 
     assign done_available = draw_done | (done_pending != 4'd0);
-    assign pop = !table_empty & (table_zero[table_head] | done_available);
+    assign pop = !table_empty & (table_zero[table_head] | done_available) & hclk_reset_in_gclk_n;
     assign pop_done = pop & !table_zero[table_head];
     assign completion = pop & clock_on;
     assign completion_error = table_error[table_head];
@@ -275,7 +280,7 @@ module vru_fetch (
     assign busy = !table_empty;
 
     always_ff @(posedge clock) begin
-        if (!reset_n) begin
+        if (!completion_reset_n) begin
             table_write <= 4'd0;
             table_read <= 4'd0;
             table_zero <= 8'd0;

@@ -119,7 +119,7 @@ module vru_regs (
     assign draw_bytes = {2'd0, count_next} << index_type_next;
     assign draw_beats = 22'((27'(base_lo_next[4:0]) + 27'(draw_bytes) + 27'd31) >> 5);
 
-    assign command_push = doorbell & !refuse;
+    assign command_push = doorbell & !refuse & reset_n;
     assign command = {draw_beats, restart_enable_next, index_type_next, count_next, base_hi_next, base_lo_next};
 
     // STATUS

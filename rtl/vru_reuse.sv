@@ -8,6 +8,7 @@ module vru_reuse #(
     input  logic                gclk_back,
     input  logic                gclk_out,
     input  logic                reset_n,
+    input  logic                completion_reset_n,   // two edges after reset_n
 
     input  logic                batch_valid,
     input  logic                batch_valid_next,
@@ -282,11 +283,13 @@ module vru_reuse #(
 
     // DRAW COMPLETION
     // Completion is registered once more, so that pa_ready meets a flop that
-    // can sit by its pin rather than one by the fetch unit.
+    // can sit by its pin rather than one by the fetch unit. Both flops take
+    // the later reset, so a handshake up to the edge at which the gclk reset
+    // lands still reaches the fetch unit.
     logic last_accepted;
 
     always_ff @(posedge gclk) begin
-        if (!reset_n) begin
+        if (!completion_reset_n) begin
             last_accepted <= 1'b0;
             draw_done     <= 1'b0;
         end else begin

@@ -12,7 +12,9 @@ module vru_rob (
     input  logic [255:0] write_data,
     input  logic         write_error,
     output logic [1:0]   write_buffer_next,
-    output logic         head_waiting,
+    input  logic         rready,               // m_axi_rready, a beat may arrive this cycle
+    input  logic [1:0]   pace_level_next,      // decoding cycles per beat: 0 one, 1 two, 2 four
+    output logic         rready_stop,
 
     // BURST RELEASE
     input  logic [4:0]   oldest_length,
@@ -68,12 +70,19 @@ module vru_rob (
 
     // IN-ORDER ARRIVALS
     // Only beats that arrive at the frontier, the first missing beat in draw
-    // order, count toward the four-beat pacing limit. A run completed by a
-    // late burst does not count, so the buffer keeps taking other bursts while
-    // the decoder drains it.
+    // order, count toward the pacing limit. A run completed by a late burst
+    // does not count, so the buffer keeps taking other bursts while the
+    // decoder drains it.
+    logic       waiting_first;
+    logic       waiting_second;
+    logic       waiting_third;
+    logic       head_waiting;
+
     assign waiting = present & in_order;
-    assign head_waiting = waiting[read_pointer] & waiting[read_ahead[1]]
-                        & waiting[read_ahead[2]] & waiting[read_ahead[3]];
+    assign waiting_first = waiting[read_pointer];
+    assign waiting_second = waiting_first & waiting[read_ahead[1]];
+    assign waiting_third = waiting_second & waiting[read_ahead[2]];
+    assign head_waiting = waiting_third & waiting[read_ahead[3]];
 
     // WRITE BUFFER
     // One beat a cycle goes to the banks, the oldest of those whose bank is
@@ -136,6 +145,40 @@ module vru_rob (
             buffer_valid[0] <= keep_first | keep_second | keep_incoming;
             buffer_valid[1] <= (keep_first & keep_second) | ((keep_first | keep_second) & keep_incoming);
         end
+    end
+
+    // READY PACING
+    // A beat that decodes in one cycle may wait behind four others. Where a
+    // beat takes the decoder two or four cycles, every beat between the R
+    // handshake and the decoder counts, so that a beat that L2 returns at
+    // once waits no longer than the latency bound allows. Beats still in the
+    // capture register or the write buffer count even if they are out of
+    // order, since they land within two cycles. A beat may also arrive in
+    // this cycle while rready is high.
+    localparam logic [3:0] BEATS_AT_TWO = 4'd4;
+    localparam logic [3:0] BEATS_AT_FOUR = 4'd3;
+
+    logic [1:0] pace_level;
+    logic [3:0] beats_ahead;
+
+    always_ff @(posedge fetch_clock) begin
+        if (!reset_n) begin
+            pace_level <= 2'd0;
+        end else begin
+            pace_level <= pace_level_next;
+        end
+    end
+
+    assign beats_ahead = {3'd0, write_valid} + {3'd0, buffer_valid[0]} + {3'd0, buffer_valid[1]}
+                       + {3'd0, waiting_first} + {3'd0, waiting_second} + {3'd0, waiting_third}
+                       + {3'd0, head_waiting} + {1'b0, 3'd4 - read_credits} + {3'd0, rready};
+
+    always_comb begin
+        case (pace_level)
+            2'd0: rready_stop = head_waiting;
+            2'd1: rready_stop = beats_ahead >= BEATS_AT_TWO;
+            default: rready_stop = beats_ahead >= BEATS_AT_FOUR;
+        endcase
     end
 
     always_ff @(posedge fetch_clock) begin

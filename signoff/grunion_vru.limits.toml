@@ -1,7 +1,7 @@
 # Grunion-VRU: limits of the specification (one flat level)
 kind = "block"
 kit = "asap7"
-cells = 190000                     # ceiling: twice the corrected estimate of 95,000 cells at BATCH 16
+cells = 95000                      # planned size at BATCH 16; sign-off allows 1.5 times it at synthesis (142,500)
 
 [limits]
 ir_drop_pct = 2.4                  # 3 % at 1.25 times full-load power; static drop scales with current

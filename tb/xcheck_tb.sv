@@ -129,12 +129,13 @@ module xcheck_tb;
     end
 
     // UNKNOWN CHECKS
-    // From 4 ns after the resets fall (a few cycles of each clock) every
-    // control output must be 0 or 1.
+    // Each domain enters reset at the third edge of its clock after its reset
+    // falls, the last of them (hclk) at 6.55 ns. From 7 ns every control
+    // output must be 0 or 1.
     int unknowns = 0;
     bit checking = 0;
 
-    initial #4.0 checking = 1;
+    initial #7.0 checking = 1;
 
     int draws_done = 0;
     int vd_beats = 0;

@@ -12,6 +12,8 @@ module vru_rob_formal (
     input  logic [255:0] write_data,
     input  logic         write_error,
     input  logic [4:0]   oldest_length,
+    input  logic         rready,
+    input  logic [1:0]   pace_level_next,
 
     // DECODER SIDE
     input  logic         beat_accept
@@ -51,7 +53,9 @@ module vru_rob_formal (
         .write_data(write_data),
         .write_error(write_error),
         .write_buffer_next(),
-        .head_waiting(),
+        .rready(rready),
+        .pace_level_next(pace_level_next),
+        .rready_stop(),
         .oldest_length(oldest_length),
         .burst_free(),
         .beat_valid(),
