@@ -27,7 +27,11 @@ Clocks and resets
    * - ``grst_n``
      - gclk domain, active low, asynchronous assertion
      - At least 8 hclk cycles (20 ns) low with both clocks running. Must also
-       reset the AXI interconnect that serves this port.
+       reset the AXI interconnect that serves this port, and reach primitive
+       assembly, which must send no ``pa_release`` for a batch accepted before
+       the reset. The unit counts every pulse however late, so such a pulse
+       would free the slots of a batch sent after the reset while primitive
+       assembly still reads them, and new vertices would overwrite them.
    * - ``hrst_n``
      - hclk domain, active low, asynchronous assertion
      - At least 8 hclk cycles (20 ns) low with both clocks running

@@ -2,11 +2,12 @@ Grunion-VRU interface
 =====================
 
 Grunion-VRU reads index buffers over an AXI4 read port, removes repeated indices
-within each batch of 16, and sends two valid/ready streams: unique indices to the
-shader front end (``vd_*``) and slot references in primitive order to primitive
-assembly (``pa_*``). Software starts draws through AHB-Lite registers on ``hclk``.
-Everything else runs on ``gclk``. This note gives what is seen at the ports and in
-the registers, fully enough to verify the unit from it.
+within each batch of ``BATCH`` indices, and sends two valid/ready streams: unique
+indices to the shader front end (``vd_*``) and slot references in primitive order
+to primitive assembly (``pa_*``). Software starts draws through AHB-Lite registers
+on ``hclk``. Everything else runs on ``gclk``. This note gives what is seen at the
+ports and in the registers, fully enough to verify the unit from it. ``BATCH`` is
+a parameter of 16 or 8, and the block is built at 16.
 
 Ports
 -----
@@ -112,7 +113,7 @@ Ports
      - out
      - 5
      - gclk
-     - Lanes in the batch, 1 to 16
+     - Lanes in the batch, 1 to ``BATCH``
    * - ``pa_last``
      - out
      - 1
@@ -153,7 +154,13 @@ except one that is answered with an ERROR response, which takes the usual two
 cycles (``hreadyout`` low with ``hresp`` high, then both high). ``hburst`` and
 ``hprot`` are ignored, and IDLE and BUSY transfers get an OKAY response with no
 effect. Reads of unmapped addresses return zero and writes to them are ignored,
-both with OKAY. Writes to read-only fields are ignored.
+both with OKAY. Writes to read-only fields are ignored. Bits outside the listed
+fields read as zero, and writes to them are ignored.
+
+Every transfer sees the effect of the transfer just before it. A read or a
+doorbell right after a write sees the written value, a read right after an
+accepted doorbell sees ``BUSY`` set, and a read right after a refused doorbell
+sees ``REFUSED`` set.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +221,7 @@ draw enters a queue of four entries. It is answered OKAY when it is queued, and
 with ERROR, leaving the queue unchanged and setting ``REFUSED``, when any of
 these holds:
 
-- the queue holds four draws,
+- four draws wait untaken (``QUEUED`` is 4),
 - the base is not a multiple of the index size, or the index type is 3,
 - the ``gclk`` domain is in reset, as seen in the ``hclk`` domain.
 
@@ -223,10 +230,17 @@ these holds:
 has completed. A draw completes when its last batch is accepted on ``pa_*``
 (``pa_valid``, ``pa_ready`` and ``pa_last`` high). Completion increments
 ``DONE_COUNT`` and sets ``DONE``, and sets ``AXI_ERROR`` too if the draw had an
-error response. A draw of zero indices sends nothing on either stream and
-completes in its turn, after every earlier draw. Draws run, and complete, in
-doorbell order, and a draw's batches follow the previous draw's on both streams
-with no gap needed.
+error response.
+
+A completion reaches ``DONE``, ``AXI_ERROR`` and ``DONE_COUNT`` within 2
+``gclk`` cycles and 3 ``hclk`` cycles of its ``pa_last`` handshake, and a read
+whose address phase comes that late or later sees it. It reaches ``BUSY`` one
+``hclk`` cycle later. A draw that the fetch unit takes leaves ``QUEUED`` within
+3 ``hclk`` cycles.
+
+A draw of zero indices sends nothing on either stream and completes in its
+turn, after every earlier draw. Draws run, and complete, in doorbell order, and
+a draw's batches follow the previous draw's on both streams with no gap needed.
 
 The fetch unit reads the bytes [base, base + count x size) in 32-byte beats. It
 splits them into INCR bursts (``arsize`` = 5, ``arburst`` = 1) that never cross a
@@ -242,12 +256,14 @@ count gives. ``m_axi_rready`` is low during reset, when the reorder buffer's
 write buffer is full, and while four beats that are next in draw order wait to be
 decoded.
 
+Indices are little-endian, so the byte at the lowest address holds bits 7 to 0.
 Indices of 8 and 16 bits are zero-extended to 32. The draw's indices are taken
-in address order and grouped into batches of 16: batch k holds indices 16k to
-16k + 15 of the draw, whatever the base's place in its beat. The last batch holds
-the rest (1 to 16 indices). A lane whose index, with restart enabled, has every
-bit of its type set (0xFF, 0xFFFF or 0xFFFFFFFF) is a restart lane. With restart
-disabled those values are ordinary indices.
+in address order and grouped into batches of ``BATCH``. Batch k holds indices
+``BATCH`` x k to ``BATCH`` x k + ``BATCH`` - 1 of the draw, whatever the base's
+place in its beat. The last batch holds the rest (1 to ``BATCH`` indices). A
+lane whose index, with restart enabled, has every bit of its type set (0xFF,
+0xFFFF or 0xFFFFFFFF) is a restart lane. With restart disabled those values are
+ordinary indices.
 
 An AXI error response (``rresp`` other than OKAY) marks the draw failed. Its beats
 are still accepted, and every index from the failing beat on, in address order,
@@ -284,14 +300,16 @@ multiple of 8 before it. So every draw of one or more indices ends with exactly
 one ``vd_last`` beat, and a half row never mixes draws.
 
 The primitive assembly stream sends one beat for each batch, in batch order. Lane
-i of ``pa_data`` (bits 11i + 10 to 11i) is {restart, slot} for index 16k + i of
-the draw: {0, slot} for an ordinary lane and {1, 0} for a restart lane.
-``pa_count`` is the number of indices in the batch and ``pa_last`` marks the
-draw's last batch. Lanes at and above ``pa_count`` are zero.
+i of ``pa_data`` (bits 11i + 10 to 11i) is {restart, slot} for index
+``BATCH`` x k + i of the draw: {0, slot} for an ordinary lane and {1, 0} for a
+restart lane. ``pa_count`` is the number of indices in the batch (1 to
+``BATCH``) and ``pa_last`` marks the draw's last batch. Lanes at and above
+``pa_count`` are zero, and so are the lanes from ``BATCH`` up.
 
 The two streams are independent: a batch's ``pa_*`` beat may come before or after
 the ``vd_*`` beats that carry its vertices, and either stream may be stalled for
-any time without loss.
+any time without loss. On both streams a beat, once valid, is held with its
+payload until it is taken.
 
 Releases and credit
 -------------------
@@ -307,13 +325,14 @@ no accepted, unreleased batch is ignored. A pulse in the same cycle as an
 allocation is counted, and both take effect. Every pulse is counted, however
 long after the draw ended, and while the unit is idle.
 
-Every batch in flight holds a reservation of 16 slots, or 24 if it holds a
-draw's last index. The unit stops taking beats from the reorder buffer while the
-window, counting those reservations, could not hold a further 24 slots, so that
-``head - tail`` never exceeds 1,024. The next batch is always judged at 24
-slots, because the credit is decided a cycle before it is known whether that
-batch ends its draw. The unit therefore never stalls with fewer than 1,001 slots
-in use and reserved.
+Every batch in flight holds a reservation of ``BATCH`` slots, or ``BATCH`` + 8
+if it holds a draw's last index (16 and 24 at ``BATCH`` 16). The unit stops
+taking beats from the reorder buffer while the window, counting those
+reservations, could not hold a further ``BATCH`` + 8 slots, so that
+``head - tail`` never exceeds 1,024. The next batch is always judged at
+``BATCH`` + 8 slots, because the credit is decided a cycle before it is known
+whether that batch ends its draw. At ``BATCH`` 16 the unit therefore never
+stalls with fewer than 1,001 slots in use and reserved.
 
 The same reservation is held against the unique-vertex list, which holds 1,024
 slots, while the dispatch registers behind it hold two more half rows. So
@@ -333,9 +352,12 @@ Ordering where requests meet
   and the running draw are unchanged. A doorbell in the same ``hclk`` cycle in
   which the fetch unit takes an entry is judged by the queue state before that
   cycle, so it can be refused although space appears in the next cycle.
-- Doorbell against a ``gclk`` reset: answered ERROR and ``REFUSED`` set, from the
-  cycle that ``grst_n`` falls (as seen through the synchronizer) until two
-  ``hclk`` cycles after the ``gclk`` domain leaves reset.
+- Doorbell against a ``gclk`` reset: the ``hclk`` side sees that reset through
+  a synchronizer. A doorbell whose address phase ends at an ``hclk`` edge from
+  the third after ``grst_n`` falls to the second after ``grst_n`` rises is
+  answered ERROR and sets ``REFUSED``. The draw of an earlier doorbell that has
+  not completed when the ``gclk`` logic enters reset is discarded by the reset,
+  which sets ``CANCELLED``.
 - ``pa_release`` in the cycle a batch is allocated: both take effect (see above).
 - Reorder-buffer bank collision (a returned beat whose bank is being read): the
   beat is held in a two-entry write buffer and written in a later cycle; nothing
@@ -343,7 +365,8 @@ Ordering where requests meet
 - Unique-vertex list port collisions: a half row that can't be written in its
   cycle waits in a holding register of two half rows, and the dispatch read
   gives way to writes whenever it would leave more than one half row for that
-  register, so ``vd_valid`` may fall. No vertex is lost or reordered.
+  register, so ``vd_valid`` may stay low between beats. No vertex is lost or
+  reordered.
 - Slot-reference queue collisions: a batch that arrives while the three output
   registers are full goes to the queue's macros, even if ``pa_ready`` frees a
   register in that cycle. While entries wait in the macros, the unit takes no
@@ -379,23 +402,39 @@ queue's flush on the far side.
        outstanding AXI bursts are dropped, both streams go idle, ``head``,
        ``tail`` and every release count clear. Queued draws are discarded.
      - Registers keep their values. If ``BUSY`` was 1, it clears and
-       ``CANCELLED`` is set. ``QUEUED`` becomes 0. Doorbells are refused while
+       ``CANCELLED`` is set. A draw counts in ``BUSY`` from its doorbell's data
+       phase, so a ``gclk`` reset that discards a draw answered OKAY always
+       sets ``CANCELLED``. ``QUEUED`` becomes 0. Doorbells are refused while
        the ``gclk`` domain is in reset.
    * - ``hrst_n`` alone
-     - Queued draws that the fetch unit has not taken are discarded. A draw
+     - Queued draws that the fetch unit has not taken are discarded. A
+       doorbell is queued at the edge that ends its address phase, so one whose
+       data phase the reset cuts is a queued draw like the others. A draw
        already taken runs to its end on both streams.
-     - Every ``hclk`` register is reset. The completion of a draw taken before
-       the reset is still counted in ``DONE_COUNT`` and ``DONE``, but not in
-       ``BUSY``.
+     - Every ``hclk`` register is reset. A completion before the ``hclk``
+       logic enters reset is cleared with ``DONE_COUNT``. A draw taken before
+       the reset that completes later is counted in ``DONE_COUNT`` and
+       ``DONE``, but not in ``BUSY``. If it completes while the ``hclk`` logic
+       is in reset, it is counted when the reset ends.
    * - Both
      - As for ``grst_n``
      - As for ``hrst_n``
 
-No port accepts a transfer while the logic behind it is in reset: ``arvalid``,
-``rready``, ``vd_valid`` and ``pa_valid`` are low, and ``pa_release`` is ignored
-while ``gclk`` logic is in reset. The AHB slave gives ``hreadyout`` high and
-ignores transfers while ``hclk`` logic is in reset. The first transfer after
-either reset ends is taken normally.
+No port accepts a transfer while the logic behind it is in reset. The ``gclk``
+logic enters reset at the third ``gclk`` edge after ``grst_n`` falls, or the
+fourth where the first synchronizer stage resolves late. From that edge
+``arvalid``, ``rready``, ``vd_valid`` and ``pa_valid`` are low and
+``pa_release`` is ignored, and a handshake at an earlier edge is taken
+normally. A draw whose last batch is taken on ``pa_*`` before that edge
+completes and is counted as above, however soon ``grst_n`` falls after it. The ``gclk`` logic leaves reset at the third ``gclk`` edge after
+``grst_n`` rises, and the first transfer after that is taken normally.
+
+``hrst_n`` may fall at any time, and it must rise just after a rising ``hclk``
+edge, as AHB-Lite requires of HRESETn. The ``hclk`` logic enters reset at the
+third ``hclk`` edge after ``hrst_n`` falls. From that edge the AHB slave gives
+``hreadyout`` high and ``hresp`` OKAY, ignores transfers and holds ``irq`` low.
+The ``hclk`` logic leaves reset at the first ``hclk`` edge after ``hrst_n``
+rises, and a transfer whose address phase ends at that edge is taken normally.
 
 Note that the AXI interconnect is reset by ``grst_n`` too, so no read data from a
 burst issued before a ``gclk`` reset arrives after it.
@@ -409,8 +448,9 @@ return in order with no older beat waiting, with ``pa_ready`` high, credit free
 and the queue empty, ``pa_valid`` shows the batch at most 24 cycles after the R
 handshake of the last beat that holds one of its indices.
 
-The unit takes one batch per cycle: a 16-bit mesh at one beat per cycle, an 8-bit
-mesh at one beat every two cycles, and a 32-bit mesh at two beats per batch. At
-full load, a 16-bit mesh with about half its indices unique, both consumers
-always ready and prompt releases, it writes at least 950 batches per 1,000
-cycles.
+The unit takes one batch per cycle at either size. At ``BATCH`` 16 that is a
+16-bit mesh at one beat per cycle, an 8-bit mesh at one beat every two cycles,
+and a 32-bit mesh at two beats per batch. At full load, a 16-bit mesh with about
+half its indices unique, both consumers always ready and prompt releases, it
+writes at least 950 batches per 1,000 cycles. The figure counts batches of
+``BATCH`` indices.

@@ -3,18 +3,19 @@ Grunion-VRU specification
 
 Grunion-VRU is the index fetch and vertex reuse unit of one geometry front end.
 It reads a draw's index buffer over a 256-bit AXI4 read port, forms batches of
-16 indices, sorts each batch by value and gives every distinct value one slot in
-a 1,024-slot window. Unique values leave on the vertex dispatch stream
+``BATCH`` indices, sorts each batch by value and gives every distinct value one
+slot in a 1,024-slot window. Unique values leave on the vertex dispatch stream
 (``vd_*``), eight to a beat, and every index leaves as a slot reference in
 primitive order on the primitive assembly stream (``pa_*``). The unit is one
-flat level, ``grunion_vru``, in ASAP7 with about 50,000 standard cells and ten
-fakeram macros. The data path runs on ``gclk`` at 1.125 GHz (888.9 ps). The
-AHB-Lite registers run on ``hclk`` at 400 MHz, asynchronous to it.
+flat level, ``grunion_vru``, in ASAP7 with about 95,000 standard cells at
+``BATCH`` 16 and ten fakeram macros. The data path runs on ``gclk`` at
+1.125 GHz (888.9 ps). The AHB-Lite registers run on ``hclk`` at 400 MHz,
+asynchronous to it.
 
 What is seen at the ports and registers is given in the Grunion-VRU interface,
 which this note follows wherever they meet. Here we describe how the unit is
-built, and derive its sizes and budgets. The batch size ``BATCH`` is 16, and
-8 to 16 is allowed once the first synthesis has counted cells.
+built, and derive its sizes and budgets. The batch size ``BATCH`` is 16 or 8,
+and the unit is built at 16.
 
 Pipeline
 --------
@@ -54,7 +55,7 @@ rule below has already reserved every resource the batch will need.
      - ``vru_decode``
      - 2
      - Byte alignment, 8-, 16- and 32-bit unpacking, restart detection,
-       batches of 16 lanes
+       batches of ``BATCH`` lanes
    * - Sort
      - ``vru_sort``
      - 5 to 7
@@ -287,8 +288,8 @@ rates at full load with ``pa_ready`` low one cycle in 100, 50 and 20.
      - 533
      - 601
 
-The rates are batches per 1,000 cycles. An RTL assertion holds that the
-register queue never overflows.
+The rates are batches per 1,000 cycles at ``BATCH`` 16. An RTL assertion holds
+that the register queue never overflows.
 
 Descriptor RAM
 ~~~~~~~~~~~~~~
@@ -1001,11 +1002,10 @@ Other budgets
      - GPU leakage budget. LVT is the default, and SLVT goes on critical paths
        only. Closing the whole sort in SLVT would take about 33%.
    * - Cells
-     - About 95,000 planned, ceiling 190,000 at synthesis
-     - The first plan of about 50,000 was corrected once trial synthesis
-       counted 92,939 cells at ``BATCH`` 16 (run 001). The ceiling in the
-       specification's limits is twice the corrected plan. Run 012 counted
-       96,002 cells at synthesis and 105,643 placed in the final layout.
+     - About 95,000 planned at ``BATCH`` 16, at most 142,500 at synthesis
+     - Trial synthesis counted 92,939 cells at ``BATCH`` 16 (run 001).
+       Sign-off holds the synthesized count to 1.5 times the planned 95,000.
+       The last synthesis (run 017) counted 96,002 cells.
    * - Latency
      - 13 to 15 cycles from the decoder's accept, 19 to 21 from the R
        handshake
