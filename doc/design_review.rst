@@ -83,9 +83,11 @@ First review
        pointer stays at 3. The read side sees five entries and fetches stale
        draws again.
      - High
-     - Flush handshake. Each reset is bridged into the other domain, whose
-       side of the queue empties and acknowledges before the pointers leave
-       reset, and the minimum length covers the round trip.
+     - Each reset is brought into the other domain through a synchronizer,
+       and that side of the queue flushes. Each side clears its own pointer
+       only after the other side's flush has come back, and the minimum
+       length lets the cleared pointers cross before either flush ends
+       (DR-31).
      - ``+test=resets`` (each reset alone with draws queued, in every cycle
        of a command transfer, at the minimum length, alone and together, with
        an access in the first cycle after it)
@@ -94,11 +96,10 @@ First review
        cycles, so beat 15 reaches ``pa_valid`` 33 cycles after its R
        handshake.
      - High
-     - The bound counts from the decoder's accept to the queue write, and
-       from the R handshake only for in-order beats with nothing older
-       waiting. ``m_axi_rready`` is paced to at most four waiting beats.
-     - ``+test=formats`` (``latency_cycles`` on in-order 8-, 16- and 32-bit
-       traffic), assertion of 24 cycles from the decoder's accept
+     - ``m_axi_rready`` is paced to the decoding work, and the bound counts
+       from the R handshake (DR-32).
+     - ``+test=latency`` (``latency_cycles`` on in-order 8-, 16- and 32-bit
+       beats at one a cycle)
    * - DR-9
      - The stage budget is about 635 ps, not 700, once derate on about 290 ps
        of unshared clock path and SDFH clock-to-output at a sort lane's load
@@ -343,9 +344,10 @@ and its fix waits for the next RTL change.
      - Low
      - Open. A proof shows that neither ``queue_read`` nor ``queue_write``
        reaches 3 once the front clock has sampled a reset, so the undriven
-       arm is never read. At the next RTL change the read is to be made
-       total, with a default arm or an index that counts only the three
-       entries.
+       arm is never read. Making the read total, with a default arm or an
+       index that counts only the three entries, is left to an RTL change of
+       its own, since release 1.2 changes the RTL at the resets and the
+       ready pacing only.
      - ``tests/formal/run``: abc pdr proves both assertions, and the copy of
        the checker that bounds the indices at 2 must fail
 
@@ -555,3 +557,69 @@ ends without checking 30 ps, though sign-off put run 017's port registers
 of gclk within 28.2 ps of the mean at SS and 23.2 ps at FF. DR-23 to DR-26
 and DR-28 stay open as written; for DR-28, sign-off's mean insertion was 414.3 ps
 against the tree stage's estimate of 471.7 ps.
+
+Reset and latency review (release 1.2)
+--------------------------------------
+
+We worked the resets and the R channel of release 1.1's RTL through cycle by
+cycle, with the interface's reset rules and the requirements' latency bound.
+Each fault below failed a bench run or the reset crossing check on that RTL
+(commit 128e966) and passes on release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-29
+     - ``hrst_n`` released just after an ``hclk`` edge, as AHB-Lite does,
+       and a write of IRQ_ENABLE at the first or second edge after it. The
+       write is answered OKAY and dropped, because the ``hclk`` logic leaves
+       reset two edges after the pin. A doorbell there never runs.
+     - High
+     - ``hrst_n`` is timed as an AHB input and releases the ``hclk`` logic at
+       the first edge after it rises. Its assertion still waits for the
+       synchronizer.
+     - ``+test=resets`` (writes at the first, second and third edge after
+       ``hrst_n`` rises, and a doorbell at the first)
+   * - DR-30
+     - A draw whose last batch is taken on ``pa_*`` up to about 9 ns before
+       ``grst_n`` falls is never counted: the ``gclk`` reset clears the
+       completion pipeline and the Gray counters, and the ``hclk`` side drops
+       counts while it sees the ``gclk`` reset. Software reads CANCELLED and
+       may issue the draw again.
+     - High
+     - The completion counters stay out of the ``gclk`` reset. The completion
+       path takes the reset two edges after the rest of the ``gclk`` logic,
+       and the ``hclk`` side counts while only the ``gclk`` domain is in
+       reset.
+     - ``+test=resets`` (``grst_n`` falling 0.1 to 11 ns after the last
+       batch's handshake, each index type and an error response)
+   * - DR-31
+     - The reset bridges were cleared at once by the other domain's reset
+       pin and fed that domain's logic directly. An ``hrst_n`` falling just
+       before the ``gclk`` edge that takes a draw can leave the draw table
+       and the parameter queue apart, and a ``grst_n`` just before an
+       ``hclk`` edge can split ``hreadyout`` from ``hresp``.
+     - High
+     - Every reset reaches each domain through a two-flop synchronizer of its
+       assertion and release, and a side of the command queue clears its
+       pointer only after the other side's flush has come back. The minimum
+       length was worked out again and stays at 20 ns.
+     - ``scripts/reset_crossings`` (``make reset-crossings`` in CI), and the
+       reset runs at 20 ns, alone and together
+   * - DR-32
+     - 8-bit beats returned at one a cycle wait up to 31 cycles from the R
+       handshake to ``pa_valid`` at ``BATCH`` 16 (48 at ``BATCH`` 8), since
+       ``m_axi_rready`` fell only once four in-order beats waited, which is
+       eight or sixteen cycles of decoding.
+     - High
+     - ``m_axi_rready`` is paced to the decoding work: where a beat takes the
+       decoder two or four cycles, ready falls once four or three beats lie
+       between the R handshake and the decoder.
+     - ``+test=latency``, and ``make bench-batch8`` for ``BATCH`` 8
+

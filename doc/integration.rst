@@ -25,7 +25,7 @@ Clocks and resets
      - AHB-Lite and ``irq``
      - 400 MHz, asynchronous to ``gclk``
    * - ``grst_n``
-     - gclk domain, active low, asynchronous assertion
+     - gclk domain, active low, asynchronous assertion and release
      - At least 8 hclk cycles (20 ns) low with both clocks running. Must also
        reset the AXI interconnect that serves this port, and reach primitive
        assembly, which must send no ``pa_release`` for a batch accepted before
@@ -33,15 +33,19 @@ Clocks and resets
        would free the slots of a batch sent after the reset while primitive
        assembly still reads them, and new vertices would overwrite them.
    * - ``hrst_n``
-     - hclk domain, active low, asynchronous assertion
-     - At least 8 hclk cycles (20 ns) low with both clocks running
+     - hclk domain, active low, asynchronous assertion, release just after a
+       rising ``hclk`` edge (AHB-Lite HRESETn)
+     - At least 8 hclk cycles (20 ns) low with both clocks running. The
+       release is timed as an AHB input (1.1 ns budget), since it takes the
+       ``hclk`` logic out of reset at the next edge.
 
 Either reset may come alone. Their effect on the other domain is given in the
 Grunion-VRU interface, section Resets. Note that the unit relies on the
 interconnect's reset. After a gclk reset it reuses every AXI ID at once, so a
 read beat from a burst issued before that reset must never arrive after it.
 The block synchronizes both resets itself, and the integrator adds no
-synchronizer.
+synchronizer. ``hrst_n`` comes from the AHB-Lite system's own HRESETn, which
+that system already releases in step with ``hclk``.
 
 AXI port
 --------

@@ -380,16 +380,16 @@ Ordering where requests meet
 Resets
 ------
 
-Both resets assert asynchronously and release through two-flop synchronizers in
-their own domain. Each reset is also brought into the other domain through a
-reset synchronizer of its own, which asserts at once and releases after two
-cycles of that domain's clock. While ``test_mode`` is 1 the reset pins are used
-directly.
+Each reset reaches the logic of each clock domain through a two-flop
+synchronizer of that domain, which takes its assertion and its release. The
+only exception is the release of ``hrst_n`` in its own domain, which AHB-Lite
+makes synchronous to ``hclk``. While ``test_mode`` is 1 the reset pins are
+used directly.
 
 Each reset must be held low for at least 8 ``hclk`` cycles (20 ns), with both
-clocks running. That covers the two-flop synchronizers in both domains, the
-clock-gate enables, one cycle of synchronous reset everywhere, and the command
-queue's flush on the far side.
+clocks running. That covers the synchronizers in both domains, one cycle of
+synchronous reset everywhere, and the flush of the command queue on both
+sides, including the cleared pointers crossing back.
 
 .. list-table::
    :header-rows: 1
@@ -421,13 +421,13 @@ queue's flush on the far side.
      - As for ``hrst_n``
 
 No port accepts a transfer while the logic behind it is in reset. The ``gclk``
-logic enters reset at the third ``gclk`` edge after ``grst_n`` falls, or the
-fourth where the first synchronizer stage resolves late. From that edge
-``arvalid``, ``rready``, ``vd_valid`` and ``pa_valid`` are low and
-``pa_release`` is ignored, and a handshake at an earlier edge is taken
-normally. A draw whose last batch is taken on ``pa_*`` before that edge
-completes and is counted as above, however soon ``grst_n`` falls after it. The ``gclk`` logic leaves reset at the third ``gclk`` edge after
-``grst_n`` rises, and the first transfer after that is taken normally.
+logic enters reset at the fourth ``gclk`` edge after ``grst_n`` falls, or the
+fifth where a synchronizer stage resolves late. After that edge ``arvalid``,
+``rready``, ``vd_valid`` and ``pa_valid`` are low and ``pa_release`` is
+ignored. A handshake up to and including that edge is taken normally, and a
+draw whose last batch it takes on ``pa_*`` completes and is counted as above.
+The ``gclk`` logic leaves reset at the fourth ``gclk`` edge after ``grst_n``
+rises, and the fetch unit takes a queued draw from the sixth.
 
 ``hrst_n`` may fall at any time, and it must rise just after a rising ``hclk``
 edge, as AHB-Lite requires of HRESETn. The ``hclk`` logic enters reset at the
@@ -435,6 +435,8 @@ third ``hclk`` edge after ``hrst_n`` falls. From that edge the AHB slave gives
 ``hreadyout`` high and ``hresp`` OKAY, ignores transfers and holds ``irq`` low.
 The ``hclk`` logic leaves reset at the first ``hclk`` edge after ``hrst_n``
 rises, and a transfer whose address phase ends at that edge is taken normally.
+A doorbell taken there waits in the queue until the ``gclk`` side has seen the
+release, two or three ``gclk`` cycles later.
 
 Note that the AXI interconnect is reset by ``grst_n`` too, so no read data from a
 burst issued before a ``gclk`` reset arrives after it.
@@ -443,10 +445,13 @@ Latency and throughput
 ----------------------
 
 A batch is written into the slot-reference queue at most 24 ``gclk`` cycles
-after the decoder takes its last beat from the reorder buffer. For beats that
-return in order with no older beat waiting, with ``pa_ready`` high, credit free
-and the queue empty, ``pa_valid`` shows the batch at most 24 cycles after the R
-handshake of the last beat that holds one of its indices.
+after the R handshake of the last beat that holds one of its indices, and
+``pa_valid`` shows it one cycle later where the queue is empty and ``pa_ready``
+is high. This holds for beats that L2 returns in draw order, at any rate up to
+a beat a cycle and for every index type, with credit free. A beat returned
+ahead of an older one waits for it. ``m_axi_rready`` is paced to the decoding
+work, so it can fall in the middle of a burst even with the reorder buffer
+nearly empty.
 
 The unit takes one batch per cycle at either size. At ``BATCH`` 16 that is a
 16-bit mesh at one beat per cycle, an 8-bit mesh at one beat every two cycles,

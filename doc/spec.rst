@@ -105,37 +105,49 @@ first occurrences gives each value its offset from ``head``.
 Latency
 ~~~~~~~
 
-We count latency from the decoder's accept of a beat to the write of its batch
-into the slot-reference queue, where the bound of 24 cycles applies and an RTL
-assertion holds it.
+We count latency from a beat's R handshake to the write of its batch into the
+slot-reference queue, where the bound of 24 cycles applies. For a beat that
+returns in order and finds nothing waiting, with ``pa_ready`` high, credit free
+and the queue empty, the path is fixed:
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Five sort stages
-     - Seven sort stages
-   * - Decoder accept to queue write (2 + sort + 3 + 2 + 1)
-     - 13
-     - 15
+     - Cycles
    * - R handshake to decoder accept (fetch 1, reorder buffer 4)
      - 5
-     - 5
+   * - Decoder accept to queue write (2 + five sort stages + 3 + 2 + 1)
+     - 13
+   * - R handshake to queue write
+     - 18
    * - Queue write to ``pa_valid``
      - 1
-     - 1
-   * - R handshake to ``pa_valid``
-     - 19
-     - 21
 
-So we keep 9 to 11 cycles of the decoder's bound in hand, and 3 to 5 cycles
-from the R handshake. The second figure holds only for a beat that returns in
-order with no older beat waiting, ``pa_ready`` high, credit free and the queue
-empty. ``m_axi_rready`` is held low while four in-order beats wait for the
-decoder, so no more than four cycles of waiting can build up ahead of a beat
-that arrives in order. Beats still in L2 don't count against that, and the
-reorder buffer still covers L2 latency. The bench prints the worst case of a
-run as ``FIGURE latency_cycles``.
+The path from the decoder on never stalls, and an RTL assertion holds it to
+its length. What can add to the count is waiting ahead of the decoder. The
+decoder takes a beat in one cycle where the beat fills one batch or less, but
+an 8-bit beat takes two cycles at ``BATCH`` 16, and at ``BATCH`` 8 an 8-bit
+beat takes four and a 16-bit beat two. L2 returns a burst at a beat a cycle,
+so such beats would queue up. ``m_axi_rready`` is therefore paced to the
+decoding work:
+
+- Where a beat takes one cycle, ready falls while four beats next in draw
+  order wait in the reorder buffer, as the decoder takes them as fast as they
+  come.
+- Where a beat takes two cycles, ready falls once four beats lie between the R
+  handshake and the decoder, and three where it takes four. The count holds
+  the beat in the capture register, the write buffer, the in-order beats
+  waiting, the beats read but not yet taken by the decoder, and one more
+  while ready is high. That is just enough to keep the decoder busy, so the
+  throughput of each index type is kept.
+- The pacing follows the slower of the draw in the decoder and the next draw.
+
+The bench's latency run returns each burst in order at a beat a cycle, with
+draws of 256 to 2,048 bytes of each index type, and prints the worst case as
+``FIGURE latency_cycles``. The bound holds for beats that L2 returns in draw
+order. A beat returned ahead of an older one waits for it in the reorder
+buffer, and that wait depends only on L2.
 
 Throughput
 ~~~~~~~~~~
@@ -400,8 +412,10 @@ they settled:
 
 - The error bit travels with its beat, and the failed state is set at the
   in-order drain.
-- ``m_axi_rready`` pacing counts only beats that are next in draw order, since
-  counting out-of-order beats deadlocks when a later burst returns first.
+- ``m_axi_rready`` pacing counts only beats in the reorder buffer that are next
+  in draw order, since counting out-of-order beats there deadlocks when a later
+  burst returns first. Beats in the capture register and the write buffer
+  count whatever their order, because they land within two cycles.
 - An ID is freed only when its last beat has been drained.
 - The AXI interconnect must be reset with ``grst_n``, since a beat from before
   the reset would land on an ID that the unit has freed.
@@ -694,27 +708,40 @@ Resets
 The port-visible rules are in the Grunion-VRU interface, section Resets. The
 mechanism is as follows.
 
-- Each reset asserts asynchronously and releases through a two-flop
-  synchronizer in its own domain. Flops behind it take a synchronous reset,
-  because no ASAP7 scan flop has an asynchronous one.
-- The reset bridge brings each reset into the other domain through a reset
-  synchronizer of its own, which asserts at once and releases after two
-  cycles of that domain's clock.
-- Every clock gate is forced open while its domain's reset is asserted, so that
-  the flops behind a closed gate still see their synchronous reset.
-- The command queue is emptied by a flush handshake. When one domain is reset,
-  the other domain sees the bridged reset, and its side of the queue discards
-  every entry not yet taken and raises an acknowledge. Only after the
-  acknowledge has crossed back do the pointers of the reset domain leave their
-  cleared state. Both sides then start from an empty queue, and neither can
-  see a stale entry.
-- After an hclk reset the completion count is taken as the new baseline, so
-  that a draw taken before the reset is counted once when it completes.
+- Each reset pin reaches the logic of each domain through a two-flop
+  synchronizer of plain flops, which takes the assertion as well as the
+  release, so every flop behind it sees both at the same edge of its clock.
+  Flops behind it take a synchronous reset, because no ASAP7 scan flop has an
+  asynchronous one.
+- The ``gclk`` chain runs on for three more stages. The unit gates are forced
+  open from the second stage, so that the flops behind a closed gate see their
+  reset at the same edge as the others, taken from the third. The completion
+  path (``last_accepted`` and ``draw_done`` in ``vru_reuse``, the draw table
+  and its pop in ``vru_fetch``) takes the fifth, so a ``pa_*`` handshake up to
+  the edge at which the ports fall still reaches the completion counters.
+- ``hrst_n`` is timed as an AHB input. AHB-Lite releases HRESETn just after a
+  rising HCLK edge, so the pin itself releases the ``hclk`` logic at the next
+  edge (``hrst_n`` or the synchronizer's output), while its assertion waits for
+  the synchronizer. ``gclk`` takes ``hrst_n`` from the first ``hclk`` stage,
+  which is an ``hclk`` register.
+- Each side of the command queue flushes while its own domain or the other is
+  in reset: it takes nothing and reads the other side's pointer as zero. It
+  clears its own pointer only once the other side's flush has come back
+  through a synchronizer, so the far side never sees the jump. Both sides then
+  start from an empty queue, provided the reset is long enough for the cleared
+  pointers to cross before either flush ends.
+- The completion counters that cross to ``hclk`` are left out of the ``gclk``
+  reset. They clear only while the ``hclk`` logic is in reset, as seen in
+  ``gclk``, and the fetch unit holds completions back meanwhile, so a draw that
+  completes in an ``hclk`` reset is counted when it ends. The ``hclk`` side
+  counts completions while only the ``gclk`` domain is in reset.
 - ``test_mode`` selects the reset pins in place of the synchronizers.
 
 Each reset must be held low for at least 8 hclk cycles (20 ns) with both
-clocks running. The longest chain is an hclk reset alone, whose acknowledge
-must come back through an hclk synchronizer:
+clocks running. The longest chains are the two pointer flushes, in which the
+far side clears its pointer and the cleared pointer must cross back before the
+reset domain leaves its flush. The table counts each synchronizer with one
+cycle of phase and one of late resolution:
 
 .. list-table::
    :header-rows: 1
@@ -722,25 +749,28 @@ must come back through an hclk synchronizer:
    * - Step
      - hrst_n alone
      - grst_n alone
-   * - Gates forced open and one synchronous reset cycle in the own domain
-     - 2 hclk, 5.0 ns
-     - 2 gclk, 1.8 ns
-   * - Far side flushes the queue and registers its acknowledge
-     - 2 gclk, 1.8 ns
-     - 2 hclk, 5.0 ns
-   * - Acknowledge through a two-flop synchronizer, phase included
+   * - Reset seen in hclk and the hclk side flushing
      - 3 hclk, 7.5 ns
-     - 3 gclk, 2.7 ns
-   * - Pointers released from their cleared state
-     - 1 hclk, 2.5 ns
-     - 1 gclk, 0.9 ns
-   * - Total
-     - 16.8 ns
-     - 10.4 ns
+     - 3 hclk, 7.5 ns
+   * - Flush registered, taken into gclk, gclk read pointer cleared
+     - 1 hclk and 4 gclk, 6.1 ns
+     - 1 hclk and 4 gclk, 6.1 ns
+   * - Cleared pointer back through the hclk synchronizer
+     - 3 hclk, 7.5 ns
+     - 3 hclk, 7.5 ns
+   * - Total, from the fall
+     - 21.1 ns
+     - 21.1 ns
+   * - The hclk side leaves its flush, from the fall of a 20 ns pulse
+     - 22.2 ns or later (the first hclk edge after the rise)
+     - 22.5 ns or later (the second hclk edge after the rise)
 
-The far side's bridged reset asserts at once, so it is ready from the first
-step. Both resets together run the two chains side by side. The minimum of
-20 ns leaves about 3 ns over the longest chain.
+The other chains are shorter: the ``hclk`` write pointer is cleared and seen
+in ``gclk`` by about 17 ns, well before the ``gclk`` side's flush ends, and
+the completion counters clear while the ``hclk`` logic is in reset from about
+6 ns on. Both resets together run the chains side by side. The minimum of
+20 ns leaves about 1 ns over the longest chain where every synchronizer
+resolves late.
 
 Test
 ----
@@ -1007,9 +1037,9 @@ Other budgets
        Sign-off holds the synthesized count to 1.5 times the planned 95,000.
        The last synthesis (run 017) counted 96,002 cells.
    * - Latency
-     - 13 to 15 cycles from the decoder's accept, 19 to 21 from the R
-       handshake
-     - Bound of 24 cycles
+     - At most 24 cycles from the R handshake to the queue write
+     - 18 cycles for a beat that finds nothing waiting; up to 22 for 8-bit
+       beats at a beat a cycle (bench latency run)
    * - Throughput
      - At least 950 batches per 1,000 cycles
      - Full-load workload run
