@@ -8,7 +8,7 @@ BUILD := build/grunion_vru
 CONFIG := signoff/grunion_vru.toml
 export TMPDIR := /tmp
 
-.PHONY: test ci function early floorplan-check xcheck formal model synth power-share scan-shift ir-maps hold-buffers signoff release clean
+.PHONY: test ci function early floorplan-check xcheck reset-crossings formal model synth power-share scan-shift ir-maps hold-buffers signoff release clean
 
 # CI
 # The function checks run beside synthesis and placement, each with threads
@@ -18,7 +18,7 @@ FUNCTION_THREADS ?= $(THREADS)
 test:
 	$(MAKE) -j 4 --output-sync=target ci
 
-ci: function place early floorplan-check xcheck formal
+ci: function place early floorplan-check xcheck reset-crossings formal
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_THREADS) --out build/signoff/function
@@ -31,6 +31,29 @@ floorplan-check: place
 
 xcheck:
 	scripts/xcheck
+
+# Reset pins and asynchronously reset flops reach each clock only through
+# synchronizers. The reset block of 128e966, whose bridge flops are cleared
+# by the far domain's pin and feed logic directly, must fail the same check.
+RESET_CASE := tests/cases/reset_bridge_asynchronous
+RESET_CASE_OUT := build/reset_crossings_case
+
+reset-crossings:
+	scripts/reset_crossings
+	@mkdir -p $(RESET_CASE_OUT); rm -f $(RESET_CASE_OUT)/result.log; \
+	copy=$$(mktemp -d) || exit 1; \
+	cp rtl/*.sv $$copy && cp $(RESET_CASE)/*.sv $$copy && \
+	scripts/reset_crossings --rtl $$copy --out $(RESET_CASE_OUT) > $(RESET_CASE_OUT)/result.log; \
+	status=$$?; \
+	rm -rf $$copy; \
+	grep -s -e '^resets\.' -e '^reset_crossings:' -e '^RESET CROSSINGS' $(RESET_CASE_OUT)/result.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^RESET CROSSINGS FAIL$$' $(RESET_CASE_OUT)/result.log \
+	        || ! grep -q '^resets\.hrst_gclk_reset_sync\[1\] (gclk) is set or reset at once by hrst_n' $(RESET_CASE_OUT)/result.log \
+	        || ! grep -q '^resets\.grst_hclk_reset_sync\[1\] (hclk) is set or reset at once by grst_n' $(RESET_CASE_OUT)/result.log; then \
+	    echo "reset-crossings: $(RESET_CASE) did not fail on its reset bridge (output in $(RESET_CASE_OUT)/result.log)"; \
+	    exit 1; \
+	fi; \
+	echo "reset-crossings: $(RESET_CASE) fails on its reset bridge, as it must ($$(grep -c ' (gclk) \| (hclk) ' $(RESET_CASE_OUT)/result.log) violations)"
 
 # Reorder buffer queue indices, proved in range
 formal:
