@@ -36,6 +36,32 @@ xcheck:
 formal:
 	tests/formal/run
 
+# BENCH AT BATCH 8
+# The bench may not set the design's parameters, so a copy of its top with
+# BATCH 8 on dut is built here, and VRU_BATCH sets the reference model to
+# match. Not part of CI.
+BATCH8_DIR ?= build/bench-batch8
+BATCH8_RUNS := "+test=latency +seed=1" "+test=formats +seed=1"
+
+.PHONY: bench-batch8
+bench-batch8:
+	mkdir -p $(BATCH8_DIR)
+	sed 's/^\( *\)grunion_vru dut (/\1grunion_vru #(.BATCH(8)) dut (/' tb/grunion_vru_tb.sv > $(BATCH8_DIR)/grunion_vru_tb.sv
+	grep -q 'grunion_vru #(.BATCH(8)) dut' $(BATCH8_DIR)/grunion_vru_tb.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 --Mdir $(BATCH8_DIR)/obj --top-module grunion_vru_tb -o bench \
+	    -DVRU_BATCH=8 $(sort $(wildcard rtl/*.sv)) sim/macros/*.sv tests/formal/ICGx4DC_ASAP7_75t_R.sv \
+	    tb/vru_reference.sv tb/vru_stimulus.sv tb/vru_testbench.sv $(BATCH8_DIR)/grunion_vru_tb.sv \
+	    > $(BATCH8_DIR)/build.log
+	status=0; \
+	for run in $(BATCH8_RUNS); do \
+	    log=$(BATCH8_DIR)/run.$$(echo $$run | tr -d '+' | tr ' ' ',').log; \
+	    $(BATCH8_DIR)/obj/bench $$run +period_ns=0.889 > $$log 2>&1; \
+	    echo "$$run:"; grep -E '^(FIGURE|MISMATCH|BENCH)' $$log; \
+	    grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log || status=1; \
+	done; \
+	exit $$status
+
 # SYNTHESIS
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 BATCH ?= 16

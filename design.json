@@ -51,7 +51,7 @@
       "+test=window +seed=1",
       "+test=resets +seed=1",
       "+test=registers +seed=1",
-      "+test=formats +seed=2",
+      "+test=latency +seed=1",
       "+test=resets +seed=3"
     ]
   },

@@ -1,8 +1,13 @@
+// VRU_BATCH follows the design's BATCH, which the specification sets at 16
+`ifndef VRU_BATCH
+`define VRU_BATCH 16
+`endif
+
 package vru_reference;
 
     localparam int WINDOW_SLOTS = 1024;
     localparam int LIST_SLOTS   = 1040;       // list plus two half rows in the dispatch registers
-    localparam int BATCH = 16;
+    localparam int BATCH = `VRU_BATCH;
 
     typedef struct {
         bit [9:0]   slot;

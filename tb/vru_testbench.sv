@@ -130,6 +130,44 @@ module vru_testbench (
         repeat (count) @(posedge hclk);
     endtask
 
+    // EDGE TIMES
+    // Rising edges of gclk come at gclk_low_ps + k periods and those of hclk
+    // at hclk_phase_ps + 1,250 + k x 2,500 ps, all in whole picoseconds.
+    function automatic longint time_ps(realtime time_ns);
+        return longint'(time_ns * 1000.0);
+    endfunction
+
+    function automatic longint edges_upto(longint time_value, longint first, longint period);
+        if (time_value < first) return 0;
+        return (time_value - first) / period + 1;
+    endfunction
+
+    function automatic int hclk_edges_between(realtime from_ns, realtime to_ns);
+        longint first = hclk_phase_ps + 1250;
+        return int'(edges_upto(time_ps(to_ns), first, 2500) - edges_upto(time_ps(from_ns), first, 2500));
+    endfunction
+
+    function automatic int since_edge_ps(realtime time_ns);
+        longint offset = time_ps(time_ns) - hclk_phase_ps - 1250;
+        return int'(((offset % 2500) + 2500) % 2500);
+    endfunction
+
+    function automatic bit near_edge(longint time_value, longint first, longint period);
+        longint offset = ((time_value - first) % period + period) % period;
+        return offset < 3 || offset > period - 3;
+    endfunction
+
+    // A reset pin that moves on a clock edge would leave it to the simulator
+    // which side of the edge it lands on, so it is moved 5 ps off the edge.
+    task automatic clear_of_edges();
+        for (int step = 0; step < 4; step++) begin
+            longint now = time_ps($realtime);
+            if (!near_edge(now, gclk_low_ps, gclk_high_ps + gclk_low_ps) && !near_edge(now, hclk_phase_ps + 1250, 2500))
+                break;
+            #0.005;
+        end
+    endtask
+
     // DRAW BOOKKEEPING
     vru_model  model;
     vru_draw   draws[int];
@@ -148,9 +186,11 @@ module vru_testbench (
     int        completed_total;    // draws completed since the start of the run
     int        done_possible;      // completions since the last hclk reset
     int        done_uncertain;     // of those, completions close to an hclk reset
-    bit        hreset_window;
+    bit        hreset_window;      // completions now may or may not survive the hclk reset
     realtime   greset_fall_time;
+    realtime   greset_rise_time;
     realtime   last_completion_time;
+    realtime   completion_times[$];
 
     bit [1:0]  expect_done;        // 2: either
     bit        expect_axi_error;
@@ -230,6 +270,7 @@ module vru_testbench (
     int         ready_off_max[2];
     int         ready_left[2];
     bit         ready_state[2];
+    bit         pa_ready_pulse;    // pa_ready high for the next cycle only
 
     typedef struct {
         longint due;
@@ -279,6 +320,7 @@ module vru_testbench (
         done_uncertain = 0;
         hreset_window = 0;
         greset_fall_time = -1.0;
+        greset_rise_time = -1.0;
         last_completion_time = -1000.0;
         expect_done = 0;
         expect_axi_error = 0;
@@ -324,6 +366,7 @@ module vru_testbench (
         latency_batches = 0;
         foreach (near_full_offsets[i]) near_full_offsets[i] = 0;
         expect_quiet = 0;
+        pa_ready_pulse = 0;
         foreach (ready_mode[i]) begin
             ready_mode[i] = 0;
             ready_percent[i] = 100;
@@ -557,6 +600,8 @@ module vru_testbench (
         expect_done = (expect_done == 2) ? 2'd2 : 2'd1;
         if (draws[id].failing_beat() >= 0) expect_axi_error = 1;
         last_completion_time = $realtime;
+        completion_times.push_back($realtime);
+        if (completion_times.size() > 16) void'(completion_times.pop_front());
     endfunction
 
     // Zero-count draws complete in turn, as soon as every earlier draw has
@@ -627,7 +672,9 @@ module vru_testbench (
 
     // PRIMITIVE ASSEMBLY STREAM
     // The list bound is judged against the oldest half row not yet taken on
-    // vd_* now, which can only be later than at the allocation.
+    // vd_* now, which can only be later than at the allocation. Latency runs
+    // from the R handshake of the batch's last beat to its queue write, which
+    // is the cycle before pa_valid first shows the batch.
     function automatic void show_pa();
         pa_beat_t expected = model.pa_expect[0];
         longint   latest = -1;
@@ -652,7 +699,7 @@ module vru_testbench (
             if (beat_handshake[b] > latest) latest = beat_handshake[b];
         end
         latency_batches++;
-        if (int'(cycle - latest) > latency_worst) latency_worst = int'(cycle - latest);
+        if (int'(cycle - latest) - 1 > latency_worst) latency_worst = int'(cycle - latest) - 1;
     endfunction
 
     function automatic void check_pa();
@@ -697,6 +744,10 @@ module vru_testbench (
 
     // CONSUMERS
     function automatic bit next_ready(int which);
+        if (which == 1 && pa_ready_pulse) begin
+            pa_ready_pulse = 0;
+            return 1;
+        end
         if (ready_mode[which] == 0) return 1;
         if (ready_mode[which] == 1) return consumer_random.chance(ready_percent[which]);
         if (ready_left[which] <= 0) begin
@@ -779,9 +830,9 @@ module vru_testbench (
             foreach (outstanding[i]) begin
                 if (draws[outstanding[i]].count > 0) only_zero = 0;
             end
-            expect_cancelled = (only_zero || $realtime - last_doorbell_time < 6.0) ? 2'd2 : 2'd1;
+            expect_cancelled = (only_zero || greset_fall_time - last_doorbell_time < 6.0) ? 2'd2 : 2'd1;
             cancelled_total += outstanding.size();
-        end else if ($realtime - last_completion_time < 40.0) begin
+        end else if (greset_fall_time - last_completion_time < 40.0) begin
             expect_cancelled = 2;
         end
         outstanding.delete();
@@ -811,12 +862,25 @@ module vru_testbench (
         pa_shown = 0;
     endfunction
 
+    // The gclk logic takes its reset at the third edge after grst_n falls,
+    // so handshakes at the first two edges still count, a completion among
+    // them. The L2 model is reset with the pin.
     always @(posedge gclk) begin
         cycle++;
         if (cycle > cycle_limit) give_up($sformatf("run passed its limit of %0d gclk cycles", cycle_limit));
         if (!grst_n) begin
             greset_cycles++;
-            if (greset_cycles == 1) flush_gclk();
+            if (greset_cycles < 3) begin
+                vd_hold = 0;
+                pa_hold = 0;
+                address_wait = 0;
+                monitor_address();
+                monitor_read_data();
+                monitor_vd();
+                monitor_pa();
+                account_release();
+            end
+            if (greset_cycles == 3) flush_gclk();
             if (greset_cycles >= 3 && (m_axi_arvalid || m_axi_rready || vd_valid || pa_valid))
                 fail($sformatf("gclk port active in reset: arvalid %0d rready %0d vd_valid %0d pa_valid %0d",
                                m_axi_arvalid, m_axi_rready, vd_valid, pa_valid));
@@ -868,6 +932,7 @@ module vru_testbench (
         bit [1:0]  trans;
         bit        select;
         bit        must_pass;
+        int        okay_waits;     // wait states allowed before OKAY
         bit        compare;
         bit [31:0] expected;
         bit [31:0] mask;
@@ -876,7 +941,7 @@ module vru_testbench (
     typedef struct {
         bit        error;
         bit [31:0] data;
-        bit        in_greset;
+        int        waits;
         realtime   address_time;
     } ahb_result_t;
 
@@ -912,6 +977,7 @@ module vru_testbench (
         op.trans = trans;
         op.select = select;
         op.must_pass = 0;
+        op.okay_waits = 0;
         op.compare = 0;
         op.expected = 0;
         op.mask = 0;
@@ -938,10 +1004,22 @@ module vru_testbench (
     // below is elaborated once rather than inlined at every call.
     int ahb_requests = 0;
     int ahb_served = 0;
+    bit ahb_start_now = 0;
 
     task automatic ahb_run();
         ahb_requests++;
         wait (ahb_served == ahb_requests);
+    endtask
+
+    // Transfers right after hrst_n rises, the first address phase ending at
+    // the next edge. Each may take a few OKAY wait states while the hclk
+    // logic comes out of reset, but must not be ignored.
+    localparam int HRESET_WAITS = 3;
+
+    task automatic ahb_run_now();
+        foreach (ahb_ops[i]) ahb_ops[i].okay_waits = HRESET_WAITS;
+        ahb_start_now = 1;
+        ahb_run();
     endtask
 
     initial begin
@@ -952,19 +1030,24 @@ module vru_testbench (
         end
     end
 
-    // Runs ahb_ops back to back, each address phase overlapping the previous data phase
+    // Runs ahb_ops back to back, each address phase overlapping the previous
+    // data phase. With ahb_start_now the first address is driven at once, so
+    // that its phase ends at the next edge.
     task automatic ahb_execute();
         ahb_results.delete();
-        @(posedge hclk);
-        #(AHB_DRIVE_NS);
+        if (!ahb_start_now) begin
+            @(posedge hclk);
+            #(AHB_DRIVE_NS);
+        end
+        ahb_start_now = 0;
         drive_address(ahb_ops[0]);
         @(posedge hclk);
         for (int i = 0; i < ahb_ops.size(); i++) begin
             ahb_result_t result;
             int waits = 0;
+            int error_waits = 0;
             bit active = ahb_ops[i].select && ahb_ops[i].trans[1];
             result.address_time = $realtime;
-            result.in_greset = !grst_n;
             #(AHB_DRIVE_NS);
             ahb_hwdata = ahb_ops[i].write ? ahb_ops[i].data : stimulus.next();
             if (i + 1 < ahb_ops.size()) drive_address(ahb_ops[i + 1]);
@@ -972,15 +1055,19 @@ module vru_testbench (
             forever begin
                 @(posedge hclk);
                 if (ahb_hreadyout) break;
-                if (!ahb_hresp) fail($sformatf("AHB wait state without ERROR at %h", ahb_ops[i].address));
                 waits++;
-                if (waits > 1) give_up($sformatf("AHB transfer at %h held for more than one wait state", ahb_ops[i].address));
+                if (ahb_hresp) error_waits++;
+                else if (error_waits > 0 || waits > ahb_ops[i].okay_waits)
+                    fail($sformatf("AHB wait state without ERROR at %h", ahb_ops[i].address));
+                if (waits > ahb_ops[i].okay_waits + 1)
+                    give_up($sformatf("AHB transfer at %h held for %0d wait states", ahb_ops[i].address, waits));
             end
             result.error = ahb_hresp;
             result.data = ahb_hrdata;
-            if (ahb_hresp && waits == 0)
-                fail($sformatf("AHB ERROR at %h without its first cycle (hreadyout low)", ahb_ops[i].address));
-            if (!ahb_hresp && waits > 0)
+            result.waits = waits;
+            if (ahb_hresp && error_waits != 1)
+                fail($sformatf("AHB ERROR at %h not given over exactly two cycles", ahb_ops[i].address));
+            if (!ahb_hresp && error_waits > 0)
                 fail($sformatf("AHB wait state at %h ended with OKAY instead of the second ERROR cycle", ahb_ops[i].address));
             if (!active && (ahb_hresp || waits > 0))
                 fail($sformatf("AHB IDLE, BUSY or unselected transfer at %h not given OKAY", ahb_ops[i].address));
@@ -1223,21 +1310,50 @@ module vru_testbench (
         judge_doorbell(draw, result, accepted);
     endtask
 
+    // What a gclk reset does to a doorbell whose address phase ended at the
+    // given time. The hclk side refuses doorbells from the third hclk edge
+    // after grst_n falls to the second after it rises, and the edge after
+    // each of those may go either way.
+    localparam int DOORBELL_TAKEN = 0;
+    localparam int DOORBELL_DISCARDED = 1;       // taken, then dropped by the gclk reset
+    localparam int DOORBELL_REFUSED = 2;
+    localparam int DOORBELL_REFUSED_OR_DISCARDED = 3;
+    localparam int DOORBELL_REFUSED_OR_TAKEN = 4;
+
+    function automatic int greset_doorbell(realtime address_time);
+        int after_fall;
+        int after_rise;
+        if (greset_fall_time < 0) return DOORBELL_TAKEN;
+        if (greset_fall_time >= address_time) return DOORBELL_DISCARDED;
+        after_fall = hclk_edges_between(greset_fall_time, address_time);
+        if (after_fall <= 2) return DOORBELL_DISCARDED;
+        if (after_fall == 3) return DOORBELL_REFUSED_OR_DISCARDED;
+        if (greset_rise_time < greset_fall_time || greset_rise_time >= address_time) return DOORBELL_REFUSED;
+        after_rise = hclk_edges_between(greset_rise_time, address_time);
+        if (after_rise <= 2) return DOORBELL_REFUSED;
+        if (after_rise == 3) return DOORBELL_REFUSED_OR_TAKEN;
+        return DOORBELL_TAKEN;
+    endfunction
+
     function automatic void judge_doorbell(vru_draw draw, ahb_result_t result, output bit accepted);
+        int window = greset_doorbell(result.address_time);
         accepted = !result.error;
         if (result.error) begin
-            if (!draw.refused() && !result.in_greset && !allow_full)
-                fail($sformatf("doorbell for draw %0d refused (base %h, count %0d, type %0d)", draw.id, draw.base,
-                               draw.count, draw.kind));
+            if (!draw.refused() && !allow_full && (window == DOORBELL_TAKEN || window == DOORBELL_DISCARDED))
+                fail($sformatf("doorbell for draw %0d refused (base %h, count %0d, type %0d), %0d hclk edges after grst_n fell",
+                               draw.id, draw.base, draw.count, draw.kind,
+                               greset_fall_time < 0 ? -1 : hclk_edges_between(greset_fall_time, result.address_time)));
             expect_refused = 1;
             return;
         end
         if (draw.refused())
             fail($sformatf("draw %0d accepted with base %h and index type %0d", draw.id, draw.base, draw.kind));
-        if (result.in_greset) fail($sformatf("draw %0d accepted while the gclk domain is in reset", draw.id));
+        if (window == DOORBELL_REFUSED)
+            fail($sformatf("draw %0d accepted while the gclk domain is in reset, %0d hclk edges after grst_n fell",
+                           draw.id, hclk_edges_between(greset_fall_time, result.address_time)));
         accepted_total++;
         last_doorbell_time = $realtime;
-        if (greset_fall_time >= result.address_time) begin
+        if (window == DOORBELL_DISCARDED || window == DOORBELL_REFUSED_OR_DISCARDED || window == DOORBELL_REFUSED) begin
             cancelled_total++;
             expect_cancelled = 1;
             return;
@@ -1371,36 +1487,63 @@ module vru_testbench (
     // RESETS
     task automatic apply_reset(bit gclk_domain, bit hclk_domain, real length_ns, int jitter_ps = 2000);
         #(stimulus.range(0, jitter_ps) / 1000.0);
-        if (gclk_domain) begin
-            grst_n = 0;
-            greset_fall_time = $realtime;
-        end
+        clear_of_edges();
+        if (gclk_domain) begin_greset();
         if (hclk_domain) begin_hreset();
         #(length_ns);
-        if (gclk_domain) grst_n = 1;
+        if (gclk_domain) end_greset();
         if (hclk_domain) end_hreset();
     endtask
+
+    task automatic begin_greset();
+        grst_n = 0;
+        greset_fall_time = $realtime;
+    endtask
+
+    task automatic end_greset();
+        clear_of_edges();
+        grst_n = 1;
+        greset_rise_time = $realtime;
+    endtask
+
+    // The hclk logic takes its reset at the third or fourth edge after the
+    // fall. A completion up to then may already sit in DONE_COUNT, which the
+    // reset clears, and any later one is counted when the reset ends.
+    localparam real HRESET_SEEN_NS = 15.0;
+    localparam real HRESET_ENTRY_NS = 10.0;
 
     task automatic begin_hreset();
         hrst_n = 0;
         hreset_begin();
-    endtask
-
-    // Completions close to the release may or may not reach DONE_COUNT
-    task automatic end_hreset();
-        hrst_n = 1;
         fork
             begin
-                hclk_cycles(5);
+                #(HRESET_ENTRY_NS);
                 hreset_window = 0;
             end
         join_none
     endtask
 
+    // AHB-Lite releases HRESETn just after a rising edge of HCLK, here 20 to
+    // 300 ps after one, and never before the length asked for.
+    task automatic end_hreset();
+        int after_ps = stimulus.range(20, 300);
+        int since_ps = since_edge_ps($realtime);
+        if (since_ps > after_ps) begin
+            @(posedge hclk);
+            since_ps = 0;
+        end
+        #((after_ps - since_ps) / 1000.0);
+        hrst_n = 1;
+    endtask
+
     function automatic void hreset_begin();
+        int recent = 0;
+        foreach (completion_times[i]) begin
+            if ($realtime - completion_times[i] < HRESET_SEEN_NS) recent++;
+        end
         foreach (pending[i]) pending[i].maybe = 1;
-        done_possible = 0;
-        done_uncertain = 0;
+        done_possible = recent;
+        done_uncertain = recent;
         hreset_window = 1;
         expect_done = 2;
         expect_axi_error = 0;
@@ -1435,10 +1578,10 @@ module vru_testbench (
             return;
         end
         $display("FIGURE latency_cycles %0d", latency_worst);
-        $display("NOTE %s: worst of %0d batches, %0d cycles from the R handshake to pa_valid", where,
+        $display("NOTE %s: worst of %0d batches, %0d cycles from the R handshake to the queue write", where,
                  latency_batches, latency_worst);
         if (latency_worst > 24)
-            fail($sformatf("%s: %0d cycles from the R handshake to pa_valid, at most 24 allowed", where, latency_worst));
+            fail($sformatf("%s: latency_cycles %0d, at most 24 allowed", where, latency_worst));
     endtask
 
     // Batches per 1,000 cycles on pa_* over the given cycles, with the draw still running
@@ -1494,6 +1637,61 @@ module vru_testbench (
         $display("FIGURE steady_from_ns %0d", int'($floor(pa_times_ns[64])));
         $display("FIGURE steady_to_ns %0d", int'($floor(pa_times_ns[pa_times_ns.size() - 64])));
     endtask
+
+    // LATENCY
+    // One draw at a time, its bursts returned in order with the beats of each
+    // back to back, both consumers ready and every batch released at once.
+    // Draws are 256 to 2,048 bytes with under half their indices unique.
+    task automatic test_latency();
+        int bytes[] = '{256, 2048, 512, 1024, 768, 1536};
+        int worst = 0;
+
+        set_slave(100, 40, 40, 0, 0, 1);
+        set_ready(0, 0);
+        set_ready(1, 0);
+        set_release(1, 1);
+        measure_latency = 1;
+        for (int kind = 0; kind < 3; kind++) begin
+            latency_worst = 0;
+            foreach (bytes[i]) begin
+                vru_draw draw;
+                bit      accepted;
+                int      offset = i % 2 ? (1 << kind) * stimulus.range(0, (32 >> kind) - 1) : 0;
+                int      tries = 0;
+                new_draw(draw, kind, bytes[i] >> kind, offset);
+                do begin
+                    fill(draw, PATTERN_MESH, 35);
+                    tries++;
+                    if (tries > 20) give_up($sformatf("no mesh for draw %0d with at most half its indices unique", draw.id));
+                end while (unique_percent(draw) > 50);
+                load(draw);
+                draw.measure = 1;
+                ring(draw, accepted);
+                wait_idle();
+            end
+            $display("NOTE latency: %0d-bit indices, worst %0d cycles", 8 << kind, latency_worst);
+            if (latency_worst > worst) worst = latency_worst;
+        end
+        latency_worst = worst;
+        measure_latency = 0;
+        wait_released();
+        check_status("latency");
+        report_latency("latency");
+    endtask
+
+    function automatic int unique_percent(vru_draw draw);
+        int distinct = 0;
+        for (int first = 0; first < int'(draw.count); first += BATCH) begin
+            for (int index = first; index < first + BATCH && index < int'(draw.count); index++) begin
+                bit seen = 0;
+                for (int earlier = first; earlier < index; earlier++) begin
+                    if (draw.values[earlier] == draw.values[index]) seen = 1;
+                end
+                if (!seen) distinct++;
+            end
+        end
+        return distinct * 100 / int'(draw.count);
+    endfunction
 
     // IDLE
     task automatic test_idle();
@@ -2407,24 +2605,18 @@ module vru_testbench (
         orphans.delete();
     endtask
 
-    // Rings the same draw each cycle from the end of a gclk reset until one is
-    // taken. The answers must go from ERROR to OKAY once, within 16 cycles.
+    // Rings the same draw back to back from the end of a gclk reset until one
+    // is taken. Each answer is judged by its edge after the reset.
     task automatic doorbell_after_greset(vru_draw draw);
-        bit okay_seen = 0;
         int errors_seen = 0;
-        bit accepted;
-        for (int attempt = 0; attempt < 16 && !okay_seen; attempt++) begin
+        bit accepted = 0;
+        for (int attempt = 0; attempt < 16 && !accepted; attempt++) begin
             add_op(1, REG_DOORBELL, 32'h1);
             ahb_run();
-            if (ahb_results[0].error) begin
-                errors_seen++;
-                expect_refused = 1;
-            end else begin
-                okay_seen = 1;
-                judge_doorbell(draw, ahb_results[0], accepted);
-            end
+            judge_doorbell(draw, ahb_results[0], accepted);
+            if (!accepted) errors_seen++;
         end
-        if (!okay_seen) fail("doorbells still refused 16 hclk cycles after the gclk reset ended");
+        if (!accepted) fail("16 doorbells refused after the gclk reset ended");
         $display("NOTE doorbell refused %0d times after the gclk reset ended", errors_seen);
     endtask
 
@@ -2472,12 +2664,11 @@ module vru_testbench (
         hclk_cycles(2);
         #0.9;
         end_hreset();
-        @(posedge hclk);
         add_op(1, REG_BASE_LO, 32'h1357_9bdf);
         add_op(0, REG_BASE_LO, 0);
         add_op(0, REG_STATUS, 0);
         add_op(0, REG_COUNT, 0);
-        ahb_run();
+        ahb_run_now();
         if (ahb_results[0].error || ahb_results[1].data != 32'h1357_9bdf)
             fail($sformatf("first transfer after the hclk reset not taken: BASE_LO reads %h", ahb_results[1].data));
         if (ahb_results[2].data[0]) fail("BUSY set after an hclk reset, with only draws taken before it");
@@ -2536,11 +2727,10 @@ module vru_testbench (
         start_traffic(3, 2048);
         wait_batches(30);
         apply_reset(0, 1, 20.0, 3000);
-        @(posedge hclk);
         add_op(1, REG_IRQ_ENABLE, STATUS_STICKY);
         add_op(0, REG_IRQ_ENABLE, 0);
-        ahb_run();
-        irq_enable_shadow = STATUS_STICKY;
+        ahb_run_now();
+        irq_enable_shadow = ahb_results[1].data & STATUS_STICKY;
         if (ahb_results[1].data != STATUS_STICKY) fail("first transfer after a minimum hclk reset not taken");
         settle_orphans();
         check_status("hclk reset at minimum length");
@@ -2596,6 +2786,217 @@ module vru_testbench (
         ring(draw, accepted);
         wait_idle();
         check_status("gclk reset with 16 bursts open");
+
+        hreset_transfers();
+        greset_completion();
+    endtask
+
+    // FIRST TRANSFERS AFTER HRST_N
+    // hrst_n low over exactly eight hclk edges, falling 5 ps to the release
+    // delay after an edge so that the pulse is never under 20 ns
+    task automatic hreset_pulse(output realtime release_time);
+        int release_ps = stimulus.range(20, 300);
+        int fall_ps = stimulus.range(5, release_ps);
+        @(posedge hclk);
+        #(fall_ps / 1000.0);
+        begin_hreset();
+        hclk_cycles(8);
+        #(release_ps / 1000.0);
+        hrst_n = 1;
+        release_time = $realtime;
+    endtask
+
+    function automatic vru_draw reset_value_draw();
+        vru_draw draw = new(next_draw_id, 40'd0, 0, 0, 0);
+        draws[next_draw_id] = draw;
+        next_draw_id++;
+        return draw;
+    endfunction
+
+    task automatic hreset_transfers();
+        realtime   release_time;
+        vru_draw   draw;
+        bit        accepted;
+        int        edge_seen;
+
+        set_slave(100, 20, 40, 0, 0, 1);
+        set_ready(0, 0);
+        set_ready(1, 0);
+        set_release(1, 1);
+
+        // a write and a read of IRQ_ENABLE from the first, second and third edge
+        for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+            hreset_pulse(release_time);
+            if (edge_number == 3) hclk_cycles(1);
+            add_op(1, REG_IRQ_ENABLE, STATUS_STICKY);
+            add_op(0, REG_IRQ_ENABLE, 0);
+            if (edge_number == 1) begin
+                ahb_run_now();
+            end else begin
+                foreach (ahb_ops[i]) ahb_ops[i].okay_waits = HRESET_WAITS;
+                ahb_run();
+            end
+            edge_seen = hclk_edges_between(release_time, ahb_results[0].address_time);
+            if (edge_seen != edge_number) give_up($sformatf("write placed at hclk edge %0d after hrst_n rose, not %0d",
+                                                            edge_seen, edge_number));
+            $display("NOTE hrst_n released %0d ps after an hclk edge, write at edge %0d: hresp %0d after %0d wait states, IRQ_ENABLE reads %h",
+                     since_edge_ps(release_time), edge_number, ahb_results[0].error, ahb_results[0].waits,
+                     ahb_results[1].data);
+            if (ahb_results[0].error || ahb_results[1].error)
+                fail($sformatf("transfer at hclk edge %0d after hrst_n rose answered ERROR", edge_number));
+            if (ahb_results[1].data != STATUS_STICKY)
+                fail($sformatf("write of IRQ_ENABLE at hclk edge %0d after hrst_n rose was ignored: it reads %h, expected %h",
+                               edge_number, ahb_results[1].data, STATUS_STICKY));
+            irq_enable_shadow = ahb_results[1].data & STATUS_STICKY;
+            check_status($sformatf("IRQ_ENABLE written at hclk edge %0d after hrst_n", edge_number));
+        end
+
+        // a doorbell at the first edge, of the empty draw that the reset values describe
+        draw = reset_value_draw();
+        hreset_pulse(release_time);
+        add_op(1, REG_DOORBELL, stimulus.next());
+        ahb_run_now();
+        if (ahb_results[0].error) fail("doorbell at the first hclk edge after hrst_n rose answered ERROR");
+        judge_doorbell(draw, ahb_results[0], accepted);
+        wait_idle();
+        check_status("doorbell at the first hclk edge after hrst_n");
+
+        // a draw written from the first edge on, its doorbell right behind
+        mesh_draw(draw, 1, 40, 45, 6);
+        hreset_pulse(release_time);
+        add_op(1, REG_COUNT, draw.count);
+        add_op(1, REG_BASE_LO, draw.base[31:0]);
+        add_op(1, REG_BASE_HI, {24'd0, draw.base[39:32]});
+        add_op(1, REG_CONFIG, {23'd0, draw.restart_enable, 6'd0, 2'(draw.kind)});
+        add_op(1, REG_DOORBELL, stimulus.next());
+        ahb_run_now();
+        for (int i = 0; i < 4; i++) begin
+            if (ahb_results[i].error) fail($sformatf("draw register write %0d after hrst_n rose answered ERROR", i + 1));
+        end
+        judge_doorbell(draw, ahb_results[4], accepted);
+        wait_idle();
+        if (pending.size() > 0) begin
+            fail($sformatf("draw %0d, written from the first hclk edge after hrst_n, was never fetched", pending[0].id));
+            pending.delete();
+        end
+        check_status("draw written from the first hclk edge after hrst_n");
+
+        // a draw completing while the hclk logic is in reset
+        begin
+            realtime fall_time;
+            int      waits = 0;
+            new_draw(draw, 1, 12, 4);
+            fill(draw, PATTERN_MESH, 50);
+            load(draw);
+            set_ready(1, 1, 0);
+            ring(draw, accepted);
+            while (!(pa_shown && model.vd_expect.size() == 0)) begin
+                @(posedge gclk);
+                waits++;
+                if (waits > 5000) give_up($sformatf("draw %0d never showed its batch on pa_*", draw.id));
+            end
+            @(posedge hclk);
+            #(stimulus.range(5, 300) / 1000.0);
+            begin_hreset();
+            fall_time = $realtime;
+            #(HRESET_ENTRY_NS + stimulus.range(0, 6000) / 1000.0);
+            pa_ready_pulse = 1;
+            waits = 0;
+            do begin
+                @(posedge gclk);
+                waits++;
+                if (waits > 8) give_up("pa_ready pulse gave no handshake");
+            end while (!(pa_valid && pa_ready));
+            $display("NOTE draw %0d completed %0.3f ns after hrst_n fell", draw.id, $realtime - fall_time);
+            if ($realtime < fall_time + 24.0) #(fall_time + 24.0 - $realtime);
+            end_hreset();
+            set_ready(1, 0);
+            settle_orphans();
+            write_register(REG_IRQ_ENABLE, STATUS_DONE);
+            check_status("draw completed while the hclk logic was in reset");
+        end
+    endtask
+
+    // COMPLETION JUST BEFORE GRST_N
+    // A one-batch draw waits on pa_ready, which rises for one cycle, and
+    // grst_n falls 0.1 to 11 ns after that handshake. The completion must
+    // reach DONE_COUNT and STATUS whatever the gap.
+    task automatic greset_completion();
+        real offsets[] = '{0.1, 0.3, 0.6, 0.85, 0.95, 1.2, 1.7, 1.85, 2.2, 2.6, 2.75, 3.3, 4.2, 5.0, 6.0, 7.0, 8.0,
+                           9.0, 10.0, 11.0};
+        int lost = 0;
+
+        set_slave(100, 20, 30, 0, 0, 1);
+        set_ready(0, 0);
+        set_release(1, 1);
+        write_register(REG_IRQ_ENABLE, STATUS_STICKY);
+
+        foreach (offsets[i]) begin
+            vru_draw   draw;
+            bit        accepted;
+            int        kind = i % 3;
+            bit        failed = i % 9 == 4;
+            bit [31:0] count_before;
+            bit [31:0] count_after;
+            bit [31:0] status;
+            realtime   handshake;
+            int        waits = 0;
+            string     where;
+            string     error_note = "";
+
+            new_draw(draw, kind, stimulus.range(1, 16), (1 << kind) * stimulus.range(0, (32 >> kind) - 1),
+                     stimulus.chance(50));
+            fill(draw, PATTERN_MESH, 50);
+            if (failed) begin
+                draw.response[draw.first_beat()] = 2'b10;
+                error_note = ", AXI error";
+            end
+            load(draw);
+            set_ready(1, 1, 0);
+            ring(draw, accepted);
+            read_register(REG_DONE_COUNT, count_before);
+
+            while (!(pa_shown && model.vd_expect.size() == 0)) begin
+                @(posedge gclk);
+                waits++;
+                if (waits > 5000) give_up($sformatf("draw %0d never showed its batch on pa_*", draw.id));
+            end
+            gclk_cycles(stimulus.range(1, 8));
+            pa_ready_pulse = 1;
+            waits = 0;
+            do begin
+                @(posedge gclk);
+                waits++;
+                if (waits > 8) give_up("pa_ready pulse gave no handshake");
+            end while (!(pa_valid && pa_ready));
+            handshake = $realtime;
+            #(offsets[i]);
+            apply_reset(1, 0, 20.0, 0);
+            hclk_cycles(12);
+
+            read_status(status);
+            read_register(REG_DONE_COUNT, count_after);
+            where = $sformatf("completion %0.3f ns before grst_n fell (type %0d%s, %0d ps after an hclk edge)",
+                              greset_fall_time - handshake, kind, error_note, since_edge_ps(handshake));
+            $display("NOTE %s: DONE_COUNT %0d to %0d, STATUS %h", where, count_before[15:0], count_after[15:0], status);
+            if (count_after[15:0] != count_before[15:0] + 16'd1) lost++;
+            if (count_after[15:0] != count_before[15:0] + 16'd1 || !status[1] || status[2] != failed || status[0] ||
+                status[10:8] != 0)
+                fail($sformatf("%s: DONE_COUNT %0d (expected %0d), DONE %0d, AXI_ERROR %0d (expected %0d), STATUS %h",
+                               where, count_after[15:0], count_before[15:0] + 16'd1, status[1], status[2], failed, status));
+
+            // Carry on from what was read, so that a lost completion fails only its own point
+            done_possible = int'(count_after[15:0]);
+            done_uncertain = 0;
+            write_register(REG_STATUS, STATUS_STICKY);
+            expect_done = 0;
+            expect_axi_error = 0;
+            expect_refused = 0;
+            expect_cancelled = 0;
+        end
+        set_ready(1, 0);
+        $display("NOTE %0d of %0d completions before grst_n lost", lost, offsets.size());
+        check_status("completions before grst_n");
     endtask
 
     function automatic bit part_returned();
@@ -2818,9 +3219,9 @@ module vru_testbench (
         join_none
         #(30.0 + stimulus.range(0, 3000) / 1000.0);
         if (test_name == "window") set_ready(0, 1, 0);
-        hrst_n = 1;
+        end_hreset();
         #(stimulus.range(0, 3000) / 1000.0);
-        grst_n = 1;
+        end_greset();
         hclk_cycles(12);
 
         case (test_name)
@@ -2834,6 +3235,9 @@ module vru_testbench (
             "backpressure": test_backpressure();
             "window": test_window();
             "resets": test_resets();
+            "hreset_transfers": hreset_transfers();
+            "greset_completion": greset_completion();
+            "latency": test_latency();
             "registers": test_registers();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
