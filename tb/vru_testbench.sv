@@ -862,15 +862,15 @@ module vru_testbench (
         pa_shown = 0;
     endfunction
 
-    // The gclk logic takes its reset at the third edge after grst_n falls,
-    // so handshakes at the first two edges still count, a completion among
-    // them. The L2 model is reset with the pin.
+    // The gclk logic takes its reset at the fourth edge after grst_n falls,
+    // so handshakes up to that edge still count, a completion among them.
+    // The L2 model is reset with the pin.
     always @(posedge gclk) begin
         cycle++;
         if (cycle > cycle_limit) give_up($sformatf("run passed its limit of %0d gclk cycles", cycle_limit));
         if (!grst_n) begin
             greset_cycles++;
-            if (greset_cycles < 3) begin
+            if (greset_cycles < 5) begin
                 vd_hold = 0;
                 pa_hold = 0;
                 address_wait = 0;
@@ -880,8 +880,8 @@ module vru_testbench (
                 monitor_pa();
                 account_release();
             end
-            if (greset_cycles == 3) flush_gclk();
-            if (greset_cycles >= 3 && (m_axi_arvalid || m_axi_rready || vd_valid || pa_valid))
+            if (greset_cycles == 5) flush_gclk();
+            if (greset_cycles >= 5 && (m_axi_arvalid || m_axi_rready || vd_valid || pa_valid))
                 fail($sformatf("gclk port active in reset: arvalid %0d rready %0d vd_valid %0d pa_valid %0d",
                                m_axi_arvalid, m_axi_rready, vd_valid, pa_valid));
             m_axi_arready <= 1'b0;
