@@ -176,6 +176,8 @@ module vru_testbench (
     longint    current_next_beat;
     int        outstanding[$];     // accepted and not yet complete, in doorbell order
     int        orphans[$];         // taken before an hclk reset, so outside BUSY
+    int        abandoned[$];       // dropped by a gclk reset
+    bit        stale_reported[int];
     int        next_draw_id;
     bit [39:0] region_cursor;
     bit        maybe_dropped;
@@ -260,6 +262,7 @@ module vru_testbench (
     realtime    pa_times_ns[$];
     int         near_full_offsets[8];
     bit         expect_quiet;
+    bit         requests_barred;   // no AR request until the next doorbell
 
     // CONSUMERS
     int         ready_mode[2];     // 0 always, 1 random, 2 stall bursts
@@ -366,6 +369,7 @@ module vru_testbench (
         latency_batches = 0;
         foreach (near_full_offsets[i]) near_full_offsets[i] = 0;
         expect_quiet = 0;
+        requests_barred = 0;
         pa_ready_pulse = 0;
         foreach (ready_mode[i]) begin
             ready_mode[i] = 0;
@@ -434,6 +438,7 @@ module vru_testbench (
     function automatic void accept_address();
         longint beat = longint'(m_axi_araddr >> 5);
         int     beats = int'(m_axi_arlen) + 1;
+        int     stale;
         burst_t burst;
 
         if (m_axi_arsize != 3'd5) fail($sformatf("arsize %0d, expected 5", m_axi_arsize));
@@ -448,8 +453,16 @@ module vru_testbench (
         if (id_busy[m_axi_arid])
             fail($sformatf("ID %0d issued again while its burst is outstanding", m_axi_arid));
 
-        if (current == null || current_next_beat > current.last_beat()) start_next_draw(beat);
-        if (current != null) begin
+        // Bursts of an abandoned draw are reported once per draw and kept out
+        // of the draw order, so that the draw that runs next is still judged.
+        stale = abandoned_draw(beat);
+        if (stale != 0 && !stale_reported.exists(stale)) begin
+            fail($sformatf("burst at beat %h (ID %0d) is beat %0d of draw %0d, which a gclk reset abandoned", beat,
+                           m_axi_arid, beat - draws[stale].first_beat(), stale));
+            stale_reported[stale] = 1;
+        end
+        if (stale == 0 && (current == null || current_next_beat > current.last_beat())) start_next_draw(beat);
+        if (stale == 0 && current != null) begin
             if (beat != current_next_beat)
                 fail($sformatf("draw %0d: burst at beat %h, expected beat %h next", current.id, beat, current_next_beat));
             if (beat + beats - 1 > current.last_beat())
@@ -465,7 +478,7 @@ module vru_testbench (
         burst.beat = beat;
         burst.remaining = beats;
         burst.beats = beats;
-        burst.draw = current == null ? 0 : current.id;
+        burst.draw = (current == null || stale != 0) ? 0 : current.id;
         burst.ready_at = cycle + slave_random.range(latency_min, latency_max);
         burst.deferred = 0;
         for (longint b = beat; b < beat + beats; b++) begin
@@ -473,6 +486,13 @@ module vru_testbench (
         end
         bursts.push_back(burst);
         id_busy[m_axi_arid] = 1;
+    endfunction
+
+    function automatic int abandoned_draw(longint beat);
+        foreach (abandoned[i]) begin
+            if (beat >= draws[abandoned[i]].first_beat() && beat <= draws[abandoned[i]].last_beat()) return abandoned[i];
+        end
+        return 0;
     endfunction
 
     function automatic void monitor_address();
@@ -835,6 +855,10 @@ module vru_testbench (
         end else if (greset_fall_time - last_completion_time < 40.0) begin
             expect_cancelled = 2;
         end
+        foreach (outstanding[i]) begin
+            if (draws[outstanding[i]].count > 0) abandoned.push_back(outstanding[i]);
+        end
+        foreach (orphans[i]) abandoned.push_back(orphans[i]);
         outstanding.delete();
         orphans.delete();
         pending.delete();
@@ -895,6 +919,11 @@ module vru_testbench (
             greset_cycles = 0;
             if (expect_quiet && (m_axi_arvalid || vd_valid || pa_valid))
                 fail($sformatf("activity with no draw: arvalid %0d vd_valid %0d pa_valid %0d", m_axi_arvalid, vd_valid, pa_valid));
+            if (requests_barred && m_axi_arvalid) begin
+                fail($sformatf("AR request at %h (ID %0d, %0d beats) after the gclk reset with no doorbell since, so a draw from before the reset is still issuing",
+                               m_axi_araddr, m_axi_arid, int'(m_axi_arlen) + 1));
+                requests_barred = 0;
+            end
             monitor_address();
             monitor_read_data();
             monitor_vd();
@@ -1353,6 +1382,9 @@ module vru_testbench (
                            draw.id, hclk_edges_between(greset_fall_time, result.address_time)));
         accepted_total++;
         last_doorbell_time = $realtime;
+        for (int i = abandoned.size() - 1; i >= 0; i--) begin
+            if (abandoned[i] == draw.id) abandoned.delete(i);
+        end
         if (window == DOORBELL_DISCARDED || window == DOORBELL_REFUSED_OR_DISCARDED || window == DOORBELL_REFUSED) begin
             cancelled_total++;
             expect_cancelled = 1;
@@ -2786,6 +2818,41 @@ module vru_testbench (
         ring(draw, accepted);
         wait_idle();
         check_status("gclk reset with 16 bursts open");
+
+        // gclk reset with most of a draw still to request
+        // The draw holds 128 bursts, far more than the fetch unit could step
+        // through in the 22 gclk cycles of a minimum reset, so draw state that
+        // survives the reset would still have requests to make after it.
+        set_slave(100, 20, 60, 2, 0, 1);
+        mesh_draw(draw, 1, 32768, 45);
+        begin
+            int first_serial = burst_serial;
+            int waits = 0;
+            ring(draw, accepted);
+            while (burst_serial - first_serial < 4) begin
+                @(posedge gclk);
+                waits++;
+                if (waits > 20000) give_up("the first four bursts of a 64 KB draw never requested");
+            end
+            arready_hold = 1;
+            gclk_cycles(20);
+            if (!m_axi_arvalid) fail("no AR request waiting with the draw stalled on arready");
+            $display("NOTE gclk reset with %0d of %0d beats of draw %0d requested", current_next_beat - draw.first_beat(),
+                     draw.last_beat() - draw.first_beat() + 1, draw.id);
+        end
+        apply_reset(1, 0, 20.0);
+        arready_hold = 0;
+        requests_barred = 1;
+        hclk_cycles(100);
+        mesh_draw(draw, 1, 3000, 45);
+        stage_registers(draw);
+        requests_barred = 0;
+        add_op(1, REG_DOORBELL, 32'h1);
+        ahb_run();
+        judge_doorbell(draw, ahb_results[0], accepted);
+        if (!accepted) fail("doorbell refused 100 hclk cycles after a gclk reset");
+        wait_idle();
+        check_status("gclk reset with bursts left to request");
 
         hreset_transfers();
         greset_completion();
