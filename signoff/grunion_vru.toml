@@ -53,6 +53,17 @@ scheme = "qualified"
 from = ["command_queue.entry"]
 reason = "command words are written in hclk and read in gclk only once the synchronized write pointer covers them, and are held until the synchronized read pointer frees them"
 
+# RESET TIMING
+# hrst_n is AHB-Lite's HRESETn, released just after a rising hclk edge, and
+# its release takes the hclk logic out of reset at the next edge, so it keeps
+# the AHB-Lite budget of the specification's port table.
+[[timing.port]]
+name = "hrst_n"
+modes = ["func"]
+input_ns = [0.0, 1.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # CONSTANT AND UNREAD PORTS
 [[allow]]
 what = "constant_output"
