@@ -45,7 +45,7 @@ reason = "outside reset pin, taken into each domain through a two-flop synchroni
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["command_queue.write_gray", "command_queue.read_gray", "command_queue.busy_done_gray", "command_queue.busy_done_binary[3]", "command_queue.completion_sync.data_in", "command_queue.hclk_flushing", "command_queue.gclk_flushing", "resets.hclk_reset_sync[0]"]
+from = ["command_queue.write_gray", "command_queue.read_gray", "command_queue.busy_done_gray", "command_queue.busy_done_binary[3]", "command_queue.completion_sync.data_in", "command_queue.hclk_flush_sync.data_in", "command_queue.gclk_flush_sync.data_in", "resets.hclk_reset_sync[0]"]
 reason = "command queue pointers and completion counters, each Gray-coded and taken through a two-flop synchronizer, the flush states that each side of the queue waits for, and hrst_n as first registered in hclk, which gclk takes through its own two-flop synchronizer; synthesis merges a Gray counter's top bit with its binary counter's, and names some of the counters' flops after the synchronizer's input"
 
 [[crossing]]
