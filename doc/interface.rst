@@ -253,8 +253,11 @@ cycle in which ``arvalid`` is low, so at least one cycle with ``arvalid`` low
 follows every AR handshake. Beats of one ID return in order, as AXI requires,
 and bursts on different IDs may return in any order and interleaved. ``rlast`` is not needed to find the end of a burst, which the beat
 count gives. ``m_axi_rready`` is low during reset, when the reorder buffer's
-write buffer is full, and while four beats that are next in draw order wait to be
-decoded.
+write buffer is full, and while the decoder has enough beats ahead of it. Where
+a beat takes the decoder one cycle, that is four beats next in draw order
+waiting in the reorder buffer. Where it takes two cycles (8-bit indices at
+``BATCH`` 16, 16-bit at ``BATCH`` 8) it is four beats between the R handshake
+and the decoder, and three where it takes four (8-bit at ``BATCH`` 8).
 
 Indices are little-endian, so the byte at the lowest address holds bits 7 to 0.
 Indices of 8 and 16 bits are zero-extended to 32. The draw's indices are taken
