@@ -200,7 +200,7 @@ proc delay_chain_above {inst} {
     set chain {}
     while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
         set driver [driver_inst $net]
-        if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
             break
         }
         set single [expr {[llength [$net getITerms]] == 2}]

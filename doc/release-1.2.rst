@@ -1,0 +1,61 @@
+Grunion-VRU release 1.2
+=======================
+
+What the release is
+-------------------
+
+Release 1.2 repairs the unit's resets and its read latency, on release 1.1's
+outline, floorplan, macros, flow and limits, with one new layout run (run
+018). It adds no feature.
+
+- The RTL of commit 24b2061 (``rtl/``): the reset synchronizers and bridge,
+  the command queue's flush and completion counters, the completion path's
+  reset, and the pacing of ``m_axi_rready``.
+- The testbench, with new cases for each fault, a latency run at L2's rate
+  for every index type, and ``make bench-batch8`` for ``BATCH`` 8
+  (``tb/``).
+- ``scripts/reset_crossings``, which holds every reset to a synchronizer in
+  each clock domain it reaches, in CI.
+- The constraints (``constraints/func.sdc``): ``hrst_n`` is timed as an AHB
+  input.
+- The sign-off configuration (``signoff/``), with the limits file as the
+  specification now gives it: ``cells`` is the planned 95,000, a bar of
+  142,500 at synthesis.
+- The interface, the integration notes, the specification and the design
+  review (``doc/``), and the record of run 018 (``runs/``).
+
+Release 1.1 stays buildable from its tag ``v1.1`` and release 1.0 from
+``v1.0``, each with the thread counts that its notes give.
+
+What changed
+------------
+
+Resets (design review DR-29 to DR-31):
+
+- Every reset reaches the logic of each clock domain through a two-flop
+  synchronizer of plain flops, which takes its assertion as well as its
+  release. Before, the bridges between the domains were cleared at once by
+  the other domain's reset pin and fed that domain's logic directly, so
+  flops of one domain could take a reset of the other at different edges.
+- AHB-Lite releases HRESETn just after a rising HCLK edge, so ``hrst_n`` is
+  timed as an AHB input and releases the ``hclk`` logic at the next edge.
+  Before, the ``hclk`` logic left reset two edges later and answered OKAY
+  to transfers that it dropped.
+- The completion counters that cross to ``hclk`` are left out of the
+  ``gclk`` reset, the completion path takes the ``gclk`` reset two edges
+  after the rest, and the ``hclk`` side counts completions while only the
+  ``gclk`` domain is in reset. Before, a draw whose last batch was taken
+  up to about 9 ns before ``grst_n`` fell was never counted.
+- Each side of the command queue clears its pointer only once the other
+  side's flush has come back through a synchronizer. The minimum reset
+  length, worked out again from the RTL, stays at 20 ns.
+
+Latency (DR-32): the bound of 24 cycles now counts from the R handshake, as
+the requirements give it. Where a beat takes the decoder two or four cycles,
+``m_axi_rready`` falls once four or three beats lie between the R handshake
+and the decoder, so 8-bit beats that L2 returns at one a cycle no longer
+queue up ahead of the decoder.
+
+Documents: the twelve points of the interface and the integration notes
+that a reader had to guess are stated, ``BATCH`` is 16 or 8 throughout, and
+the specification gives the cell bar that sign-off applies.
