@@ -300,6 +300,7 @@ module vru_testbench (
     bit         probe_reported;
 
     int         greset_cycles;
+    bit         gclk_released;      // grst_n has been high at a gclk edge since the run began
     int         hreset_cycles;
 
     initial begin
@@ -397,6 +398,7 @@ module vru_testbench (
         probe_level = 0;
         probe_reported = 0;
         greset_cycles = 0;
+        gclk_released = 0;
         hreset_cycles = 0;
     end
 
@@ -888,13 +890,14 @@ module vru_testbench (
 
     // The gclk logic takes its reset at the fourth edge after grst_n falls,
     // so handshakes up to that edge still count, a completion among them.
-    // The L2 model is reset with the pin.
+    // The reset at power-up is left out, since the unit starts from any
+    // state until its reset has acted. The L2 model is reset with the pin.
     always @(posedge gclk) begin
         cycle++;
         if (cycle > cycle_limit) give_up($sformatf("run passed its limit of %0d gclk cycles", cycle_limit));
         if (!grst_n) begin
             greset_cycles++;
-            if (greset_cycles < 5) begin
+            if (greset_cycles < 5 && gclk_released) begin
                 vd_hold = 0;
                 pa_hold = 0;
                 address_wait = 0;
@@ -917,6 +920,7 @@ module vru_testbench (
             progress_cycle = cycle;
         end else begin
             greset_cycles = 0;
+            gclk_released = 1;
             if (expect_quiet && (m_axi_arvalid || vd_valid || pa_valid))
                 fail($sformatf("activity with no draw: arvalid %0d vd_valid %0d pa_valid %0d", m_axi_arvalid, vd_valid, pa_valid));
             if (requests_barred && m_axi_arvalid) begin
