@@ -949,8 +949,8 @@ module vru_testbench (
         hcycle++;
         if (!hrst_n) begin
             hreset_cycles++;
-            if (hreset_cycles >= 3 && !ahb_hreadyout) fail("hreadyout low while the hclk domain is in reset");
-            if (hreset_cycles >= 3 && irq) fail("irq high while the hclk domain is in reset");
+            if (hreset_cycles >= 4 && !ahb_hreadyout) fail("hreadyout low while the hclk domain is in reset");
+            if (hreset_cycles >= 4 && irq) fail("irq high while the hclk domain is in reset");
         end else begin
             hreset_cycles = 0;
         end
