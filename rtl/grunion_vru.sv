@@ -209,6 +209,7 @@ module grunion_vru #(
     logic         draw_valid;
     logic [53:0]  draw_parameters;
     logic         draw_take;
+    logic [3:0]   queued_types;
     logic         draw_done;
     logic         fetch_busy;
 
@@ -242,6 +243,7 @@ module grunion_vru #(
         .draw_valid(draw_valid),
         .draw_parameters(draw_parameters),
         .draw_take(draw_take),
+        .queued_types(queued_types),
         .draw_done(draw_done),
         .completion(completion),
         .completion_error(completion_error),
@@ -317,9 +319,11 @@ module grunion_vru #(
     );
 
     // READY PACING LEVEL
-    // Decoding cycles per beat, taken from the draw in the decoder and the
-    // next one, whichever is slower: an 8-bit beat fills two batches of 16
-    // or four of 8, a 16-bit beat two batches of 8.
+    // Decoding cycles per beat, taken from the draw in the decoder and every
+    // draw that the fetch unit has taken ahead of it, whichever is slowest,
+    // since the fetch unit requests a later draw's beats long before the
+    // decoder reaches them. An 8-bit beat fills two batches of 16 or four of
+    // 8, a 16-bit beat two batches of 8.
     function automatic logic [1:0] pace_level(input logic [1:0] index_type);
         if (BATCH == 8) begin
             return (index_type == 2'd0) ? 2'd2 : (index_type == 2'd1) ? 2'd1 : 2'd0;
@@ -328,11 +332,20 @@ module grunion_vru #(
     endfunction
 
     logic [1:0] active_level;
-    logic [1:0] next_level;
+    logic [1:0] queued_level;
 
     assign active_level = pace_level(decode_type);
-    assign next_level = draw_valid ? pace_level(draw_parameters[30:29]) : 2'd0;
-    assign pace_level_next = (next_level > active_level) ? next_level : active_level;
+
+    always_comb begin
+        queued_level = 2'd0;
+        for (int index_type = 0; index_type < 4; index_type++) begin
+            if (queued_types[index_type] && pace_level(2'(index_type)) > queued_level) begin
+                queued_level = pace_level(2'(index_type));
+            end
+        end
+    end
+
+    assign pace_level_next = (queued_level > active_level) ? queued_level : active_level;
 
     assign front_request = rob_front_busy | decode_busy;
 

@@ -146,18 +146,58 @@ module vru_cmd_cdc (
 
     // COMPLETION COUNTERS
     // Three Gray counters cross to hclk: every completion, completions that
-    // count against BUSY, and completions with an error response. A
-    // completion increments them at most once per gclk cycle, and hclk reads
-    // them at least every three gclk cycles, so four bits never alias.
-    // The gclk reset leaves them alone, so that a completion just before it
-    // still reaches hclk. They clear only while the hclk logic is in reset,
-    // and the fetch unit holds completions back meanwhile.
+    // count against BUSY, and completions with an error response. They step
+    // at most once per gclk cycle, and hclk reads them at least every three
+    // gclk cycles, so four bits never alias. The gclk reset leaves them alone,
+    // so that a completion just before it still reaches hclk. They clear only
+    // while the hclk logic is in reset.
     logic [3:0] done_binary;
     logic [3:0] busy_done_binary;
     logic [3:0] error_binary;
     logic [3:0] done_gray;
     logic [3:0] busy_done_gray;
     logic [3:0] error_gray;
+
+    // HELD COMPLETIONS
+    // A completion while the hclk logic is in reset waits in a count of its
+    // own until that reset ends, and then steps the counters one a cycle.
+    // Neither reset clears the held counts, so a gclk reset in between loses
+    // none. They clear at the first gclk edge that sees an hclk reset begin,
+    // which needs hrst_n to have been high: the counts are unknown after
+    // power-up or a scan shift until hrst_n has once fallen from high.
+    logic       hclk_reset_was_seen_n;
+    logic       hclk_reset_entry;
+    logic [3:0] held_done;
+    logic [3:0] held_error;
+    logic       drain;
+    logic       step;
+    logic       step_busy;
+    logic       step_error;
+
+    always_ff @(posedge gclk) begin
+        hclk_reset_was_seen_n <= hclk_reset_in_gclk_n;
+    end
+
+    assign hclk_reset_entry = hclk_reset_was_seen_n & !hclk_reset_in_gclk_n;
+    assign drain = hclk_reset_in_gclk_n & !completion & (held_done != 4'd0);
+    assign step = completion | drain;
+    assign step_busy = completion & !completion_stale;
+    assign step_error = completion ? completion_error : drain & (held_error != 4'd0);
+
+    always_ff @(posedge gclk) begin
+        if (hclk_reset_entry) begin
+            held_done <= {3'd0, completion};
+            held_error <= {3'd0, completion & completion_error};
+        end else if (!hclk_reset_in_gclk_n) begin
+            held_done <= held_done + {3'd0, completion};
+            held_error <= held_error + {3'd0, completion & completion_error};
+        end else if (drain) begin
+            held_done <= held_done - 4'd1;
+            if (held_error != 4'd0) begin
+                held_error <= held_error - 4'd1;
+            end
+        end
+    end
 
     always_ff @(posedge gclk) begin
         if (!hclk_reset_in_gclk_n) begin
@@ -167,14 +207,14 @@ module vru_cmd_cdc (
             done_gray <= 4'd0;
             busy_done_gray <= 4'd0;
             error_gray <= 4'd0;
-        end else if (completion) begin
+        end else if (step) begin
             done_binary <= done_binary + 4'd1;
             done_gray <= gray4(done_binary + 4'd1);
-            if (!completion_stale) begin
+            if (step_busy) begin
                 busy_done_binary <= busy_done_binary + 4'd1;
                 busy_done_gray <= gray4(busy_done_binary + 4'd1);
             end
-            if (completion_error) begin
+            if (step_error) begin
                 error_binary <= error_binary + 4'd1;
                 error_gray <= gray4(error_binary + 4'd1);
             end

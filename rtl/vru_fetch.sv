@@ -37,6 +37,7 @@ module vru_fetch (
     output logic         draw_valid,
     output logic [53:0]  draw_parameters,      // {beats, restart enable, type, count, base[4:0]}
     input  logic         draw_take,
+    output logic [3:0]   queued_types,         // index types of the draws waiting for the decoder
 
     // COMPLETION
     input  logic         draw_done,
@@ -114,6 +115,31 @@ module vru_fetch (
 
     assign draw_valid = parameter_write != parameter_read;
     assign draw_parameters = parameter_entry[parameter_read[2:0]];
+
+    // QUEUED INDEX TYPES
+    logic [7:0] parameter_valid;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            parameter_valid <= 8'd0;
+        end else begin
+            if (take & !command_zero) begin
+                parameter_valid[parameter_write[2:0]] <= 1'b1;
+            end
+            if (draw_take & draw_valid) begin
+                parameter_valid[parameter_read[2:0]] <= 1'b0;
+            end
+        end
+    end
+
+    always_comb begin
+        queued_types = 4'd0;
+        for (int entry = 0; entry < 8; entry++) begin
+            if (parameter_valid[entry]) begin
+                queued_types[parameter_entry[entry][30:29]] = 1'b1;
+            end
+        end
+    end
 
     // BURST SPLIT
     logic [34:0] draw_address;                 // beat address of the next burst
@@ -264,15 +290,13 @@ module vru_fetch (
     // COMPLETION
     // The draw table and the completion pop take the later reset, so a draw
     // whose last batch was taken just before a gclk reset still completes.
-    // Completions wait while the hclk logic is in reset, so that none is
-    // lost while the counters in the command queue clear.
     logic [3:0] done_pending;
     logic       done_available;
     logic       pop;
     logic       pop_done;
 
     assign done_available = draw_done | (done_pending != 4'd0);
-    assign pop = !table_empty & (table_zero[table_head] | done_available) & hclk_reset_in_gclk_n;
+    assign pop = !table_empty & (table_zero[table_head] | done_available);
     assign pop_done = pop & !table_zero[table_head];
     assign completion = pop & clock_on;
     assign completion_error = table_error[table_head];
