@@ -153,8 +153,10 @@ set max_trim_slew 40.0
 # edge stays sharp, so it may be slower
 set max_trim_input_slew 90.0
 # The furthest that a register clock pin may lie from its net's driver, in
-# um (see WIDE AND SLOW LEAF NETS)
-set far_limit 28.0
+# um, and the slowest edge that the placement estimate may give a register
+# clock pin at the slow corner, in ps (see WIDE AND SLOW LEAF NETS)
+set far_limit 24.0
+set leaf_slew_limit 52.0
 
 proc output_slew {buffer} {
     set pin [get_pins [get_full_name $buffer]/Y]
@@ -576,7 +578,9 @@ proc strengthen_clock_drivers {limit} {
 # it, which sign-off's extraction read at 100.2 ps at TT against its 60 ps
 # limit. In that run every register clock net whose pins lay within 30 um
 # of its driver stayed under 58 ps at TT, and the nets beyond 30 um reached
-# 68, 64 and 100 ps, so the distance is judged here beside the slew.
+# 68, 64 and 100 ps, so the distance is judged here beside the slew. Run 018
+# still reached 66 ps at SS (63.6 at TT) on a net of 28 pins up to 27 um
+# away, estimated at 53 ps, so both limits keep a margin for the wire.
 proc clock_sink_nets {} {
     set nets {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -971,14 +975,16 @@ foreach inst [$block getInsts] {
 # Each gated net is built on its own, without the builder's latency
 # balancing, which padded the shallow subtrees with 261 BUFx12f delay
 # buffers in run 012. The subtrees are balanced below by where they hang.
-# Leaf clusters of up to 30 registers within 45 um on BUFx16f halve the
-# buffers of the stock clustering.
+# Leaf clusters of up to 24 registers within 35 um on BUFx16f. The router
+# takes leaf nets as signals, on M2 and M3, and run 018's clusters of up to
+# 30 within 45 um reached 66 ps at SS on their furthest pins, 13 to 32 ps
+# over the placement estimate, whose pins all get the driver's slew.
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -sink_clustering_size 30 \
-    -sink_clustering_max_diameter 45 \
+    -sink_clustering_size 24 \
+    -sink_clustering_max_diameter 35 \
     -sink_clustering_buffer BUFx16f_ASAP7_75t_L \
     -no_insertion_delay \
     -dont_use_dummy_load \
@@ -1363,10 +1369,10 @@ read_sdc $func_sdc
 estimate_parasitics -placement
 report_tree $report_dir/cts_tree_built.rpt
 balance_groups 15.0 8.0
-sharpen_clock_pins 60.0 $far_limit
+sharpen_clock_pins $leaf_slew_limit $far_limit
 advance_late_leaves 15.0
 balance_port_leaves {gclk hclk} 30.0 15.0 5.0
-sharpen_clock_pins 60.0 $far_limit trims
+sharpen_clock_pins $leaf_slew_limit $far_limit trims
 
 detailed_placement
 estimate_parasitics -placement
