@@ -623,3 +623,45 @@ Each fault below failed a bench run or the reset crossing check on that RTL
        between the R handshake and the decoder.
      - ``+test=latency``, and ``make bench-batch8`` for ``BATCH`` 8
 
+The first repairs left two cases of the same causes, which failed bench runs
+on the RTL of commit 24b2061 and pass on release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-33
+     - A draw completes while the ``hclk`` logic is in reset, and ``grst_n``
+       falls before ``hrst_n`` rises. The fetch unit held the completion back
+       in the draw table until the ``gclk`` side saw the ``hclk`` release, and
+       the ``gclk`` reset cleared it there, so DONE_COUNT stayed 0.
+     - High
+     - Completions are no longer held back. One that comes while the ``hclk``
+       logic is in reset goes into a held count that neither reset clears,
+       and steps the completion counters once that reset ends.
+     - ``+test=greset_completion`` (``grst_n`` 0.1 to 18.6 ns after the
+       handshake, inside an ``hrst_n`` pulse), at ``BATCH`` 16 and 8
+   * - DR-34
+     - Four queued draws, three of 32-bit indices and then one of 8-bit, with
+       L2 returning a beat a cycle. The 8-bit beats arrived while
+       ``m_axi_rready`` was paced for the 32-bit draw in the decoder, and
+       batches reached ``pa_valid`` up to 30 cycles after the R handshake (38
+       at ``BATCH`` 8).
+     - High
+     - The pacing takes the slowest index type among the decoder's draw and
+       every draw that the fetch unit has taken.
+     - ``+test=latency`` (the four queued draws), and ``make bench-batch8``
+
+The held count brings a limit of its own. It must survive either reset, so
+only the start of an ``hclk`` reset clears it, and a reset that is low from
+power-up has no start that the ``gclk`` side can see. Any state that survives
+both resets is unknown after power-up, whatever clears it, so the interface
+asks for one fall of ``hrst_n`` from high after power-up and after a scan
+shift. Until then DONE_COUNT can count up to 15 completions that never
+happened. The bench's power-up ends with such a pulse.
+

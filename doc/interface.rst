@@ -414,11 +414,12 @@ sides, including the cleared pointers crossing back.
        doorbell is queued at the edge that ends its address phase, so one whose
        data phase the reset cuts is a queued draw like the others. A draw
        already taken runs to its end on both streams.
-     - Every ``hclk`` register is reset. A completion before the ``hclk``
-       logic enters reset is cleared with ``DONE_COUNT``. A draw taken before
-       the reset that completes later is counted in ``DONE_COUNT`` and
-       ``DONE``, but not in ``BUSY``. If it completes while the ``hclk`` logic
-       is in reset, it is counted when the reset ends.
+     - Every ``hclk`` register is reset. A completion whose ``pa_last``
+       handshake comes before the first ``hclk`` edge after ``hrst_n`` falls
+       is cleared with ``DONE_COUNT``, and a later one is counted when the
+       reset ends, even where a ``gclk`` reset follows. A draw taken before
+       the reset is counted in ``DONE_COUNT`` and ``DONE``, but not in
+       ``BUSY``.
    * - Both
      - As for ``grst_n``
      - As for ``hrst_n``
@@ -444,6 +445,14 @@ release, two or three ``gclk`` cycles later.
 Note that the AXI interconnect is reset by ``grst_n`` too, so no read data from a
 burst issued before a ``gclk`` reset arrives after it.
 
+After power-up, and after a scan shift, ``hrst_n`` must fall once from high
+with both clocks running before ``DONE_COUNT``, ``DONE`` and ``AXI_ERROR`` are
+used. Completions held across an ``hclk`` reset are counted apart from the
+other state, since neither reset may clear them, and that count is cleared
+where the ``gclk`` side sees an ``hclk`` reset begin. A reset that is already
+low at power-up shows no beginning, so until that fall the unit can count up
+to 15 completions that never happened.
+
 Latency and throughput
 ----------------------
 
@@ -451,10 +460,11 @@ A batch is written into the slot-reference queue at most 24 ``gclk`` cycles
 after the R handshake of the last beat that holds one of its indices, and
 ``pa_valid`` shows it one cycle later where the queue is empty and ``pa_ready``
 is high. This holds for beats that L2 returns in draw order, at any rate up to
-a beat a cycle and for every index type, with credit free. A beat returned
-ahead of an older one waits for it. ``m_axi_rready`` is paced to the decoding
-work, so it can fall in the middle of a burst even with the reorder buffer
-nearly empty.
+a beat a cycle, for every index type and any mix of types among the queued
+draws, with credit free. A beat returned ahead of an older one waits for it.
+``m_axi_rready`` is paced to the decoding work of the slowest index type among
+the draws that the fetch unit has taken, so it can fall in the middle of a
+burst even with the reorder buffer nearly empty.
 
 The unit takes one batch per cycle at either size. At ``BATCH`` 16 that is a
 16-bit mesh at one beat per cycle, an 8-bit mesh at one beat every two cycles,

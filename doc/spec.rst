@@ -141,10 +141,15 @@ decoding work:
   waiting, the beats read but not yet taken by the decoder, and one more
   while ready is high. That is just enough to keep the decoder busy, so the
   throughput of each index type is kept.
-- The pacing follows the slower of the draw in the decoder and the next draw.
+- The pacing follows the slowest index type among the draw in the decoder
+  and every draw that the fetch unit has taken ahead of it. The fetch unit
+  requests a later draw's bursts long before the decoder reaches them, so
+  pacing by the decoder's draw and the next alone let the 8-bit beats of a
+  fourth queued draw arrive at the 32-bit pace and wait up to 29 cycles.
 
 The bench's latency run returns each burst in order at a beat a cycle, with
-draws of 256 to 2,048 bytes of each index type, and prints the worst case as
+draws of 256 to 2,048 bytes of each index type and four queued draws whose
+last is 8-bit behind three 32-bit ones, and prints the worst case as
 ``FIGURE latency_cycles``. The bound holds for beats that L2 returns in draw
 order. A beat returned ahead of an older one waits for it in the reorder
 buffer, and that wait depends only on L2.
@@ -732,9 +737,15 @@ mechanism is as follows.
   pointers to cross before either flush ends.
 - The completion counters that cross to ``hclk`` are left out of the ``gclk``
   reset. They clear only while the ``hclk`` logic is in reset, as seen in
-  ``gclk``, and the fetch unit holds completions back meanwhile, so a draw that
-  completes in an ``hclk`` reset is counted when it ends. The ``hclk`` side
-  counts completions while only the ``gclk`` domain is in reset.
+  ``gclk``. The ``gclk`` side sees an ``hclk`` reset begin through the first
+  ``hclk`` stage and two ``gclk`` flops, so a completion whose ``pa_last``
+  handshake comes before the first ``hclk`` edge after ``hrst_n`` falls is
+  cleared with ``DONE_COUNT``. A later completion goes into a held count,
+  which neither reset clears, and steps the counters one a cycle once the
+  ``gclk`` side sees the ``hclk`` reset end. The held count clears at the
+  first ``gclk`` edge that sees an ``hclk`` reset begin, so it is unknown after
+  power-up or a scan shift until ``hrst_n`` has once fallen from high. The
+  ``hclk`` side counts completions while only the ``gclk`` domain is in reset.
 - ``test_mode`` selects the reset pins in place of the synchronizers.
 
 Each reset must be held low for at least 8 hclk cycles (20 ns) with both
