@@ -199,3 +199,13 @@ estimates.
      - 0 router violations after seven passes; sign-off DRC and LVS pass
      - 14,489 (final cells)
      - 017-final.rst
+   * - 018
+     - 24b2061 (clean checkout; sign-off at f8ff961 on the same layout, ECO and finish run again at 7ab35de)
+     - final layout; SIGNOFF OPEN on the clock pin slew at TT (63.6 ps against 60); not released
+     - +5.3 (sign-off); -20.8 (routed, extracted); -12.7 (global route, repaired)
+     - 0
+     - +0.7 (FF)
+     - 0
+     - 0 router violations after eight passes; sign-off DRC and LVS pass
+     - 14,550 (final cells)
+     - 018-resets.rst
