@@ -64,7 +64,7 @@ formal:
 # BATCH 8 on dut is built here, and VRU_BATCH sets the reference model to
 # match. Not part of CI.
 BATCH8_DIR ?= build/bench-batch8
-BATCH8_RUNS := "+test=latency +seed=1" "+test=formats +seed=1"
+BATCH8_RUNS := "+test=latency +seed=1" "+test=formats +seed=1" "+test=greset_completion +seed=1"
 
 .PHONY: bench-batch8
 bench-batch8:

@@ -1708,11 +1708,46 @@ module vru_testbench (
             $display("NOTE latency: %0d-bit indices, worst %0d cycles", 8 << kind, latency_worst);
             if (latency_worst > worst) worst = latency_worst;
         end
+
+        queued_latency();
+        if (latency_worst > worst) worst = latency_worst;
         latency_worst = worst;
         measure_latency = 0;
         wait_released();
         check_status("latency");
         report_latency("latency");
+    endtask
+
+    // Three 32-bit draws and an 8-bit one are queued behind a held arready,
+    // so that the fetch unit requests 8-bit beats while the decoder still
+    // works on 32-bit ones. L2 answers each burst two cycles after its AR
+    // handshake.
+    task automatic queued_latency();
+        int counts[4] = '{136, 114, 18, 1324};
+
+        if (BATCH == 8) counts = '{153, 132, 22, 898};
+        set_slave(100, 1, 1, 0, 0, 1);
+        latency_worst = 0;
+        arready_hold = 1;
+        foreach (counts[i]) begin
+            vru_draw draw;
+            bit      accepted;
+            int      kind = i < 3 ? 2 : 0;
+            int      tries = 0;
+            new_draw(draw, kind, counts[i], (1 << kind) * stimulus.range(0, (32 >> kind) - 1));
+            do begin
+                fill(draw, PATTERN_MESH, 35);
+                tries++;
+                if (tries > 20) give_up($sformatf("no mesh for draw %0d with at most half its indices unique", draw.id));
+            end while (unique_percent(draw) > 50);
+            load(draw);
+            draw.measure = 1;
+            ring(draw, accepted);
+        end
+        hclk_cycles(8);
+        arready_hold = 0;
+        wait_idle();
+        $display("NOTE latency: three 32-bit draws and an 8-bit one queued, worst %0d cycles", latency_worst);
     endtask
 
     function automatic int unique_percent(vru_draw draw);
@@ -3015,7 +3050,7 @@ module vru_testbench (
             string     where;
             string     error_note = "";
 
-            new_draw(draw, kind, stimulus.range(1, 16), (1 << kind) * stimulus.range(0, (32 >> kind) - 1),
+            new_draw(draw, kind, stimulus.range(1, BATCH), (1 << kind) * stimulus.range(0, (32 >> kind) - 1),
                      stimulus.chance(50));
             fill(draw, PATTERN_MESH, 50);
             if (failed) begin
@@ -3068,6 +3103,109 @@ module vru_testbench (
         set_ready(1, 0);
         $display("NOTE %0d of %0d completions before grst_n lost", lost, offsets.size());
         check_status("completions before grst_n");
+
+        held_completion();
+    endtask
+
+    // COMPLETION HELD BY HRST_N, THEN GRST_N
+    // A one-batch draw waits on pa_ready while hrst_n is low for 30 ns. The
+    // handshake comes 10.0 to 10.9 ns after the fall, with the hclk logic in
+    // reset, and grst_n falls 0.1 to 18.6 ns after the handshake, so always
+    // before hrst_n rises. The hclk reset clears DONE_COUNT, which must then
+    // read exactly 1.
+    task automatic held_completion();
+        real offsets[] = '{0.1, 0.4, 0.9, 1.5, 2.3, 3.2, 4.4, 5.6, 7.0, 8.5, 10.0, 11.6, 13.2, 14.8, 16.3, 17.5, 18.6};
+        int lost = 0;
+
+        set_slave(100, 20, 30, 0, 0, 1);
+        set_ready(0, 0);
+        set_release(1, 1);
+
+        foreach (offsets[i]) begin
+            vru_draw   draw;
+            bit        accepted;
+            int        kind = i % 3;
+            bit        failed = i % 4 == 1;
+            bit [31:0] count_before;
+            bit [31:0] count_after;
+            bit [31:0] status;
+            realtime   fall_time;
+            realtime   handshake;
+            int        waits = 0;
+            string     where;
+            string     error_note = "";
+
+            read_register(REG_DONE_COUNT, count_before);
+            new_draw(draw, kind, stimulus.range(1, BATCH), (1 << kind) * stimulus.range(0, (32 >> kind) - 1),
+                     stimulus.chance(50));
+            fill(draw, PATTERN_MESH, 50);
+            if (failed) begin
+                draw.response[draw.first_beat()] = 2'b10;
+                error_note = ", AXI error";
+            end
+            load(draw);
+            set_ready(1, 1, 0);
+            ring(draw, accepted);
+            while (!(pa_shown && model.vd_expect.size() == 0)) begin
+                @(posedge gclk);
+                waits++;
+                if (waits > 5000) give_up($sformatf("draw %0d never showed its batch on pa_*", draw.id));
+            end
+
+            #(stimulus.range(0, 2500) / 1000.0);
+            clear_of_edges();
+            begin_hreset();
+            fall_time = $realtime;
+            fork
+                begin
+                    #(30.0);
+                    end_hreset();
+                end
+                begin
+                    // pa_ready rises in the last gclk cycle before 10 ns, so
+                    // that the handshake comes after the time in which a
+                    // completion may or may not survive the hclk reset, and
+                    // the latest grst_n fall still comes before hrst_n rises.
+                    #(HRESET_ENTRY_NS - period_ns + 0.01);
+                    pa_ready_pulse = 1;
+                    waits = 0;
+                    do begin
+                        @(posedge gclk);
+                        waits++;
+                        if (waits > 8) give_up("pa_ready pulse gave no handshake");
+                    end while (!(pa_valid && pa_ready));
+                    handshake = $realtime;
+                    #(offsets[i]);
+                    clear_of_edges();
+                    begin_greset();
+                    #(20.0);
+                    end_greset();
+                end
+            join
+            hclk_cycles(12);
+
+            read_status(status);
+            read_register(REG_DONE_COUNT, count_after);
+            where = $sformatf("completion %0.3f ns after hrst_n fell and %0.3f ns before grst_n fell (type %0d%s)",
+                              handshake - fall_time, greset_fall_time - handshake, kind, error_note);
+            $display("NOTE %s: DONE_COUNT %0d to %0d, STATUS %h", where, count_before[15:0], count_after[15:0], status);
+            if (count_after[15:0] != 16'd1) lost++;
+            if (count_after[15:0] != 16'd1 || !status[1] || status[2] != failed || status[3] || status[0] ||
+                status[10:8] != 0)
+                fail($sformatf("%s: DONE_COUNT %0d (expected 1), DONE %0d, AXI_ERROR %0d (expected %0d), STATUS %h",
+                               where, count_after[15:0], status[1], status[2], failed, status));
+
+            done_possible = int'(count_after[15:0]);
+            done_uncertain = 0;
+            write_register(REG_STATUS, STATUS_STICKY);
+            expect_done = 0;
+            expect_axi_error = 0;
+            expect_refused = 0;
+            expect_cancelled = 0;
+        end
+        set_ready(1, 0);
+        $display("NOTE %0d of %0d completions held over both resets lost", lost, offsets.size());
+        check_status("completions held over both resets");
     endtask
 
     function automatic bit part_returned();
