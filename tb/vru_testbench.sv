@@ -3433,6 +3433,15 @@ module vru_testbench (
         end_greset();
         hclk_cycles(12);
 
+        // The held completion count powers up unknown and clears only when
+        // the gclk logic sees an hclk reset begin, so power-up ends with one
+        // hrst_n pulse while both clocks run.
+        clear_of_edges();
+        begin_hreset();
+        #(20.0);
+        end_hreset();
+        hclk_cycles(12);
+
         case (test_name)
             "workload": test_workload();
             "quarter": test_quarter();

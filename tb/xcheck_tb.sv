@@ -115,8 +115,10 @@ module xcheck_tb;
         end
     end
 
-    // Both resets at their minimum length of 8 hclk cycles. The no_reset
-    // option leaves them high, which must fail.
+    // Both resets at their minimum length of 8 hclk cycles, then one more
+    // hrst_n pulse, released just after an hclk edge. The pulse clears the
+    // held completion count, which no reset at power-up reaches. The
+    // no_reset option leaves both pins high, which must fail.
     bit skip_reset;
 
     initial begin
@@ -125,6 +127,12 @@ module xcheck_tb;
         hrst_n = skip_reset;
         #20.0;
         grst_n = 1;
+        hrst_n = 1;
+        #10.0;
+        hrst_n = skip_reset;
+        #20.0;
+        @(posedge hclk);
+        #0.05;
         hrst_n = 1;
     end
 
@@ -267,7 +275,7 @@ module xcheck_tb;
         ahb_htrans = 0;
         ahb_hwrite = 0;
         ahb_hwdata = 0;
-        #40.0;
+        #60.0;
         write_register(12'h018, 32'h0000_001e);
         draw(32'h0001_0000, 32'd300, 32'h0000_0001);
         draw(32'h0002_0004, 32'd77, 32'h0000_0100);
