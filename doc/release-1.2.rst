@@ -5,12 +5,13 @@ What the release is
 -------------------
 
 Release 1.2 repairs the unit's resets and its read latency, on release 1.1's
-outline, floorplan, macros, flow and limits, with one new layout run (run
-018). It adds no feature.
+outline, floorplan, macros and limits, with a new layout (run 019). It adds
+no feature.
 
-- The RTL of commit 24b2061 (``rtl/``): the reset synchronizers and bridge,
-  the command queue's flush and completion counters, the completion path's
-  reset, and the pacing of ``m_axi_rready``.
+- The RTL of commit c136a8a (``rtl/``): the reset synchronizers and bridge,
+  the command queue's flush and completion counters with a held count for
+  completions during an ``hclk`` reset, the completion path's reset, and the
+  pacing of ``m_axi_rready``.
 - The testbench, with new cases for each fault, a latency run at L2's rate
   for every index type, and ``make bench-batch8`` for ``BATCH`` 8
   (``tb/``).
@@ -21,8 +22,10 @@ outline, floorplan, macros, flow and limits, with one new layout run (run
 - The sign-off configuration (``signoff/``), with the limits file as the
   specification now gives it: ``cells`` is the planned 95,000, a bar of
   142,500 at synthesis.
+- The flow's clock tree stage (``flow/cts.tcl``): smaller leaf clusters and
+  tighter limits on leaf nets, for the clock pin slew at TT.
 - The interface, the integration notes, the specification and the design
-  review (``doc/``), and the record of run 018 (``runs/``).
+  review (``doc/``), and the records of runs 018 and 019 (``runs/``).
 
 Release 1.1 stays buildable from its tag ``v1.1`` and release 1.0 from
 ``v1.0``, each with the thread counts that its notes give.
@@ -46,6 +49,13 @@ Resets (design review DR-29 to DR-31):
   after the rest, and the ``hclk`` side counts completions while only the
   ``gclk`` domain is in reset. Before, a draw whose last batch was taken
   up to about 9 ns before ``grst_n`` fell was never counted.
+- A completion while the ``hclk`` logic is in reset goes into a held count
+  that neither reset clears, and is counted when that reset ends (DR-33).
+  Before, the fetch unit held it back in the draw table, which a ``gclk``
+  reset during the ``hclk`` reset cleared. The held count clears where the
+  ``gclk`` side sees an ``hclk`` reset begin, so after power-up and after a
+  scan shift ``hrst_n`` must fall once from high before ``DONE_COUNT`` is
+  used (interface, Resets; integration notes).
 - Each side of the command queue clears its pointer only once the other
   side's flush has come back through a synchronizer. The minimum reset
   length, worked out again from the RTL, stays at 20 ns.
@@ -54,7 +64,10 @@ Latency (DR-32): the bound of 24 cycles now counts from the R handshake, as
 the requirements give it. Where a beat takes the decoder two or four cycles,
 ``m_axi_rready`` falls once four or three beats lie between the R handshake
 and the decoder, so 8-bit beats that L2 returns at one a cycle no longer
-queue up ahead of the decoder.
+queue up ahead of the decoder. The pacing takes the slowest index type among
+the decoder's draw and every draw that the fetch unit has taken (DR-34), so
+an 8-bit draw queued behind 32-bit ones is paced as 8-bit from its first
+beat.
 
 Documents: the twelve points of the interface and the integration notes
 that a reader had to guess are stated, ``BATCH`` is 16 or 8 throughout, and
