@@ -275,7 +275,7 @@ proc remove_clock_buffer {inst} {
 
 proc is_delay_buffer {inst} {
     set name [$inst getName]
-    return [expr {[regexp {^BUF} [[$inst getMaster] getName]] && ![regexp {^(wire|clock_sharp|clock_split|clock_pin_clone)} $name]}]
+    return [expr {[regexp {^BUF} [[$inst getMaster] getName]] && ![regexp {^(wire|clock_sharp|clock_split|clock_pin_clone|always_on_branch)} $name]}]
 }
 
 # Cells that a clock cell drives
@@ -1319,6 +1319,7 @@ $always_on setLocation $x $y
 $always_on setPlacementStatus PLACED
 set count 0
 set index 0
+set group_buffers {}
 dict for {net pins} $groups {
     set sum_x 0
     set sum_y 0
@@ -1341,8 +1342,29 @@ dict for {net pins} $groups {
         $iterm connect $group_net
         incr count
     }
+    lappend group_buffers $buffer
 }
 puts "cts: $count always-on gclk registers in $index groups below always_on_clock, beside $trunk_root"
+
+# ALWAYS-ON BRANCHES
+# Each group buffer gets a driver of its own beside always_on_clock, so that
+# always_on_clock drives short wires only. In run 019's first tree it drove
+# every group's wire, 105 fF, and the furthest group buffer took 126 ps,
+# which left reuse.last_accepted 79.5 ps after the clock's mean.
+set branch 0
+foreach buffer $group_buffers {
+    incr branch
+    set branch_net [odb::dbNet_create $block always_on_branch_net_$branch]
+    $branch_net setSigType CLOCK
+    set branch_buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] always_on_branch_$branch]
+    [$branch_buffer findITerm A] connect $always_on_net
+    [$branch_buffer findITerm Y] connect $branch_net
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $branch_net
+    $branch_buffer setLocation $x $y
+    $branch_buffer setPlacementStatus PLACED
+}
+puts "cts: $branch always-on groups driven by a branch buffer each"
 puts "cts: [clock_buffers_without_loads] clock buffers left without loads removed"
 detailed_placement
 
