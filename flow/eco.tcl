@@ -246,9 +246,11 @@ proc worst_of {offsets names} {
 
 # Each subtree whose port registers miss the limit at some corner, and that
 # hangs below a chain of delay buffers, is brought earlier by giving the
-# chain's buffers, from the top down, the SLVT cell of the same size. The
-# flavours share one layout, so the routed wires stay as they are. A swap
-# is kept while the subtree's port registers come nearer the mean.
+# chain's buffers, from the top down, the SLVT cell of the same size, or
+# later by giving them the next slower flavour where its worst register is
+# early. The flavours share one layout, so the routed wires stay as they
+# are. A swap is kept while the subtree's port registers come nearer the
+# mean.
 proc balance_port_subtrees {clock limit} {
     set block [ord::get_db_block]
     set offsets [port_register_offsets $clock]
@@ -258,6 +260,14 @@ proc balance_port_subtrees {clock limit} {
             continue
         }
         set chain [delay_chain_above [$block findInst $inst]]
+        # An early register with no chain above it is held back by its own
+        # leaf buffer, which delays the whole leaf
+        if {[llength $chain] == 0 && min([dict get $corners ss], [dict get $corners ff]) < -$limit} {
+            set driver [driver_inst [[[$block findInst $inst] findITerm CLK] getNet]]
+            if {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+                set chain [list $driver]
+            }
+        }
         if {[llength $chain] == 0} {
             puts [format "eco: port register %s at %+.1f ps (ss), %+.1f ps (ff), no delay chain above it" \
                 $inst [dict get $corners ss] [dict get $corners ff]]
@@ -275,12 +285,29 @@ proc balance_port_subtrees {clock limit} {
         set start [worst_of $offsets $ports]
         set worst $start
         set swapped 0
+        set early 0
+        foreach name $ports {
+            foreach corner {ss ff} {
+                set offset [dict get $offsets $name $corner]
+                if {abs($offset) >= $start} {
+                    set early [expr {$offset < 0}]
+                }
+            }
+        }
         foreach inst $chain {
             set master [[$inst getMaster] getName]
-            if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]} {
+            if {$early} {
+                if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} flavour]
+                        && ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} flavour]} {
+                    continue
+                }
+                if {[llength [get_lib_cells -quiet */$flavour]] != [llength [get_lib_cells -quiet */$master]]} {
+                    continue
+                }
+            } elseif {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} flavour]} {
                 continue
             }
-            $inst swapMaster [[ord::get_db] findMaster $faster]
+            $inst swapMaster [[ord::get_db] findMaster $flavour]
             set now [port_register_offsets $clock]
             set moved [worst_of $now $ports]
             if {$moved >= $worst} {
@@ -294,8 +321,9 @@ proc balance_port_subtrees {clock limit} {
                 break
             }
         }
-        puts [format "eco: %d port registers below %s, %d delay buffers: %d given SLVT, worst offset %.1f ps, then %.1f ps" \
-            [llength $ports] $bottom [llength $chain] $swapped $start $worst]
+        puts [format "eco: %d port registers below %s, %d delay buffers: %d given %s, worst offset %.1f ps, then %.1f ps" \
+            [llength $ports] $bottom [llength $chain] $swapped [expr {$early ? "a slower flavour" : "SLVT"}] \
+            $start $worst]
     }
 }
 
