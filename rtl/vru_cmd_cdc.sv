@@ -161,10 +161,11 @@ module vru_cmd_cdc (
     // HELD COMPLETIONS
     // A completion while the hclk logic is in reset waits in a count of its
     // own until that reset ends, and then steps the counters one a cycle.
-    // Neither reset clears the held counts, so a gclk reset in between loses
-    // none. They clear at the first gclk edge that sees an hclk reset begin,
-    // which needs hrst_n to have been high: the counts are unknown after
-    // power-up or a scan shift until hrst_n has once fallen from high.
+    // The counts clear where the gclk side sees an hclk reset begin, and
+    // while the completion path is in reset within an hclk reset. The second
+    // clear gives up a held completion when a gclk reset follows, because a
+    // power-up state of the draw table can look just like one, and after a
+    // reset of both domains nothing may be counted.
     logic       hclk_reset_was_seen_n;
     logic       hclk_reset_entry;
     logic [3:0] held_done;
@@ -185,7 +186,10 @@ module vru_cmd_cdc (
     assign step_error = completion ? completion_error : drain & (held_error != 4'd0);
 
     always_ff @(posedge gclk) begin
-        if (hclk_reset_entry) begin
+        if (!completion_reset_n & !hclk_reset_in_gclk_n) begin
+            held_done <= 4'd0;
+            held_error <= 4'd0;
+        end else if (hclk_reset_entry) begin
             held_done <= {3'd0, completion};
             held_error <= {3'd0, completion & completion_error};
         end else if (!hclk_reset_in_gclk_n) begin
