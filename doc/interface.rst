@@ -417,8 +417,8 @@ sides, including the cleared pointers crossing back.
      - Every ``hclk`` register is reset. A completion whose ``pa_last``
        handshake comes before the first ``hclk`` edge after ``hrst_n`` falls
        is cleared with ``DONE_COUNT``, and a later one is counted when the
-       reset ends, even where a ``gclk`` reset follows. A draw taken before
-       the reset is counted in ``DONE_COUNT`` and ``DONE``, but not in
+       reset ends, unless a ``gclk`` reset comes first (below). A draw taken
+       before the reset is counted in ``DONE_COUNT`` and ``DONE``, but not in
        ``BUSY``.
    * - Both
      - As for ``grst_n``
@@ -445,13 +445,15 @@ release, two or three ``gclk`` cycles later.
 Note that the AXI interconnect is reset by ``grst_n`` too, so no read data from a
 burst issued before a ``gclk`` reset arrives after it.
 
-After power-up, and after a scan shift, ``hrst_n`` must fall once from high
-with both clocks running before ``DONE_COUNT``, ``DONE`` and ``AXI_ERROR`` are
-used. Completions held across an ``hclk`` reset are counted apart from the
-other state, since neither reset may clear them, and that count is cleared
-where the ``gclk`` side sees an ``hclk`` reset begin. A reset that is already
-low at power-up shows no beginning, so until that fall the unit can count up
-to 15 completions that never happened.
+A completion held by an ``hclk`` reset is given up when a ``gclk`` reset
+follows before the ``gclk`` side sees ``hrst_n`` rise, and ``DONE_COUNT``,
+``DONE`` and ``AXI_ERROR`` then show nothing of it. The ``gclk`` side sees the
+rise at the second ``gclk`` edge after the first ``hclk`` edge after
+``hrst_n`` rises. The held completions are counted if that edge comes no later
+than the fifth ``gclk`` edge after ``grst_n`` falls, and cleared otherwise. A
+synchronizer stage that resolves late moves either edge by one. This is what
+lets resets of both domains from any start state, power-up included, leave
+nothing counted.
 
 Latency and throughput
 ----------------------
