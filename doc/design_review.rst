@@ -639,13 +639,15 @@ on the RTL of commit 24b2061 and pass on release 1.2's.
      - A draw completes while the ``hclk`` logic is in reset, and ``grst_n``
        falls before ``hrst_n`` rises. The fetch unit held the completion back
        in the draw table until the ``gclk`` side saw the ``hclk`` release, and
-       the ``gclk`` reset cleared it there, so DONE_COUNT stayed 0.
-     - High
+       the ``gclk`` reset cleared it there, so DONE_COUNT stayed 0 even where
+       the release reached the ``gclk`` side first.
+     - Medium
      - Completions are no longer held back. One that comes while the ``hclk``
-       logic is in reset goes into a held count that neither reset clears,
-       and steps the completion counters once that reset ends.
-     - ``+test=greset_completion`` (``grst_n`` 0.1 to 18.6 ns after the
-       handshake, inside an ``hrst_n`` pulse), at ``BATCH`` 16 and 8
+       logic is in reset goes into a held count, which steps the completion
+       counters once that reset ends. It is still lost where the completion
+       path enters reset before the ``gclk`` side sees the release (DR-35).
+     - ``+test=greset_completion`` (``grst_n`` after the handshake, inside an
+       ``hrst_n`` pulse, on both sides of that boundary), at ``BATCH`` 16 and 8
    * - DR-34
      - Four queued draws, three of 32-bit indices and then one of 8-bit, with
        L2 returning a beat a cycle. The 8-bit beats arrived while
@@ -657,11 +659,32 @@ on the RTL of commit 24b2061 and pass on release 1.2's.
        every draw that the fetch unit has taken.
      - ``+test=latency`` (the four queued draws), and ``make bench-batch8``
 
-The held count brings a limit of its own. It must survive either reset, so
-only the start of an ``hclk`` reset clears it, and a reset that is low from
-power-up has no start that the ``gclk`` side can see. Any state that survives
-both resets is unknown after power-up, whatever clears it, so the interface
-asks for one fall of ``hrst_n`` from high after power-up and after a scan
-shift. Until then DONE_COUNT can count up to 15 completions that never
-happened. The bench's power-up ends with such a pulse.
+The held count of DR-33 brought a fault of its own, which failed on the RTL of
+commit c136a8a:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-35
+     - Resets of both domains from a random start state, with no draw run:
+       both low from power-on, or both falling from high within a few
+       nanoseconds. The held count, which neither reset cleared, kept its
+       power-up value or took completions popped from the draw table's
+       power-up state before the completion path's reset, and DONE_COUNT read
+       1 to 4 with ``DONE`` set.
+     - High
+     - The held count also clears while the completion path is in reset and
+       the ``gclk`` side sees the ``hclk`` reset. A held completion is then
+       given up when a ``gclk`` reset follows before the release reaches the
+       ``gclk`` side, since the power-up state in that window looks exactly
+       like one. No state survives resets of both domains.
+     - Power-up cases ``+powerup=1`` to ``3`` in the bench, ``make
+       bench-powerup`` (many start states at ``BATCH`` 16 and 8), and
+       ``scripts/xcheck`` (DONE_COUNT 0000 after the resets)
 

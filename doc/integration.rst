@@ -37,11 +37,7 @@ Clocks and resets
        rising ``hclk`` edge (AHB-Lite HRESETn)
      - At least 8 hclk cycles (20 ns) low with both clocks running. The
        release is timed as an AHB input (1.1 ns budget), since it takes the
-       ``hclk`` logic out of reset at the next edge. After power-up and after
-       a scan shift it must fall once from high, with both clocks running,
-       before software uses ``DONE_COUNT``. A reset controller that holds
-       HRESETn low from power-on and then only releases it must pulse it once
-       more.
+       ``hclk`` logic out of reset at the next edge.
 
 Either reset may come alone. Their effect on the other domain is given in the
 Grunion-VRU interface, section Resets. Note that the unit relies on the

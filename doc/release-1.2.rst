@@ -5,16 +5,16 @@ What the release is
 -------------------
 
 Release 1.2 repairs the unit's resets and its read latency, on release 1.1's
-outline, floorplan, macros and limits, with a new layout (run 019). It adds
+outline, floorplan, macros and limits, with a new layout (run 020). It adds
 no feature.
 
-- The RTL of commit c136a8a (``rtl/``): the reset synchronizers and bridge,
+- The RTL of commit f9f3ff6 (``rtl/``): the reset synchronizers and bridge,
   the command queue's flush and completion counters with a held count for
   completions during an ``hclk`` reset, the completion path's reset, and the
   pacing of ``m_axi_rready``.
-- The testbench, with new cases for each fault, a latency run at L2's rate
-  for every index type, and ``make bench-batch8`` for ``BATCH`` 8
-  (``tb/``).
+- The testbench, with new cases for each fault, power-up from a random start
+  state, a latency run at L2's rate for every index type, ``make
+  bench-batch8`` for ``BATCH`` 8 and ``make bench-powerup`` (``tb/``).
 - ``scripts/reset_crossings``, which holds every reset to a synchronizer in
   each clock domain it reaches, in CI.
 - The constraints (``constraints/func.sdc``): ``hrst_n`` is timed as an AHB
@@ -22,10 +22,12 @@ no feature.
 - The sign-off configuration (``signoff/``), with the limits file as the
   specification now gives it: ``cells`` is the planned 95,000, a bar of
   142,500 at synthesis.
-- The flow's clock tree stage (``flow/cts.tcl``): smaller leaf clusters and
-  tighter limits on leaf nets, for the clock pin slew at TT.
+- The flow's clock tree stage (``flow/cts.tcl``): smaller leaf clusters,
+  tighter limits on leaf nets and a branch buffer for each always-on group,
+  for the clock pin slew at TT. The ECO stage (``flow/eco.tcl``) also slows
+  port subtrees that arrive early.
 - The interface, the integration notes, the specification and the design
-  review (``doc/``), and the records of runs 018 and 019 (``runs/``).
+  review (``doc/``), and the records of runs 018 to 020 (``runs/``).
 
 Release 1.1 stays buildable from its tag ``v1.1`` and release 1.0 from
 ``v1.0``, each with the thread counts that its notes give.
@@ -49,13 +51,15 @@ Resets (design review DR-29 to DR-31):
   after the rest, and the ``hclk`` side counts completions while only the
   ``gclk`` domain is in reset. Before, a draw whose last batch was taken
   up to about 9 ns before ``grst_n`` fell was never counted.
-- A completion while the ``hclk`` logic is in reset goes into a held count
-  that neither reset clears, and is counted when that reset ends (DR-33).
-  Before, the fetch unit held it back in the draw table, which a ``gclk``
-  reset during the ``hclk`` reset cleared. The held count clears where the
-  ``gclk`` side sees an ``hclk`` reset begin, so after power-up and after a
-  scan shift ``hrst_n`` must fall once from high before ``DONE_COUNT`` is
-  used (interface, Resets; integration notes).
+- A completion while the ``hclk`` logic is in reset goes into a held count,
+  and is counted when that reset ends (DR-33). Before, the fetch unit held it
+  back in the draw table, where a ``gclk`` reset cleared it even after the
+  ``gclk`` side had seen the ``hclk`` release. The held count clears where
+  the ``gclk`` side sees an ``hclk`` reset begin, and while the completion
+  path is in reset within an ``hclk`` reset (DR-35), so resets of both
+  domains from any start state leave nothing counted. A held completion is
+  therefore given up when a ``gclk`` reset follows before the ``gclk`` side
+  sees ``hrst_n`` rise (interface, Resets).
 - Each side of the command queue clears its pointer only once the other
   side's flush has come back through a synchronizer. The minimum reset
   length, worked out again from the RTL, stays at 20 ns.

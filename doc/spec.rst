@@ -741,11 +741,16 @@ mechanism is as follows.
   ``hclk`` stage and two ``gclk`` flops, so a completion whose ``pa_last``
   handshake comes before the first ``hclk`` edge after ``hrst_n`` falls is
   cleared with ``DONE_COUNT``. A later completion goes into a held count,
-  which neither reset clears, and steps the counters one a cycle once the
-  ``gclk`` side sees the ``hclk`` reset end. The held count clears at the
-  first ``gclk`` edge that sees an ``hclk`` reset begin, so it is unknown after
-  power-up or a scan shift until ``hrst_n`` has once fallen from high. The
-  ``hclk`` side counts completions while only the ``gclk`` domain is in reset.
+  which steps the counters one a cycle once the ``gclk`` side sees the
+  ``hclk`` reset end. The held count clears at the first ``gclk`` edge that
+  sees an ``hclk`` reset begin, and at every edge at which the completion path
+  is in reset while the ``gclk`` side still sees the ``hclk`` reset. A held
+  completion is therefore lost when the completion path enters reset (at the
+  sixth ``gclk`` edge after ``grst_n`` falls) no later than the edge at which
+  the ``gclk`` side sees ``hrst_n`` rise. We accept that loss, because the power-up state of the draw
+  table in that window looks exactly like such a completion, and resets of both
+  domains from any start state must leave nothing counted. The ``hclk`` side
+  counts completions while only the ``gclk`` domain is in reset.
 - ``test_mode`` selects the reset pins in place of the synchronizers.
 
 Each reset must be held low for at least 8 hclk cycles (20 ns) with both
