@@ -747,10 +747,11 @@ mechanism is as follows.
   is in reset while the ``gclk`` side still sees the ``hclk`` reset. A held
   completion is therefore lost when the completion path enters reset (at the
   sixth ``gclk`` edge after ``grst_n`` falls) no later than the edge at which
-  the ``gclk`` side sees ``hrst_n`` rise. We accept that loss, because the power-up state of the draw
-  table in that window looks exactly like such a completion, and resets of both
-  domains from any start state must leave nothing counted. The ``hclk`` side
-  counts completions while only the ``gclk`` domain is in reset.
+  the ``gclk`` side sees ``hrst_n`` rise. We accept that loss, because the
+  power-up state of the draw table in that window looks exactly like such a
+  completion, and resets of both domains from any start state must leave
+  nothing counted. The ``hclk`` side counts completions while only the
+  ``gclk`` domain is in reset.
 - ``test_mode`` selects the reset pins in place of the synchronizers.
 
 Each reset must be held low for at least 8 hclk cycles (20 ns) with both
