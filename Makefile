@@ -65,6 +65,7 @@ formal:
 # match. Not part of CI.
 BATCH8_DIR ?= build/bench-batch8
 BATCH8_RUNS := "+test=latency +seed=1" "+test=formats +seed=1" "+test=greset_completion +seed=1"
+BENCH_JOBS ?= 4
 
 .PHONY: bench-batch8
 bench-batch8:
@@ -72,7 +73,7 @@ bench-batch8:
 	sed 's/^\( *\)grunion_vru dut (/\1grunion_vru #(.BATCH(8)) dut (/' tb/grunion_vru_tb.sv > $(BATCH8_DIR)/grunion_vru_tb.sv
 	grep -q 'grunion_vru #(.BATCH(8)) dut' $(BATCH8_DIR)/grunion_vru_tb.sv
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	    -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 --Mdir $(BATCH8_DIR)/obj --top-module grunion_vru_tb -o bench \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(BENCH_JOBS) --Mdir $(BATCH8_DIR)/obj --top-module grunion_vru_tb -o bench \
 	    -DVRU_BATCH=8 $(sort $(wildcard rtl/*.sv)) sim/macros/*.sv tests/formal/ICGx4DC_ASAP7_75t_R.sv \
 	    tb/vru_reference.sv tb/vru_stimulus.sv tb/vru_testbench.sv $(BATCH8_DIR)/grunion_vru_tb.sv \
 	    > $(BATCH8_DIR)/build.log
@@ -84,6 +85,48 @@ bench-batch8:
 	    grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log || status=1; \
 	done; \
 	exit $$status
+
+# POWER-UP SWEEP
+# The three power-up cases of the bench, each from POWERUP_SEEDS start
+# states at BATCH 16 and 8. Verilator gives every variable a random value at
+# run time with +verilator+rand+reset+2, and each run passes the same seed to
+# that draw and to the bench, which takes its reset times from it.
+# POWERUP_RTL takes another copy of the RTL. Not part of CI.
+POWERUP_DIR ?= build/bench-powerup
+POWERUP_RTL ?= rtl
+POWERUP_SEEDS ?= 64
+
+.PHONY: bench-powerup
+bench-powerup:
+	mkdir -p $(POWERUP_DIR)/16 $(POWERUP_DIR)/8
+	cp tb/grunion_vru_tb.sv $(POWERUP_DIR)/16/grunion_vru_tb.sv
+	sed 's/^\( *\)grunion_vru dut (/\1grunion_vru #(.BATCH(8)) dut (/' tb/grunion_vru_tb.sv > $(POWERUP_DIR)/8/grunion_vru_tb.sv
+	grep -q 'grunion_vru #(.BATCH(8)) dut' $(POWERUP_DIR)/8/grunion_vru_tb.sv
+	for batch in 16 8; do \
+	    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	        -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(BENCH_JOBS) --Mdir $(POWERUP_DIR)/$$batch/obj --top-module grunion_vru_tb \
+	        -o bench -DVRU_BATCH=$$batch $(sort $(wildcard $(POWERUP_RTL)/*.sv)) sim/macros/*.sv \
+	        tests/formal/ICGx4DC_ASAP7_75t_R.sv tb/vru_reference.sv tb/vru_stimulus.sv tb/vru_testbench.sv \
+	        $(POWERUP_DIR)/$$batch/grunion_vru_tb.sv > $(POWERUP_DIR)/$$batch/build.log || exit 1; \
+	done
+	runs=0; failed=0; \
+	for batch in 16 8; do \
+	    for case in 1 2 3; do \
+	        for seed in $$(seq 1 $(POWERUP_SEEDS)); do \
+	            log=$(POWERUP_DIR)/$$batch/run.powerup$$case.seed$$seed.log; \
+	            $(POWERUP_DIR)/$$batch/obj/bench +test=powerup +seed=$$seed +powerup=$$case \
+	                +verilator+rand+reset+2 +verilator+seed+$$seed +period_ns=0.889 > $$log 2>&1; \
+	            status=$$?; \
+	            runs=$$((runs + 1)); \
+	            if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || grep -q -e '^BENCH FAIL' -e '%Error' $$log; then \
+	                failed=$$((failed + 1)); \
+	                echo "BATCH $$batch, power-up $$case, seed $$seed: $$(grep -m 1 -e '^MISMATCH' -e '%Error' -e '^BENCH FAIL' $$log)"; \
+	            fi; \
+	        done; \
+	    done; \
+	done; \
+	echo "bench-powerup: $$failed of $$runs runs failed"; \
+	[ $$failed -eq 0 ]
 
 # SYNTHESIS
 RTL_FILES := $(sort $(wildcard rtl/*.sv))

@@ -50,9 +50,9 @@
       "+test=unique +seed=1",
       "+test=window +seed=1",
       "+test=resets +seed=1",
-      "+test=registers +seed=1",
+      "+test=registers +seed=1 +powerup=2",
       "+test=latency +seed=1",
-      "+test=resets +seed=3"
+      "+test=resets +seed=3 +powerup=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -191,6 +191,7 @@ module vru_testbench (
     bit        hreset_window;      // completions now may or may not survive the hclk reset
     realtime   greset_fall_time;
     realtime   greset_rise_time;
+    realtime   hreset_rise_time;
     realtime   last_completion_time;
     realtime   completion_times[$];
 
@@ -300,7 +301,8 @@ module vru_testbench (
     bit         probe_reported;
 
     int         greset_cycles;
-    bit         gclk_released;      // grst_n has been high at a gclk edge since the run began
+    bit         gclk_reset_taken;   // the gclk logic has taken a reset since power-up
+    bit         gclk_released;      // grst_n has been high at a gclk edge since that reset
     int         hreset_cycles;
 
     initial begin
@@ -325,6 +327,7 @@ module vru_testbench (
         hreset_window = 0;
         greset_fall_time = -1.0;
         greset_rise_time = -1.0;
+        hreset_rise_time = -1.0;
         last_completion_time = -1000.0;
         expect_done = 0;
         expect_axi_error = 0;
@@ -398,6 +401,7 @@ module vru_testbench (
         probe_level = 0;
         probe_reported = 0;
         greset_cycles = 0;
+        gclk_reset_taken = 0;
         gclk_released = 0;
         hreset_cycles = 0;
     end
@@ -890,8 +894,8 @@ module vru_testbench (
 
     // The gclk logic takes its reset at the fourth edge after grst_n falls,
     // so handshakes up to that edge still count, a completion among them.
-    // The reset at power-up is left out, since the unit starts from any
-    // state until its reset has acted. The L2 model is reset with the pin.
+    // Until the first reset has acted the unit may be in any state, so its
+    // ports are neither driven nor judged. The L2 model is reset with the pin.
     always @(posedge gclk) begin
         cycle++;
         if (cycle > cycle_limit) give_up($sformatf("run passed its limit of %0d gclk cycles", cycle_limit));
@@ -907,7 +911,10 @@ module vru_testbench (
                 monitor_pa();
                 account_release();
             end
-            if (greset_cycles == 5) flush_gclk();
+            if (greset_cycles == 5) begin
+                flush_gclk();
+                gclk_reset_taken = 1;
+            end
             if (greset_cycles >= 5 && (m_axi_arvalid || m_axi_rready || vd_valid || pa_valid))
                 fail($sformatf("gclk port active in reset: arvalid %0d rready %0d vd_valid %0d pa_valid %0d",
                                m_axi_arvalid, m_axi_rready, vd_valid, pa_valid));
@@ -917,6 +924,14 @@ module vru_testbench (
             release_is_extra = 0;
             vd_ready <= next_ready(0);
             pa_ready <= next_ready(1);
+            progress_cycle = cycle;
+        end else if (!gclk_reset_taken) begin
+            greset_cycles = 0;
+            m_axi_arready <= 1'b0;
+            m_axi_rvalid <= 1'b0;
+            pa_release <= 1'b0;
+            vd_ready <= 1'b0;
+            pa_ready <= 1'b0;
             progress_cycle = cycle;
         end else begin
             greset_cycles = 0;
@@ -1570,6 +1585,7 @@ module vru_testbench (
         end
         #((after_ps - since_ps) / 1000.0);
         hrst_n = 1;
+        hreset_rise_time = $realtime;
     endtask
 
     function automatic void hreset_begin();
@@ -3110,12 +3126,40 @@ module vru_testbench (
     // COMPLETION HELD BY HRST_N, THEN GRST_N
     // A one-batch draw waits on pa_ready while hrst_n is low for 30 ns. The
     // handshake comes 10.0 to 10.9 ns after the fall, with the hclk logic in
-    // reset, and grst_n falls 0.1 to 18.6 ns after the handshake, so always
-    // before hrst_n rises. The hclk reset clears DONE_COUNT, which must then
-    // read exactly 1.
+    // reset, and grst_n falls 0.1 to 25 ns after the handshake, from well
+    // before hrst_n rises to a few ns after. The hclk reset clears
+    // DONE_COUNT, which then reads 1 if the held completion is counted and 0
+    // if the gclk reset gives it up.
+    localparam int HELD_CLEARED = 0;
+    localparam int HELD_COUNTED = 1;
+    localparam int HELD_EITHER = 2;
+
+    // The gclk side sees hrst_n rise at the second gclk edge after the first
+    // hclk edge after the rise, and the held completion is counted if that
+    // edge is no later than the fifth gclk edge after grst_n falls. An hclk
+    // edge within 3 ps of a gclk edge leaves the order to the simulator, so
+    // either outcome passes there.
+    function automatic int held_outcome(realtime hrst_rise, realtime grst_fall, output int seen_edge);
+        longint gclk_first = gclk_low_ps;
+        longint gclk_period = gclk_low_ps + gclk_high_ps;
+        longint hclk_first = hclk_phase_ps + 1250;
+        longint release_edge = hclk_first + 2500 * edges_upto(time_ps(hrst_rise), hclk_first, 2500);
+        longint fifth = edges_upto(time_ps(grst_fall), gclk_first, gclk_period) + 4;
+        longint seen_early = edges_upto(release_edge - 3, gclk_first, gclk_period) + 1;
+        longint seen_late = edges_upto(release_edge + 3, gclk_first, gclk_period) + 1;
+        seen_edge = int'(seen_late - fifth) + 5;
+        if (seen_late <= fifth) return HELD_COUNTED;
+        if (seen_early > fifth) return HELD_CLEARED;
+        return HELD_EITHER;
+    endfunction
+
     task automatic held_completion();
-        real offsets[] = '{0.1, 0.4, 0.9, 1.5, 2.3, 3.2, 4.4, 5.6, 7.0, 8.5, 10.0, 11.6, 13.2, 14.8, 16.3, 17.5, 18.6};
-        int lost = 0;
+        real offsets[] = '{0.1, 0.4, 0.9, 1.5, 2.3, 3.2, 4.4, 5.6, 7.0, 8.5, 10.0, 11.6, 13.2, 14.8, 16.3, 17.5, 18.6,
+                           19.2, 19.8, 20.4, 21.0, 21.6, 22.2, 22.8, 23.4, 24.0, 25.0};
+        int counted = 0;
+        int cleared = 0;
+        int expect_counted = 0;
+        int expect_cleared = 0;
 
         set_slave(100, 20, 30, 0, 0, 1);
         set_ready(0, 0);
@@ -3132,6 +3176,9 @@ module vru_testbench (
             realtime   fall_time;
             realtime   handshake;
             int        waits = 0;
+            int        outcome;
+            int        seen_edge;
+            bit        is_counted;
             string     where;
             string     error_note = "";
 
@@ -3164,8 +3211,7 @@ module vru_testbench (
                 begin
                     // pa_ready rises in the last gclk cycle before 10 ns, so
                     // that the handshake comes after the time in which a
-                    // completion may or may not survive the hclk reset, and
-                    // the latest grst_n fall still comes before hrst_n rises.
+                    // completion may or may not survive the hclk reset
                     #(HRESET_ENTRY_NS - period_ns + 0.01);
                     pa_ready_pulse = 1;
                     waits = 0;
@@ -3186,14 +3232,26 @@ module vru_testbench (
 
             read_status(status);
             read_register(REG_DONE_COUNT, count_after);
-            where = $sformatf("completion %0.3f ns after hrst_n fell and %0.3f ns before grst_n fell (type %0d%s)",
-                              handshake - fall_time, greset_fall_time - handshake, kind, error_note);
-            $display("NOTE %s: DONE_COUNT %0d to %0d, STATUS %h", where, count_before[15:0], count_after[15:0], status);
-            if (count_after[15:0] != 16'd1) lost++;
-            if (count_after[15:0] != 16'd1 || !status[1] || status[2] != failed || status[3] || status[0] ||
-                status[10:8] != 0)
-                fail($sformatf("%s: DONE_COUNT %0d (expected 1), DONE %0d, AXI_ERROR %0d (expected %0d), STATUS %h",
-                               where, count_after[15:0], status[1], status[2], failed, status));
+            outcome = held_outcome(hreset_rise_time, greset_fall_time, seen_edge);
+            is_counted = count_after[15:0] == 16'd1;
+            where = $sformatf("completion %0.3f ns after hrst_n fell and %0.3f ns before grst_n fell, %0.3f ns %s hrst_n rose (type %0d%s)",
+                              handshake - fall_time, greset_fall_time - handshake,
+                              greset_fall_time < hreset_rise_time ? hreset_rise_time - greset_fall_time
+                                                                  : greset_fall_time - hreset_rise_time,
+                              greset_fall_time < hreset_rise_time ? "before" : "after", kind, error_note);
+            $display("NOTE %s: hrst_n rise seen at gclk edge %0d after grst_n fell, DONE_COUNT %0d to %0d, STATUS %h",
+                     where, seen_edge, count_before[15:0], count_after[15:0], status);
+            if (is_counted) counted++;
+            else cleared++;
+            if (outcome == HELD_COUNTED) expect_counted++;
+            if (outcome == HELD_CLEARED) expect_cleared++;
+            if (outcome != HELD_EITHER && is_counted != (outcome == HELD_COUNTED))
+                fail($sformatf("%s: DONE_COUNT %0d, expected %0d, with hrst_n rising seen at gclk edge %0d after grst_n fell",
+                               where, count_after[15:0], outcome, seen_edge));
+            if (count_after[15:0] > 16'd1 || status[1] != is_counted || status[2] != (is_counted && failed) || status[3] ||
+                status[0] || status[10:8] != 0)
+                fail($sformatf("%s: DONE_COUNT %0d, DONE %0d, AXI_ERROR %0d (expected %0d), STATUS %h",
+                               where, count_after[15:0], status[1], status[2], is_counted && failed, status));
 
             done_possible = int'(count_after[15:0]);
             done_uncertain = 0;
@@ -3204,7 +3262,9 @@ module vru_testbench (
             expect_cancelled = 0;
         end
         set_ready(1, 0);
-        $display("NOTE %0d of %0d completions held over both resets lost", lost, offsets.size());
+        $display("NOTE held completions over both resets: %0d counted and %0d cleared, where %0d were to be counted and %0d cleared",
+                 counted, cleared, expect_counted, expect_cleared);
+        if (expect_counted == 0 || expect_cleared == 0) fail("held completions did not reach both sides of the boundary");
         check_status("completions held over both resets");
     endtask
 
@@ -3387,14 +3447,128 @@ module vru_testbench (
         check_status("full queue");
     endtask
 
+    // ONE DRAW AFTER POWER-UP
+    task automatic test_powerup();
+        vru_draw draw;
+        bit      accepted;
+        set_slave(100, 20, 40, 0, 0, 1);
+        set_release(1, 4);
+        mesh_draw(draw, stimulus.range(0, 2), stimulus.range(1, 600), 45);
+        ring(draw, accepted);
+        wait_idle();
+        check_status("one draw after power-up");
+    endtask
+
+    // POWER-UP
+    int        power_up_case;
+    vru_random power_random;
+    realtime   power_up_hrst_fall;
+    realtime   power_up_grst_fall;
+    realtime   power_up_hrst_rise;
+    realtime   power_up_grst_rise;
+    longint    power_up_cycle;
+
+    // Each reset rises 20 to 300 ps after an edge of its own clock, once it
+    // has been low for the time asked
+    task automatic power_up_release(bit hclk_domain, realtime earliest, int after_ps, output realtime rise_time);
+        if ($realtime < earliest) #(earliest - $realtime);
+        if (hclk_domain) @(posedge hclk);
+        else @(posedge gclk);
+        #(after_ps / 1000.0);
+        clear_of_edges();
+        if (hclk_domain) hrst_n = 1;
+        else grst_n = 1;
+        rise_time = $realtime;
+    endtask
+
+    // Case 1 holds both resets low from time zero. Cases 2 and 3 start with
+    // both high and the unit in any state, and pull them low after 2 to 8
+    // gclk cycles: within 2.5 ns of each other in case 2, grst_n 2 to 15 ns
+    // after hrst_n in case 3.
+    task automatic power_up();
+        int hrst_low_ps = power_random.range(20000, 35000);
+        int grst_low_ps = power_random.range(20000, 35000);
+        int hrst_after_ps = power_random.range(20, 300);
+        int grst_after_ps = power_random.range(20, 300);
+        int cycles_high = power_random.range(2, 8);
+        int into_cycle_ps = power_random.range(0, gclk_low_ps + gclk_high_ps - 1);
+        int gap_ps = power_up_case == 3 ? power_random.range(2000, 14980) : power_random.range(0, 2480);
+        bit hrst_first = power_up_case == 3 || power_random.chance(50);
+
+        if (power_up_case < 1 || power_up_case > 3) give_up($sformatf("no power-up case %0d", power_up_case));
+        grst_n = power_up_case != 1;
+        hrst_n = power_up_case != 1;
+        power_up_hrst_fall = 0.0;
+        power_up_grst_fall = 0.0;
+        if (power_up_case != 1) begin
+            gclk_cycles(cycles_high);
+            #(into_cycle_ps / 1000.0);
+            clear_of_edges();
+            if (hrst_first) begin
+                hrst_n = 0;
+                power_up_hrst_fall = $realtime;
+            end else begin
+                grst_n = 0;
+                power_up_grst_fall = $realtime;
+            end
+            #(gap_ps / 1000.0);
+            clear_of_edges();
+            if (hrst_first) begin
+                grst_n = 0;
+                power_up_grst_fall = $realtime;
+            end else begin
+                hrst_n = 0;
+                power_up_hrst_fall = $realtime;
+            end
+        end
+
+        fork
+            power_up_release(1, power_up_hrst_fall + hrst_low_ps / 1000.0, hrst_after_ps, power_up_hrst_rise);
+            power_up_release(0, power_up_grst_fall + grst_low_ps / 1000.0, grst_after_ps, power_up_grst_rise);
+        join
+        power_up_cycle = cycle;
+        $display("NOTE power-up %0d: hrst_n low from %0.3f to %0.3f ns, grst_n low from %0.3f to %0.3f ns",
+                 power_up_case, power_up_hrst_fall, power_up_hrst_rise, power_up_grst_fall, power_up_grst_rise);
+    endtask
+
+    // DONE_COUNT and STATUS are read in turn for 50 to 300 gclk cycles after
+    // the later release, and must read zero throughout
+    task automatic check_power_up();
+        int        window = power_random.range(50, 300);
+        int        reads = 0;
+        bit        reported = 0;
+        bit [31:0] done_count;
+        bit [31:0] status;
+
+        hclk_cycles(4);
+        while (cycle < power_up_cycle + window) begin
+            read_register(REG_DONE_COUNT, done_count);
+            read_status(status);
+            reads++;
+            if (!reported && (done_count != 0 || status != 0)) begin
+                fail($sformatf("power-up %0d: DONE_COUNT %0d, STATUS %h (DONE %0d, AXI_ERROR %0d) %0d gclk cycles after the resets, expected both zero",
+                               power_up_case, done_count, status, status[1], status[2], cycle - power_up_cycle));
+                reported = 1;
+            end
+        end
+        $display("NOTE power-up %0d: %0d reads of DONE_COUNT and STATUS over %0d gclk cycles, last DONE_COUNT %0d, STATUS %h",
+                 power_up_case, reads, cycle - power_up_cycle, done_count, status);
+    endtask
+
     // MAIN
     initial begin
+        // The design's assertions read state that is random until the
+        // resets have acted, so they are held off over power-up.
+        $assertoff;
         test_name = "workload";
         seed = 1;
         period_ns = 0.889;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", period_ns));
+        power_up_case = 1;
+        void'($value$plusargs("powerup=%d", power_up_case));
+        power_random = new(64'(seed) * 7 + 3);
         stimulus = new(64'(seed));
         slave_random = new(64'(seed) * 3 + 1);
         consumer_random = new(64'(seed) * 5 + 2);
@@ -3405,8 +3579,6 @@ module vru_testbench (
 
         gclk = 0;
         hclk = 0;
-        grst_n = 0;
-        hrst_n = 0;
         test_mode = 0;
         scan_en = 0;
         scan_in = 0;
@@ -3422,25 +3594,14 @@ module vru_testbench (
         $display("NOTE test %s, seed %0d, gclk %0d ps, hclk phase %0d ps", test_name, seed,
                  gclk_high_ps + gclk_low_ps, hclk_phase_ps);
 
+        if (test_name == "window") set_ready(0, 1, 0);
         fork
             run_gclk();
             run_hclk();
         join_none
-        #(30.0 + stimulus.range(0, 3000) / 1000.0);
-        if (test_name == "window") set_ready(0, 1, 0);
-        end_hreset();
-        #(stimulus.range(0, 3000) / 1000.0);
-        end_greset();
-        hclk_cycles(12);
-
-        // The held completion count powers up unknown and clears only when
-        // the gclk logic sees an hclk reset begin, so power-up ends with one
-        // hrst_n pulse while both clocks run.
-        clear_of_edges();
-        begin_hreset();
-        #(20.0);
-        end_hreset();
-        hclk_cycles(12);
+        power_up();
+        $asserton;
+        check_power_up();
 
         case (test_name)
             "workload": test_workload();
@@ -3457,6 +3618,7 @@ module vru_testbench (
             "greset_completion": greset_completion();
             "latency": test_latency();
             "registers": test_registers();
+            "powerup": test_powerup();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 

@@ -115,9 +115,7 @@ module xcheck_tb;
         end
     end
 
-    // Both resets at their minimum length of 8 hclk cycles, then one more
-    // hrst_n pulse, released just after an hclk edge. The pulse clears the
-    // held completion count, which no reset at power-up reaches. The
+    // Both resets low from time zero for their minimum of 8 hclk cycles. The
     // no_reset option leaves both pins high, which must fail.
     bit skip_reset;
 
@@ -127,12 +125,6 @@ module xcheck_tb;
         hrst_n = skip_reset;
         #20.0;
         grst_n = 1;
-        hrst_n = 1;
-        #10.0;
-        hrst_n = skip_reset;
-        #20.0;
-        @(posedge hclk);
-        #0.05;
         hrst_n = 1;
     end
 
@@ -260,6 +252,22 @@ module xcheck_tb;
         for (int wait_cycles = 0; wait_cycles < 4 && ahb_hreadyout !== 1'b1; wait_cycles++) @(posedge hclk);
     endtask
 
+    task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+        @(posedge hclk);
+        #0.1;
+        ahb_hsel = 1;
+        ahb_haddr = address;
+        ahb_htrans = 2'b10;
+        ahb_hwrite = 0;
+        @(posedge hclk);
+        #0.1;
+        ahb_hsel = 0;
+        ahb_htrans = 2'b00;
+        @(posedge hclk);
+        for (int wait_cycles = 0; wait_cycles < 4 && ahb_hreadyout !== 1'b1; wait_cycles++) @(posedge hclk);
+        data = ahb_hrdata;
+    endtask
+
     task automatic draw(input logic [31:0] base, input logic [31:0] count, input logic [31:0] config_value);
         write_register(12'h000, base);
         write_register(12'h004, 32'h0000_0002);
@@ -269,21 +277,40 @@ module xcheck_tb;
     endtask
 
     // TRAFFIC
+    // Icarus takes the else branch of an if whose condition is unknown, so
+    // unknown held completion counts never step DONE_COUNT here. They are
+    // read from the command queue directly.
+    logic [31:0] done_count;
+    logic [7:0]  held_counts;
+    logic [31:0] done_final;
+
     initial begin
         ahb_hsel = 0;
         ahb_haddr = 0;
         ahb_htrans = 0;
         ahb_hwrite = 0;
         ahb_hwdata = 0;
-        #60.0;
+        #40.0;
+        read_register(12'h01c, done_count);
+        held_counts = {dut.command_queue.held_done, dut.command_queue.held_error};
+        $display("XCHECK DONE_COUNT reads %b after the resets", done_count[15:0]);
+        $display("XCHECK held completion counts read %b after the resets", held_counts);
+        #12.0;
         write_register(12'h018, 32'h0000_001e);
         draw(32'h0001_0000, 32'd300, 32'h0000_0001);
         draw(32'h0002_0004, 32'd77, 32'h0000_0100);
         draw(32'h0003_0008, 32'd40, 32'h0000_0002);
         #1500.0;
-        $display("XCHECK %0d draws completed, %0d vd beats", draws_done, vd_beats);
+        read_register(12'h01c, done_final);
+        $display("XCHECK %0d draws completed, %0d vd beats, DONE_COUNT %0d", draws_done, vd_beats, done_final[15:0]);
         if (unknowns != 0) begin
             $display("XCHECK FAIL: %0d unknown control outputs, the last at %0.3f ns", unknowns, last_unknown);
+        end else if (done_count !== 32'd0) begin
+            $display("XCHECK FAIL: DONE_COUNT read %b after the resets, expected zero", done_count[15:0]);
+        end else if (held_counts !== 8'd0) begin
+            $display("XCHECK FAIL: held completion counts read %b after the resets, expected zero", held_counts);
+        end else if (done_final !== 32'd3) begin
+            $display("XCHECK FAIL: DONE_COUNT read %0d after three draws", done_final[15:0]);
         end else if (draws_done != 3 || vd_beats == 0) begin
             $display("XCHECK FAIL: the traffic did not complete");
         end else begin
