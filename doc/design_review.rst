@@ -685,6 +685,7 @@ commit c136a8a:
        ``gclk`` side, since the power-up state in that window looks exactly
        like one. No state survives resets of both domains.
      - Power-up cases ``+powerup=1`` to ``3`` in the bench, ``make
-       bench-powerup`` (many start states at ``BATCH`` 16 and 8), and
-       ``scripts/xcheck`` (DONE_COUNT 0000 after the resets)
+       bench-powerup`` (64 start states a case at ``BATCH`` 16 and 8), and
+       ``scripts/xcheck`` (DONE_COUNT and the held counts zero after the
+       resets)
 
