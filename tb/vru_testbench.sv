@@ -3468,18 +3468,15 @@ module vru_testbench (
     realtime   power_up_grst_rise;
     longint    power_up_cycle;
 
-    // Each reset rises 20 to 300 ps after an edge of its own clock, once it
-    // has been low for the time asked
-    task automatic power_up_release(bit hclk_domain, realtime earliest, int after_ps, output realtime rise_time);
-        if ($realtime < earliest) #(earliest - $realtime);
-        if (hclk_domain) @(posedge hclk);
-        else @(posedge gclk);
-        #(after_ps / 1000.0);
-        clear_of_edges();
-        if (hclk_domain) hrst_n = 1;
-        else grst_n = 1;
-        rise_time = $realtime;
-    endtask
+    // Each reset rises 20 to 300 ps after the first edge of its own clock
+    // once it has been low for the time asked. Both rise times are worked out
+    // from the clock phases and taken in turn.
+    function automatic realtime release_time(realtime earliest, bit hclk_domain, int after_ps);
+        longint first = hclk_domain ? hclk_phase_ps + 1250 : longint'(gclk_low_ps);
+        longint period = hclk_domain ? 2500 : gclk_low_ps + gclk_high_ps;
+        longint edge_ps = first + period * edges_upto(time_ps(earliest), first, period);
+        return (edge_ps + after_ps) / 1000.0;
+    endfunction
 
     // Case 1 holds both resets low from time zero. Cases 2 and 3 start with
     // both high and the unit in any state, and pull them low after 2 to 8
@@ -3494,6 +3491,8 @@ module vru_testbench (
         int into_cycle_ps = power_random.range(0, gclk_low_ps + gclk_high_ps - 1);
         int gap_ps = power_up_case == 3 ? power_random.range(2000, 14980) : power_random.range(0, 2480);
         bit hrst_first = power_up_case == 3 || power_random.chance(50);
+        realtime hrst_at;
+        realtime grst_at;
 
         if (power_up_case < 1 || power_up_case > 3) give_up($sformatf("no power-up case %0d", power_up_case));
         grst_n = power_up_case != 1;
@@ -3522,10 +3521,21 @@ module vru_testbench (
             end
         end
 
-        fork
-            power_up_release(1, power_up_hrst_fall + hrst_low_ps / 1000.0, hrst_after_ps, power_up_hrst_rise);
-            power_up_release(0, power_up_grst_fall + grst_low_ps / 1000.0, grst_after_ps, power_up_grst_rise);
-        join
+        hrst_at = release_time(power_up_hrst_fall + hrst_low_ps / 1000.0, 1, hrst_after_ps);
+        grst_at = release_time(power_up_grst_fall + grst_low_ps / 1000.0, 0, grst_after_ps);
+        for (int turn = 0; turn < 2; turn++) begin
+            bit      hclk_turn = (turn == 0) == (hrst_at <= grst_at);
+            realtime at = hclk_turn ? hrst_at : grst_at;
+            if ($realtime < at) #(at - $realtime);
+            clear_of_edges();
+            if (hclk_turn) begin
+                hrst_n = 1;
+                power_up_hrst_rise = $realtime;
+            end else begin
+                grst_n = 1;
+                power_up_grst_rise = $realtime;
+            end
+        end
         power_up_cycle = cycle;
         $display("NOTE power-up %0d: hrst_n low from %0.3f to %0.3f ns, grst_n low from %0.3f to %0.3f ns",
                  power_up_case, power_up_hrst_fall, power_up_hrst_rise, power_up_grst_fall, power_up_grst_rise);
