@@ -10,72 +10,80 @@ on the primitive assembly stream (`pa_*`). Draws are started through AHB-Lite
 registers on `hclk`. The design is one flat level, `grunion_vru`, in ASAP7 at
 1.125 GHz, with ten fakeram macros.
 
-![Final layout of release 1.1, run 017](runs/017-final.png)
+![Final layout of run 020, release 1.2's layout](runs/020-final.png)
 
-**Status: release 1.1 is signed off.** Release 1.1 (tag v1.1, run 017,
-doc/release-1.1.rst) is a clock tree and hold recovery of release 1.0 on
-the same RTL, outline and limits. `make signoff` in a clean checkout of
-commit b05d27b built it from an empty build folder. Its sign-off run ended
-`SIGNOFF FAIL` on eight rows of the pending list left from run 014 alone:
-under each, every item of the check passed. Commit 40b7403 removed them,
-and `signoff run --release` on the same layout then ended `SIGNOFF PASS`,
-with 29 checks passed, the lock and the record of runs/signoff.csv among
-them. The project's own scripts passed but the clock report, which fails
-on its limit of 60 delay cells in the tree (93). The tables below give the
-figures. Of release 1.1's own targets, the delay cells, the hold buffers
-(6,284 against 3,836) and hold of at least +2 ps (+0.07 ps at FF) are
-missed; see "Release 1.1 targets" and "Open items". Release 1.0 (tag v1.0,
-run 012, doc/release-1.0.rst) stays buildable from its tag with
-`make THREADS=8 ROUTE_THREADS=12 signoff`.
+**Status: release 1.2 is not signed off.** Release 1.2 (doc/release-1.2.rst)
+repairs the unit's resets, its held completion count and its read latency
+on release 1.1's outline, floorplan, macros and limits (design review DR-29
+to DR-35). Its layout is run 020 (runs/020-final.rst): the RTL of commit
+f9f3ff6, built by `make` with the flow of b447b37. `make signoff` in a clean
+checkout of commit 0929a74 found every stage up to date and ended `SIGNOFF
+FAIL`: 25 checks passed, the lock among them; `slack` and `clocks` failed
+as listed in the pending list, and `electrical` failed unlisted (22 pins at
+FF up to 333.6 ps against 320 ps). The misses, with their figures:
 
-**RTL: commit 128e966.** The RTL was frozen at 8451cb2. Commit 128e966
-changes it at the ports, so that `vd_ready`, `m_axi_rvalid` and
-`m_axi_arready` each reach one flop or a small mux and no clock-gate enable,
-and gives each unit gate an enable flop of its own; the fourth design review
-worked the cases through (doc/design_review.rst). The reason is the worst
-paths of runs 006 to 008, which started at those ports and at the gate
-enables. e016151 changes a comment only.
+- Setup -86.5 ps at SS in func (30 of 35,372 endpoints,
+  `m_axi_rdata[135]` to `fetch.capture_data[135]`, behind eight hold
+  buffers), and -11.8 ps on two `vd_data` outputs; hold -0.3 ps at FF.
+- gclk port registers up to 50.7 ps from the mean at SS
+  (`fetch.capture_data[189]`), against sign-off's 44.4 ps and the
+  specification's 30 ps.
+- Slew at 22 data pins at FF, as above.
+
+The clock pin slew at TT, which run 018 missed (63.6 ps), is met at
+47.1 ps. `signoff run --release` was not run, since the layout does not
+pass. Release 1.1 (tag v1.1, run 017) stays the last signed-off release,
+and it and release 1.0 (tag v1.0) stay buildable from their tags.
+
+**RTL: commit f9f3ff6.** Commits 24b2061, c136a8a and f9f3ff6 change the
+RTL of release 1.1 (128e966) at the resets, the command queue's completion
+counters and held count, and the pacing of `m_axi_rready`, and add nothing
+else.
 
 ## Targets and results
 
+From run 020 (RTL of f9f3ff6, flow of b447b37), whose sign-off run is
+`make signoff` in a clean checkout of 0929a74. Power and IR figures are
+estimates, since they rest on the typical-only SRAM views.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, full load | at least 950 batches per 1,000 cycles | 999 | bench `+test=workload`, whole sign-off run on run 017 (RTL of 128e966) |
-| Latency, beat accepted to slot references written | at most 24 cycles | 22 (worst run) | bench, whole sign-off run on run 017 |
-| Bench runs | every run passes | 16 of 16 | whole sign-off run on run 017 |
-| Coverage, lines and branches | at least 90% | 99.4% of lines, 98.6% of branches | whole sign-off run on run 017 |
-| Mutants caught, all and control | at least 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | whole sign-off run on run 017 |
-| Gate-level bench on the synthesized and the final netlist | every run passes | all 24 items pass | whole sign-off run on run 017 |
-| Scan shift through every chain of the final netlist | every chain passes | 16 of 16 chains, 16,620 flops | run 017, `make signoff` (`scripts/scan_shift`) |
-| Cells | at most 190,000 at synthesis | 96,002 (synthesis), 102,044 placed in the final layout | whole sign-off run on run 017 |
-| SLVT share of cells | at most 32% | 4.8%; RVT 0.4% (final layout) | run 017, `scripts/vt_share` |
-| Die area (frozen outline) | 53,400 to 53,500 um2 | 53,477 um2 (281.34 x 190.08 um) | whole sign-off run on run 017 |
-| Starting utilization | 48% | 47.75% | floorplan of runs 010 to 017 |
-| Port registers around their clock's mean | within 30 ps at every corner (specification); sign-off's clocks check allows 44.4 ps | gclk up to 28.2 ps at SS (`reuse.slot.accept_seen`), 24.9 ps at TT and 23.2 ps at FF; hclk up to 29.0 ps against 125 ps | whole sign-off run on run 017 |
-| Clock pin slew at TT | at most 60 ps | 56.2 ps (`reuse.list.queue_entry[234]`), no pin over | whole sign-off run on run 017 |
-| Unit gate enables | met | +245.1 to +348.5 ps of setup at SS on the final layout (out gate first), from sign-off's slack at each gate's enable pin | whole sign-off run on run 017 |
-| Mean gclk insertion at SS | at most 450 ps (release 1.1's target) | 414.3 ps midway between early and late (sign-off's measure); 313.3 ps at TT, 258.1 ps at FF | whole sign-off run on run 017 |
-| Setup slack at SS | 0 | +11.7 ps in func (`pa_ready` to a queue entry register); +108.5 ps at TT, +158.9 ps at FF | whole sign-off run on run 017 |
-| Setup slack at SS after repair at global route | 0 | -8.7 ps, TNS -62.3 ps | run 017 |
-| Hold slack | 0 | +0.07 ps at FF in func and in shift (`reuse.slot.word_left[1]` to `reuse.slot.release_pending[0]`); +8.1 ps at SS, +6.8 ps at TT in func | whole sign-off run on run 017 |
-| Hold slack at FF after repair at global route | 0 | +2.4 ps | run 017 |
-| Global route overflow | none | 0 | run 017 |
-| Detailed route violations | none | 0 after seven passes in 88.2 minutes on ten threads, at most 45.6 GB (33,945 after the first) | run 017 |
-| ECO on the routed database | every wire kept | 180 cells change flavour (87 for setup, 94 for hold in func, 1 in shift, some for both); no net routed again | run 017, commit b05d27b |
-| Clock tree power at full load | (release 1.1's target: at least 20% below run 012's 20.5 mW) | 14.75 mW, 27.9% below (estimate: typical-only SRAM views) | run 017 final netlist and SPEF, `make power-reports` |
-| Idle standard-cell power | at most 15% of full load | 1.5% (estimate, as above) | run 017 final netlist and SPEF, `make power-reports` |
-| Quarter-load standard-cell power | at most 40% of full load | 36.5% (estimate, as above) | run 017 final netlist and SPEF, `make power-reports` |
-| Macro enables at idle | none | 0 | run 017 final netlist, `make power-reports` |
-| Static IR drop | at most 2.4% at full load (3% at 1.25 times) | 1.97% on VDD, 1.64% on VSS; 2.47% and 2.05% at 1.25 times (estimates: typical-only SRAM views); maps in runs/017-ir-VDD.png and runs/017-ir-VSS.png | whole sign-off run on run 017, `make ir-maps` |
-| RTL proof on the final netlist | equal to the RTL | passes: 561 of 561 outputs and 16,837 of 16,840 registers' next states proved, the other 3 resting on 64 random runs of 20,000 cycles with no difference | whole sign-off run on run 017 |
-| DRC | no class of error beyond a stock block's | passes (the deck ran 258 rules; its 91,028 markers lie in the 15 rules that stock blocks break, which sign-off does not judge) | whole sign-off run on run 017 |
-| LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | whole sign-off run on run 017 |
-| Routing | no violation, short or open | passes (0 of 104,153 signal nets open, 0 shorts) | whole sign-off run on run 017 |
-| Slew, capacitance and fanout | within Liberty's and the SDC's limits | pass at every corner (worst slew 284.2 ps of 320 at FF) | whole sign-off run on run 017 |
-| Hand-off views read back | flat figures within 2 ps of sign-off's; no model arc better than flat | passes: flat STA of each mode and corner equals sign-off's to 0.0 ps, and every model arc reads 0.0 to 0.1 ps worse than flat | run 017's layout, `make handoff-check` |
-| CI time | aim 20 minutes | 20 minutes 1 second, passed, the first 11 minutes beside the release run | `.ci/run` on commit 6a27d9d in a fresh clone; later commits change documents only |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL on eight stale rows of the pending list only (each check's own items all passed; 19 checks passed) | whole sign-off run on run 017, `make signoff` from a clean checkout of b05d27b |
-| Release bars | `signoff run --release` passes | SIGNOFF PASS under the release bars: 29 checks passed, the lock and the record of runs/signoff.csv among them; not applicable: frozen, antenna, rebuilt, levels, faults | `signoff run --release` on run 017's final layout in this checkout, commit 40b7403 |
+| Throughput, full load | at least 950 batches per 1,000 cycles | 999 | bench `+test=workload`, whole sign-off run on run 020 |
+| Latency, R handshake to slot references written | at most 24 cycles | 22 (worst run, `BATCH` 16); 24 at `BATCH` 8 | bench, whole sign-off run on run 020; `make bench-batch8` on commit 356c6bd |
+| Bench runs | every run passes | 16 of 16 | whole sign-off run on run 020 |
+| Power-up from a random start state | `DONE_COUNT` and `STATUS` zero after the resets | 384 of 384 runs pass (three cases, 64 start states each, `BATCH` 16 and 8) | `make bench-powerup` on commit 356c6bd |
+| Coverage, lines and branches | at least 90% | 99.3% of lines, 98.1% of branches | whole sign-off run on run 020 |
+| Mutants caught, all and control | at least 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | whole sign-off run on run 020 |
+| Gate-level bench on the synthesized and the final netlist | every run passes | all 24 items pass | whole sign-off run on run 020 |
+| Scan shift through every chain of the final netlist | every chain passes | @SCAN@ | run 020, `make signoff` (`scripts/scan_shift`) |
+| Cells | at most 142,500 at synthesis (1.5 times the planned 95,000) | 96,291 (synthesis), 103,594 placed in the final layout | whole sign-off run on run 020 |
+| SLVT share of cells | at most 32% | @SLVT@ | run 020, `scripts/vt_share` |
+| Die area (frozen outline) | 53,400 to 53,500 um2 | 53,477 um2 (281.34 x 190.08 um) | whole sign-off run on run 020 |
+| Port registers around their clock's mean | within 30 ps at every corner (specification); sign-off's clocks check allows 44.4 ps | **missed**: gclk up to 50.7 ps at SS (`fetch.capture_data[189]`), 50.8 ps at TT and 49.7 ps at FF; hclk up to 88.1 ps against 125 ps | whole sign-off run on run 020 |
+| Clock pin slew at TT | at most 60 ps | 47.1 ps (`reuse.entry_data[4]`), no pin over | whole sign-off run on run 020 |
+| Mean gclk insertion at SS | at most 450 ps (release 1.1's target) | 409.1 ps; 315.1 ps at TT, 265.2 ps at FF | whole sign-off run on run 020 |
+| Setup slack at SS | 0 | **missed**: -86.5 ps in func (`m_axi_rdata[135]` to `fetch.capture_data[135]`, 30 endpoints), output paths -11.8 ps (`vd_data[239]`); +76.5 ps at TT, +162.4 ps at FF | whole sign-off run on run 020 |
+| Setup slack at SS after repair at global route | 0 | -73.6 ps, TNS -0.88 ns | run 020 |
+| Hold slack | 0 | **missed**: -0.3 ps at FF in func and shift (`reuse.sort.g_stage[4].key_out[511]` to the next stage); +20.5 ps at SS, +12.1 ps at TT | whole sign-off run on run 020 |
+| Hold slack at FF after repair at global route | 0 | +8.5 ps | run 020 |
+| Global route overflow | none | 0 | run 020 |
+| Detailed route violations | none | 0 after seven passes in 87.9 minutes on ten threads, at most 45.0 GB (23,094 after the first) | run 020 |
+| ECO on the routed database | every wire kept | 202 cells change flavour (201 for hold in func, 1 for slew); setup, at -86.5 ps, lies beyond the ECO's reach of -50 ps; no net routed again | run 020 |
+| Clock tree power at full load | (release 1.1's target: at most 16.4 mW, 20% below run 012's 20.5 mW) | 15.70 mW (estimate: typical-only SRAM views) | whole sign-off run on run 020 |
+| Idle standard-cell power | at most 15% of full load | @IDLE@ | run 020 final netlist and SPEF, `make power-reports` |
+| Quarter-load standard-cell power | at most 40% of full load | @QUARTER@ | run 020 final netlist and SPEF, `make power-reports` |
+| Macro enables at idle | none | @MACRO@ | run 020 final netlist, `make power-reports` |
+| Static IR drop | at most 2.4% at full load (3% at 1.25 times) | 1.92% on VDD, 1.70% on VSS; 2.40% and 2.13% at 1.25 times (estimates: typical-only SRAM views) | whole sign-off run on run 020, `make ir-maps` |
+| RTL proof on the final netlist | equal to the RTL | passes: 561 of 561 outputs and 16,866 of 16,869 registers' next states proved, the other 3 resting on 64 random runs of 20,000 cycles with no difference | whole sign-off run on run 020 |
+| DRC | no class of error beyond a stock block's | passes (its 91,038 markers lie in the 15 rules that stock blocks break, which sign-off does not judge) | whole sign-off run on run 020 |
+| LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | whole sign-off run on run 020 |
+| Routing | no violation, short or open | passes (0 of 105,703 signal nets open, 0 shorts) | whole sign-off run on run 020 |
+| Slew, capacitance and fanout | within Liberty's and the SDC's limits | **missed**: 22 pins over 320 ps at FF in both modes (333.6 ps at `_158424_/B`); capacitance passes | whole sign-off run on run 020 |
+| Clock report | at most 60 delay cells in the tree (release 1.1's target) | @DELAY@ | run 020, `scripts/clock_report` |
+| Hand-off views read back | flat figures within 2 ps of sign-off's | not run on run 020 | |
+| CI time | aim 20 minutes | @CI@ | `.ci/run` in a fresh clone |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks passed; slack and clocks open, electrical failed | whole sign-off run on run 020, `make signoff` from a clean checkout of 0929a74 |
+| Release bars | `signoff run --release` passes | not run, since the layout does not pass | |
 
 ## Release 1.1 targets
 
@@ -138,6 +146,8 @@ where it lies (`$FLOW_HOME/platforms/asap7`).
 | `make scan-shift NETLIST=...` | Shifts a pattern through all 16 scan chains of a gate-level netlist |
 | `make ir-maps` | One static IR drop map per rail from the last sign-off run |
 | `make bumps` | Writes the bump feed points of `signoff/grunion_vru.bumps.toml` from the floorplan |
+| `make bench-batch8` | The latency, formats and completion runs of the bench at `BATCH` 8 (not in CI) |
+| `make bench-powerup` | The bench's three power-up sequences from 64 random start states each, at `BATCH` 16 and 8 (not in CI) |
 | `make model` | The Murphi protocol models (installs `rumur` if missing) |
 | `make formal` | The proof that the reorder buffer's output queue indices never reach 3 (`tests/formal/run`) |
 | `make hold-buffers` | Hold buffers of the tree, global-route and final databases by endpoint class (`scripts/hold_buffers`) |
@@ -162,40 +172,44 @@ design is one flat level, so no flat-timing script across levels is needed.
 - `doc/design_review.rst`: faults found in the plan, their fixes and the tests
   that cover them.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/release-1.0.rst` and `doc/release-1.1.rst`: the release notes.
+- `doc/release-1.0.rst`, `doc/release-1.1.rst` and `doc/release-1.2.rst`:
+  the release notes.
 - `model/README.rst`: the protocol models and what they found.
 - `tb/README.rst`: the testbench's runs and checks.
 - `runs/runs.rst`: the table of runs and a record of each.
 
 ## Open items
 
-Release 1.1's sign-off run under the release bars (run 017) has no miss.
-`signoff/pending` holds one row of the project's own scripts: the clock
-report fails on its limit of 60 delay cells in the tree (93). What is open
-or thin:
+Release 1.2's layout (run 020) is not signed off. `signoff/pending` lists
+its misses, and release 1.1's missed target of the clock report. What is
+open or thin:
 
-- Release 1.1's targets that are missed: hold of +2 ps (+0.07 ps at FF),
-  60 delay cells (93) and 3,836 hold buffers (6,284); see "Release 1.1
-  targets".
-- Hold at FF is met by 0.07 ps in both modes. The ECO that closed it
-  changes cell flavours only and keeps every wire, so its timing is the
-  extracted timing that sign-off repeats; another build gives another
-  routed layout, and its ECO need not close the same way.
-- ECO. A repair that adds cells still cannot be routed on this design, so
-  the ECO changes only cell flavours of the same layout.
-- The tree's leaf nets are judged by distance as well as by the estimate's
-  slew (28 um from the driver), since the placement estimate carries no
-  wire slew to the pins (runs/016-tree-trials.rst). The rule rests on run
-  014's routed nets alone; run 017's worst pin read 56.2 ps at TT against
-  60 ps.
-- The review of the tree plan (doc/design_review.rst, DR-20 to DR-28):
-  DR-20 and DR-27 are fixed, DR-22 is partly (93 delay cells), and the
-  others stay open.
-- In run 016's trials and in run 017 the hold buffers rose above run
-  014's 5,672, to 6,284, mostly on data inputs and scan inputs; not traced.
-- CI passed in a fresh clone of 6a27d9d in 20 minutes 1 second, the
-  first 11 of them beside the release run, against an aim of 20; later
-  commits change documents only.
+- Setup at SS, -86.5 ps. The R-channel capture registers
+  (`fetch.capture_data`) are clocked from about 24 ps before to 50.7 ps
+  after the gclk mean, and their `m_axi_rdata` inputs carry chains of hold
+  buffers (eight on `m_axi_rdata[135]`) that the setup paths then pay for.
+  The ECO changes flavours only and does not reach 86 ps; a new tree for the
+  capture registers, with the flow from placement on, was not run.
+- Port register skew, 50.7 ps at SS against 44.4 ps (30 ps in the
+  specification), on the same capture registers. The ECO's balance step
+  reports them with no delay chain above them to change.
+- Hold -0.3 ps at FF on one sort register, and 22 data pins at FF up to
+  333.6 ps against the 320 ps slew limit, which the ECO's one flavour change
+  did not clear.
+- The delay cells of release 1.1's target (at most 60) stay missed; see
+  "Release 1.1 targets".
+- A held completion is given up when a `gclk` reset follows an `hclk`
+  reset before the release reaches the `gclk` side (Grunion-VRU interface,
+  Resets). That is a choice, so that resets of both domains from any start
+  state leave nothing counted (design review DR-35).
+- Mutant survivors of the last sign-off run, each without a test that
+  catches it: `clocks.fetch_request` and the out unit's busy terms stuck at
+  1 (power only), `resets.test_mode` stuck at 0, the reset of
+  `fetch.draw_active`, bit 3 of the error count, and the look-ahead of the
+  ready pacing (`vru_rob.sv`, `read_ahead[3]`; tb/README.rst).
+- At `BATCH` 8 the latency run reaches the bound exactly (24 cycles,
+  `make bench-batch8` on commit 356c6bd), against 22 at 16.
+- The hand-off views were not written or read back for run 020.
 
 `BATCH` is 16. At 8 the first synthesis counted 64,747 cells against 92,939
 at 16, nearer the planned 50,000, but a batch below 16 cannot take the
