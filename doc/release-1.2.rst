@@ -29,6 +29,15 @@ no feature.
 - The interface, the integration notes, the specification and the design
   review (``doc/``), and the records of runs 018 to 020 (``runs/``).
 
+Release 1.2 is not signed off. ``make signoff`` on run 020, in a clean
+checkout of commit 0929a74, ended ``SIGNOFF FAIL``: setup -86.5 ps at SS
+from ``m_axi_rdata`` to the R-channel capture registers, behind hold
+buffers; those registers up to 50.7 ps from the gclk mean against 44.4 ps;
+hold -0.3 ps at FF; and 22 data pins over the slew limit at FF. The clock
+pin slew at TT is met at 47.1 ps. The README's targets table and
+``runs/020-resets.rst`` give the figures, and ``signoff/pending`` lists the
+misses. ``signoff run --release`` was not run, and no tag was made.
+
 Release 1.1 stays buildable from its tag ``v1.1`` and release 1.0 from
 ``v1.0``, each with the thread counts that its notes give.
 

@@ -209,3 +209,23 @@ estimates.
      - 0 router violations after eight passes; sign-off DRC and LVS pass
      - 14,550 (final cells)
      - 018-resets.rst
+   * - 019
+     - c136a8a (flow of b447b37)
+     - global route; stopped there, since the RTL changed (design review DR-35)
+     - -18.2 (global route, repaired)
+     - -0.31
+     - -6.6 (FF, global route)
+     - 0
+     - n/a
+     - n/a
+     - 020-resets.rst
+   * - 020
+     - f9f3ff6 (flow of b447b37; sign-off at 0929a74 on the same layout)
+     - final layout; SIGNOFF FAIL (slack, clocks and electrical); not released
+     - -86.5 (sign-off); -86.5 (routed, extracted); -73.6 (global route, repaired)
+     - -0.71 (sign-off)
+     - -0.3 (FF)
+     - 0
+     - 0 router violations after seven passes; sign-off DRC and LVS pass
+     - 14,673 (final cells)
+     - 020-resets.rst

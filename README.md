@@ -55,9 +55,9 @@ estimates, since they rest on the typical-only SRAM views.
 | Coverage, lines and branches | at least 90% | 99.3% of lines, 98.1% of branches | whole sign-off run on run 020 |
 | Mutants caught, all and control | at least 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | whole sign-off run on run 020 |
 | Gate-level bench on the synthesized and the final netlist | every run passes | all 24 items pass | whole sign-off run on run 020 |
-| Scan shift through every chain of the final netlist | every chain passes | @SCAN@ | run 020, `make signoff` (`scripts/scan_shift`) |
+| Scan shift through every chain of the final netlist | every chain passes | 16 of 16 chains, 16,645 flops | run 020, `make signoff` (`scripts/scan_shift`) |
 | Cells | at most 142,500 at synthesis (1.5 times the planned 95,000) | 96,291 (synthesis), 103,594 placed in the final layout | whole sign-off run on run 020 |
-| SLVT share of cells | at most 32% | @SLVT@ | run 020, `scripts/vt_share` |
+| SLVT share of cells | at most 32% | 4.6% (final layout) | run 020, `scripts/vt_share` |
 | Die area (frozen outline) | 53,400 to 53,500 um2 | 53,477 um2 (281.34 x 190.08 um) | whole sign-off run on run 020 |
 | Port registers around their clock's mean | within 30 ps at every corner (specification); sign-off's clocks check allows 44.4 ps | **missed**: gclk up to 50.7 ps at SS (`fetch.capture_data[189]`), 50.8 ps at TT and 49.7 ps at FF; hclk up to 88.1 ps against 125 ps | whole sign-off run on run 020 |
 | Clock pin slew at TT | at most 60 ps | 47.1 ps (`reuse.entry_data[4]`), no pin over | whole sign-off run on run 020 |
@@ -70,16 +70,16 @@ estimates, since they rest on the typical-only SRAM views.
 | Detailed route violations | none | 0 after seven passes in 87.9 minutes on ten threads, at most 45.0 GB (23,094 after the first) | run 020 |
 | ECO on the routed database | every wire kept | 202 cells change flavour (201 for hold in func, 1 for slew); setup, at -86.5 ps, lies beyond the ECO's reach of -50 ps; no net routed again | run 020 |
 | Clock tree power at full load | (release 1.1's target: at most 16.4 mW, 20% below run 012's 20.5 mW) | 15.70 mW (estimate: typical-only SRAM views) | whole sign-off run on run 020 |
-| Idle standard-cell power | at most 15% of full load | @IDLE@ | run 020 final netlist and SPEF, `make power-reports` |
-| Quarter-load standard-cell power | at most 40% of full load | @QUARTER@ | run 020 final netlist and SPEF, `make power-reports` |
-| Macro enables at idle | none | @MACRO@ | run 020 final netlist, `make power-reports` |
+| Idle standard-cell power | at most 15% of full load | 1.9% (estimate, as above) | run 020 final netlist and SPEF, `make power-reports` |
+| Quarter-load standard-cell power | at most 40% of full load | 36.5% (estimate, as above) | run 020 final netlist and SPEF, `make power-reports` |
+| Macro enables at idle | none | 0 | run 020 final netlist, `make power-reports` |
 | Static IR drop | at most 2.4% at full load (3% at 1.25 times) | 1.92% on VDD, 1.70% on VSS; 2.40% and 2.13% at 1.25 times (estimates: typical-only SRAM views) | whole sign-off run on run 020, `make ir-maps` |
 | RTL proof on the final netlist | equal to the RTL | passes: 561 of 561 outputs and 16,866 of 16,869 registers' next states proved, the other 3 resting on 64 random runs of 20,000 cycles with no difference | whole sign-off run on run 020 |
 | DRC | no class of error beyond a stock block's | passes (its 91,038 markers lie in the 15 rules that stock blocks break, which sign-off does not judge) | whole sign-off run on run 020 |
 | LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | whole sign-off run on run 020 |
 | Routing | no violation, short or open | passes (0 of 105,703 signal nets open, 0 shorts) | whole sign-off run on run 020 |
 | Slew, capacitance and fanout | within Liberty's and the SDC's limits | **missed**: 22 pins over 320 ps at FF in both modes (333.6 ps at `_158424_/B`); capacitance passes | whole sign-off run on run 020 |
-| Clock report | at most 60 delay cells in the tree (release 1.1's target) | @DELAY@ | run 020, `scripts/clock_report` |
+| Clock report | at most 60 delay cells in the tree (release 1.1's target) | **missed**: 84 (the tree stage placed 71 trim buffers on port leaves) | run 020, `scripts/clock_report` |
 | Hand-off views read back | flat figures within 2 ps of sign-off's | not run on run 020 | |
 | CI time | aim 20 minutes | @CI@ | `.ci/run` in a fresh clone |
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks passed; slack and clocks open, electrical failed | whole sign-off run on run 020, `make signoff` from a clean checkout of 0929a74 |
