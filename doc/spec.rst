@@ -150,8 +150,10 @@ decoding work:
 The bench's latency run returns each burst in order at a beat a cycle, with
 draws of 256 to 2,048 bytes of each index type and four queued draws whose
 last is 8-bit behind three 32-bit ones, and prints the worst case as
-``FIGURE latency_cycles``. The bound holds for beats that L2 returns in draw
-order. A beat returned ahead of an older one waits for it in the reorder
+``FIGURE latency_cycles``. On the RTL of commit f9f3ff6 the worst case is
+22 cycles at ``BATCH`` 16 (the bench of run 020's sign-off) and 24 at
+``BATCH`` 8 (``make bench-batch8``). The bound holds for beats that L2
+returns in draw order. A beat returned ahead of an older one waits for it in the reorder
 buffer, and that wait depends only on L2.
 
 Throughput
