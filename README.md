@@ -15,11 +15,11 @@ registers on `hclk`. The design is one flat level, `grunion_vru`, in ASAP7 at
 **Status: release 1.2 is not signed off.** Release 1.2 (doc/release-1.2.rst)
 repairs the unit's resets, its held completion count and its read latency
 on release 1.1's outline, floorplan, macros and limits (design review DR-29
-to DR-35). Its layout is run 020 (runs/020-final.rst): the RTL of commit
+to DR-35). Its layout is run 020 (runs/020-resets.rst): the RTL of commit
 f9f3ff6, built by `make` with the flow of b447b37. `make signoff` in a clean
 checkout of commit 0929a74 found every stage up to date and ended `SIGNOFF
 FAIL`: 25 checks passed, the lock among them; `slack` and `clocks` failed
-as listed in the pending list, and `electrical` failed unlisted (22 pins at
+as listed in the pending list, and `electrical` failed unlisted, now listed (22 pins at
 FF up to 333.6 ps against 320 ps). The misses, with their figures:
 
 - Setup -86.5 ps at SS in func (30 of 35,372 endpoints,
