@@ -81,7 +81,7 @@ estimates, since they rest on the typical-only SRAM views.
 | Slew, capacitance and fanout | within Liberty's and the SDC's limits | **missed**: 22 pins over 320 ps at FF in both modes (333.6 ps at `_158424_/B`); capacitance passes | whole sign-off run on run 020 |
 | Clock report | at most 60 delay cells in the tree (release 1.1's target) | **missed**: 84 (the tree stage placed 71 trim buffers on port leaves) | run 020, `scripts/clock_report` |
 | Hand-off views read back | flat figures within 2 ps of sign-off's | not run on run 020 | |
-| CI time | aim 20 minutes | @CI@ | `.ci/run` in a fresh clone |
+| CI time | aim 20 minutes | **missed**: 31 minutes 43 seconds, passed | `.ci/run` in a fresh clone of a3fbe39; later commits change documents only |
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks passed; slack and clocks open, electrical failed | whole sign-off run on run 020, `make signoff` from a clean checkout of 0929a74 |
 | Release bars | `signoff run --release` passes | not run, since the layout does not pass | |
 
@@ -210,6 +210,8 @@ open or thin:
 - At `BATCH` 8 the latency run reaches the bound exactly (24 cycles,
   `make bench-batch8` on commit 356c6bd), against 22 at 16.
 - The hand-off views were not written or read back for run 020.
+- CI took 31 minutes 43 seconds in a fresh clone of a3fbe39, against an
+  aim of 20; its time was not broken down.
 
 `BATCH` is 16. At 8 the first synthesis counted 64,747 cells against 92,939
 at 16, nearer the planned 50,000, but a batch below 16 cannot take the
