@@ -37,7 +37,7 @@ proc read_liberty {args} {
 }
 
 set ::env(CORNERS) {ss ff}
-set stage_input $::env(BUILD_DIR)/[dict get {func 5_route.odb shift 5_eco_func.odb check 5_eco_shift.odb} $session]
+set stage_input $::env(BUILD_DIR)/[dict get {func 5_rework.odb shift 5_eco_func.odb check 5_eco_shift.odb} $session]
 source flow/setup.tcl
 set ::clock_tree_built 1
 set mode [expr {$session eq "shift" ? "shift" : "func"}]
@@ -88,11 +88,11 @@ proc report_mode_slack {label} {
 }
 
 # EXTRACTED TIMING
-# The route stage wrote the SPEF after its database, because extraction
-# drops the router's patches from the wires in memory.
+# The rework's route session wrote the SPEF after its database, because
+# extraction drops the router's patches from the wires in memory.
 source flow/port_reference.tcl
 array unset ::clock_arrival::chosen
-read_spef_and_sdc $build_dir/5_route.spef $mode_sdc
+read_spef_and_sdc $build_dir/5_rework.spef $mode_sdc
 
 # PORT REFERENCES
 # Sign-off times each corner in a session of its own and takes the register
@@ -327,6 +327,91 @@ proc balance_port_subtrees {clock limit} {
     }
 }
 
+# The next faster flavour of a cell, or nothing
+proc faster_master {name} {
+    if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster]} {
+        return $faster
+    }
+    if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
+        return $faster
+    }
+    return ""
+}
+
+# A flavour counts only where both corners' Liberty has it, as the old cell
+proc timed_alike {old new} {
+    if {[[ord::get_db] findMaster $new] eq "NULL"} {
+        return 0
+    }
+    return [expr {[llength [get_lib_cells -quiet */$new]] == [llength [get_lib_cells -quiet */$old]]}]
+}
+
+# Cells above a register's clock pin, from its leaf driver up to the clock
+# port
+proc clock_path_above {inst} {
+    set found {}
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [driver_inst $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        lappend found $driver
+        set net [[clock_input $driver] getNet]
+    }
+    return $found
+}
+
+# A late port register with no delay chain above it is brought earlier by
+# a faster flavour on a cell of its clock path, from its leaf driver up,
+# where that brings the worst port register of the clock nearer its mean.
+# In run 020 the R capture registers below one leaf buffer came 50.7 ps
+# after the mean at SS, behind 71 um of wire from the buffer above, with no
+# delay chain for the step above to speed up. A cell above the leaf moves
+# other registers too, so each swap is judged on every port register.
+proc advance_late_port_registers {clock limit} {
+    set block [ord::get_db_block]
+    set offsets [port_register_offsets $clock]
+    set worst [worst_port_offset $offsets]
+    set swapped 0
+    set tried {}
+    for {set round 1} {$round <= 12} {incr round} {
+        lassign $worst offset name corner
+        if {$offset <= $limit} {
+            break
+        }
+        set improved 0
+        foreach inst [lrange [clock_path_above [$block findInst $name]] 0 5] {
+            set master [[$inst getMaster] getName]
+            set flavour [faster_master $master]
+            if {$flavour eq "" || [dict exists $tried [$inst getName]] || ![timed_alike $master $flavour]} {
+                continue
+            }
+            dict set tried [$inst getName] 1
+            $inst swapMaster [[ord::get_db] findMaster $flavour]
+            set now [port_register_offsets $clock]
+            set moved [worst_port_offset $now]
+            if {abs([lindex $moved 0]) >= abs($offset)} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                continue
+            }
+            puts [format "eco: %s from %s to %s: worst port register %+.1f ps (%s at %s), was %+.1f ps (%s)" \
+                [$inst getName] $master $flavour {*}$moved $offset $name]
+            set offsets $now
+            set worst $moved
+            incr swapped
+            set improved 1
+            break
+        }
+        if {!$improved} {
+            break
+        }
+    }
+    puts [format "eco: %d clock cells above late port registers given a faster flavour, worst %+.1f ps (%s at %s)" \
+        $swapped {*}$worst]
+    return $swapped
+}
+
 set port_late [env_or ECO_PORT_LATE 35.0]
 set repair 1
 set repair_setup 0
@@ -361,6 +446,7 @@ if {$session eq "func"} {
     # arrivals. The swapped buffers keep their place and wires.
     if {abs([lindex $port_worst 0]) > $port_late} {
         balance_port_subtrees gclk $port_late
+        advance_late_port_registers gclk $port_late
         set port_worst [worst_port_offset [port_register_offsets gclk]]
         puts [format "eco: gclk port registers up to %.1f ps from the mean (%s at %s) after the tree edit" {*}$port_worst]
     }
@@ -559,25 +645,6 @@ proc repair_hold_by_flavour {hold_margin setup_margin} {
         }
     }
     return $swapped
-}
-
-# The next faster flavour of a cell, or nothing
-proc faster_master {name} {
-    if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster]} {
-        return $faster
-    }
-    if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
-        return $faster
-    }
-    return ""
-}
-
-# A flavour counts only where both corners' Liberty has it, as the old cell
-proc timed_alike {old new} {
-    if {[[ord::get_db] findMaster $new] eq "NULL"} {
-        return 0
-    }
-    return [expr {[llength [get_lib_cells -quiet */$new]] == [llength [get_lib_cells -quiet */$old]]}]
 }
 
 proc pin_slack {pin side} {

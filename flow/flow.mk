@@ -20,7 +20,7 @@ openroad_version = $(shell $(OPENROAD) -version 2>/dev/null | tr -d ' ')
 # its command file as it goes and an edit during a run would corrupt it.
 run_stage = set -o pipefail; mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports; \
 	cp flow/$(1).tcl $(FLOW_BUILD)/logs/$(2).tcl; \
-	$(flow_env) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(FLOW_BUILD)/logs/$(2).tcl \
+	$(3) $(flow_env) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(FLOW_BUILD)/logs/$(2).tcl \
 	2>&1 | tee $(FLOW_BUILD)/logs/$(2).log
 
 stage_settings = 'openroad=$(openroad_version)' 'platform=$(FLOW_HOME)/platforms/asap7' 'corners=$(CORNERS)'
@@ -31,16 +31,19 @@ global_inputs = flow/setup.tcl flow/shift_hold.tcl flow/global_route.tcl scripts
 	$(FLOW_BUILD)/4_cts.odb $(stage_settings)
 route_inputs = flow/setup.tcl flow/route.tcl flow/port_reference.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_1_global.odb $(stage_settings) \
 	'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
-eco_inputs = flow/setup.tcl flow/eco.tcl flow/eco_route.tcl flow/port_reference.tcl scripts/clock_gate_liberty $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(stage_settings) 'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
+rework_inputs = flow/setup.tcl flow/rework.tcl flow/eco_route.tcl flow/port_reference.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef \
+	$(stage_settings) 'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
+eco_inputs = flow/setup.tcl flow/eco.tcl flow/eco_route.tcl flow/port_reference.tcl scripts/clock_gate_liberty $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/5_rework.odb $(FLOW_BUILD)/5_rework.spef $(stage_settings) 'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
 finish_inputs = flow/setup.tcl flow/finish.tcl flow/port_reference.tcl scripts/stream_gds.py $(FUNC_SDC) $(FLOW_BUILD)/5_eco.odb $(stage_settings)
 
-.PHONY: floorplan place cts global-route route eco finish bumps flow-stamps
+.PHONY: floorplan place cts global-route route rework eco finish bumps flow-stamps
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 global-route: $(FLOW_BUILD)/5_1_global.odb
 route: $(FLOW_BUILD)/5_route.odb
+rework: $(FLOW_BUILD)/5_rework.odb
 eco: $(FLOW_BUILD)/5_eco.odb
 finish: $(FLOW_BUILD)/6_final.odb
 
@@ -91,7 +94,18 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.hash
 
 $(FLOW_BUILD)/5_route.spef: $(FLOW_BUILD)/5_route.odb
 
-$(FLOW_BUILD)/5_eco.hash: flow-stamps $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/5_rework.hash: flow-stamps $(FLOW_BUILD)/5_route.odb
+	scripts/stage_hash $@ $(rework_inputs)
+
+# The edits that need new wires, and their route, each in a session of its
+# own; the route session writes the database and its extraction.
+$(FLOW_BUILD)/5_rework.odb: $(FLOW_BUILD)/5_rework.hash
+	$(call run_stage,rework,5_rework_edit)
+	$(call run_stage,eco_route,5_rework,ECO_ROUTE_INPUT=5_rework_edited ECO_ROUTE_OUTPUT=5_rework)
+
+$(FLOW_BUILD)/5_rework.spef: $(FLOW_BUILD)/5_rework.odb
+
+$(FLOW_BUILD)/5_eco.hash: flow-stamps $(FLOW_BUILD)/5_rework.odb
 	scripts/stage_hash $@ $(eco_inputs)
 
 # The repair and the route of the ECO run in sessions of their own, so
