@@ -129,51 +129,7 @@ close $out
 # on the extracted layout. The arrivals are sign-off's own measure
 # (::clock_arrival, which the SDC sources): the rising edge midway between
 # early and late, against the mean of the clock's registers at each corner.
-proc port_register_names {} {
-    set found {}
-    set inputs [get_ports -filter "direction == input" {m_axi_* vd_* pa_* ahb_* scan_in*}]
-    set outputs [get_ports -filter "direction == output" {m_axi_* vd_* pa_* ahb_* irq scan_out*}]
-    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-        dict set found [[sta::sta_to_db_inst [$pin instance]] getName] 1
-    }
-    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
-        if {![$pin is_top_level_port]} {
-            dict set found [[sta::sta_to_db_inst [$pin instance]] getName] 1
-        }
-    }
-    return $found
-}
-
-# {instance {corner ps}} of the port registers of a clock, from its mean,
-# by database name
-proc port_register_offsets {clock} {
-    sta::worst_slack_cmd min
-    lassign [::clock_arrival::measure $clock] name pins means
-    set ports [port_register_names]
-    set offsets {}
-    dict for {pin corners} $pins {
-        set inst [[sta::sta_to_db_inst [$pin instance]] getName]
-        if {![dict exists $ports $inst]} {
-            continue
-        }
-        dict for {corner time} $corners {
-            dict set offsets $inst $corner [expr {($time - [dict get $means $corner]) * 1e12}]
-        }
-    }
-    return $offsets
-}
-
-proc worst_port_offset {offsets} {
-    set worst {0.0 none none}
-    dict for {inst corners} $offsets {
-        dict for {corner offset} $corners {
-            if {abs($offset) > abs([lindex $worst 0])} {
-                set worst [list $offset $inst $corner]
-            }
-        }
-    }
-    return $worst
-}
+source flow/port_registers.tcl
 
 proc driver_inst {net} {
     foreach iterm [$net getITerms] {
@@ -372,11 +328,12 @@ proc clock_path_above {inst} {
 proc advance_late_port_registers {clock limit} {
     set block [ord::get_db_block]
     set offsets [port_register_offsets $clock]
-    set worst [worst_port_offset $offsets]
+    set latest [latest_port_register $offsets]
+    set earliest [earliest_port_register $offsets]
     set swapped 0
     set tried {}
-    for {set round 1} {$round <= 12} {incr round} {
-        lassign $worst offset name corner
+    for {set round 1} {$round <= 16} {incr round} {
+        lassign $latest offset name corner
         if {$offset <= $limit} {
             break
         }
@@ -390,15 +347,20 @@ proc advance_late_port_registers {clock limit} {
             dict set tried [$inst getName] 1
             $inst swapMaster [[ord::get_db] findMaster $flavour]
             set now [port_register_offsets $clock]
-            set moved [worst_port_offset $now]
-            if {abs([lindex $moved 0]) >= abs($offset)} {
+            set moved [latest_port_register $now]
+            set early [earliest_port_register $now]
+            # The swap stands where the latest register comes earlier and
+            # the earliest stays inside the limit or no earlier than it was.
+            if {[lindex $moved 0] >= $offset
+                    || ([lindex $early 0] < -$limit && [lindex $early 0] < [lindex $earliest 0] - 0.5)} {
                 $inst swapMaster [[ord::get_db] findMaster $master]
                 continue
             }
-            puts [format "eco: %s from %s to %s: worst port register %+.1f ps (%s at %s), was %+.1f ps (%s)" \
-                [$inst getName] $master $flavour {*}$moved $offset $name]
+            puts [format "eco: %s from %s to %s: latest port register %+.1f ps (%s at %s), was %+.1f ps (%s); earliest %+.1f ps" \
+                [$inst getName] $master $flavour {*}$moved $offset $name [lindex $early 0]]
             set offsets $now
-            set worst $moved
+            set latest $moved
+            set earliest $early
             incr swapped
             set improved 1
             break
@@ -407,8 +369,8 @@ proc advance_late_port_registers {clock limit} {
             break
         }
     }
-    puts [format "eco: %d clock cells above late port registers given a faster flavour, worst %+.1f ps (%s at %s)" \
-        $swapped {*}$worst]
+    puts [format "eco: %d clock cells above late port registers given a faster flavour, latest %+.1f ps (%s at %s)" \
+        $swapped {*}$latest]
     return $swapped
 }
 

@@ -31,9 +31,9 @@ global_inputs = flow/setup.tcl flow/shift_hold.tcl flow/global_route.tcl scripts
 	$(FLOW_BUILD)/4_cts.odb $(stage_settings)
 route_inputs = flow/setup.tcl flow/route.tcl flow/port_reference.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_1_global.odb $(stage_settings) \
 	'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
-rework_inputs = flow/setup.tcl flow/rework.tcl flow/eco_route.tcl flow/port_reference.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef \
+rework_inputs = flow/setup.tcl flow/rework.tcl flow/port_registers.tcl flow/eco_route.tcl flow/port_reference.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef \
 	$(stage_settings) 'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
-eco_inputs = flow/setup.tcl flow/eco.tcl flow/eco_route.tcl flow/port_reference.tcl scripts/clock_gate_liberty $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/5_rework.odb $(FLOW_BUILD)/5_rework.spef $(stage_settings) 'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
+eco_inputs = flow/setup.tcl flow/eco.tcl flow/port_registers.tcl flow/eco_route.tcl flow/port_reference.tcl scripts/clock_gate_liberty $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/5_rework.odb $(FLOW_BUILD)/5_rework.spef $(stage_settings) 'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
 finish_inputs = flow/setup.tcl flow/finish.tcl flow/port_reference.tcl scripts/stream_gds.py $(FUNC_SDC) $(FLOW_BUILD)/5_eco.odb $(stage_settings)
 
 .PHONY: floorplan place cts global-route route rework eco finish bumps flow-stamps

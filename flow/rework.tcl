@@ -125,9 +125,20 @@ set before_cells {}
 foreach inst [$block getInsts] {
     dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# A net's pins, as a sorted list, to find every net whose loads changed:
+# a bypass or an inserted buffer keeps a net's pin count.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
 set before_pins {}
 foreach net [$block getNets] {
-    dict set before_pins [$net getName] [llength [$net getITerms]]
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set before_pins [$net getName] [net_pins $net]
+    }
 }
 report_corner_slack "routed, extracted"
 global_route -start_incremental
@@ -224,6 +235,105 @@ foreach pin $pins {
 }
 report_line "$direct registers fed straight from a register under $hold_direct ps of hold given a buffer"
 
+# EARLY PORT LEAVES
+# A port register that comes more than early_limit before its clock's mean
+# gets a delay buffer ahead of its leaf buffer's input, on a net of one
+# pin, so that the whole leaf comes later; the ECO takes it for a delay
+# chain, whose flavour it may change. Without it the ECO could only give the leaf
+# buffer a slower flavour: in run 020 the pa_data and slot-reference
+# queue leaves still came 47 ps before the mean at SS after it, against
+# sign-off's 44.4 ps. Each cell of the list is tried and the one that
+# brings the leaf's port registers nearest the mean is kept, as long as
+# no register of the leaf then comes later than early_limit after it.
+source flow/port_registers.tcl
+set early_limit [env_or REWORK_PORT_EARLY 38.0]
+set trim_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+
+proc leaf_worst {offsets names} {
+    set low 1e6
+    set high -1e6
+    foreach name $names {
+        dict for {corner offset} [dict get $offsets $name] {
+            set low [expr {min($low, $offset)}]
+            set high [expr {max($high, $offset)}]
+        }
+    }
+    return [list $low $high]
+}
+
+set offsets [port_register_offsets gclk]
+set leaves {}
+dict for {name corners} $offsets {
+    set early 0
+    dict for {corner offset} $corners {
+        if {$offset < -$early_limit} {
+            set early 1
+        }
+    }
+    if {!$early} {
+        continue
+    }
+    set driver [driver_inst [[[$block findInst $name] findITerm CLK] getNet]]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        report_line "port register $name is early with no leaf buffer above it"
+        continue
+    }
+    dict set leaves [$driver getName] 1
+}
+set trims 0
+foreach leaf [dict keys $leaves] {
+    set driver [$block findInst $leaf]
+    set ports {}
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+        set name [[$iterm getInst] getName]
+        if {![$iterm isOutputSignal] && [dict exists $offsets $name]} {
+            lappend ports $name
+        }
+    }
+    lassign [leaf_worst $offsets $ports] low high
+    set best ""
+    set best_worst [expr {max(-$low, $high)}]
+    set start $best_worst
+    lassign [$driver getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set input [[$driver findITerm A] getNet]
+    incr trims
+    set leaf_pin [get_pins [$driver getName]/A]
+    set trim [insert_buffer -buffer_cell [lindex $trim_cells 0] -net [get_nets -of_objects $leaf_pin] \
+        -load_pins $leaf_pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_trim_rework_$trims -net_name clock_trim_rework_net_$trims]
+    set trim_inst [sta::sta_to_db_inst $trim]
+    [[$trim_inst findITerm Y] getNet] setSigType CLOCK
+    foreach cell $trim_cells {
+        $trim_inst swapMaster [[ord::get_db] findMaster $cell]
+        set now [port_register_offsets gclk]
+        lassign [leaf_worst $now $ports] now_low now_high
+        set worst [expr {max(-$now_low, $now_high)}]
+        if {$now_high <= $early_limit && $worst < $best_worst} {
+            set best $cell
+            set best_worst $worst
+        }
+    }
+    if {$best eq ""} {
+        # No cell helps: the leaf's input takes its net back.
+        set output [[$trim_inst findITerm Y] getNet]
+        [$driver findITerm A] disconnect
+        odb::dbInst_destroy $trim_inst
+        odb::dbNet_destroy $output
+        [$driver findITerm A] connect $input
+        report_line [format "leaf %s: %d port registers up to %.1f ps from the mean, no trim helps" \
+            $leaf [llength $ports] $start]
+        continue
+    }
+    $trim_inst swapMaster [[ord::get_db] findMaster $best]
+    report_line [format "leaf %s: %d port registers from %.1f to %.1f ps from the mean with %s ahead of it" \
+        $leaf [llength $ports] $start $best_worst $best]
+}
+set offsets [port_register_offsets gclk]
+report_line [format "gclk port registers from %+.1f ps (%s at %s) to %+.1f ps (%s at %s) after the trims" \
+    {*}[earliest_port_register $offsets] {*}[latest_port_register $offsets]]
+
 # NETS OVER THEIR SLEW LIMIT
 # The resizer buffers them on the extracted wires. Sign-off's slew limit is
 # the Liberty's, the same at both corners.
@@ -271,7 +381,7 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
-    if {![dict exists $before_pins $name] || [dict get $before_pins $name] != [llength [$net getITerms]]} {
+    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
         dict set touched $name $net
     }
 }
