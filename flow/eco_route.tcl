@@ -45,6 +45,23 @@ proc signal_nets {} {
 # nets on every pin of the named cell lose their wires too and the route is
 # tried again, up to four times; only then is every signal net routed again
 # from its guides.
+# With ECO_ROUTE_WHOLE set, every signal net loses its wires first and the
+# whole design is routed from its guides, as the route stage routes it. The
+# rework of run 021 first routed only its 100 touched nets among the wires
+# left in place: the router's passes went over the whole die all the same,
+# about 20 minutes each at 44 GB, left 3,390 violations after the second
+# and stopped at DRT-1231 in the third, while the whole route of run 020
+# ended clean after seven passes in 88 minutes.
+if {[env_or ECO_ROUTE_WHOLE 0]} {
+    set removed 0
+    foreach net [signal_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+    }
+    puts "eco: every signal net routed again from its guides, $removed wires removed"
+}
 set unrouted 0
 foreach net [signal_nets] {
     if {[$net getWire] eq "NULL"} {
@@ -60,6 +77,7 @@ for {set attempt 1} {$unrouted > 0} {incr attempt} {
     set failed [catch {
         detailed_route \
             -output_drc $report_dir/${route_output}_drc.rpt \
+            -drc_report_iter_step 1 \
             -droute_end_iter [env_or DR_END_ITER 64] \
             -verbose 1
     } message]

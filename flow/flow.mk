@@ -31,8 +31,10 @@ global_inputs = flow/setup.tcl flow/shift_hold.tcl flow/global_route.tcl scripts
 	$(FLOW_BUILD)/4_cts.odb $(stage_settings)
 route_inputs = flow/setup.tcl flow/route.tcl flow/port_reference.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_1_global.odb $(stage_settings) \
 	'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
-rework_inputs = flow/setup.tcl flow/rework.tcl flow/port_registers.tcl flow/eco_route.tcl flow/port_reference.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef \
-	$(stage_settings) 'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
+rework_inputs = flow/setup.tcl flow/rework.tcl flow/port_registers.tcl flow/port_reference.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef \
+	$(stage_settings)
+rework_route_inputs = flow/setup.tcl flow/eco_route.tcl flow/port_reference.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_rework_edited.odb $(stage_settings) \
+	'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
 eco_inputs = flow/setup.tcl flow/eco.tcl flow/port_registers.tcl flow/eco_route.tcl flow/port_reference.tcl scripts/clock_gate_liberty $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/5_rework.odb $(FLOW_BUILD)/5_rework.spef $(stage_settings) 'dr_end_iter=$(DR_END_ITER)' 'route_threads=$(ROUTE_THREADS)'
 finish_inputs = flow/setup.tcl flow/finish.tcl flow/port_reference.tcl scripts/stream_gds.py $(FUNC_SDC) $(FLOW_BUILD)/5_eco.odb $(stage_settings)
 
@@ -94,14 +96,20 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.hash
 
 $(FLOW_BUILD)/5_route.spef: $(FLOW_BUILD)/5_route.odb
 
-$(FLOW_BUILD)/5_rework.hash: flow-stamps $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/5_rework_edited.hash: flow-stamps $(FLOW_BUILD)/5_route.odb
 	scripts/stage_hash $@ $(rework_inputs)
 
-# The edits that need new wires, and their route, each in a session of its
-# own; the route session writes the database and its extraction.
-$(FLOW_BUILD)/5_rework.odb: $(FLOW_BUILD)/5_rework.hash
+# The edits that need new wires, and the route, each in a session of its
+# own; the route session routes the whole design again from its guides and
+# writes the database and its extraction.
+$(FLOW_BUILD)/5_rework_edited.odb: $(FLOW_BUILD)/5_rework_edited.hash
 	$(call run_stage,rework,5_rework_edit)
-	$(call run_stage,eco_route,5_rework,ECO_ROUTE_INPUT=5_rework_edited ECO_ROUTE_OUTPUT=5_rework)
+
+$(FLOW_BUILD)/5_rework.hash: flow-stamps $(FLOW_BUILD)/5_rework_edited.odb
+	scripts/stage_hash $@ $(rework_route_inputs)
+
+$(FLOW_BUILD)/5_rework.odb: $(FLOW_BUILD)/5_rework.hash
+	$(call run_stage,eco_route,5_rework,ECO_ROUTE_INPUT=5_rework_edited ECO_ROUTE_OUTPUT=5_rework ECO_ROUTE_WHOLE=1)
 
 $(FLOW_BUILD)/5_rework.spef: $(FLOW_BUILD)/5_rework.odb
 
