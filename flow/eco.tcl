@@ -520,6 +520,45 @@ proc cells_before {pin count} {
     return $found
 }
 
+proc pin_slack {pin side} {
+    set value [get_property $pin slack_$side]
+    return [expr {[string is double -strict $value] ? $value : 1e6}]
+}
+
+# Cells on an endpoint's worst hold path, nearest first: from the driver
+# of its net back through the input of least hold slack, up to a register
+# or a macro. In run 020 the sort stage's key_out[511] kept -0.3 ps at FF
+# behind an AO21 already at the slowest flavour, while the NOR2 in front of
+# it, which cells_before does not pass, had a slower one.
+proc hold_path_cells {pin count} {
+    set found {}
+    set inst [endpoint_driver $pin]
+    while {$inst ne "NULL" && [llength $found] < $count} {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|ASYNC|ICG|TIE)} $master]} {
+            break
+        }
+        lappend found $inst
+        set worst ""
+        set worst_slack 1e9
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set slack [pin_slack [get_pins [$inst getName]/[[$iterm getMTerm] getName]] min]
+            if {$slack < $worst_slack} {
+                set worst $iterm
+                set worst_slack $slack
+            }
+        }
+        if {$worst eq ""} {
+            break
+        }
+        set inst [driver_of_iterm $worst]
+    }
+    return $found
+}
+
 proc end_pin {end} {
     if {[catch {$end pin} pin]} {
         set pin [[$end vertex] pin]
@@ -575,7 +614,11 @@ proc repair_hold_by_flavour {hold_margin setup_margin} {
         set progress 0
         foreach pin $pins {
             set slack [hold_slack $pin]
-            foreach inst [cells_before $pin 8] {
+            set candidates {}
+            foreach inst [concat [cells_before $pin 8] [hold_path_cells $pin 8]] {
+                dict set candidates [$inst getName] $inst
+            }
+            foreach inst [dict values $candidates] {
                 if {$slack >= $hold_margin} {
                     break
                 }
@@ -609,10 +652,6 @@ proc repair_hold_by_flavour {hold_margin setup_margin} {
     return $swapped
 }
 
-proc pin_slack {pin side} {
-    set value [get_property $pin slack_$side]
-    return [expr {[string is double -strict $value] ? $value : 1e6}]
-}
 
 proc setup_slack {pin} {
     set ends [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
