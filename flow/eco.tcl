@@ -859,6 +859,82 @@ proc repair_slew_by_flavour {} {
     return $swapped
 }
 
+# MACRO INPUT HOLD BY THE MACRO'S CLOCK
+# A macro input under the hold margin after the swaps, whose cells in front
+# have no slower flavour, is helped by an earlier macro clock: the cells
+# above the macro's clock pin, nearest first, take the faster flavour of
+# the same layout. In run 021 ten write data inputs of the slot-reference
+# queue's spill macros kept -4.4 to -2.5 ps at FF, each behind a flop and an
+# inverter at the slowest flavour. A swap stands where the macro's worst
+# input hold rises while setup into the macro stays at or over the floor,
+# and hold everywhere else stays at or over its worst before the swap, or
+# the margin.
+proc macro_pins_hold {inst} {
+    set ends [find_timing_paths -path_delay min -to [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] \
+        -group_path_count 1 -endpoint_path_count 1]
+    return [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e12 : 1e6}]
+}
+
+proc macro_pins_setup {inst} {
+    set ends [find_timing_paths -path_delay max -to [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] \
+        -group_path_count 1 -endpoint_path_count 1]
+    return [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e12 : 1e6}]
+}
+
+proc repair_macro_hold_by_clock {hold_margin setup_floor} {
+    set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max [expr {$hold_margin * 1e-12 / [sta::time_ui_sta 1.0]}]]
+    set macros {}
+    foreach end $ends {
+        set pin [end_pin $end]
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} {
+            dict set macros [$inst getName] $inst
+        }
+    }
+    set swapped 0
+    dict for {name inst} $macros {
+        set hold [macro_pins_hold $inst]
+        set start $hold
+        set cells {}
+        set net [[$inst findITerm clk] getNet]
+        while {$net ne "NULL" && [llength $cells] < 4 && [llength [$net getBTerms]] == 0} {
+            set driver [driver_inst $net]
+            if {$driver eq "NULL"} {
+                break
+            }
+            lappend cells $driver
+            set net [[clock_input $driver] getNet]
+        }
+        foreach cell $cells {
+            if {$hold >= $hold_margin} {
+                break
+            }
+            set master [[$cell getMaster] getName]
+            set flavour [faster_master $master]
+            if {$flavour eq "" || ![timed_alike $master $flavour]} {
+                continue
+            }
+            set others [expr {min([worst_path_slack min ss], [worst_path_slack min ff])}]
+            $cell swapMaster [[ord::get_db] findMaster $flavour]
+            set now [macro_pins_hold $inst]
+            set setup [macro_pins_setup $inst]
+            set others_now [expr {min([worst_path_slack min ss], [worst_path_slack min ff])}]
+            if {$now <= $hold || $setup < $setup_floor || $others_now < min($others, $hold_margin, $now)} {
+                $cell swapMaster [[ord::get_db] findMaster $master]
+                continue
+            }
+            set hold $now
+            incr swapped
+        }
+        puts [format "eco: %s, input hold %.1f to %.1f ps by its clock" $name $start $hold]
+    }
+    return $swapped
+}
+
 # FUNC REPAIR
 # Only the database's own swap is used, outside the resizer and the global
 # router, so that every wire stays.
@@ -874,6 +950,9 @@ if {$session eq "func"} {
         set slowed [repair_hold_by_flavour $hold_margin $hold_setup_floor]
     }
     puts "eco: $slowed cells given a slower flavour for hold in func"
+    if {$repair} {
+        puts "eco: [repair_macro_hold_by_clock $hold_margin $hold_setup_floor] clock cells above macros given a faster flavour for their input hold"
+    }
     repair_slew_by_flavour
     puts "eco: [check_layout_kept $before_masters] cells changed flavour, no wire changed"
 
