@@ -859,16 +859,21 @@ proc repair_slew_by_flavour {} {
     return $swapped
 }
 
-# MACRO INPUT HOLD BY THE MACRO'S CLOCK
+# MACRO INPUT HOLD BY THE CLOCKS
 # A macro input under the hold margin after the swaps, whose cells in front
 # have no slower flavour, is helped by an earlier macro clock: the cells
 # above the macro's clock pin, nearest first, take the faster flavour of
-# the same layout. In run 021 ten write data inputs of the slot-reference
-# queue's spill macros kept -4.4 to -2.5 ps at FF, each behind a flop and an
-# inverter at the slowest flavour. A swap stands where the macro's worst
-# input hold rises while setup into the macro stays at or over the floor,
-# and hold everywhere else stays at or over its worst before the swap, or
-# the margin.
+# the same layout. Where that is not enough, the register that launches the
+# worst path into the macro is clocked later, by the next slower flavour on
+# the cells above its clock pin, nearest first. In run 021 ten write data
+# inputs of the slot-reference queue's spill macros kept -4.4 to -2.5 ps at
+# FF, each behind a flop and an inverter at the slowest flavour. A clock
+# cell moves every register and macro below it, so a swap stands only where
+# the macro's worst input hold rises, setup into the macro stays at or over
+# the floor, setup everywhere stays at or over its worst before the swap
+# or the floor, hold at every other endpoint stays at or over its worst
+# before the swap or the margin, and the port registers stay within the
+# ECO's band or no further out than before.
 proc macro_pins_hold {inst} {
     set ends [find_timing_paths -path_delay min -to [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] \
         -group_path_count 1 -endpoint_path_count 1]
@@ -881,7 +886,59 @@ proc macro_pins_setup {inst} {
     return [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e12 : 1e6}]
 }
 
-proc repair_macro_hold_by_clock {hold_margin setup_floor} {
+# The register that launches the worst hold path into a macro, or NULL
+proc macro_hold_launch {inst} {
+    set ends [find_timing_paths -path_delay min -to [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] \
+        -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        return NULL
+    }
+    # The path's pins run from the endpoint back to the clock port: the
+    # first cell met that is not a gate is where the path starts.
+    foreach pin [lrange [[[lindex $ends 0] path] pins] 1 end] {
+        if {[$pin is_top_level_port]} {
+            return NULL
+        }
+        set cell [sta::sta_to_db_inst [$pin instance]]
+        if {[[$cell getMaster] isBlock]} {
+            return NULL
+        }
+        if {[regexp {^(SDF|DFF|ASYNC)} [[$cell getMaster] getName]]} {
+            return $cell
+        }
+    }
+    return NULL
+}
+
+# Worst hold slack at endpoints other than the named instance's pins, no
+# higher than the margin
+proc other_hold {name hold_margin} {
+    set worst $hold_margin
+    foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max [expr {$hold_margin * 1e-12 / [sta::time_ui_sta 1.0]}]] {
+        set pin [end_pin $end]
+        if {![$pin is_top_level_port] && [[sta::sta_to_db_inst [$pin instance]] getName] eq $name} {
+            continue
+        }
+        set worst [expr {min($worst, [$end slack] * 1e12)}]
+    }
+    return $worst
+}
+
+proc clock_cells_up {net count} {
+    set cells {}
+    while {$net ne "NULL" && [llength $cells] < $count && [llength [$net getBTerms]] == 0} {
+        set driver [driver_inst $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        lappend cells $driver
+        set net [[clock_input $driver] getNet]
+    }
+    return $cells
+}
+
+proc repair_macro_hold_by_clock {hold_margin setup_floor port_limit} {
     set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
         -slack_max [expr {$hold_margin * 1e-12 / [sta::time_ui_sta 1.0]}]]
     set macros {}
@@ -899,38 +956,56 @@ proc repair_macro_hold_by_clock {hold_margin setup_floor} {
     dict for {name inst} $macros {
         set hold [macro_pins_hold $inst]
         set start $hold
-        set cells {}
-        set net [[$inst findITerm clk] getNet]
-        while {$net ne "NULL" && [llength $cells] < 4 && [llength [$net getBTerms]] == 0} {
-            set driver [driver_inst $net]
-            if {$driver eq "NULL"} {
-                break
-            }
-            lappend cells $driver
-            set net [[clock_input $driver] getNet]
+        if {$hold >= $hold_margin} {
+            puts [format "eco: %s, input hold %.1f ps after the earlier macros' clock swaps" $name $hold]
+            continue
         }
-        foreach cell $cells {
+        set trials {}
+        foreach cell [clock_cells_up [[$inst findITerm clk] getNet] 4] {
+            lappend trials [list $cell faster]
+        }
+        set launch [macro_hold_launch $inst]
+        if {$launch ne "NULL"} {
+            foreach cell [clock_cells_up [[$launch findITerm CLK] getNet] 2] {
+                lappend trials [list $cell slower]
+            }
+        }
+        foreach trial $trials {
             if {$hold >= $hold_margin} {
                 break
             }
+            lassign $trial cell way
             set master [[$cell getMaster] getName]
-            set flavour [faster_master $master]
+            set flavour [expr {$way eq "faster" ? [faster_master $master] : [slower_master $master]}]
             if {$flavour eq "" || ![timed_alike $master $flavour]} {
                 continue
             }
-            set others [expr {min([worst_path_slack min ss], [worst_path_slack min ff])}]
+            set others [other_hold $name $hold_margin]
+            set setup_all [expr {min([worst_path_slack max ss], [worst_path_slack max ff])}]
+            set port [expr {abs([lindex [worst_port_offset [port_register_offsets gclk]] 0])}]
             $cell swapMaster [[ord::get_db] findMaster $flavour]
             set now [macro_pins_hold $inst]
             set setup [macro_pins_setup $inst]
-            set others_now [expr {min([worst_path_slack min ss], [worst_path_slack min ff])}]
-            if {$now <= $hold || $setup < $setup_floor || $others_now < min($others, $hold_margin, $now)} {
+            set others_now [other_hold $name $hold_margin]
+            set setup_all_now [expr {min([worst_path_slack max ss], [worst_path_slack max ff])}]
+            set port_now [expr {abs([lindex [worst_port_offset [port_register_offsets gclk]] 0])}]
+            # "No worse" allows 0.05 ps, the timer's rounding between two
+            # updates of the same timing.
+            set kept [expr {$now > $hold + 0.05 && $setup >= $setup_floor
+                && $others_now >= min($others, $hold_margin) - 0.05
+                && $setup_all_now >= min($setup_all, $setup_floor) - 0.05
+                && $port_now <= max($port, $port_limit) + 0.05}]
+            puts [format "eco: %s, %s %s to %s: input hold %.1f to %.1f ps, setup into it %.1f ps, other hold %.1f to %.1f ps, setup %.1f to %.1f ps, port registers %.1f to %.1f ps, %s" \
+                $name [$cell getName] $master $flavour $hold $now $setup $others $others_now \
+                $setup_all $setup_all_now $port $port_now [expr {$kept ? "kept" : "undone"}]]
+            if {!$kept} {
                 $cell swapMaster [[ord::get_db] findMaster $master]
                 continue
             }
             set hold $now
             incr swapped
         }
-        puts [format "eco: %s, input hold %.1f to %.1f ps by its clock" $name $start $hold]
+        puts [format "eco: %s, input hold %.1f to %.1f ps by the clocks" $name $start $hold]
     }
     return $swapped
 }
@@ -951,7 +1026,12 @@ if {$session eq "func"} {
     }
     puts "eco: $slowed cells given a slower flavour for hold in func"
     if {$repair} {
-        puts "eco: [repair_macro_hold_by_clock $hold_margin $hold_setup_floor] clock cells above macros given a faster flavour for their input hold"
+        set clock_swaps [repair_macro_hold_by_clock $hold_margin $hold_setup_floor $port_late]
+        puts "eco: $clock_swaps clock cells above macros and their launching registers changed flavour for macro input hold"
+        if {$clock_swaps > 0} {
+            set slowed [repair_hold_by_flavour $hold_margin $hold_setup_floor]
+            puts "eco: $slowed cells given a slower flavour for hold in func, after the clock swaps"
+        }
     }
     repair_slew_by_flavour
     puts "eco: [check_layout_kept $before_masters] cells changed flavour, no wire changed"
