@@ -374,7 +374,11 @@ proc advance_late_port_registers {clock limit} {
     return $swapped
 }
 
-set port_late [env_or ECO_PORT_LATE 35.0]
+# The band the port register steps aim for: the specification's 30 ps,
+# less 1 ps for the gap between this session's timing and sign-off's.
+# Run 021's first ECO aimed at 35 ps and left the port registers at
+# 36.7 ps, inside sign-off's 44.4 ps but outside the specification.
+set port_late [env_or ECO_PORT_LATE 29.0]
 set repair 1
 set repair_setup 0
 if {$session eq "func"} {

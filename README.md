@@ -137,7 +137,7 @@ where it lies (`$FLOW_HOME/platforms/asap7`).
 | Command | What it does |
 |---|---|
 | `make test` | The CI run: bench, coverage and mutants through `signoff` beside synthesis, floorplan and placement, then the early sign-off check on the placed database, the floorplan check, the four-state check and the proof of the reorder buffer's queue indices |
-| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `finish` | One stage each; a stage runs again only when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `rework`, `eco`, `finish` | One stage each; a stage runs again only when the content of its inputs changes. `rework` makes the edits that need new wires on the routed database (hold buffers off inputs that hold too much and miss setup, delay ahead of early port leaves, slew buffers) and routes the whole design again from its guides; `eco` then changes cell flavours only |
 | `make finish` | Also writes the flow's own views of the final database (GDS, DEF, netlist, SPEF, SDC, LEF, Liberty at SS and FF) and the layout picture |
 | `make signoff` | Builds through `finish`, runs `signoff` on the whole design, then the project's own checks: IR maps, power reports, scan shift, SLVT share, the clock report (which fails above 60 delay cells in the tree), the clock gate check against the placed design, the clock tree picture and the hold buffers by class |
 | `make release` | `make signoff` under the sign-off command's release bars (`--release`), where nothing may be open |
