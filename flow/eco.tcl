@@ -395,12 +395,16 @@ if {$session eq "func"} {
     # that misses by more than the ECO's reach is left to changes ahead of
     # routing, since each round of repair and rerouting costs about 45
     # minutes here and far from closing gains little, but hold and slew are
-    # still repaired.
+    # still repaired. The reach is 100 ps: in run 021 the reworked layout
+    # missed by 68.7 ps on 75 write data registers of the reorder buffer,
+    # all behind one always-on register's select net, whose shared cells,
+    # about 630 ps at SS at the LVT flavour, the SLVT flavour can shorten
+    # by more than that.
     if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && abs([lindex $port_worst 0]) <= $port_late} {
         puts "eco: no setup, hold, slew or port register skew violation in func, nothing to repair"
         set repair 0
     }
-    set eco_setup_reach [expr {[env_or ECO_SETUP_REACH 50] * 1e-12}]
+    set eco_setup_reach [expr {[env_or ECO_SETUP_REACH 100] * 1e-12}]
     set repair_setup [expr {$repair && $setup_slack < 0 && $setup_slack >= -$eco_setup_reach}]
     if {$setup_slack < -$eco_setup_reach} {
         puts [format "eco: setup %.1f ps lies beyond the ECO's reach of -%.0f ps, only hold and slew are repaired" \
