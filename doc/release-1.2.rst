@@ -5,7 +5,7 @@ What the release is
 -------------------
 
 Release 1.2 repairs the unit's resets and its read latency, on release 1.1's
-outline, floorplan, macros and limits, with a new layout (run 020). It adds
+outline, floorplan, macros and limits, with a new layout (run 021). It adds
 no feature.
 
 - The RTL of commit f9f3ff6 (``rtl/``): the reset synchronizers and bridge,
@@ -24,19 +24,28 @@ no feature.
   142,500 at synthesis.
 - The flow's clock tree stage (``flow/cts.tcl``): smaller leaf clusters,
   tighter limits on leaf nets and a branch buffer for each always-on group,
-  for the clock pin slew at TT. The ECO stage (``flow/eco.tcl``) also slows
-  port subtrees that arrive early.
+  for the clock pin slew at TT. A rework stage (``flow/rework.tcl``) after
+  the detailed route takes hold buffers off inputs that hold too much and
+  miss setup, delays early port leaves and buffers nets over their slew
+  limit, and the whole design is then routed again from its guides. The
+  ECO stage (``flow/eco.tcl``) slows early and speeds late port subtrees,
+  follows each hold miss along its worst path, gives macro inputs that
+  miss hold an earlier macro clock or a later launch, and reaches 100 ps
+  of setup.
 - The interface, the integration notes, the specification and the design
-  review (``doc/``), and the records of runs 018 to 020 (``runs/``).
+  review (``doc/``), and the records of runs 018 to 021 (``runs/``).
 
-Release 1.2 is not signed off. ``make signoff`` on run 020, in a clean
-checkout of commit 0929a74, ended ``SIGNOFF FAIL``: setup -86.5 ps at SS
-from ``m_axi_rdata`` to the R-channel capture registers, behind hold
-buffers; those registers up to 50.7 ps from the gclk mean against 44.4 ps;
-hold -0.3 ps at FF; and 22 data pins over the slew limit at FF. The clock
-pin slew at TT is met at 47.1 ps. The README's targets table and
-``runs/020-resets.rst`` give the figures, and ``signoff/pending`` lists the
-misses. ``signoff run --release`` was not run, and no tag was made.
+Release 1.2 is not signed off. ``make signoff`` on run 021, in a clean
+checkout of commit 2afca99, ended ``SIGNOFF FAIL``: hold -2.6 ps at FF on
+four scan inputs fed straight from a neighbour flop, and 16 data pins over
+the slew limit at FF (329.2 ps against 320) on one select net; the clocks
+check passed every item and failed only on a pending row left from run
+020, since removed. Setup (+7.0 ps at SS), the port register band
+(35.7 ps, inside sign-off's 44.4 ps and outside the specification's
+30 ps) and the clock pin slew at TT (48.5 ps) pass. The README's targets
+table and ``runs/021-rework.rst`` give the figures, and
+``signoff/pending`` lists the misses. ``signoff run --release`` was not
+run, and no tag was made.
 
 Release 1.1 stays buildable from its tag ``v1.1`` and release 1.0 from
 ``v1.0``, each with the thread counts that its notes give.

@@ -229,3 +229,13 @@ estimates.
      - 0 router violations after seven passes; sign-off DRC and LVS pass
      - 14,673 (final cells)
      - 020-resets.rst
+   * - 021
+     - f9f3ff6 (flow of 2afca99, clean checkout)
+     - final layout; SIGNOFF FAIL (slack and electrical open, clocks failed on its stale pending row alone); not released
+     - +7.0 (sign-off); -68.7 (reworked, routed again, extracted); -73.6 (global route, repaired)
+     - 0
+     - -2.6 (FF)
+     - 0
+     - 0 router violations after eight passes of the second route; sign-off DRC and LVS pass
+     - 14,670 (final cells)
+     - 021-rework.rst

@@ -10,30 +10,32 @@ on the primitive assembly stream (`pa_*`). Draws are started through AHB-Lite
 registers on `hclk`. The design is one flat level, `grunion_vru`, in ASAP7 at
 1.125 GHz, with ten fakeram macros.
 
-![Final layout of run 020, release 1.2's layout](runs/020-final.png)
+![Final layout of run 021, release 1.2's latest layout](runs/021-final.png)
 
 **Status: release 1.2 is not signed off.** Release 1.2 (doc/release-1.2.rst)
 repairs the unit's resets, its held completion count and its read latency
 on release 1.1's outline, floorplan, macros and limits (design review DR-29
-to DR-35). Its layout is run 020 (runs/020-resets.rst): the RTL of commit
-f9f3ff6, built by `make` with the flow of b447b37. `make signoff` in a clean
-checkout of commit 0929a74 found every stage up to date and ended `SIGNOFF
-FAIL`: 25 checks passed, the lock among them; `slack` and `clocks` failed
-as listed in the pending list, and `electrical` failed unlisted, now listed (22 pins at
-FF up to 333.6 ps against 320 ps). The misses, with their figures:
+to DR-35). Its latest layout is run 021 (runs/021-rework.rst): the RTL of
+commit f9f3ff6, built by `make` from an empty build folder with the flow
+of commit 2afca99, which reworks the routed layout and routes it again
+before the ECO. `make signoff` in a clean checkout of 2afca99 ended
+`SIGNOFF FAIL`: 25 checks passed, the lock among them; `slack` and
+`electrical` missed as the pending list gives; `clocks` passed every item
+and failed only on its pending row, which nothing failed under any more
+and which is now removed. The misses, with their figures:
 
-- Setup -86.5 ps at SS in func (30 of 35,372 endpoints,
-  `m_axi_rdata[135]` to `fetch.capture_data[135]`, behind eight hold
-  buffers), and -11.8 ps on two `vd_data` outputs; hold -0.3 ps at FF.
-- gclk port registers up to 50.7 ps from the mean at SS
-  (`fetch.capture_data[189]`), against sign-off's 44.4 ps and the
-  specification's 30 ps.
-- Slew at 22 data pins at FF, as above.
+- Hold -2.6 ps at FF in func and shift, on 4 of 35,348 endpoints, all
+  scan inputs fed straight from a neighbour flop
+  (`reuse.queue.queue_entry[276]` to `queue_entry[475]/SI`).
+- Slew at 16 data pins at FF, up to 329.2 ps against 320 ps, on one select
+  net of the reorder buffer's write data.
 
-The clock pin slew at TT, which run 018 missed (63.6 ps), is met at
-47.1 ps. `signoff run --release` was not run, since the layout does not
-pass. Release 1.1 (tag v1.1, run 017) stays the last signed-off release,
-and it and release 1.0 (tag v1.0) stay buildable from their tags.
+Setup (+7.0 ps at SS), the gclk port register band (35.7 ps at FF against
+sign-off's 44.4 ps) and the clock pin slew at TT (48.5 ps), which run 020
+missed or nearly missed, pass. `signoff run --release` and the hand-off
+read-back were not run, since the layout does not pass. Release 1.1 (tag
+v1.1, run 017) stays the last signed-off release, and it and release 1.0
+(tag v1.0) stay buildable from their tags.
 
 **RTL: commit f9f3ff6.** Commits 24b2061, c136a8a and f9f3ff6 change the
 RTL of release 1.1 (128e966) at the resets, the command queue's completion
@@ -42,47 +44,47 @@ else.
 
 ## Targets and results
 
-From run 020 (RTL of f9f3ff6, flow of b447b37), whose sign-off run is
-`make signoff` in a clean checkout of 0929a74. Power and IR figures are
+From run 021 (RTL of f9f3ff6, flow of 2afca99), whose sign-off run is
+`make signoff` in a clean checkout of 2afca99. Power and IR figures are
 estimates, since they rest on the typical-only SRAM views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, full load | at least 950 batches per 1,000 cycles | 999 | bench `+test=workload`, whole sign-off run on run 020 |
-| Latency, R handshake to slot references written | at most 24 cycles | 22 (worst run, `BATCH` 16); 24 at `BATCH` 8 | bench, whole sign-off run on run 020; `make bench-batch8` on commit 356c6bd |
-| Bench runs | every run passes | 16 of 16 | whole sign-off run on run 020 |
+| Throughput, full load | at least 950 batches per 1,000 cycles | 999 | bench `+test=workload`, whole sign-off run on run 021 |
+| Latency, R handshake to slot references written | at most 24 cycles | 22 (worst run, `BATCH` 16); 24 at `BATCH` 8 | bench, whole sign-off run on run 021; `make bench-batch8` on commit 356c6bd, whose RTL and bench main holds |
+| Bench runs | every run passes | 16 of 16 | whole sign-off run on run 021 |
 | Power-up from a random start state | `DONE_COUNT` and `STATUS` zero after the resets | 384 of 384 runs pass (three cases, 64 start states each, `BATCH` 16 and 8) | `make bench-powerup` on commit 356c6bd |
-| Coverage, lines and branches | at least 90% | 99.3% of lines, 98.1% of branches | whole sign-off run on run 020 |
-| Mutants caught, all and control | at least 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | whole sign-off run on run 020 |
-| Gate-level bench on the synthesized and the final netlist | every run passes | all 24 items pass | whole sign-off run on run 020 |
-| Scan shift through every chain of the final netlist | every chain passes | 16 of 16 chains, 16,645 flops | run 020, `make signoff` (`scripts/scan_shift`) |
-| Cells | at most 142,500 at synthesis (1.5 times the planned 95,000) | 96,291 (synthesis), 103,594 placed in the final layout | whole sign-off run on run 020 |
-| SLVT share of cells | at most 32% | 4.6% (final layout) | run 020, `scripts/vt_share` |
-| Die area (frozen outline) | 53,400 to 53,500 um2 | 53,477 um2 (281.34 x 190.08 um) | whole sign-off run on run 020 |
-| Port registers around their clock's mean | within 30 ps at every corner (specification); sign-off's clocks check allows 44.4 ps | **missed**: gclk up to 50.7 ps at SS (`fetch.capture_data[189]`), 50.8 ps at TT and 49.7 ps at FF; hclk up to 88.1 ps against 125 ps | whole sign-off run on run 020 |
-| Clock pin slew at TT | at most 60 ps | 47.1 ps (`reuse.entry_data[4]`), no pin over | whole sign-off run on run 020 |
-| Mean gclk insertion at SS | at most 450 ps (release 1.1's target) | 409.1 ps; 315.1 ps at TT, 265.2 ps at FF | whole sign-off run on run 020 |
-| Setup slack at SS | 0 | **missed**: -86.5 ps in func (`m_axi_rdata[135]` to `fetch.capture_data[135]`, 30 endpoints), output paths -11.8 ps (`vd_data[239]`); +76.5 ps at TT, +162.4 ps at FF | whole sign-off run on run 020 |
-| Setup slack at SS after repair at global route | 0 | -73.6 ps, TNS -0.88 ns | run 020 |
-| Hold slack | 0 | **missed**: -0.3 ps at FF in func and shift (`reuse.sort.g_stage[4].key_out[511]` to the next stage); +20.5 ps at SS, +12.1 ps at TT | whole sign-off run on run 020 |
-| Hold slack at FF after repair at global route | 0 | +8.5 ps | run 020 |
-| Global route overflow | none | 0 | run 020 |
-| Detailed route violations | none | 0 after seven passes in 87.9 minutes on ten threads, at most 45.0 GB (23,094 after the first) | run 020 |
-| ECO on the routed database | every wire kept | 202 cells change flavour (201 for hold in func, 1 for slew); setup, at -86.5 ps, lies beyond the ECO's reach of -50 ps; no net routed again | run 020 |
-| Clock tree power at full load | (release 1.1's target: at most 16.4 mW, 20% below run 012's 20.5 mW) | 15.70 mW (estimate: typical-only SRAM views) | whole sign-off run on run 020 |
-| Idle standard-cell power | at most 15% of full load | 1.9% (estimate, as above) | run 020 final netlist and SPEF, `make power-reports` |
-| Quarter-load standard-cell power | at most 40% of full load | 36.5% (estimate, as above) | run 020 final netlist and SPEF, `make power-reports` |
-| Macro enables at idle | none | 0 | run 020 final netlist, `make power-reports` |
-| Static IR drop | at most 2.4% at full load (3% at 1.25 times) | 1.92% on VDD, 1.70% on VSS; 2.40% and 2.13% at 1.25 times (estimates: typical-only SRAM views) | whole sign-off run on run 020, `make ir-maps` |
-| RTL proof on the final netlist | equal to the RTL | passes: 561 of 561 outputs and 16,866 of 16,869 registers' next states proved, the other 3 resting on 64 random runs of 20,000 cycles with no difference | whole sign-off run on run 020 |
-| DRC | no class of error beyond a stock block's | passes (its 91,038 markers lie in the 15 rules that stock blocks break, which sign-off does not judge) | whole sign-off run on run 020 |
-| LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | whole sign-off run on run 020 |
-| Routing | no violation, short or open | passes (0 of 105,703 signal nets open, 0 shorts) | whole sign-off run on run 020 |
-| Slew, capacitance and fanout | within Liberty's and the SDC's limits | **missed**: 22 pins over 320 ps at FF in both modes (333.6 ps at `_158424_/B`); capacitance passes | whole sign-off run on run 020 |
-| Clock report | at most 60 delay cells in the tree (release 1.1's target) | **missed**: 84 (the tree stage placed 71 trim buffers on port leaves) | run 020, `scripts/clock_report` |
-| Hand-off views read back | flat figures within 2 ps of sign-off's | not run on run 020 | |
-| CI time | aim 20 minutes | **missed**: 31 minutes 43 seconds, passed | `.ci/run` in a fresh clone of a3fbe39; later commits change documents only |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks passed; slack and clocks open, electrical failed | whole sign-off run on run 020, `make signoff` from a clean checkout of 0929a74 |
+| Coverage, lines and branches | at least 90% | 99.3% of lines, 98.1% of branches | whole sign-off run on run 021 |
+| Mutants caught, all and control | at least 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | whole sign-off run on run 021 |
+| Gate-level bench on the synthesized and the final netlist | every run passes | all 24 items pass | whole sign-off run on run 021 |
+| Scan shift through every chain of the final netlist | every chain passes | 16 of 16 chains, 16,645 flops | run 021, `make signoff` (`scripts/scan_shift`) |
+| Cells | at most 142,500 at synthesis (1.5 times the planned 95,000) | 96,291 (synthesis), 103,531 placed in the final layout | whole sign-off run on run 021 |
+| SLVT share of cells | at most 32% | 4.7% (final layout) | run 021, `scripts/vt_share` |
+| Die area (frozen outline) | 53,400 to 53,500 um2 | 53,477 um2 (281.34 x 190.08 um) | whole sign-off run on run 021 |
+| Port registers around their clock's mean | within 30 ps at every corner (specification); sign-off's clocks check allows 44.4 ps | **missed against the specification**: gclk up to 35.2 ps at SS (`reuse.last_accepted`), 31.0 ps at TT and 35.7 ps at FF (`fetch.capture_data[215]`), inside sign-off's 44.4 ps; hclk up to 86.1 ps against 125 ps | whole sign-off run on run 021 |
+| Clock pin slew at TT | at most 60 ps | 48.5 ps (`reuse.entry_data[4]`), no pin over | whole sign-off run on run 021 |
+| Mean gclk insertion at SS | at most 450 ps (release 1.1's target) | 410.7 ps; 316.6 ps at TT, 266.6 ps at FF | whole sign-off run on run 021 |
+| Setup slack at SS | 0 | +7.0 ps in func (`reuse.list.row_head[0]` to the list macro's `wd_in[102]`), output paths +12.8 ps; +125.3 ps at TT, +175.5 ps at FF | whole sign-off run on run 021 |
+| Setup slack at SS after repair at global route | 0 | -73.6 ps, TNS -0.88 ns | run 021 |
+| Hold slack | 0 | **missed**: -2.6 ps at FF in func and shift, 4 endpoints (`reuse.queue.queue_entry[276]` to `queue_entry[475]/SI`); +18.1 ps at SS, +4.8 ps at TT | whole sign-off run on run 021 |
+| Hold slack at FF after repair at global route | 0 | +8.5 ps | run 021 |
+| Global route overflow | none | 0 | run 021 |
+| Detailed route violations | none | 0 after the second route's eight passes in 71.9 minutes on ten threads, at most 45.0 GB (the first route: seven passes in 77.5 minutes, 45.2 GB) | run 021 |
+| ECO on the routed database | every wire kept | 449 cells end with another flavour (swaps: 44 for setup, 397 for hold, 10 clock cells above macros and their launching registers, 9 in the port register steps; some cells took more than one), no net routed again | run 021 |
+| Clock tree power at full load | (release 1.1's target: at most 16.4 mW, 20% below run 012's 20.5 mW) | 15.75 mW (estimate: typical-only SRAM views) | whole sign-off run on run 021 |
+| Idle standard-cell power | at most 15% of full load | 1.9% (estimate, as above) | run 021 final netlist and SPEF, `make power-reports` |
+| Quarter-load standard-cell power | at most 40% of full load | 36.5% (estimate, as above) | run 021 final netlist and SPEF, `make power-reports` |
+| Macro enables at idle | none | 0 | run 021 final netlist, `make power-reports` |
+| Static IR drop | at most 2.4% at full load (3% at 1.25 times) | 1.92% on VDD, 1.70% on VSS; 2.40% and 2.13% at 1.25 times (estimates: typical-only SRAM views) | whole sign-off run on run 021, `make ir-maps` |
+| RTL proof on the final netlist | equal to the RTL | passes: 561 of 561 outputs and 16,866 of 16,869 registers' next states proved, the other 3 resting on 64 random runs of 20,000 cycles with no difference | whole sign-off run on run 021 |
+| DRC | no class of error beyond a stock block's | passes (its 90,992 markers lie in the 16 rules that stock blocks break, which sign-off does not judge) | whole sign-off run on run 021 |
+| LVS | clean | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | whole sign-off run on run 021 |
+| Routing | no violation, short or open | passes (0 of 105,642 nets open, 0 shorts) | whole sign-off run on run 021 |
+| Slew, capacitance and fanout | within Liberty's and the SDC's limits | **missed**: 16 pins over 320 ps at FF in both modes (329.2 ps at `_141389_/B1`); capacitance passes | whole sign-off run on run 021 |
+| Clock report | at most 60 delay cells in the tree (release 1.1's target) | **missed**: 86, among them the tree stage's 71 trims on port leaves and the rework's 2 | run 021, `scripts/clock_report` |
+| Hand-off views read back | flat figures within 2 ps of sign-off's | not run on run 021 | |
+| CI time | aim 20 minutes | **missed**: about 28 minutes, passed | `.ci/run` in a fresh clone of c466daa, with an empty HOME, beside the first hour of run 021's build; later commits change the ECO and documents only |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks passed; slack and electrical open; clocks passed every item and failed on its pending row alone, now removed | whole sign-off run on run 021, `make signoff` from a clean checkout of 2afca99 |
 | Release bars | `signoff run --release` passes | not run, since the layout does not pass | |
 
 ## Release 1.1 targets
@@ -180,22 +182,29 @@ design is one flat level, so no flat-timing script across levels is needed.
 
 ## Open items
 
-Release 1.2's layout (run 020) is not signed off. `signoff/pending` lists
+Release 1.2's layout (run 021) is not signed off. `signoff/pending` lists
 its misses, and release 1.1's missed target of the clock report. What is
 open or thin:
 
-- Setup at SS, -86.5 ps. The R-channel capture registers
-  (`fetch.capture_data`) are clocked from about 24 ps before to 50.7 ps
-  after the gclk mean, and their `m_axi_rdata` inputs carry chains of hold
-  buffers (eight on `m_axi_rdata[135]`) that the setup paths then pay for.
-  The ECO changes flavours only and does not reach 86 ps; a new tree for the
-  capture registers, with the flow from placement on, was not run.
-- Port register skew, 50.7 ps at SS against 44.4 ps (30 ps in the
-  specification), on the same capture registers. The ECO's balance step
-  reports them with no delay chain above them to change.
-- Hold -0.3 ps at FF on one sort register, and 22 data pins at FF up to
-  333.6 ps against the 320 ps slew limit, which the ECO's one flavour change
-  did not clear.
+- Hold -2.6 ps at FF on 4 scan inputs, each fed straight from a
+  neighbour flop's QN. The capture flops hang below a leaf that the
+  rework's BUFx4 trim made 39 ps later at FF, and the rework's buffer for
+  a register fed straight from a register runs before the trims and looks
+  at D pins only. The ECO changes flavours only, and no cell lies between.
+- Slew at 16 pins at FF, up to 329.2 ps against 320 ps, on the select net
+  behind `wire18351` (BUFx24, SLVT, 46 AOI22 loads over about 30 um). The
+  rework's slew repair put that buffer in and judged it on the wire load
+  model, since the new net had no parasitics until the second route.
+- Each whole route from the guides moves setup by tens of picoseconds:
+  the rework's -24.1 ps before routing came out at -68.7 ps, on the
+  reorder buffer's write data paths behind the same select net, and only
+  the ECO's faster flavours brought it to +7.0 ps.
+- The specification's 30 ps for the gclk port registers is missed
+  (35.7 ps at FF); the ECO's steps aim at 29 ps and stop there, since a
+  faster cell above the late capture registers moves the early ones too.
+- The first ECO of run 021, with a setup reach of 50 ps, was stopped once
+  it reported setup beyond that reach; the ECO and finish then ran again
+  at 2afca99, with the stages before them unchanged.
 - The delay cells of release 1.1's target (at most 60) stay missed; see
   "Release 1.1 targets".
 - A held completion is given up when a `gclk` reset follows an `hclk`
@@ -209,9 +218,9 @@ open or thin:
   ready pacing (`vru_rob.sv`, `read_ahead[3]`; tb/README.rst).
 - At `BATCH` 8 the latency run reaches the bound exactly (24 cycles,
   `make bench-batch8` on commit 356c6bd), against 22 at 16.
-- The hand-off views were not written or read back for run 020.
-- CI took 31 minutes 43 seconds in a fresh clone of a3fbe39, against an
-  aim of 20; its time was not broken down.
+- The hand-off views were not written or read back for run 021.
+- CI took about 28 minutes in a fresh clone of c466daa, against an aim
+  of 20; its time was not broken down.
 
 `BATCH` is 16. At 8 the first synthesis counted 64,747 cells against 92,939
 at 16, nearer the planned 50,000, but a batch below 16 cannot take the
