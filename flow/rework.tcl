@@ -191,50 +191,6 @@ foreach inst $removed {
 report_line [format "%d inputs under %.0f ps of setup, %d hold buffers removed, %d inputs still short" \
     [llength $pins] $setup_target [llength $removed] $short]
 
-# HOLD WHERE NO FLAVOUR REACHES
-# The ECO repairs hold by slower flavours on the cells in front of an
-# endpoint, and a register fed straight from another register has none: in
-# run 020 the sort stage's key_out[511] kept -0.3 ps at FF after the ECO.
-# Such an endpoint under hold_direct, with setup to spare, gets a buffer at
-# its data pin.
-set hold_direct [env_or REWORK_HOLD_DIRECT 6]
-set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-    -slack_max [expr {$hold_direct * 1e-12 / [sta::time_ui_sta 1.0]}]]
-set pins {}
-foreach end $ends {
-    lappend pins [end_pin $end]
-}
-set direct 0
-foreach pin $pins {
-    if {[$pin is_top_level_port]} {
-        continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[$iterm getMTerm] getName] ne "D"} {
-        continue
-    }
-    set driver [driver_inst [$iterm getNet]]
-    if {$driver eq "NULL" || ![regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
-        continue
-    }
-    set hold [end_slack $pin min]
-    set setup [end_slack $pin max]
-    if {$setup < $setup_target + 40} {
-        report_line [format "%s: hold %.1f ps straight from %s, setup %.1f ps too short for a buffer" \
-            [get_full_name $pin] $hold [$driver getName] $setup]
-        continue
-    }
-    lassign [[$iterm getInst] getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    incr direct
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins [list $pin] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name rework_hold_$direct -net_name rework_hold_net_$direct
-    report_line [format "%s: hold %.1f to %.1f ps with a buffer (before routing), setup %.1f ps" \
-        [get_full_name $pin] $hold [end_slack $pin min] $setup]
-}
-report_line "$direct registers fed straight from a register under $hold_direct ps of hold given a buffer"
-
 # EARLY PORT LEAVES
 # A port register that comes more than early_limit before its clock's mean
 # gets a delay buffer ahead of its leaf buffer's input, on a net of one
@@ -281,6 +237,7 @@ dict for {name corners} $offsets {
     dict set leaves [$driver getName] 1
 }
 set trims 0
+set trimmed {}
 foreach leaf [dict keys $leaves] {
     set driver [$block findInst $leaf]
     set ports {}
@@ -329,21 +286,154 @@ foreach leaf [dict keys $leaves] {
     $trim_inst swapMaster [[ord::get_db] findMaster $best]
     report_line [format "leaf %s: %d port registers from %.1f to %.1f ps from the mean with %s ahead of it" \
         $leaf [llength $ports] $start $best_worst $best]
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            dict set trimmed [[$iterm getInst] getName] 1
+        }
+    }
 }
 set offsets [port_register_offsets gclk]
 report_line [format "gclk port registers from %+.1f ps (%s at %s) to %+.1f ps (%s at %s) after the trims" \
     {*}[earliest_port_register $offsets] {*}[latest_port_register $offsets]]
 
 # NETS OVER THEIR SLEW LIMIT
-# The resizer buffers them on the extracted wires. Sign-off's slew limit is
-# the Liberty's, the same at both corners.
+# A net over its slew limit with more than split_loads loads is split into
+# groups of loads that lie next to each other, each driven by a buffer of
+# its own at the group's centre, before the resizer repairs the rest. The
+# resizer's own buffer is judged on the wire load model, since a new net
+# has no parasitics until it is routed: in run 021 it put one BUFx24 on 46
+# of a select net's 50 loads, read no pin over, and once routed again the
+# net spanned about 30 um and left 16 pins at up to 329 ps at FF against
+# 320.
+set split_loads [env_or REWORK_SPLIT_LOADS 12]
 set slew_misses [sta::max_slew_violation_count]
 report_line "$slew_misses pins over their slew limit"
+set wide {}
+report_check_types -max_slew -violators > $report_dir/rework_slew.rpt
+set handle [open $report_dir/rework_slew.rpt]
+set violators {}
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        lappend violators $name
+    }
+}
+close $handle
+if {$slew_misses > 0 && ![llength $violators]} {
+    error "rework: $slew_misses pins over their slew limit, none read from the report"
+}
+foreach name $violators {
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin [lindex $pins 0]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    dict set wide [$net getName] $net
+}
+set split 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {name net} $wide {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {[llength $loads] <= $split_loads} {
+        continue
+    }
+    set groups [expr {int(ceil(double([llength $loads]) / $split_loads))}]
+    set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set g 0} {$g < $groups} {incr g} {
+        set group [lrange $loads [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+        if {![llength $group]} {
+            continue
+        }
+        set sx 0
+        set sy 0
+        set pins {}
+        foreach load $group {
+            lassign $load x y pin
+            incr sx $x
+            incr sy $y
+            lappend pins [get_pins $pin]
+        }
+        incr split
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+            -location [list [expr {double($sx) / [llength $group] / $dbu}] [expr {double($sy) / [llength $group] / $dbu}]] \
+            -buffer_name rework_split_$split -net_name rework_split_net_$split
+    }
+    report_line [format "%s: %d loads split into %d groups of up to %d" $name [llength $loads] $groups $size]
+}
+report_line "$split split buffers on [dict size $wide] nets over their slew limit"
 if {$slew_misses > 0} {
     set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}]
     repair_design -slew_margin 10 -cap_margin 10
     report_line "[sta::max_slew_violation_count] pins over their slew limit after repair (before routing)"
 }
+
+# HOLD WHERE NO FLAVOUR REACHES
+# The ECO repairs hold by slower flavours on the cells in front of an
+# endpoint, and a register fed straight from another register has none: in
+# run 020 the sort stage's key_out[511] kept -0.3 ps at FF after the ECO.
+# Such an endpoint under hold_direct, with setup to spare, gets a buffer at
+# its data or scan input. The step runs after the trims and the slew
+# buffers, which move clocks and loads: in run 021 it ran before them and
+# looked at D pins only, and four scan inputs below a leaf that a trim had
+# made 39 ps later kept -2.6 ps at FF after the ECO. Their timing before
+# routing read 13.9 to 15.6 ps, since the trim's wires were not yet there,
+# so a register below a trimmed leaf takes a buffer under
+# hold_direct_trimmed.
+set hold_direct [env_or REWORK_HOLD_DIRECT 6]
+set hold_direct_trimmed [env_or REWORK_HOLD_DIRECT_TRIMMED 20]
+set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max [expr {max($hold_direct, $hold_direct_trimmed) * 1e-12 / [sta::time_ui_sta 1.0]}]]
+set pins {}
+foreach end $ends {
+    lappend pins [end_pin $end]
+}
+set direct 0
+foreach pin $pins {
+    if {[$pin is_top_level_port]} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getMTerm] getName] ni {D SI}} {
+        continue
+    }
+    set driver [driver_inst [$iterm getNet]]
+    if {$driver eq "NULL" || ![regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
+        continue
+    }
+    set hold [end_slack $pin min]
+    set limit [expr {[dict exists $trimmed [[$iterm getInst] getName]] ? $hold_direct_trimmed : $hold_direct}]
+    if {$hold >= $limit} {
+        continue
+    }
+    set setup [end_slack $pin max]
+    if {$setup < $setup_target + 40} {
+        report_line [format "%s: hold %.1f ps straight from %s, setup %.1f ps too short for a buffer" \
+            [get_full_name $pin] $hold [$driver getName] $setup]
+        continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    incr direct
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name rework_hold_$direct -net_name rework_hold_net_$direct
+    report_line [format "%s: hold %.1f to %.1f ps with a buffer (before routing), setup %.1f ps" \
+        [get_full_name $pin] $hold [end_slack $pin min] $setup]
+}
+report_line "$direct registers fed straight from a register under $hold_direct ps of hold, or $hold_direct_trimmed ps below a trimmed leaf, given a buffer"
 
 # LEGALIZATION
 # Only new cells move: every cell that was there before is locked.
