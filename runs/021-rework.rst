@@ -197,12 +197,21 @@ What the next layout needs
 --------------------------
 
 Both misses come from the rework's edits, which the second route then
-judged for the first time:
+judged for the first time. Commit 71f0802 changes the rework for the next
+layout:
 
-- The direct-register hold step should run after the trims and the slew
-  buffers, on scan inputs as well as D pins.
-- A slew buffer that the rework adds should be judged on a wire estimate
-  of its new nets, not the wire load model, or split a net of this span
-  into groups of loads near each other.
+- Its direct-register hold step runs after the trims and the slew
+  buffers, on scan inputs as well as D pins, and takes registers below a
+  trimmed leaf under 20 ps (6 ps elsewhere): the four scan inputs that
+  missed read 13.9 to 15.6 ps before this run's second route.
+- A net over its slew limit with more than 12 loads is split by location
+  into groups, each behind a BUFx12f at its centre, before the resizer
+  repairs the rest.
 
-Neither was tried in this run.
+Only the rework's edit of that commit was run, on this run's first route
+in a scratch folder: ``net6042``'s 49 loads went into 5 groups of up to
+10, the resizer then found no pin over, and 6 scan inputs took a buffer,
+``queue_entry[475]``, ``queue_entry[361]`` and ``pa_data[116]`` among
+them; the fourth miss, ``reuse.list.short_count[359]/SI``, lies below an
+untrimmed leaf and read over 6 ps there, so it took none. The second route,
+the ECO and sign-off of that edit were not run.

@@ -195,6 +195,11 @@ open or thin:
   behind `wire18351` (BUFx24, SLVT, 46 AOI22 loads over about 30 um). The
   rework's slew repair put that buffer in and judged it on the wire load
   model, since the new net had no parasitics until the second route.
+- The rework of the flow's latest commit runs its direct-register hold
+  step after the trims, on scan inputs too, and splits wide nets over their
+  slew limit by location; only its edit was run, on run 021's first route
+  (runs/021-rework.rst), and it does not reach the fourth hold miss,
+  `reuse.list.short_count[359]/SI`, below an untrimmed leaf.
 - Each whole route from the guides moves setup by tens of picoseconds:
   the rework's -24.1 ps before routing came out at -68.7 ps, on the
   reorder buffer's write data paths behind the same select net, and only
