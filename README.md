@@ -30,9 +30,11 @@ and which is now removed. The misses, with their figures:
 - Slew at 16 data pins at FF, up to 329.2 ps against 320 ps, on one select
   net of the reorder buffer's write data.
 
-Setup (+7.0 ps at SS), the gclk port register band (35.7 ps at FF against
-sign-off's 44.4 ps) and the clock pin slew at TT (48.5 ps), which run 020
-missed or nearly missed, pass. `signoff run --release` and the hand-off
+Setup (+7.0 ps at SS) and the gclk port register band (35.7 ps at FF
+against sign-off's 44.4 ps), which run 020 missed, pass, as does the clock
+pin slew at TT (48.5 ps). The rework of commit 71f0802, made for these two
+misses, has not been built into a layout; only its edit was run (see Open
+items). `signoff run --release` and the hand-off
 read-back were not run, since the layout does not pass. Release 1.1 (tag
 v1.1, run 017) stays the last signed-off release, and it and release 1.0
 (tag v1.0) stay buildable from their tags.
