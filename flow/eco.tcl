@@ -567,6 +567,34 @@ proc hold_path_cells {pin count} {
     return $found
 }
 
+# The scan flop that launches an endpoint's worst hold path, or NULL. A
+# register fed straight from a neighbour's output has no cell in front to
+# slow, and run 021 kept four scan inputs at -2.6 ps at FF so after the
+# ECO; the launching flop's own slower flavour lengthens its clock to
+# output. Reset synchronizers (DFFHQN) keep theirs.
+proc hold_path_launch {pin} {
+    set ends [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        return NULL
+    }
+    # The path's pins run from the endpoint back to the clock port: the
+    # first cell met that is not a gate is where the path starts.
+    foreach path_pin [lrange [[[lindex $ends 0] path] pins] 1 end] {
+        if {[$path_pin is_top_level_port]} {
+            return NULL
+        }
+        set cell [sta::sta_to_db_inst [$path_pin instance]]
+        set master [[$cell getMaster] getName]
+        if {[[$cell getMaster] isBlock] || [regexp {^(DFF|ASYNC|ICG)} $master]} {
+            return NULL
+        }
+        if {[regexp {^SDF} $master]} {
+            return $cell
+        }
+    }
+    return NULL
+}
+
 proc end_pin {end} {
     if {[catch {$end pin} pin]} {
         set pin [[$end vertex] pin]
@@ -602,8 +630,9 @@ proc func_setup_kept {inst before after setup_margin} {
 }
 
 # Each endpoint under the hold margin gets slower flavours on the cells in
-# front of it while its hold slack rises and the setup slack through each
-# cell stays at or over the setup margin.
+# front of it, and last on the scan flop that launches its worst hold
+# path, while its hold slack rises and the setup slack through each cell
+# stays at or over the setup margin.
 proc repair_hold_by_flavour {hold_margin setup_margin} {
     set swapped 0
     for {set round 1} {$round <= 10} {incr round} {
@@ -623,8 +652,10 @@ proc repair_hold_by_flavour {hold_margin setup_margin} {
         foreach pin $pins {
             set slack [hold_slack $pin]
             set candidates {}
-            foreach inst [concat [cells_before $pin 8] [hold_path_cells $pin 8]] {
-                dict set candidates [$inst getName] $inst
+            foreach inst [concat [cells_before $pin 8] [hold_path_cells $pin 8] [hold_path_launch $pin]] {
+                if {$inst ne "NULL"} {
+                    dict set candidates [$inst getName] $inst
+                }
             }
             foreach inst [dict values $candidates] {
                 if {$slack >= $hold_margin} {
