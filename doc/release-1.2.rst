@@ -29,9 +29,9 @@ no feature.
   miss setup, delays early port leaves and buffers nets over their slew
   limit, and the whole design is then routed again from its guides. The
   ECO stage (``flow/eco.tcl``) slows early and speeds late port subtrees,
-  follows each hold miss along its worst path, gives macro inputs that
-  miss hold an earlier macro clock or a later launch, and reaches 100 ps
-  of setup.
+  follows each hold miss along its worst path and last to the scan flop
+  that launches it, gives macro inputs that miss hold an earlier macro
+  clock or a later launch, and reaches 100 ps of setup.
 - The interface, the integration notes, the specification and the design
   review (``doc/``), and the records of runs 018 to 021 (``runs/``).
 
@@ -45,7 +45,9 @@ check passed every item and failed only on a pending row left from run
 30 ps) and the clock pin slew at TT (48.5 ps) pass. The README's targets
 table and ``runs/021-rework.rst`` give the figures, and
 ``signoff/pending`` lists the misses. ``signoff run --release`` was not
-run, and no tag was made.
+run, and no tag was made. Run 022, with the rework and ECO changed for
+both misses, had not finished when this note was last written
+(``runs/022-rework.rst``).
 
 Release 1.1 stays buildable from its tag ``v1.1`` and release 1.0 from
 ``v1.0``, each with the thread counts that its notes give.

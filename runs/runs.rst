@@ -239,3 +239,13 @@ estimates.
      - 0 router violations after eight passes of the second route; sign-off DRC and LVS pass
      - 14,670 (final cells)
      - 021-rework.rst
+   * - 022
+     - f9f3ff6 (flow of 8fc7d84, clean checkout)
+     - the rework's route (running when recorded)
+     - -35.6 (reworked, before routing); -86.5 (first route, extracted); -73.6 (global route, repaired)
+     - -2.13 (first route, extracted)
+     - -5.5 (FF, first route, extracted)
+     - 0
+     - 0 router violations after seven passes of the first route
+     - n/a
+     - 022-rework.rst

@@ -32,10 +32,13 @@ and which is now removed. The misses, with their figures:
 
 Setup (+7.0 ps at SS) and the gclk port register band (35.7 ps at FF
 against sign-off's 44.4 ps), which run 020 missed, pass, as does the clock
-pin slew at TT (48.5 ps). The rework of commit 71f0802, made for these two
-misses, has not been built into a layout; only its edit was run (see Open
-items). `signoff run --release` and the hand-off
-read-back were not run, since the layout does not pass. Release 1.1 (tag
+pin slew at TT (48.5 ps). `signoff run --release` and the hand-off
+read-back were not run, since the layout does not pass. Run 022
+(runs/022-rework.rst: the RTL of f9f3ff6 with the flow of commit 8fc7d84,
+whose rework and ECO are changed for these two misses) was started from an
+empty build folder; when this was written it had passed its first
+detailed route and the rework's edits and was in the rework's second
+route, so no figure of the tables below comes from it. Release 1.1 (tag
 v1.1, run 017) stays the last signed-off release, and it and release 1.0
 (tag v1.0) stay buildable from their tags.
 
@@ -197,11 +200,15 @@ open or thin:
   behind `wire18351` (BUFx24, SLVT, 46 AOI22 loads over about 30 um). The
   rework's slew repair put that buffer in and judged it on the wire load
   model, since the new net had no parasitics until the second route.
-- The rework of the flow's latest commit runs its direct-register hold
-  step after the trims, on scan inputs too, and splits wide nets over their
-  slew limit by location; only its edit was run, on run 021's first route
-  (runs/021-rework.rst), and it does not reach the fourth hold miss,
-  `reuse.list.short_count[359]/SI`, below an untrimmed leaf.
+- The flow's rework runs its direct-register hold step after the trims,
+  on scan inputs too, and splits wide nets over their slew limit by
+  location; the ECO also gives the scan flop that launches a scan input's
+  worst hold path its slower flavour (SDFHx1 LVT to RVT lifted 15 such
+  inputs by 2.7 to 7.9 ps in a trial on run 022's tree database with
+  placement estimates). In run 022 the rework's edit split the wide select
+  net's 84 loads into 7 groups and buffered 6 scan inputs; its second
+  route, the ECO and sign-off have not been run to the end (see the
+  status above).
 - Each whole route from the guides moves setup by tens of picoseconds:
   the rework's -24.1 ps before routing came out at -68.7 ps, on the
   reorder buffer's write data paths behind the same select net, and only
@@ -226,6 +233,9 @@ open or thin:
 - At `BATCH` 8 the latency run reaches the bound exactly (24 cycles,
   `make bench-batch8` on commit 356c6bd), against 22 at 16.
 - The hand-off views were not written or read back for run 021.
+- On the machine of run 022 the detailed route took 168.9 minutes at ten
+  threads, against 77.5 minutes for run 021, and synthesis to global
+  route 88 minutes against 71.
 - CI took about 28 minutes in a fresh clone of c466daa, against an aim
   of 20; its time was not broken down.
 
