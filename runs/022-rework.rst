@@ -50,11 +50,14 @@ Stages
        24.9 ps) and ``queue_entry[361]`` among them; 118 nets touched;
        setup -35.6 ps at SS and hold -5.5 ps at FF before routing
    * - Rework, route
-     - running
-     - every net routed again from its guides
+     - 150
+     - every net routed again from its guides: 0 violations after seven
+       passes (33,107, 4,582, 2,930, 67, 8, 8, 0) in 144.3 minutes on ten
+       threads, at most 45.0 GB; extracted, setup -56.7 ps at SS (TNS
+       -1.72 ns) and hold -10.4 ps at FF (TNS -0.35 ns)
    * - ECO, finish
-     - not started
-     -
+     - running
+     - the ECO started at 22:05 on the rework's routed database
 
 This machine's detailed route took 168.9 minutes against run 021's 77.5
 at the same thread count, and synthesis to global route 88 minutes
@@ -63,5 +66,9 @@ from run 021's (-89.0 ps and -10.3 ps), as run 021's differed from run
 020's, though the stages before it gave the same figures to the tenth of a
 picosecond.
 
-The rework's route, the ECO, finish and sign-off of this run had not ended
-when this record was written; release 1.2 is not signed off.
+Against run 021's second route (-68.7 ps and -10.3 ps), setup after this
+route is 12 ps nearer, inside the ECO's reach of 100 ps. The ECO, finish
+and sign-off of this run had not ended when this record was written;
+release 1.2 is not signed off. The routed and reworked databases lie in the
+build folder of the machine that built them, and the ECO starts from
+``5_rework.odb`` and ``5_rework.spef``.

@@ -241,11 +241,11 @@ estimates.
      - 021-rework.rst
    * - 022
      - f9f3ff6 (flow of 8fc7d84, clean checkout)
-     - the rework's route (running when recorded)
-     - -35.6 (reworked, before routing); -86.5 (first route, extracted); -73.6 (global route, repaired)
-     - -2.13 (first route, extracted)
-     - -5.5 (FF, first route, extracted)
+     - the rework's route; ECO running when recorded
+     - -56.7 (reworked, routed again, extracted); -86.5 (first route, extracted); -73.6 (global route, repaired)
+     - -1.72 (reworked, routed again, extracted)
+     - -10.4 (FF, reworked, routed again, extracted)
      - 0
-     - 0 router violations after seven passes of the first route
+     - 0 router violations after seven passes of the second route
      - n/a
      - 022-rework.rst

@@ -36,9 +36,10 @@ pin slew at TT (48.5 ps). `signoff run --release` and the hand-off
 read-back were not run, since the layout does not pass. Run 022
 (runs/022-rework.rst: the RTL of f9f3ff6 with the flow of commit 8fc7d84,
 whose rework and ECO are changed for these two misses) was started from an
-empty build folder; when this was written it had passed its first
-detailed route and the rework's edits and was in the rework's second
-route, so no figure of the tables below comes from it. Release 1.1 (tag
+empty build folder; when this was written it had passed the rework's
+second route (0 violations; setup -56.7 ps at SS and hold -10.4 ps at FF,
+extracted) and its ECO was running, so no figure of the tables below comes
+from it. Release 1.1 (tag
 v1.1, run 017) stays the last signed-off release, and it and release 1.0
 (tag v1.0) stay buildable from their tags.
 
@@ -206,9 +207,9 @@ open or thin:
   worst hold path its slower flavour (SDFHx1 LVT to RVT lifted 15 such
   inputs by 2.7 to 7.9 ps in a trial on run 022's tree database with
   placement estimates). In run 022 the rework's edit split the wide select
-  net's 84 loads into 7 groups and buffered 6 scan inputs; its second
-  route, the ECO and sign-off have not been run to the end (see the
-  status above).
+  net's 84 loads into 7 groups and buffered 6 scan inputs; its ECO,
+  finish and sign-off have not been run to the end (see the status
+  above).
 - Each whole route from the guides moves setup by tens of picoseconds:
   the rework's -24.1 ps before routing came out at -68.7 ps, on the
   reorder buffer's write data paths behind the same select net, and only
