@@ -50,14 +50,14 @@ Stages
        24.9 ps) and ``queue_entry[361]`` among them; 118 nets touched;
        setup -35.6 ps at SS and hold -5.5 ps at FF before routing
    * - Rework, route
-     - 150
+     - 153.1
      - every net routed again from its guides: 0 violations after seven
        passes (33,107, 4,582, 2,930, 67, 8, 8, 0) in 144.3 minutes on ten
        threads, at most 45.0 GB; extracted, setup -56.7 ps at SS (TNS
        -1.72 ns) and hold -10.4 ps at FF (TNS -0.35 ns)
    * - ECO, finish
      - running
-     - the ECO started at 22:05 on the rework's routed database
+     - the ECO started at 22:01 on the rework's routed database
 
 This machine's detailed route took 168.9 minutes against run 021's 77.5
 at the same thread count, and synthesis to global route 88 minutes
