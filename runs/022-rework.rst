@@ -55,9 +55,18 @@ Stages
        passes (33,107, 4,582, 2,930, 67, 8, 8, 0) in 144.3 minutes on ten
        threads, at most 45.0 GB; extracted, setup -56.7 ps at SS (TNS
        -1.72 ns) and hold -10.4 ps at FF (TNS -0.35 ns)
-   * - ECO, finish
+   * - ECO, repair
+     - 18.1
+     - port registers from 53.9 to 39.7 ps from the mean at FF (two SLVT
+       delay buffers below ``clock_trim10644``, three slower leaf buffers,
+       four faster clock buffers and one ICG above the R capture
+       registers); 64 cells faster for setup, 471 slower for hold, no clock
+       cell above a macro changed, no pin over the slew limit; 535 cells in
+       all, no wire changed; the ECO's own extracted timing after its
+       swaps: setup +10.2 ps at SS, hold +4.0 ps at FF in func and shift
+   * - ECO route, finish
      - running
-     - the ECO started at 22:01 on the rework's routed database
+     - 
 
 This machine's detailed route took 168.9 minutes against run 021's 77.5
 at the same thread count, and synthesis to global route 88 minutes
@@ -67,8 +76,9 @@ from run 021's (-89.0 ps and -10.3 ps), as run 021's differed from run
 picosecond.
 
 Against run 021's second route (-68.7 ps and -10.3 ps), setup after this
-route is 12 ps nearer, inside the ECO's reach of 100 ps. The ECO, finish
-and sign-off of this run had not ended when this record was written;
+route is 12 ps nearer, inside the ECO's reach of 100 ps. The ECO's figures
+above are its own session's timing, not sign-off's. The ECO's route
+session, finish and sign-off of this run had not ended when this record
+was written;
 release 1.2 is not signed off. The routed and reworked databases lie in the
-build folder of the machine that built them, and the ECO starts from
-``5_rework.odb`` and ``5_rework.spef``.
+build folder of the machine that built them.
