@@ -57,10 +57,11 @@ Stages
        -1.72 ns) and hold -10.4 ps at FF (TNS -0.35 ns)
    * - ECO, repair
      - 18.1
-     - port registers from 53.9 to 39.7 ps from the mean at FF (two SLVT
-       delay buffers below ``clock_trim10644``, three slower leaf buffers,
-       four faster clock buffers and one ICG above the R capture
-       registers); 64 cells faster for setup, 471 slower for hold, no clock
+     - port registers from 53.9 to 39.7 ps from the mean at FF (two of
+       the delay buffers above the three port registers below
+       ``clock_trim10644`` given SLVT, one slower delay buffer above each of
+       three early leaves, and four clock buffers and one ICG above the R
+       capture registers given a faster flavour); 64 cells faster for setup, 471 slower for hold, no clock
        cell above a macro changed, no pin over the slew limit; 535 cells in
        all, no wire changed; the ECO's own extracted timing after its
        swaps: setup +10.2 ps at SS, hold +4.0 ps at FF in func and shift
