@@ -66,8 +66,10 @@ Stages
        all, no wire changed; the ECO's own extracted timing after its
        swaps: setup +10.2 ps at SS, hold +4.0 ps at FF in func and shift
    * - ECO route, finish
-     - running
-     - 
+     - about 40
+     - final database, GDS, DEF, netlist and SPEF written; the finish
+       stage's extracted timing in func: setup +10.2 ps at SS, hold +4.0 ps
+       at FF; its other views were still being written
 
 This machine's detailed route took 168.9 minutes against run 021's 77.5
 at the same thread count, and synthesis to global route 88 minutes
@@ -78,8 +80,7 @@ picosecond.
 
 Against run 021's second route (-68.7 ps and -10.3 ps), setup after this
 route is 12 ps nearer, inside the ECO's reach of 100 ps. The ECO's figures
-above are its own session's timing, not sign-off's. The ECO's route
-session, finish and sign-off of this run had not ended when this record
-was written;
+above are its own session's timing, not sign-off's. Sign-off of this
+layout had not been run when this record was written;
 release 1.2 is not signed off. The routed and reworked databases lie in the
 build folder of the machine that built them.

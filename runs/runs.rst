@@ -241,7 +241,7 @@ estimates.
      - 021-rework.rst
    * - 022
      - f9f3ff6 (flow of 8fc7d84, clean checkout)
-     - the ECO's repair (setup +10.2 ps at SS, hold +4.0 ps at FF in the ECO's timing); finish running when recorded
+     - final database (finish stage: setup +10.2 ps at SS, hold +4.0 ps at FF, func, extracted); sign-off not run when recorded
      - -56.7 (reworked, routed again, extracted); -86.5 (first route, extracted); -73.6 (global route, repaired)
      - -1.72 (reworked, routed again, extracted)
      - -10.4 (FF, reworked, routed again, extracted)

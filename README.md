@@ -40,8 +40,9 @@ empty build folder; when this was written it had passed the rework's
 second route (0 violations; setup -56.7 ps at SS and hold -10.4 ps at FF,
 extracted) and its ECO's repair (setup +10.2 ps at SS, hold +4.0 ps at FF
 and gclk port registers 39.7 ps from the mean in the ECO's own timing, no
-slew pin over), and its finish was running, so no figure of the tables
-below comes from it. Release 1.1 (tag
+slew pin over) to the final database (the finish stage's extracted
+timing: setup +10.2 ps at SS, hold +4.0 ps at FF in func). `make signoff`
+has not been run on it, so no figure of the tables below comes from it. Release 1.1 (tag
 v1.1, run 017) stays the last signed-off release, and it and release 1.0
 (tag v1.0) stay buildable from their tags.
 
